@@ -1,0 +1,39 @@
+// ===========================================================================
+// frb_sram_sp256x64.sv : single-port 256x64 SRAM wrapper
+// ===========================================================================
+
+module frb_sram_sp256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic macro_clk;
+
+  // ------------------------------------------------------------------------
+  // Clock gated by access
+  // ------------------------------------------------------------------------
+  frb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  // ------------------------------------------------------------------------
+  // Macro
+  // ------------------------------------------------------------------------
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
