@@ -1,0 +1,134 @@
+# ===========================================================================
+# Makefile : synthesis, layout, checks and sign-off of frb
+# ===========================================================================
+
+NUM_THREADS ?= 4
+BUILD       := build
+FLOW_BUILD  := $(BUILD)/flow
+STAMP_DIR   := $(FLOW_BUILD)/.stamp
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv equiv-place floorplan place early bench signoff clean FORCE
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan
+
+all: ci-flow ci-equiv
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+ifneq ($(wildcard design.json),)
+TOP       := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+TOP       := frb_top
+RTL_FILES := rtl/frb_pkg.sv $(filter-out rtl/frb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+FUNC_SDC  := constraints/frb_func.sdc
+SHIFT_SDC := constraints/frb_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/frb_common.sdc
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage depends on its stamp, which is rewritten only when the hash of the
+# files in STAGE_INPUTS and the words in STAGE_SETTINGS changes. Stages are
+# then redone for new content, never for new dates alone.
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@set -o pipefail; { sha256sum $($*_INPUTS) && echo '$($*_SETTINGS)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR     := $(FLOW_BUILD)/1_synth
+SYNTH_NETLIST := $(SYNTH_DIR)/frb.v
+
+synth_INPUTS   = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+synth_SETTINGS = $(TOP) $(SYNTH_VERSION)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
+	$(SYNTH_RUN)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# flow/layout.mk reads SYNTH_NETLIST and gives the floorplan and place
+# targets, with the placed netlist and DEF in PLACED_NETLIST and PLACED_DEF.
+include flow/layout.mk
+
+PLACED_NETLIST ?= $(FLOW_BUILD)/4_place/frb.v
+PLACED_DEF     ?= $(FLOW_BUILD)/4_place/frb.def
+FINAL_TARGET   ?= final
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+EQUIV_DIR := $(FLOW_BUILD)/equiv
+
+equiv_synth_INPUTS   = $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_INPUTS)
+equiv_synth_SETTINGS = $(TOP) $(EQUIV_VERSION)
+equiv_place_INPUTS   = $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_INPUTS)
+equiv_place_SETTINGS = $(TOP) $(EQUIV_VERSION) scan
+
+equiv: $(EQUIV_DIR)/synth.pass
+equiv-place: $(EQUIV_DIR)/place.pass
+
+$(STAMP_DIR)/equiv_synth.sha256: $(SYNTH_NETLIST)
+$(STAMP_DIR)/equiv_place.sha256: $(PLACED_NETLIST)
+
+$(EQUIV_DIR)/synth.pass: $(STAMP_DIR)/equiv_synth.sha256
+	rm -f $@
+	$(EQUIV_RUN) --stages $(SYNTH_DIR)/stages $(SYNTH_NETLIST) $(EQUIV_DIR)/synth $(TOP) $(RTL_FILES)
+	touch $@
+
+# The placed netlist carries the stitched chains.
+$(EQUIV_DIR)/place.pass: $(STAMP_DIR)/equiv_place.sha256
+	rm -f $@
+	$(EQUIV_RUN) --scan --stages $(SYNTH_DIR)/stages $(PLACED_NETLIST) $(EQUIV_DIR)/place $(TOP) $(RTL_FILES)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG  := signoff/frb.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff: $(FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci-function: bench
+ci-flow: synth place check-constraints check-constraints-fails
+ci-equiv: equiv-place
+ci-early: early
+ci-floorplan: check-floorplan check-floorplan-fails
+
+# ---------------------------------------------------------------------------
+# Cleaning
+# ---------------------------------------------------------------------------
+
+clean:
+	rm -rf $(FLOW_BUILD) $(BUILD)/signoff-bench
+-include checks/checks.mk

@@ -1,0 +1,80 @@
+# ===========================================================================
+# config.mk : layout settings of frb by flow stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design and kit
+# ---------------------------------------------------------------------------
+export DESIGN_NAME       = frb_top
+export NUM_BANKS        ?= 5
+export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
+export ASAP7_USE_VT      = LVT SLVT
+export NUM_THREADS      ?= 4
+export FLOW_BUILD       ?= build/flow
+export SYNTH_NETLIST    ?= $(FLOW_BUILD)/1_synth/frb.v
+export SDC_FILE         ?= constraints/frb_func.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# CORE_ASPECT_RATIO is height over width, so 0.625 is the 1.6:1 outline
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN_ROWS  = 5
+export MACRO_HALO_X      = 1.08
+export MACRO_HALO_Y      = 2.16
+export MACRO_CHANNEL_MIN = 12
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE      = 25
+export TAP_ROW_MIN       = 14
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+# every third M7 track from the die's west edge stays free for the GPU buses
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export RESERVED_LAYER    = M7
+export RESERVED_STRIDE   = 3
+
+# ---------------------------------------------------------------------------
+# Placement and scan
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY     = 0.60
+export SCAN_CHAINS       = 8
+export SCAN_EN_FANOUT    = 24
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+# Liberty's clock power at one access a cycle plus the specification's figure
+export MACRO_POWER_fakeregfile_128x64 = 9.7e-3
+export MACRO_POWER_fakeram_256x64     = 5.9e-3
+export GRT_LAYER_ADJUSTMENT           = 0.25
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing, ECO and final views
+# ---------------------------------------------------------------------------
+# Setup at SS, hold at SS and FF; the clock's wires are priced on M5, where
+# the tree is routed, and clock nets stay under the reserved M7 tracks.
+export CORNERS               = slow fast
+export CORNER_PROCESS_slow   = SS
+export CORNER_PROCESS_fast   = FF
+export CLOCK_WIRE_LAYER      = M5
+export MIN_CLOCK_LAYER       = M2
+export MAX_CLOCK_LAYER       = M6
+export CTS_ROOT_BUFFER       = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SLEW          = 60
+export CTS_MAX_SKEW          = 30
+export CTS_CLUSTER_SIZE      = 24
+export CTS_NDR               = root_only
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 5
+export ECO_HOLD_SLACK_MARGIN = 2
+export DROUTE_END_ITER       = 64
+export DROUTE_TIME_LIMIT     = 5400
+export FILL_CELLS            = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
