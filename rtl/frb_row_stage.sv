@@ -190,6 +190,7 @@ module frb_row_stage
 
   item_t [QUEUE_DEPTH-1:0] queue_item;
   logic [POINTER_W-1:0]    queue_read;
+  logic [POINTER_W-1:0]    queue_read_second;
   logic [POINTER_W-1:0]    queue_write;
   logic [POINTER_W:0]      queue_count;
   logic [POINTER_W:0]      queue_count_next;
@@ -205,9 +206,12 @@ module frb_row_stage
   logic                    first_valid;
   logic                    second_valid;
 
+  // The second entry has its own read pointer, kept one ahead of queue_read,
+  // so that both selects are indexed straight from flops. With a function
+  // call inside the select, Verilator with line coverage used a stale index.
   always_comb begin
     first_item   = queue_item[queue_read];
-    second_item  = queue_item[advance(queue_read, 2'd1)];
+    second_item  = queue_item[queue_read_second];
     for (int r = 0; r < 3; r++) begin
       first_above[r]  = above(first_item.ring[r].rows);
       second_above[r] = above(second_item.ring[r].rows);
@@ -430,17 +434,19 @@ module frb_row_stage
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_read    <= '0;
-      queue_write   <= '0;
-      queue_count   <= '0;
-      current_valid <= 1'b0;
-      exp_afull     <= 1'b0;
+      queue_read        <= '0;
+      queue_read_second <= POINTER_W'(1);
+      queue_write       <= '0;
+      queue_count       <= '0;
+      current_valid     <= 1'b0;
+      exp_afull         <= 1'b0;
     end else begin
-      queue_read    <= advance(queue_read, queue_pop);
-      queue_write   <= advance(queue_write, 2'(queue_push));
-      queue_count   <= queue_count_next;
-      current_valid <= current_valid_next;
-      exp_afull     <= queue_count_next >= (POINTER_W+1)'(AFULL_LEVEL);
+      queue_read        <= advance(queue_read, queue_pop);
+      queue_read_second <= advance(queue_read_second, queue_pop);
+      queue_write       <= advance(queue_write, 2'(queue_push));
+      queue_count       <= queue_count_next;
+      current_valid     <= current_valid_next;
+      exp_afull         <= queue_count_next >= (POINTER_W+1)'(AFULL_LEVEL);
     end
   end
 
