@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. README.rst : table of layout and sizing runs of frb
+.. ===========================================================================
+
+=========
+Run Table
+=========
+
+Each row is one run of the flow on the full design.
+Timing is setup at SS in the functional mode, with the 5% derates, 10% on the memories and 28 ps of uncertainty.
+Before the clock tree the clock is ideal, so hold figures at placement only show that nothing is grossly short.
+Overflow is the global router's, counted in tracks after its last iteration.
+Area is standard-cell area without taps and fill.
+A dash marks a figure that the stage does not give.
+
+====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
+Run   RTL commit   Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC       Cells  Area (um2)
+====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
+01    before       synthesis         --          --        --         --        --        49538  8153
+02    before       placement         -111.1      -51.9     +2.7       1         --        50341  8219
+03    0c0784e      placement         +32.4       0.0       +2.8       0         --        40819  7008
+====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
+
+Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
+Cells in runs 01 to 03 are the synthesized netlist's standard cells.
+
+Records
+=======
+
+The records below describe the runs that decided something.
+
+- Run 01, First Synthesis and Sizing: the first synthesis of the whole design and the choice of ``NUM_BANKS``.
+- Run 02, First Placement: the expander's long path and its fix.
+- Run 03, Placement at 937.5 ps: placement of the committed RTL.
+- Testbench Coverage Build: the coverage build's failure and the row-stage change.
