@@ -51,6 +51,7 @@
    "+test=forward",
    "+test=parent0",
    "+test=frames",
+   "+test=wrap",
    "+test=boxes",
    "+test=stalls",
    "+test=reset",

@@ -255,7 +255,7 @@ Bits       Field
 A configuration that needs more than 1,024 slots is rejected when building ends.
 The block then enters the unconfigured state.
 Primitives are accepted and dropped until the next configuration.
-Every trailer until a configuration is built without rejection has both the "no configuration" and the "configuration rejected" bits set.
+Every trailer until a configuration is built without rejection, or until reset, has both the "no configuration" and the "configuration rejected" bits set.
 
 7. Chunk port
 =============

@@ -20,7 +20,9 @@ module frb_tb;
   localparam int STALL_LIMIT   = 3000;
   localparam int DRAIN_CYCLES  = 64;
   localparam int MESSAGE_LIMIT = 40;
+  localparam int LIST_LIMIT    = 8;
 
+  localparam logic [3:0] TYPE_PRIMITIVE     = 4'h1;
   localparam logic [3:0] TYPE_CONFIGURATION = 4'h2;
   localparam logic [3:0] TYPE_END_OF_FRAME  = 4'h3;
 
@@ -178,18 +180,52 @@ module frb_tb;
   // Case file reader
   // =========================================================================
 
+  function automatic void add_packet(byte kind, logic [95:0] word, int gap, int owes);
+    record_kind.push_back(kind);
+    record_word.push_back(word);
+    record_first.push_back(packet_accept_edge.size());
+    record_second.push_back(gap);
+    record_third.push_back(owes);
+    packet_accept_edge.push_back(-1);
+    packet_insertions.push_back(0);
+    packet_lost.push_back(kind == "L");
+  endfunction
+
+  // chunks of one bin must arrive in the file together, in list order
+  function automatic bit add_chunk(int frame, int slot, logic [79:0] word, int by);
+    int key;
+    if (frame != frame_trailer.size() - 1 || slot < 0 || slot >= 2048)
+      return 0;
+    key = frame * 2048 + slot;
+    if (!slot_head.exists(key)) begin
+      slot_head[key] = expect_word.size();
+      slot_stop[key] = expect_word.size();
+    end
+    if (slot_stop[key] != expect_word.size())
+      return 0;
+    expect_word.push_back(word);
+    expect_by.push_back(by);
+    slot_stop[key] = expect_word.size();
+    frame_expected[frame]++;
+    return 1;
+  endfunction
+
   function automatic void read_case();
     int          handle;
     bit          understood;
     int          line_number;
     string       line;
     logic [95:0] word;
+    logic [95:0] packet;
     logic [79:0] wide;
     int          field1;
     int          field2;
     int          field3;
     int          field4;
-    int          key;
+    int          field5;
+    int          field6;
+    int          items;
+    logic [15:0] parents [LIST_LIMIT];
 
     handle = $fopen(case_path, "r");
     if (handle == 0) begin
@@ -217,14 +253,21 @@ module frb_tb;
             field1 = 0;
             field2 = 0;
           end
-          record_kind.push_back(line[0]);
-          record_word.push_back(word);
-          record_first.push_back(packet_accept_edge.size());
-          record_second.push_back(field1);
-          record_third.push_back(field2);
-          packet_accept_edge.push_back(-1);
-          packet_insertions.push_back(0);
-          packet_lost.push_back(line[0] == "L");
+          add_packet(line[0], word, field1, field2);
+        end
+        "S": begin
+          items = $sscanf(line, "S %h %d %d %d %h %h %h %h %h %h %h %h", word, field1, field2, field3,
+                          parents[0], parents[1], parents[2], parents[3],
+                          parents[4], parents[5], parents[6], parents[7]);
+          understood = items == 4 + LIST_LIMIT && field3 >= 1 && field3 <= LIST_LIMIT;
+          understood = understood && field2 >= 1 && word[95:92] == TYPE_PRIMITIVE;
+          if (understood)
+            for (int k = 0; k < field2; k++) begin
+              packet         = word;
+              packet[91:76]  = parents[k % field3];
+              packet[75:60]  = word[75:60] + 16'(k);
+              add_packet("P", packet, k == 0 ? field1 : 0, 0);
+            end
         end
         "R", "Q", "W", "M": begin
           field1 = 0;
@@ -255,18 +298,23 @@ module frb_tb;
         end
         "C": begin
           understood = $sscanf(line, "C %d %d %h %d", field1, field2, wide, field4) == 4;
-          understood = understood && field1 == frame_trailer.size() - 1;
-          key = field1 * 2048 + field2;
-          if (!slot_head.exists(key)) begin
-            slot_head[key] = expect_word.size();
-            slot_stop[key] = expect_word.size();
+          understood = understood && add_chunk(field1, field2, wide, field4);
+        end
+        "E": begin
+          items = $sscanf(line, "E %d %d %d %d %d %d %h %h %h %h %h %h %h %h", field1, field2, field3, field4,
+                          field5, field6, parents[0], parents[1], parents[2], parents[3],
+                          parents[4], parents[5], parents[6], parents[7]);
+          understood = items == 6 + LIST_LIMIT && field6 >= 1 && field6 <= LIST_LIMIT;
+          understood = understood && field3 >= 1 && field2 >= 0 && field2 < 1024;
+          for (int j = 0; understood && j < field3; j++) begin
+            wide         = '0;
+            wide[79]     = 1'b1;
+            wide[76:74]  = 3'd4;
+            wide[73:64]  = 10'(field2);
+            for (int i = 0; i < 4; i++)
+              wide[16 * i +: 16] = parents[(4 * j + i) % field6];
+            understood = add_chunk(field1, field2, wide, field4 + field5 * j);
           end
-          understood = understood && slot_stop[key] == expect_word.size();
-          expect_word.push_back(wide);
-          expect_by.push_back(field4);
-          slot_stop[key] = expect_word.size();
-          if (understood)
-            frame_expected[field1]++;
         end
         "N": begin
           understood = $sscanf(line, "N %d %d", field1, field2) == 2 && field1 < packet_insertions.size();

@@ -26,6 +26,10 @@ READY_BURSTS = 2
 RESET_AFTER_DELAY = 0
 RESET_ON_HELD_BEAT = 1
 
+# repeat records
+PARENT_LIST_LIMIT = 8
+RUN_MINIMUM       = 8
+
 
 # ---------------------------------------------------------------------------
 # Case builder
@@ -34,6 +38,9 @@ RESET_ON_HELD_BEAT = 1
 # Records of a case file, one a line, read in order by the bench:
 #   H seed ready_mode ready_percent withdraw_percent watchdog_cycles
 #   P packet gap owes_trailer       packet offered until taken, after gap idle cycles
+#   S packet gap count length parent...
+#                                   count primitives from a template, the first after gap idle cycles;
+#                                   primitive k carries prim_id + k and parent k mod length of the list
 #   L packet                        packet offered while a reset takes effect, then lost
 #   R trigger argument length       reset, rst_n low for length edges
 #   Q cycles                        chunk_ready low for cycles (-1 until the next Q, 0 releases)
@@ -41,7 +48,13 @@ RESET_ON_HELD_BEAT = 1
 #   M first last                    measurement window between two packet numbers
 #   F frame cut trailer_word        an expected frame, in order
 #   C frame slot chunk_word by      an expected chunk in its bin's order, with its completing packet
+#   E frame slot count by step length parent...
+#                                   count full chunks of one bin in a row; chunk j holds list entries
+#                                   4j to 4j+3 (mod length) and is completed by packet by + step * j
 #   N packet insertions             listed bins of a packet
+#
+# A parent list always holds PARENT_LIST_LIMIT fields, padded with zeros past its length, because
+# Verilator's $sscanf returns -1 for a line with fewer fields than its format.
 
 class Case:
     """One bench run: the driver's records and the model's expected output."""
@@ -59,25 +72,33 @@ class Case:
         self.idle_cycles = 0
         self.resets = 0
         self.trailer_pending = False
-        self.rejected_reported = False
         self.hold_mark = None
         self.window = None
 
     # driver records
     def send(self, word, gap=0):
         owes = self.binner.owes_trailer(word)
-        if model.packet_type(word) == model.TYPE_END_OF_FRAME and self.binner.rejected:
-            # the status of a second trailer after a rejected configuration is not settled
-            assert not self.rejected_reported, f"{self.name}: second trailer after a rejected configuration"
-            self.rejected_reported = True
-        if model.packet_type(word) == model.TYPE_CONFIGURATION:
-            self.rejected_reported = False
         self.binner.accept(word, self.packets)
         self.records.append(f"P {word:024x} {gap} {1 if owes else 0}")
         self.idle_cycles += gap
         self.trailer_pending = owes
         self.packets += 1
         return self.packets - 1
+
+    def repeat(self, word, count, parents, gap=0):
+        """Primitives from a template, prim_id counting up and the parent cycling through a list."""
+        assert model.packet_type(word) == model.TYPE_PRIMITIVE and 1 <= len(parents) <= PARENT_LIST_LIMIT
+        assert count > 0
+        template = word & ~(0xFFFFFFFF << 60)
+        prim_id = (word >> 60) & 0xFFFF
+        for k in range(count):
+            packet = template | (parents[k % len(parents)] << 76) | (((prim_id + k) & 0xFFFF) << 60)
+            self.binner.accept(packet, self.packets)
+            self.packets += 1
+        self.records.append(f"S {word:024x} {gap} {count} {len(parents)} {parent_list(parents)}")
+        self.idle_cycles += gap
+        self.trailer_pending = False
+        return self.packets - count
 
     def reset(self, trigger=RESET_AFTER_DELAY, argument=0, length=5, lost=()):
         assert length >= 5
@@ -100,7 +121,6 @@ class Case:
             self.binner.reset()
         self.idle_cycles += length + 150
         self.resets += 1
-        self.rejected_reported = False
 
     def hold_ready(self, cycles):
         """chunk_ready low for the given cycles from here, -1 until the next hold record."""
@@ -157,12 +177,66 @@ class Case:
             trailer = 0 if frame.cut else frame.trailer_word
             lines.append(f"F {number} {1 if frame.cut else 0} {trailer:020x}")
             for slot, chunks in sorted(frame.chunks_by_slot().items()):
-                for chunk in chunks:
-                    lines.append(f"C {number} {slot} {chunk.word:020x} {chunk.completed_by}")
+                lines += chunk_records(number, slot, chunks)
         if self.window is not None:
             for index, count in sorted(self.binner.insertions.items()):
                 lines.append(f"N {index} {count}")
         return "\n".join(lines) + "\n"
+
+
+# ---------------------------------------------------------------------------
+# Runs of chunks
+# ---------------------------------------------------------------------------
+
+def parent_list(parents):
+    padded = list(parents) + [0] * (PARENT_LIST_LIMIT - len(parents))
+    return " ".join(f"{parent:04x}" for parent in padded)
+
+
+def run_of_chunks(chunks, first, length):
+    """Full chunks from first on whose entries repeat the run's first length entries."""
+    if first + 1 >= len(chunks) or len(chunks[first].entries) != 4 or len(chunks[first + 1].entries) != 4:
+        return 0, []
+    parents = (chunks[first].entries + chunks[first + 1].entries)[:length]
+    step = chunks[first + 1].completed_by - chunks[first].completed_by
+    if chunks[first].completed_by < 0 or step <= 0:
+        return 0, []
+    count = 0
+    for j in range(first, len(chunks)):
+        chunk = chunks[j]
+        position = 4 * (j - first)
+        expected = [parents[(position + i) % length] for i in range(4)]
+        if chunk.entries != expected or chunk.completed_by != chunks[first].completed_by + step * (j - first):
+            break
+        count += 1
+    return count, parents
+
+
+def expand_run(slot, count, by, step, parents):
+    return [model.Chunk(slot, [parents[(4 * j + i) % len(parents)] for i in range(4)], by + step * j)
+            for j in range(count)]
+
+
+def chunk_records(frame, slot, chunks):
+    """C records of one bin's chunks, with long periodic runs written as E records."""
+    lines = []
+    first = 0
+    while first < len(chunks):
+        best = (0, [])
+        for length in range(2, PARENT_LIST_LIMIT + 1):
+            best = max(best, run_of_chunks(chunks, first, length), key=lambda run: run[0])
+        count, parents = best
+        if count >= RUN_MINIMUM:
+            by = chunks[first].completed_by
+            step = chunks[first + 1].completed_by - by
+            assert expand_run(slot, count, by, step, parents) == chunks[first:first + count]
+            lines.append(f"E {frame} {slot} {count} {by} {step} {len(parents)} {parent_list(parents)}")
+            first += count
+        else:
+            chunk = chunks[first]
+            lines.append(f"C {frame} {slot} {chunk.word:020x} {chunk.completed_by}")
+            first += 1
+    return lines
 
 
 # ---------------------------------------------------------------------------
@@ -498,18 +572,24 @@ def case_frames():
     case.primitive((0, 0, 100, 100))
     case.end_frame()
 
-    # rejected again from the unconfigured state, then a valid one
+    # rejected again from the unconfigured state, two frames without a configuration, then a valid one
     case.configure(32, 32, 2000, 2000, 0, 64)
     case.primitive((0, 0, 100, 100))
+    case.end_frame()
+    case.primitive((0, 0, 100, 100), prim_id=0x5A5A)
+    case.reserved()
     case.end_frame()
     geometry = case.configure(6, 5, 380, 300, 40, 90)
     for _step in range(30):
         case.primitive(random_box(rng, geometry, 150))
         if rng.random() < 0.2:
             case.reserved()
+    both = model.STATUS_NO_CONFIGURATION | model.STATUS_REJECTED
+    assert [frame.trailer & both for frame in case.binner.frames[-3:-1]] == [both, both]
 
     # frames that keep their configuration, an empty frame, reserved packets between frames
     case.end_frame()
+    assert case.binner.frames[-2].trailer & (both | model.STATUS_ENDED_BY_CONFIG) == 0
     case.reserved()
     case.end_frame()
     for _frame in range(3):
@@ -517,6 +597,52 @@ def case_frames():
             case.primitive(random_box(rng, geometry, 150))
         case.end_frame()
         case.reserved()
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Fill count past 65,535
+# ---------------------------------------------------------------------------
+
+WRAP_CONFIG  = (4, 2, 0, 0, 0, 0)
+WRAP_SLOT    = 6
+WRAP_PARENTS = (0x0A11, 0x0B22, 0x0C33)
+COUNT_STEP   = 0xFFFF
+
+
+def case_wrap():
+    case = Case("wrap", 1010)
+    geometry = case.configure(*WRAP_CONFIG)
+    box = slot_box(geometry, WRAP_SLOT)
+    assert geometry.listed_bins(*box) == [WRAP_SLOT] and WRAP_SLOT % 4 == 2
+    template = model.primitive_packet(*box, 0x1000, 0)
+    state = case.binner.bins
+
+    # The count steps from 65,535 to 4 in the middle of a chunk, with repeated parents dropped
+    # on both sides of the step.
+    first = case.packets
+    case.repeat(template, COUNT_STEP - 5, WRAP_PARENTS)
+    for parent in (0x0D44, 0x0D44, 0x0E55, 0x0F66, 0x0F66, 0x1077, 0x1188):
+        case.primitive(box, parent=parent)
+    assert state[WRAP_SLOT].count == COUNT_STEP
+    for parent in (0x1188, 0x1299, 0x1299, 0x1299, 0x13AA, 0x13AA, 0x14BB, 0x0A11):
+        case.primitive(box, parent=parent)
+    assert state[WRAP_SLOT].count == 7
+    case.repeat(template, 41, WRAP_PARENTS[1:] + WRAP_PARENTS[:1])
+    assert state[WRAP_SLOT].count == 48 and (48 + WRAP_SLOT) % 4 != 0
+    primitives = case.packets - first
+    case.end_frame()
+
+    # the next frame starts from a count of 0 and a last parent of 0
+    for parent in (0, 0, 0x0B22, 0x0B22, 0x0C33, 0x0A11, 0x0B22):
+        case.primitive(box, parent=parent)
+    case.primitive(slot_box(geometry, WRAP_SLOT + 1), parent=0x0B22)
+    case.end_frame()
+
+    chunks = case.binner.frames[0].chunks
+    assert sum(len(chunk.entries) for chunk in chunks) == COUNT_STEP + 48 - 3
+    assert all(len(chunk.entries) == 4 for chunk in chunks[1:-1])
+    assert primitives > 0x10000 and case.binner.frames[0].trailer >> 16 & 0xFFFF == primitives & 0xFFFF
     return case
 
 
@@ -588,6 +714,20 @@ def random_config(case, rng, large=False):
     return case.configure(width, height, gaze_x, gaze_y, inner, middle, gap=rng.choice([0, 0, 1, 3]))
 
 
+# Two trailers after a rejected configuration, then a new one, so that random traffic keeps binning
+REJECTED_TRAILERS = 2
+
+
+def rejected_trailers(case):
+    both = model.STATUS_NO_CONFIGURATION | model.STATUS_REJECTED
+    count = 0
+    for frame in reversed(case.binner.frames[:-1]):
+        if frame.cut or frame.trailer & both != both:
+            break
+        count += 1
+    return count
+
+
 def random_traffic(case, rng, packets, reset_chance=0.0, large=False):
     geometry = random_config(case, rng, large)
     pool = [rng.getrandbits(16) for _ in range(6)]
@@ -597,7 +737,7 @@ def random_traffic(case, rng, packets, reset_chance=0.0, large=False):
         if draw < 0.015 and case.binner.configured or draw < 0.005:
             geometry = random_config(case, rng, large)
         elif draw < 0.04:
-            if case.binner.rejected and case.rejected_reported:
+            if case.binner.rejected and rejected_trailers(case) >= REJECTED_TRAILERS:
                 geometry = random_config(case, rng, large)
             else:
                 case.end_frame(gap)
@@ -611,8 +751,6 @@ def random_traffic(case, rng, packets, reset_chance=0.0, large=False):
             scale = rng.choice([40, 100, 200, 400, 1000])
             parent = rng.choice(pool) if rng.random() < 0.3 else None
             case.primitive(random_box(rng, geometry, scale), parent=parent, gap=gap)
-    if case.binner.rejected and case.rejected_reported:
-        random_config(case, rng, large)
     case.end_frame()
 
 
@@ -704,6 +842,15 @@ def case_reset():
     geometry = case.configure(6, 5, 380, 300, 40, 90)
     traffic(geometry, 30)
     case.end_frame()
+
+    # reset clears a rejection: the trailer after it reports "no configuration" only
+    case.configure(32, 32, 2000, 2000, 0, 64)
+    case.end_frame()
+    case.reserved()
+    case.reset(RESET_AFTER_DELAY, 0, 5)
+    case.end_frame()
+    both = model.STATUS_NO_CONFIGURATION | model.STATUS_REJECTED
+    assert [case.binner.frames[-4].trailer & both, case.binner.frames[-2].trailer & both] == [both, model.STATUS_NO_CONFIGURATION]
     return case
 
 
@@ -724,6 +871,7 @@ def all_cases():
         case_forward(),
         case_parent0(),
         case_frames(),
+        case_wrap(),
         case_boxes(),
         case_stalls(),
         case_reset(),

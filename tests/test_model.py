@@ -107,6 +107,42 @@ def test_repeated_parent_drop():
     assert [(chunk.slot, chunk.entries, chunk.completed_by) for chunk in frame.chunks] == [(20, [0, 7, 8, 7], 6)]
 
 
+def test_count_step():
+    binner = run([CONFIG_HOLES])
+    parents = []
+
+    def insert(parent):
+        binner.accept(box(200, 10, 200, 10, 1, parent), 1 + len(parents))
+        parents.append(parent)
+
+    # slot 5, phase 1, alternating parents up to a count of 65,535
+    for step in range(65535):
+        insert(0x100 + step % 2)
+    state = binner.bins[5]
+    assert state.count == 65535 and state.last == 0x100
+
+    # repeated parents are dropped on both sides of the step from 65,535 to 4
+    insert(0x100)
+    assert state.count == 65535
+    insert(0x200)
+    assert state.count == 4
+    insert(0x200)
+    insert(0x200)
+    assert state.count == 4
+    insert(0x300)
+    assert state.count == 5 and state.last == 0x300
+    binner.accept(model.end_of_frame_packet(), 1 + len(parents))
+
+    # entries run on unbroken across the step, the partial chunk holds (5 + 1) mod 4 of them
+    chunks = binner.frames[0].chunks
+    written = [parent for index, parent in enumerate(parents) if index == 0 or parent != parents[index - 1]]
+    assert [parent for chunk in chunks for parent in chunk.entries] == written
+    assert [len(chunk.entries) for chunk in chunks[:2]] == [3, 4]
+    assert [len(chunk.entries) for chunk in chunks[-2:]] == [4, 2]
+    assert chunks[-1].entries == [0x200, 0x300] and chunks[-1].completed_by == -1
+    assert binner.frames[0].trailer == (32 << 32) | ((len(parents) & 0xFFFF) << 16) | 1
+
+
 # ---------------------------------------------------------------------------
 # Trailers
 # ---------------------------------------------------------------------------
