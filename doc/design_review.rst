@@ -13,104 +13,129 @@ The plan of Pukekohe-FRB was reviewed before design work by reviewers who had on
 They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case.
 The plan was then fixed, and a second review of the fixed plan found three more faults.
 Findings R1 to R10 come from the first review and S1 to S3 from the second.
+Entry A1 records a change of the architecture that was made after the reviews, during the design, with the failing case that it prevents.
 
 Severity is high when the block would produce wrong lists or miss a locked target, medium when a target or a budget is at risk, and low when behaviour at the ports was left unstated.
-The covering column names the testbench runs of the Pukekohe-FRB Specification, section 15.1, or the check that covers the fault.
+The last column gives the state of each fix and names the testbench runs of the Pukekohe-FRB Specification, section 15.1, or the check that covers it.
+At the time of writing every bench run passes, the workload run measures 5.000 insertions a cycle and the latency run 12 cycles.
 
 The first review also recomputed and found sound the ring snapping and nesting, the skip rectangle and holes, slot numbering, the capacity of a bank at 4, 5 and 6 banks, the word widths, the bin-state update path at SS, the lane's arithmetic, wire delay, the port budgets, the pin counts, scan shift and the Vt mix.
 
 2. Findings
 ===========
 
-The table lists every finding with its fix and the run that covers it.
+The table lists every finding with its fix and its state.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 32 15
+   :widths: 5 38 8 32 17
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covering test or run
+     - State and coverage
    * - R1
      - A run of more than ``NUM_BANKS`` bins puts local indices 0 and 1, which share a state word, into one bank on consecutive cycles.
        The second insertion reads the word in the cycle in which the first writes half of it, and gets undefined data, because forwarding was per bin.
        Four one-bin primitives into one bin lose entries 0 and 1 the same way on the tail word.
      - High
-     - The insertion ahead forwards its whole merged state word, matched on the word address, and its whole tail word, and the bin is selected after the forwarding multiplexer.
-       Both sweeps read through the same path.
+     - The insertion ahead forwards its whole merged state word, matched on the word address, and its whole tail word, and the bin is selected together with the forwarding.
+       The end-of-frame sweep reads through the same path.
        The register-file model returns unknown data on such a read.
-     - forward, random (seeds 1 and 2)
+     - Fixed.
+       Covered by forward and random (seeds 1 and 2).
    * - R2
      - After reset or an end-of-frame sweep a bin holds parent 0 with count 0.
        A first primitive with parent 0 matches it and is dropped from every bin.
      - High
      - An insertion is dropped only when the count is not 0 and the parents are equal.
-     - parent0
+     - Fixed.
+       Covered by parent0.
    * - R3
      - Lanes fed from one run at a time reach 3.5 insertions a cycle on a stream of seven-bin primitives and 3.0 on six-bin runs.
        Only runs of a multiple of ``NUM_BANKS`` bins reach the target.
      - High
      - The expander packs the in-order stream of bins, ``NUM_BANKS`` a cycle, across run, row, ring and primitive boundaries.
        The issue stage sends the longest in-order prefix whose banks all differ.
-     - workload
+     - Fixed.
+       Covered by workload (5.000 insertions a cycle).
    * - R4
      - With the chunk port held not ready across an end of frame, a configuration accepted right after the sweep lets chunks of the next frame leave bank 0 before the old frame's chunks in banks 3 and 4 and before its trailer.
        A configuration accepted right after the end-of-frame packet rewrites descriptors that the frame still reads.
      - High
      - ``prim_ready`` is low from the end-of-frame packet until the trailer has been taken, and during the next build.
-     - frames
+     - Fixed.
+       Covered by frames.
    * - R5
      - With no skid buffer behind ``chunk_ready``, a one-cycle low loses a beat in flight.
        Popping only on registered space instead caps the gather at one chunk a cycle and the block at 4.0 insertions a cycle.
      - High
-     - A two-beat skid buffer stands before the output register, and ``chunk_ready`` is registered before it reaches the gather.
-     - stalls, workload
+     - A two-beat skid buffer stands before the output register.
+       A beat enters the gather station only when the station, the skid buffer and the output register hold two beats or fewer, counted from registers, so ``chunk_ready`` reaches only the output register and the skid buffer.
+     - Fixed.
+       Covered by stalls and workload.
    * - R6
      - The sizing rule may set ``NUM_BANKS`` to 4, which gives at most 4.0 insertions a cycle against a goal of 5.0.
      - Medium
-     - The goal is one insertion per bank per cycle, which is the requirement's rule for the bank count, and 5.0 at the planned 5 banks.
+     - The goal is one insertion per bank per cycle, which is the requirement's rule for the bank count, and 5.0 at 5 banks.
        The outline follows the chosen count at RTL freeze.
-     - workload, sign-off goal ``insertions_per_bank_cycle``
+     - Fixed, ``NUM_BANKS`` is 5.
+       Covered by workload and the sign-off goal ``insertions_per_bank_cycle``.
    * - R7
      - The latency table covered only a chunk completed by a primitive's first group.
        A one-bin column over four rows completed its chunk in the fourth group, which was taken at edge 14.
      - Medium
      - The bound applies to every insertion that never waits.
        With packing, a primitive of at most ``NUM_BANKS`` bins in different banks issues in one cycle whatever its shape.
-     - latency
+     - Fixed.
+       Covered by latency (12 cycles).
    * - R8
      - Three banks in the eastern half of the north row left 6.5 um channels, 2.5 um of cell rows after halos, with 420 macro pins on one channel between two macros.
      - Medium
      - The rows are split as two SRAMs and banks 0 to 2 in the north and three SRAMs and banks 3 and 4 in the south, with channels of at least 12 um and at most two macros a channel.
-     - floorplan check of macros and channels, congestion at global routing
+     - Fixed, with channels of 17.280 um in the north row and 22.464 um in the south row (Run 03 Placement at 937.5 ps).
+       Covered by the floorplan check of channels in the flow.
    * - R9
      - The grid was planned for 75 mW of macros, but sign-off adds the stated 4 mW and 3 mW to the clock-edge power of the macros' Liberty, about 175 mW in all.
      - Medium
      - The grid is sized for the figure that sign-off computes, and the macros' clocks are gated when idle.
-     - early drop estimate on the floorplan, sign-off power and IR drop on the first routed layout
+     - Fixed in the grid.
+       The flow's drop estimate at placement gives 1.10% on VDD and 1.38% on VSS at SS (Run 03 Placement at 937.5 ps).
+       Sign-off's IR-drop check has not been run yet.
    * - R10
      - With a register tree on the reset, the ports keep accepting in the first cycles after ``rst_n`` falls while part of the logic is already in reset.
      - Low
      - Every branch of the reset tree has the same depth d = 3, and the Pukekohe-FRB Interface Specification, section 8, states d, the minimum length of 5 edges and the ports' behaviour in those cycles.
-     - reset, four-state reset simulation
+     - Fixed.
+       Covered by reset and the four-state reset simulation.
    * - S1
      - Large primitives complete five chunks a cycle while the port takes two, so five insertions a cycle are not sustained.
        On four whole-screen primitives with equal counts, the fourth completes a chunk in every bin.
      - High
      - The phase rule: an insertion writes entry position (count + slot) mod 4, so the first chunk of a bin holds 4 - (slot mod 4) entries.
        On equal counts at most two of five consecutive slots then complete a chunk.
-     - workload, which includes whole-screen primitives
+     - Fixed by the phase rule.
+       Covered by workload, which includes whole-screen primitives, and by frames, which has four whole-screen primitives on equal counts.
    * - S2
      - A configuration without a preceding end of frame rewrote descriptors in use, and it was left open whether an end of frame after a reset returns a trailer.
      - High
      - The outcome of every packet type in every state is specified in the Pukekohe-FRB Interface Specification, section 6.2.
        A configuration in a frame ends it as an end of frame would, and every end of frame returns a trailer.
-     - frames
+     - Fixed in the Pukekohe-FRB Interface Specification, section 6.2.
+       Covered by frames and reset.
    * - S3
      - Timing is signed off with the reserved M7 tracks empty, although GPU buses run on them in the chip.
      - Medium
-     - Planned: clock nets are routed below M7, and the routed block is extracted with grounded full-height wires on every reserved track, with setup and hold closed on that extraction.
-       It is not built yet, because the layout is not routed yet.
-     - first routed run
+     - Clock nets are routed on M2 to M6, below M7, and the routed block is extracted with grounded full-height wires on every reserved track, with setup and hold closed on that extraction.
+     - Not built yet, because the layout has not been routed at the time of writing.
+       The clock layers are set in the flow, and the timing check is planned.
+   * - A1
+     - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
+       Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).
+     - Medium
+     - The expander takes two pipeline stages, the row stage and the packer, so the pipeline has 12 edges against the plan's 11.
+       The row stage queues primitives already decoded, and the lane finishes the descriptor address and the column from pieces that the packer registers.
+       The latency bound of 13 still holds, with one spare cycle.
+     - Built, and setup met at placement with 32.4 ps to spare (Run 03 Placement at 937.5 ps).
+       Covered by latency (12 cycles).

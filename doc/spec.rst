@@ -23,36 +23,60 @@ An end-of-frame packet flushes the partial chunks and returns a trailer word.
 
 The ports, packet and chunk formats, ring geometry, slot numbering, bin-list rules, frame states, reset behaviour and ordering rules are specified in the Pukekohe-FRB Interface Specification.
 This document describes how the block implements them and how it is laid out, verified and signed off.
+Figures that a run has measured name the run record that holds them, and figures that no run has measured yet are marked as estimates.
 
 1.2 Hierarchy and size
 ----------------------
 
 The design is one flat level named ``frb`` with the top module ``frb_top``.
-At about 50,000 standard cells a hardened sub-partition would add views, budgets and a second sign-off run without shortening any run, so none is planned.
+At about 50,000 standard cells a hardened sub-partition would add views, budgets and a second sign-off run without shortening any run, so none is used.
 Timing across a hierarchy boundary therefore does not arise, and the IR-drop limit is not divided between levels.
 
-The sizing parameter ``NUM_BANKS`` is the number of expander lanes and of list banks.
-It is planned at 5.
-After the first synthesis it may be set to 4, 5 or 6, whichever gives the cell count nearest 50,000.
-Each bank adds four SRAM macros and one insertion per cycle, and the throughput goal is stated per bank, so the choice does not weaken it.
+The sizing parameter ``NUM_BANKS`` is the number of expander lanes and of list banks, and it is set to 5.
+Each bank adds four SRAM macros and one insertion per cycle, and the throughput goal is stated per bank, so the count does not weaken it.
+The first synthesis of the whole design gave 49,538 standard cells at 5 banks, within 1% of 50,000, and 4 or 6 banks move the count by roughly one bank's share (Run 01 First Synthesis and Sizing).
+The value was chosen at that point and is kept.
+
+The expander was then restructured for timing (Run 02 First Placement), and the committed RTL is smaller.
+The table gives its synthesized size at each allowed bank count (Run 01 First Synthesis and Sizing).
+
+=========  ===============  ==========  ==========  ========
+Banks      Standard cells   Flip-flops  Cell area   Macros
+=========  ===============  ==========  ==========  ========
+4          33,623           11,619      5,838 um2   16
+5          40,819           13,546      7,008 um2   20
+6          46,411           15,484      8,104 um2   24
+=========  ===============  ==========  ==========  ========
+
+Placement adds port buffers, repair buffers and the scan-enable tree, and the placed design holds 44,442 standard cells without taps before the clock tree and hold repair (Run 03 Placement at 937.5 ps).
+On the committed RTL, 6 banks would come nearer 50,000 cells (46,411 at synthesis) with 24 macros against the block's 20.
+The bank count was set once, at the first synthesis of the whole design, and the later restructuring of the expander did not change it.
+The cell count is recorded as it is, and the design was neither padded nor cut to move it.
 Every figure in this document is for ``NUM_BANKS`` = 5 unless a formula is given.
 
 1.3 Main figures
 ----------------
 
-The table lists the block's main figures at the planned size.
+The table lists the block's main figures and where each comes from.
 
-=================================  ==========================================  =========
-Figure                             Value                                       Status
-=================================  ==========================================  =========
-Clock                              1.0667 GHz (937.5 ps), one domain           target
-Sustained insertions               5 per cycle (5.3 G/s), one per bank         target
-Latency of an insertion            12 cycles, limit 13                         planned
-Standard cells                     about 50,000                                estimate
-SRAM macros                        20                                          planned
-Core                               about 216 x 135 um at 52% utilization       planned
-Macro power as signed off          about 175 mW                                estimate
-=================================  ==========================================  =========
+=================================  ==============================================  ==============================
+Figure                             Value                                           Source
+=================================  ==============================================  ==============================
+Clock                              1.0667 GHz (937.5 ps), one domain               target, met at placement with
+                                                                                   +32.4 ps (Run 03)
+Sustained insertions               5.000 per cycle (5.3 G/s), one per bank         workload run
+Latency of an insertion            12 cycles, limit 13                             latency run
+Standard cells                     40,819 synthesized, 44,442 placed without       Run 01, Run 03
+                                   taps before the clock tree
+Flip-flops                         13,546                                          Run 03
+SRAM macros                        20                                              Run 03
+Core                               212.976 x 133.110 um, 51.97% utilization at     Run 03
+                                   the start and 57% after placement
+Die                                217.296 x 135.810 um                            Run 03
+Macro power as signed off          about 175 mW                                    estimate
+=================================  ==============================================  ==============================
+
+Run 01 is the record First Synthesis and Sizing and Run 03 the record Placement at 937.5 ps, and the bench runs are those of section 15.1.
 
 2. Clock, reset and modes
 =========================
@@ -105,21 +129,24 @@ Ports                                   Edge     Input        Output
 The chunk port has the largest budget outside the block because the list writer sits across the GPU.
 In shift mode every port has 1.5 ns of input or output delay.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
-``prim_ready`` and ``chunk_valid`` come straight from registers, and ``prim_valid`` and ``chunk_ready`` end at registers, so no combinational path runs from an input port to an output port.
+``prim_ready`` and ``chunk_valid`` come straight from registers, and ``prim_valid`` and ``chunk_ready`` end at registers and clock-gate enables, so no combinational path runs from an input port to an output port.
 
 2.4 Reset
 ---------
 
 ``rst_n`` is active low and synchronous to ``clk``.
 The GPU's reset sequencer delivers it already synchronized, so the block has no reset synchronizer and no asynchronous reset, which also suits the kit's scan flip-flops.
-The reset passes through a register tree of three levels (a root register, region registers and leaf registers), with the same depth on every branch.
-Every reset register of the design takes its reset from a leaf, so every one of them, the port handshakes included, enters and leaves reset at the same edge, d = 3 edges after ``rst_n`` is sampled.
-The minimum assertion is d + 2 = 5 edges, and the behaviour of the ports in the three edges before reset takes effect is given in the Pukekohe-FRB Interface Specification, section 8.
+The reset passes through a register tree of three levels in ``frb_reset_tree``: a root register, 3 region registers and 11 leaf registers.
+There is one leaf for each unit (the input port, the frame control, the descriptor builder, the ring tester, the dispatch, each of the five banks and the gather), and the leaves are spread over the regions in that order.
+Every reset register of the design takes its reset from a leaf, so every one of them, the port handshakes included, enters and leaves reset at the same edge.
+If ``rst_n`` is first sampled low at edge t, reset takes effect at edge t + 3, so d = 3.
+The minimum assertion is d + 2 = 5 edges, and the behaviour of the ports at edges t to t + 3 is given in the Pukekohe-FRB Interface Specification, section 8.
 
-Only control registers are reset (valid bits, pointers, counters and states).
+Only control registers are reset (valid bits, pointers, counters and states), together with ``chunk_data``, which is cleared whenever ``chunk_valid`` is low.
 Datapath registers are not, since nothing reads them before a valid bit marks them written.
 SRAM contents survive reset.
-After reset each bank clears its bin state in a sweep of its 128 state words, and ``prim_ready`` stays low until every bank has finished.
+After reset each bank clears its bin state in a sweep of its 128 state words and then reports ready.
+The input port registers the AND of the banks' ready flags and drives ``prim_ready`` from a second register, so ``prim_ready`` rises 2 edges after the last bank reports its clear sweep done.
 
 3. Units and pipeline
 =====================
@@ -134,15 +161,17 @@ Module                     Function
 =========================  ===========================================================================
 ``frb_top``                connects the units and the ports
 ``frb_reset_tree``         three-level reset register tree
-``frb_input_port``         packet queue of two to four entries with a registered ``prim_ready``
+``frb_input_port``         two-entry packet queue with a registered ``prim_ready``
 ``frb_frame_ctrl``         frame states, packet routing, primitive counts and the trailer
 ``frb_desc_builder``       ring rectangles, slot counting and descriptor writes from a configuration
 ``frb_ring_tester``        bin ranges and skip rectangles of a primitive in every ring
 ``frb_dispatch``           the expander, the lanes, the issue stage and the crossbar
-``frb_expander``           row stage, run queue and packer
+``frb_expander``           the row stage and the packer
+``frb_row_stage``          primitive queue and row runs
+``frb_packer``             run queue and packing of bins onto the lanes
 ``frb_lane``               descriptor lookup and slot arithmetic of one lane
 ``frb_issue``              bin queue and the issue rule
-``frb_crossbar``           steering of issued bins to banks, with the centre station
+``frb_crossbar``           steering of issued bins to banks, with the station register
 ``frb_bank``               bin state, tail chunks, forwarding, sweeps and the chunk queue of one bank
 ``frb_gather``             chunk gather, skid buffer, output register and trailer insertion
 ``frb_sram_sp256x64``      wrapper of the descriptor SRAM
@@ -151,7 +180,7 @@ Module                     Function
 =========================  ===========================================================================
 
 No ready signal passes combinationally from one unit to another.
-Every stall is raised from a registered almost-full flag, and the unit that raises it keeps room for everything that is already in flight.
+Every stall is raised from a registered almost-full flag or from a register count, and the unit that raises it keeps room for everything that is already in flight.
 
 3.2 Pipeline
 ------------
@@ -164,12 +193,13 @@ Edge    Unit                Register at that edge
 ======  ==================  ==============================================================
 0       input port          accepted packet
 1       ring tester         bin ranges and skip rectangles of the three rings
-2       expander            up to ``NUM_BANKS`` row runs written into the run queue
-3       expander            packed group, one bin a lane
-4       lane                descriptor SRAM read address
-5       lane                slot, bank and local index, into the issue queue
+2       row stage           up to ``NUM_BANKS`` row runs written into the run queue
+3       packer              packed group, one bin a lane, as a row address with a small
+                            offset and the pieces of the column
+4       lane                descriptor SRAM read address and the finished column
+5       lane                slot, bank and local index, ahead of the issue queue
 6       issue               longest in-order prefix whose banks all differ
-7       crossbar            centre station, at most one insertion per bank
+7       crossbar            station, at most one insertion per bank
 8       bank                bank input register, state and tail SRAM read address
 9       bank                state and tail written, completed chunk into the chunk queue
 10      gather              gather station, up to two chunk words
@@ -177,65 +207,92 @@ Edge    Unit                Register at that edge
 12      list writer         beat taken
 ======  ==================  ==============================================================
 
-Every queue on this path is written at the edge shown and has no bypass.
-When a queue is empty, the entry written at its edge is seen by the next stage's logic in the following cycle, so the queue's storage is the stage register.
+No queue on this path adds a cycle to an insertion that never waits.
+The run queue is written at edge 2 and read by the packer in the next cycle, so its storage is the stage register.
+The row stage reads the ring tester's register directly while its primitive queue is empty, and the issue stage reads the lanes' registers directly while its bin queue holds fewer bins than it can send.
+A chunk goes straight into the head register of an empty chunk queue.
 
 3.3 Latency
 -----------
 
 The latency limit is 13 cycles from the accepting edge to the edge at which the chunk port takes a chunk that the insertion completes.
-The pipeline of section 3.2 takes the chunk at edge 12, which leaves one spare cycle.
-The spare cycle is kept for one pipeline station on the crossbar or on the gather, should placement show that either bus cannot cross its distance in one cycle.
-The descriptor broadcast runs only while the block is building, so stations on it cost no latency, only building cycles within the limit of 240.
+The pipeline of section 3.2 takes the chunk at edge 12, which leaves one spare cycle, and the latency run measures 12 cycles.
+The spare cycle is kept for one pipeline station on the crossbar or on the gather, should the routed layout show that either bus cannot cross its distance in one cycle.
+Placement met setup without it (Run 03 Placement at 937.5 ps).
+The descriptor broadcast runs only while the block is building, so stations on it cost no latency, only building cycles within the limit of 240 (section 8).
 
 The expander takes two of the twelve edges, as a row stage and a packer with a run queue between them.
 The row stage finds the next ``NUM_BANKS`` rows of up to two primitives across the three rings and cuts each row at the skip rectangle.
-The packer forms prefix sums of the queued run lengths and selects a run and a column for every lane.
-Each of these is a chain of ``NUM_BANKS`` additions followed by wide multiplexers, and the two together are estimated not to fit one cycle at SS.
-The run queue also separates their rates: a long run keeps the packer busy for several cycles while the row stage fetches ahead, and short rows are supplied ``NUM_BANKS`` a cycle.
+The packer forms prefix sums of the queued run lengths and selects a run and a column piece for every lane.
+Each of these is a chain of ``NUM_BANKS`` additions followed by wide multiplexers, and they cannot share one cycle at SS.
+The first placement, with both stages already separate, missed setup by 111 ps on the path from the row stage's queue read into the run queue (Run 02 First Placement).
+The row stage now queues primitives already decoded, and the lane finishes the descriptor address and the column, which moved enough logic out of both stages.
+After that change the worst path runs from the packer's bin-step register through the lane's column adder into the lane's column register, with 32.4 ps to spare (Run 03 Placement at 937.5 ps).
+The run queue also separates the two rates: a long run keeps the packer busy for several cycles while the row stage fetches ahead, and short rows are supplied ``NUM_BANKS`` a cycle.
 
 4. Expander and issue
 =====================
 
-4.1 Row stage and run queue
----------------------------
+4.1 Row stage
+-------------
 
 The ring tester hands the expander one tested primitive per cycle at most, with a bin range and a skip rectangle for each ring.
 The rows of a primitive are the rows of the outer ring's range, then those of the middle ring's range, then those of the inner ring's range.
 A ring whose range is empty contributes no row.
 
-Each cycle the row stage emits up to ``NUM_BANKS`` rows, and when the current primitive ends within the cycle it continues with the next one, so at most two primitives share a cycle.
-A row is emitted as one run: its ring, row, first column, length and parent, and a gap where the row crosses the skip rectangle.
-A row that the skip rectangle covers completely is not emitted.
+The row stage decodes each tested primitive on arrival, into the row count, skip rows, descriptor addresses, first column, run lengths and gap of each ring, and writes it into a primitive queue of 8 entries.
+The expander's almost-full flag ``exp_afull`` is registered and rises when 5 or more primitives will be held.
+The frame control pops nothing while the flag is high, so after it rises at most the primitive in the ring tester's register still arrives, and the level keeps room for 3.
+The row stage reads the queue's first two entries through two read pointers, the second kept one ahead of the first, so that both selects are indexed straight from registers.
+A function call inside the select index was miscompiled by the simulator's coverage build, as the record Testbench Coverage Build describes, and the second pointer avoids it.
+
+The row stage works on a current primitive and the next one.
+Each cycle it emits up to ``NUM_BANKS`` rows, and when the current primitive ends within the cycle it continues with the next one, so at most two primitives share a cycle.
+The rows taken in a cycle are subtracted from the current primitive in the following cycle, which keeps the subtraction off the row selection path.
+A row is emitted as one run: its descriptor address as the ring's address plus a row offset of 0 to ``NUM_BANKS`` - 1, its first column, its length and parent, and a gap where the row crosses the skip rectangle.
+A row that the skip rectangle covers completely is not emitted, and the rows after it take the descriptor address past the skip rows.
 An end-of-frame item becomes a marker run of length 0, which travels in order behind the last runs of the frame.
+Runs are written only when the run queue has room for ``NUM_BANKS`` of them.
 
-The run queue is a shift-register queue that takes up to ``NUM_BANKS`` runs and gives up to ``NUM_BANKS`` runs a cycle.
+4.2 Run queue and packer
+------------------------
 
-4.2 Packer
-----------
+The run queue holds 15 runs in 3 rows of ``NUM_BANKS`` columns, and run position p lies in column p mod ``NUM_BANKS``.
+It takes up to ``NUM_BANKS`` runs a cycle when 10 or fewer are held, counted before the cycle's pops, and gives up to ``NUM_BANKS`` runs a cycle to the packer.
 
 Each cycle the packer fills lanes 0 to ``NUM_BANKS`` - 1 with the next ``NUM_BANKS`` bins of the queued runs, in order, across run, row, ring and primitive boundaries.
+It keeps the head run's progress (the bins already sent and the bins remaining) in registers, so a run longer than ``NUM_BANKS`` is spread over several cycles.
 A lane that gets no bin is marked invalid.
-The end-of-frame marker leaves as a flag of the group that holds the frame's last bins, or of an empty group.
+The end-of-frame marker leaves as a flag of the group that holds the frame's last bins, or of an empty group, and no run behind the marker joins its group.
+
+The packer's register at edge 3 carries, for each lane, the row address and row offset, the run's first column, the bin offset and step within the run, the gap start and gap width, and the parent.
+The lane completes the descriptor address and the column from these pieces (section 5.2).
+The packer sends nothing while the issue stage's almost-full flag is high.
 
 Because the packer crosses run boundaries, a tall primitive one bin wide still fills every lane, and so does a stream of seven-bin primitives.
 As long as runs are queued, the packer delivers ``NUM_BANKS`` bins every cycle, and the row stage keeps up with ``NUM_BANKS`` rows a cycle across two primitives.
-A bubble in either shows in the workload run of section 15.1.
+The workload run of section 15.1 measures 5.000 insertions a cycle, so neither stage leaves a bubble on that stream.
 
 4.3 Issue and crossbar
 ----------------------
 
-The issue stage holds the lanes' bins in an in-order queue.
-Each cycle it sends the longest prefix of the waiting bins, up to ``NUM_BANKS``, in which no two bins fall in the same bank, and keeps the rest for the next cycle.
-It sends nothing while any bank's almost-full flag is high.
+The lane bins of edge 5 enter a bin queue of 5 groups (25 bins), in which bin position p lies in column p mod ``NUM_BANKS``.
+Each cycle the issue stage considers the queued bins followed by the lanes' bins of the cycle, and sends the longest prefix of them, up to ``NUM_BANKS``, in which no two bins fall in the same bank.
+Every lane bin is written into the queue, and the read position passes over the bins that were issued straight from the lanes, so that the queue writes do not wait for the issue decision.
+The issue stage sends nothing while any bank's almost-full flag is high.
 A bank therefore never takes two insertions in one cycle, and the insertions reach each bank in acceptance order.
+
+The issue stage raises its own almost-full flag, registered, when more than ``NUM_BANKS`` bins will be held.
+After the last edge with ``NUM_BANKS`` or fewer bins held, at most four groups arrive, the one leaving the lanes and the three in the packer's and the lanes' registers, so the queue cannot overflow.
+The level of one group lets bank conflicts settle without a stall.
 
 Consecutive slots fall in consecutive banks, so a group of up to ``NUM_BANKS`` consecutive slots always issues in one cycle.
 A group splits only where a run boundary brings two bins of one bank together.
 
 The crossbar steers each issued bin to its bank without arbitration, since the issue rule leaves at most one bin per bank.
-Its station register stands at the centre of the die, halfway between the lanes in the west and the banks in the east.
-The end-of-frame marker is issued alone, one cycle after the frame's last insertion, as a pulse to every bank.
+Its station register stands between the lanes in the west and the banks in the east, so each crossbar bit crosses only part of the die in one cycle.
+The end-of-frame marker follows the lanes through two registers and waits in the issue stage until the bin queue and the lanes have drained.
+It is then issued alone, at the earliest one cycle after the frame's last insertion, as a pulse to every bank through the crossbar station.
 
 5. Lanes
 ========
@@ -262,10 +319,17 @@ Bits        Field            Meaning
 63:32       reserved         0
 ==========  ===============  ================================================================
 
-5.2 Slot arithmetic
+5.2 Address and column
+----------------------
+
+In the cycle from edge 3 to edge 4 the lane adds the row offset to the row address, which the descriptor SRAM captures at edge 4.
+In the same cycle it forms the bin's column as the run's first column plus the bin offset and step, plus the gap width when the bin lies at or past the gap start, and registers the column at edge 4 beside the SRAM read.
+Run 03 Placement at 937.5 ps shows this column adder on the block's worst path, with 32.4 ps to spare.
+
+5.3 Slot arithmetic
 -------------------
 
-A lane reads the descriptor of its bin's ring and row and computes the bin's offset within the row's listed bins:
+In the cycle from edge 4 to edge 5 the lane takes the descriptor from the SRAM's read data and computes the bin's offset within the row's listed bins:
 
 .. code-block:: text
 
@@ -276,8 +340,8 @@ A lane reads the descriptor of its bin's ring and row and computes the bin's off
 
 Since the slot is ``base_div * NUM_BANKS + base_mod + offset``, its bank and local index follow from ``sum`` alone, and the lane never forms the 10-bit slot.
 The sum fits 8 bits.
-A row has at most 128 bin columns (a screen of 32 bins of 128 pixels, in 32-pixel bins), so the offset is at most 127, and ``base_mod`` is at most 5, so the sum is at most 132.
-The lane thus divides only an 8-bit number by a constant, which fits the cycle after the SRAM read.
+A row has at most 128 bin columns (a screen of 32 bins of 128 pixels, in 32-pixel bins), so the offset is at most 127, and ``base_mod`` is below ``NUM_BANKS``, so at most 5, and the sum is at most 132.
+The lane thus divides only an 8-bit number by a constant, which fits the cycle after the SRAM read, with 42 ps to spare at placement (Run 03 Placement at 937.5 ps).
 The local index fits 8 bits because a frame has at most 1,024 slots and ``NUM_BANKS`` is at least 4.
 
 6. Banks
@@ -288,25 +352,41 @@ The local index fits 8 bits because a frame has at most 1,024 slots and ``NUM_BA
 
 A bank serves 256 local indices with three register-file macros.
 The state macro holds two bins a word, addressed by ``index[7:1]``.
-The bin with ``index[0]`` = 0 is in bits 31 to 0 and the bin with ``index[0]`` = 1 in bits 63 to 32.
-Each half holds the fill count in its upper 16 bits and the last parent in its lower 16 bits.
+The table gives the layout of a state word.
+
+==========  ==========================================================
+Bits        Field
+==========  ==========================================================
+15:0        last parent of the bin with ``index[0]`` = 0
+31:16       fill count of the bin with ``index[0]`` = 0
+47:32       last parent of the bin with ``index[0]`` = 1
+63:48       fill count of the bin with ``index[0]`` = 1
+==========  ==========================================================
+
 The two tail macros hold one bin's tail chunk a word, the even indices in the first and the odd indices in the second, both addressed by ``index[7:1]``.
 Entry position p of a tail word is in bits 16p + 15 to 16p.
 
 6.2 Update
 ----------
 
-At edge 8 the bank input register takes the insertion (index and parent), and the state macro and the bin's tail macro capture the read address.
-In the next cycle the read data passes the forwarding multiplexer of section 6.3, the bin's half of the state word is selected, and the drop test of section 6.4 is made.
+At edge 8 the bank input register takes the insertion (index, parent and phase), and the state macro and the bin's tail macro capture the read address.
+In the next cycle the read data passes the forwarding and bin select of section 6.3, and the drop test of section 6.4 is made.
 An insertion that is not dropped writes its parent into entry position ``(count + phase) mod 4`` of the tail word and increments the count, through bit masks that write only the bin's 32 state bits and the entry's 16 tail bits.
+The count steps from 65,535 to 4 rather than to 0, so that the drop test and the first-chunk test stay right in a bin that takes more than 65,535 insertions.
 Both writes take place at edge 9, together with the merged words into the forwarding registers.
+
+A dropped insertion is not removed from the write path, which keeps the drop decision off the write enables.
+It rewrites the bin's state half unchanged, since its parent equals the last parent and its count is kept.
+It also writes its parent into the next free entry of the tail word, which no chunk carries before a later insertion overwrites it.
 
 When the position written is 3, the chunk is complete.
 Its entries run from position ``start`` to 3, where ``start`` is the phase for the bin's first chunk (count before the insertion plus phase below 4) and 0 otherwise.
 The chunk word carries ``4 - start`` entries, moved down to entry fields 0 upward, the slot ``index * NUM_BANKS + bank``, kind list chunk and the occupied bit, and it enters the bank's chunk queue at edge 9.
+Both forms of the entries, for a first and for a later chunk, are built ahead of the late first-chunk select.
 
 The state read, the update and the write take one cycle, so one bin can take an insertion in every cycle.
-The macros' read enables are raised only for a valid insertion or a sweep step, and their clocks are gated when the bank has no access.
+The state macro's read port is enabled for a valid insertion or an end-of-frame sweep step, and only the bin's own tail macro is read.
+Each port of each macro has its own clock gate, enabled by that port's access.
 
 6.3 Forwarding
 --------------
@@ -314,8 +394,9 @@ The macros' read enables are raised only for a valid insertion or a sweep step, 
 The register file's read data is undefined for the whole word when the same edge writes any part of that word.
 Two insertions on consecutive cycles into one bin, or into the two bins of one state word, meet this case.
 The insertion ahead therefore forwards its whole merged 64-bit state word, matched on the word address, and its whole merged tail word, matched on the bin.
-The bin's half is selected after the forwarding multiplexer, so a write to the other bin of the word is carried over unchanged.
-Both sweeps read through the same forwarding.
+The match is made one cycle early, against the operation about to enter the bank input register, and is registered as one-hot selects.
+The selects merge the forwarding and the bin select into one AND-OR level, so a write to the other bin of the word is carried over unchanged.
+The end-of-frame sweep reads through the same forwarding, and a sweep step forwards its state word but never a tail word, since a sweep writes no tail.
 The register file's simulation model returns unknown data for such a read, so a missing forward fails the testbench.
 
 6.4 Drop rule
@@ -323,7 +404,8 @@ The register file's simulation model returns unknown data for such a read, so a 
 
 An insertion is dropped when the bin's count is not 0 and its parent equals the bin's last parent.
 Both conditions are needed because a cleared bin holds parent 0 with count 0, and a first primitive with parent 0 would otherwise be dropped from every bin.
-The compare and the increment are computed in parallel from the forwarded state, and the write masks are prepared from the bank input register, to keep the update path short.
+The compare and the increment are computed in parallel from the forwarded state.
+The state write mask comes from the bank input register alone, and the tail write mask from the entry position, which needs only the two low bits of the count.
 
 6.5 Phase rule
 --------------
@@ -340,9 +422,9 @@ The average is 1.25 chunks a cycle at five insertions a cycle, well within the p
 6.6 Timing budget of the update
 -------------------------------
 
-The update from edge 8 to edge 9 is the critical path of the block.
-It runs from the macro's clock to its read data, through the word select, the forwarding multiplexer, the 16-bit compare and increment and the write mask, to the macro's write setup.
-It cannot be split without losing back-to-back insertions into one bin, so the bank's update logic is placed at its macros' pin edges.
+The update from edge 8 to edge 9 is the path that cannot be split.
+It runs from the macro's clock to its read data, through the forwarding and bin select, the 16-bit compare and increment and the write mask, to the macro's write setup.
+Splitting it would lose back-to-back insertions into one bin, so the bank's update logic is placed at its macros' pin edges.
 
 The kit provides only typical timing for the macros, with a flat table, so their figures are derated by 10% at SS.
 The cells are derated by 5%.
@@ -357,24 +439,27 @@ Macro clock to output, 218 typical plus 10%       - 239.8
 Macro write setup, 50 typical plus 10%            - 55.0
 Left for cells and wires                          614.7
 Cell delay at SS before the 5% derate, / 1.05     585.4
-Estimated cell delay of the path                  about 460
-Margin for wires and skew                         about 125
+Update logic in the bank's trial synthesis        about 440
+Margin for wires and skew                         about 145
 ================================================  ===========
 
+A trial synthesis of the bank alone closed at a clock of 760 ps, and in it the update logic from the macro's read data to its write pins fits in about 440 ps.
+The figure is an estimate of synthesis with wire models, not of the placed block.
 The launching and capturing clock pins of a bank are leaves of one branch of the register tree (section 12), so the skew term is small and comes out of the margin.
-The logic figure is an estimate of the plan and is replaced by the first synthesis.
 The macros also require 50 ps of hold, which the FF corner checks.
 
 6.7 Sweeps
 ----------
 
 After reset each bank writes zero to its 128 state words, one word per cycle, and then reports ready.
+The clear sweep only writes, so it needs no forwarding.
 
-After the end-of-frame pulse, and after every earlier insertion has been written, each bank visits its 256 bins, one bin per cycle, through the read and forwarding path.
+The end-of-frame pulse starts the end-of-frame sweep, which each bank runs after every earlier insertion has been written, since the pulse follows the frame's last insertion.
+The sweep visits the bank's 256 bins, one bin per cycle, through the read and forwarding path.
 A bin whose count is not 0 and whose next position ``e = (count + phase) mod 4`` is not 0 sends its partial chunk, positions ``start`` to ``e - 1``.
 The bin's state half is then cleared to count 0 and parent 0.
-The sweep pauses while the bank's chunk queue is almost full.
-When a bank has visited every bin it reports its sweep done.
+The sweep pauses while the bank's almost-full flag is high.
+When a bank has visited every bin it pulses its sweep-done flag, one cycle after its last partial chunk has entered the chunk queue, so that the gather's registered empty flag already counts that chunk.
 
 7. Queues, backpressure and gather
 ==================================
@@ -382,38 +467,50 @@ When a bank has visited every bin it reports its sweep done.
 7.1 Backpressure
 ----------------
 
-Stalls travel back through registered almost-full flags, never through a combinational ready.
+Stalls travel back through registered flags and register counts, never through a combinational ready.
 The table lists them.
 
-==================  ===================  ===========================  =============================================
-Flag                From                 To                           Room kept after it rises
-==================  ===================  ===========================  =============================================
-expander full       expander             frame control, input port    three tested primitives
-issue full          issue stage          packer                       the packed groups in flight
-bank almost full    each bank            issue stage                  the chunks of every insertion issued before the
-                                                                      flag reaches the issue stage
-==================  ===================  ===========================  =============================================
+===================  ================  ==================  ==============================  ===========================
+Flag                 From              To                  Rises when                      Room kept after it rises
+===================  ================  ==================  ==============================  ===========================
+``exp_afull``        row stage         frame control       5 or more of 8 primitives       3 tested primitives
+                                                           will be held
+run queue full       packer            row stage           11 or more of 15 runs are       the row stage writes
+                                                           held                            nothing while it is high
+issue almost full    issue stage       packer              more than 5 of 25 bins will     4 groups
+                                                           be held
+``bank_afull``       each bank         issue stage         10 or more of 16 chunks will    6 chunks (section 7.2)
+                                                           be held
+===================  ================  ==================  ==============================  ===========================
 
-The input port drives ``prim_ready`` from a register that follows the fill of its packet queue.
+The input port drives ``prim_ready`` from a register that follows the fill of its two-entry queue, the banks' ready flags and the port's closed state (section 8).
+The dispatch reports ``exp_idle`` to the frame control from a register, so the flag lags the dispatch by one cycle.
 
 7.2 Chunk queues
 ----------------
 
-Each bank has a chunk queue of 16 entries (planned).
-The depth comes from the bank design, which counts the chunks that can still arrive after the bank raises almost full while the port takes none, and the sweep's own chunks.
-The chunk queues hold a large share of the block's flip-flops, so the figure is confirmed at the first synthesis.
+Each bank has a chunk queue of 16 entries, a head register that faces the gather and a ring of 15 entries behind it.
+A chunk goes straight into the head register when the head is free and the ring is empty.
+The bank raises ``bank_afull`` from a register when 10 or more chunks will be held.
+
+The depth follows from the chunks that can still arrive while the port takes none.
+After the last edge at which 9 or fewer chunks are held, at most 3 + L more arrive: one from each of the bank input register, the crossbar station and the issue register, and L from the cycles of the flag's latency, with L = 2.
+The queue then holds at most 14 of its 16 entries, and the level would stay safe for L up to 4.
+The end-of-frame sweep stops as soon as the flag is high, and no insertion is in flight while it runs, so it adds fewer chunks than the insertion path.
 
 7.3 Gather and skid buffer
 --------------------------
 
 The gather takes up to two chunk words a cycle from the heads of the bank queues, at most one per bank, in round-robin order.
 The words pass a gather station and a two-beat skid buffer into the output register at the east edge.
-``chunk_ready`` is registered before it reaches the round-robin logic, and only the output register and the skid buffer see the port's ``chunk_ready`` directly.
-The skid buffer holds the beats that were in flight when ``chunk_ready`` fell, so nothing is lost, and two chunks a cycle leave while ``chunk_ready`` stays high.
+A beat enters the gather station only when the station, the skid buffer and the output register together hold two beats or fewer, counted from their valid registers.
+The round-robin logic therefore never sees ``chunk_ready``, which reaches only the load enables of the output register and the skid buffer and the registers that count their beats.
+The station always moves on, into the output register or the skid buffer, and the skid buffer holds the beats that were in flight when ``chunk_ready`` fell, so nothing is lost.
+With ``chunk_ready`` high the station, the output register and the port move one beat a cycle, so two chunks a cycle leave.
 Without the skid buffer the gather would have to pop only on registered space, which caps it at one chunk a cycle and the block at four insertions a cycle.
 
 Word 1 of a beat is occupied only when word 0 is.
-Unoccupied words and unused fields are zero.
+Unoccupied words and unused fields are zero, and ``chunk_data`` is cleared whenever ``chunk_valid`` is low.
 Within a bin, chunks leave in acceptance order because one bank queue holds them in order.
 Across bins the order is free.
 
@@ -423,16 +520,27 @@ Across bins the order is free.
 The frame states and the outcome of each packet type in each state are given in the Pukekohe-FRB Interface Specification, sections 6.1 and 6.2.
 The frame control implements them as follows.
 
-A configuration packet starts the descriptor builder, which walks the outer, middle and inner rows, one per cycle, writes each row's descriptor into every lane and keeps the running slot count.
-It rejects the configuration when the count passes 1,024.
-A configuration accepted in a frame first ends that frame as an end-of-frame packet would, and then starts building.
+Reserved packets are taken at the port and never enter the input queue.
+In a frame every other packet goes to the ring tester, a primitive as itself and an end-of-frame or configuration packet as an end-of-frame marker.
+In the unconfigured state primitives are counted and dropped at the head of the input queue, and a configuration is taken only when the dispatch is idle.
+``prim_ready`` goes low at the edge that accepts an end-of-frame or configuration packet, and the port stays closed until the frame control releases it.
 
-An end-of-frame packet enters the ring tester behind the frame's last primitive and travels as a marker through the expander and the issue stage.
-The issue stage sends it to every bank one cycle after the frame's last insertion.
-Every bank then sweeps its bins (section 6.7).
-When every bank has reported its sweep done and the gather is empty, the frame control hands the trailer to the gather, which sends it as the next word.
+A configuration packet loads the configuration registers and starts the descriptor builder.
+The builder derives the ring rectangles in 5 setup stages, then walks the outer, middle and inner rows, one per cycle, writes each row's descriptor into every lane and keeps the running slot count.
+It rejects the configuration when the count passes 1,024.
+A build takes at most 233 cycles from the edge that accepts the configuration, or after a frame from the edge at which the trailer is taken, to the first edge at which the port can accept the next packet.
+This is within the 240 cycles of the Pukekohe-FRB Interface Specification, section 6.2, and leaves 7 cycles for stations on the descriptor broadcast.
+A configuration accepted in a frame first ends that frame as an end-of-frame packet would, and the build starts when the trailer has been taken.
+
+An end-of-frame marker enters the ring tester behind the frame's last primitive and travels through the expander and the issue stage.
+The issue stage sends it to every bank once the frame's last insertion has been issued (section 4.3).
+Every bank then sweeps its bins (section 6.7) and pulses its sweep-done flag.
+The frame control collects the pulses, waits three more cycles after the last one, and then offers the trailer to the gather once the gather and the dispatch are empty.
+The wait covers the lag of the gather's registered empty flag behind the last partial chunks.
+The gather sends the trailer as the next beat, alone in word 0.
 ``prim_ready`` rises again only after the beat that holds the trailer has been taken, and after building when a configuration follows.
 A chunk of the next frame therefore cannot pass the trailer, and no descriptor is rewritten while the frame still reads it.
+An end of frame in the unconfigured state has nothing to sweep, and the trailer follows once the gather and the dispatch are empty.
 
 Draining takes at least the 256-cycle sweep.
 When most bins hold a partial chunk, the port's two chunks a cycle set the pace, and draining is estimated at up to about 520 cycles.
@@ -440,7 +548,7 @@ When most bins hold a partial chunk, the port's two chunks a cycle set the pace,
 9. Memories
 ===========
 
-The design places 4 x ``NUM_BANKS`` macros, 20 at the planned size, as the table lists.
+The design places 4 x ``NUM_BANKS`` macros, 20 at 5 banks, as the table lists.
 
 ==========================  =========================  ================  =======  =========================
 Use                         Kit macro                  Size (um)         Count    Wrapper
@@ -453,7 +561,7 @@ Tail chunks, two a bank     ``fakeregfile_128x64``     8.36 x 33.60      10     
 ==========================  =========================  ================  =======  =========================
 
 Every pin of both macros lies on the west edge of the macro on M4, and their obstructions stop at M4, so M5 to M7 route over them.
-Both register-file clocks of a bank are driven by the same gated clock.
+The register-file wrapper gates the read clock and the write clock separately, each by its own port's enable, and the SRAM wrapper gates the clock by the chip enable.
 
 The kit's simulation models have wrong ports or none, so the project has its own, under the macros' names and with the kit's pin names.
 The register-file model writes the bits whose mask bit is 1, and returns unknown data for the whole word when the same edge writes any bit of the word that is read.
@@ -468,42 +576,64 @@ Timing and power through them are therefore estimates, and every report that res
 10.1 Outline
 ------------
 
-The outline is a rectangle with a width-to-height ratio of 1.6 to 1 at 52% starting utilization of cells and macros over the core.
-The table derives it.
+The outline is derived from the synthesized area.
+The core is a whole number of rows and sites with a width-to-height ratio of 1.6 to 1, sized for 52% starting utilization of cells and macros, and the die adds a margin of 5 rows and the matching sites on each side.
+The table gives the derivation for the netlist of Run 03 Placement at 937.5 ps.
 
-=====================================================  =================
-Item                                                   Area (um2)
-=====================================================  =================
-Descriptor SRAMs, 5 x 16.72 x 42.00                    3,511
-Register files, 15 x 8.36 x 33.60                      4,213
-Macros, 20                                             7,725
-Standard cells, about 50,000                           about 7,400
-Cells and macros                                       15,125
-Core at 52% utilization                                29,087
-=====================================================  =================
+=====================================================  =========================
+Item                                                   Value
+=====================================================  =========================
+Descriptor SRAMs, 5 x 16.72 x 42.00 um                 3,511 um2
+Register files, 15 x 8.36 x 33.60 um                   4,213 um2
+Macros, 20                                             7,724.6 um2
+Standard cells as synthesized                          7,007.9 um2
+Cells and macros                                       14,732.5 um2
+Core at 52% utilization                                28,331.7 um2
+Rows of 0.270 um                                       493
+Sites of 0.054 um                                      3,944
+Core                                                   212.976 x 133.110 um
+Margins, west and east / south and north               2.160 um / 1.350 um
+Die                                                    217.296 x 135.810 um
+Starting utilization                                   51.97%
+=====================================================  =========================
 
-At 1.6 to 1, a core of 29,087 um2 is about 216 um wide and 135 um high.
-These figures are planned and are replaced by the cell area of the first synthesis.
-The outline is fixed at RTL freeze and then joins the locked limits.
+The utilization was 57% after placement (Run 03 Placement at 937.5 ps).
+The outline follows the netlist until RTL freeze, is fixed then and joins the locked limits.
+It has not been declared yet.
 
 10.2 Macro rows
 ---------------
 
 Data flows from west to east.
 The macros stand in two rows along the north and south edges, with the lanes' descriptor SRAMs at the west end of each row and the banks' register files east of them.
-The north row holds two SRAMs and banks 0 to 2, and the south row three SRAMs and banks 3 and 4.
-With their channels the rows take about 200 um and 185 um of the 216 um width.
+The north row holds the SRAMs of lanes 0 and 1 and banks 0 to 2, and the south row the SRAMs of lanes 2 to 4 and banks 3 and 4.
+The north row sits flush under the top of the core and the south row on its bottom edge, both on a 2.16 um grid of 8 rows and 45 M4 tracks, so the macros' pins land on tracks.
 
-Every macro pin edge faces a channel at least 12 um wide, and no channel serves more than two macros.
-A channel holds the logic that uses its pins: a lane beside its SRAM, and a bank's update logic between its state macro and its first tail macro.
-The placement scripts find the macros by query, derive their positions from the outline, and state the halos.
+A macro faces east when mirrored and west when unmirrored, and along a row the pin faces alternate east, west, east and so on from the west end.
+Each east face shares the channel east of it with the next west face, and west faces and east faces of neighbours stand back to back, so no channel serves more than two macros.
+A bank is laid out as state, tail 0, tail 1 or as tail 1, tail 0, state, whichever puts its state macro and first tail macro on one channel, and that channel holds the bank's update logic.
+A channel between two descriptor SRAMs serves the logic of both lanes.
+
+The rows span the core width, and the channels share what the macros leave of it on the site grid.
+The table gives the rows as built (Run 03 Placement at 937.5 ps).
+
+=======  ========  ================  ==========  ================
+Row      Macros    Macro width       Channels    Channel width
+=======  ========  ================  ==========  ================
+north    11        108.68 um         6           17.280 um
+south    11        100.32 um         5           22.464 um
+=======  ========  ================  ==========  ================
+
+Every macro pin edge therefore faces a channel at least 12 um wide, the floor that the floorplan script enforces.
+Each macro has a halo of 1.08 um in x and 2.16 um in y, row pieces within a halo are cut, and every remaining row piece holds a tap cell (taps every 25 um).
+The placement scripts find the macros by query, derive their positions from the outline, check that there are 4 x ``NUM_BANKS`` of them, and state the halos.
 
 10.3 Placement of logic
 -----------------------
 
 The logic fills the central band between the macro rows.
-The input port and the ring tester sit at the west edge, followed by the expander, the lanes, the issue stage and the crossbar near the centre, and the banks and the gather at the east edge.
-The crossbar station at the centre halves the distance that each crossbar bit crosses in one cycle.
+Only the macros and the pins are fixed, and placement is timing-driven and routability-driven at a target density of 0.60.
+With the primitive port and the lanes in the west and the banks and the chunk port in the east, the logic is meant to follow the data flow, from the input port and the ring tester at the west edge, through the expander, the lanes, the issue stage and the crossbar, to the banks and the gather at the east edge.
 
 10.4 Pins
 ---------
@@ -513,12 +643,17 @@ The pins are placed as the table lists.
 =======  ===================================================  ======  ==========  ===========================
 Edge     Ports                                                Pins    Layers      Order
 =======  ===================================================  ======  ==========  ===========================
-west     ``prim_valid``, ``prim_data``, ``prim_ready``        98      M4, M6      bit order
-east     ``chunk_valid``, ``chunk_data``, ``chunk_ready``     162     M4, M6      bit order
+west     ``prim_valid``, ``prim_data``, ``prim_ready``        98      M4, M6      bit order, between the
+                                                                                  lanes' SRAMs of both rows
+east     ``chunk_valid``, ``chunk_data``, ``chunk_ready``     162     M4, M6      bit order, over the middle
+                                                                                  80% of the core height
 south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        19      M5          each chain's pins nearest
-         ``scan_out``                                                             its region
+         ``scan_out``                                                             its ends
 north    none                                                 0
 =======  ===================================================  ======  ==========  ===========================
+
+The pins of a column alternate between the two layers.
+``clk``, ``rst_n`` and ``scan_en`` sit at the middle of the south edge.
 
 10.5 Layers and reserved tracks
 -------------------------------
@@ -529,11 +664,11 @@ The use of each metal layer is given in the table.
 Layer    Direction     Use
 =======  ============  ================================================================
 M1       vertical      cell pins and power rails
-M2       horizontal    signals and power rails
-M3       vertical      signals
-M4       horizontal    signals, macro pins, top of the macro obstructions
-M5       vertical      signals and power straps
-M6       horizontal    signals and power straps
+M2       horizontal    signals, clock and power rails
+M3       vertical      signals and clock
+M4       horizontal    signals, clock, macro pins, top of the macro obstructions
+M5       vertical      signals, clock and power straps
+M6       horizontal    signals, clock and power straps
 M7       vertical      signals and power straps on unreserved tracks, GPU buses on
                        reserved tracks
 M8       horizontal    power mesh
@@ -542,13 +677,14 @@ M9       vertical      power mesh and the supply pins
 
 Every third M7 track, track indices 0, 3, 6 and so on counted from the die's west edge, is reserved for GPU buses that cross the block.
 This is one third of the M7 tracks, and it leaves the crossbar, the descriptor broadcast and the gather to compete for M5, M6 and two thirds of M7.
-The flow blocks the reserved tracks before routing, no shape of the block lands on them, and the power connection from M6 to M8 uses only unreserved M7 tracks.
+The floorplan covers each reserved track with a routing obstruction one wire wide over the whole die height, 1,132 of the 3,395 M7 tracks (Run 03 Placement at 937.5 ps).
+No shape of the block lands on them, and the power connection from M6 to M8 uses only unreserved M7 tracks.
 A script of the project checks the routed database for any signal wire on a reserved track.
 
-Clock nets are routed below M7, so a GPU bus on a reserved track couples into no clock net.
+Clock nets are routed on M2 to M6, below M7, so a GPU bus on a reserved track couples into no clock net.
 A timing check on the routed block with grounded full-height wires on every reserved track is planned.
 It extracts the block with those wires in place and closes setup and hold on it.
-It is not built yet, because the layout is not routed yet.
+It is not built yet, because the layout has not been routed at the time of writing.
 
 11. Power grid
 ==============
@@ -570,16 +706,17 @@ All macros                20       75.0 mW                        175.0 mW
 About 175 mW of macros on a core of about 0.03 mm2 is the main load of the grid.
 The macros' clock pins are gated when they have no access, which lowers the real figure but not the one that sign-off computes.
 The static IR drop is at most 3% of the supply on each rail, VDD and VSS separately.
-An early estimate of the drop is made on the floorplan, and the sign-off figure on the first routed layout.
+The flow's own estimate at placement, with vectorless activity and the macro powers above, gives 1.10% on VDD and 1.38% on VSS at SS (Run 03 Placement at 937.5 ps).
+The sign-off figure is taken on the first routed layout.
 
 12. Clock tree and clock gating
 ===============================
 
-One clock tree is built from the ``clk`` pin on the south edge.
+One clock tree is built from the ``clk`` pin on the south edge, for a skew of at most 30 ps and a slew of at most 60 ps, with its wires routed on M2 to M6.
 The macros' clock pins are leaves of the register tree, not of a separate macro tree, so that a bank's read-to-write path sees little skew.
 
 Every register group of 8 or more flip-flops that loads under an enable is gated through ``frb_clock_gate``, the wrapper around the kit's ``ICGx2_ASAP7_75t_L``.
-This covers the pipeline stations, the queues, the descriptor and ring registers and the bank forwarding registers.
+This covers the pipeline stations, the queues, the descriptor and ring registers and the bank forwarding registers, 210 clock gates in all (Run 03 Placement at 937.5 ps).
 Smaller groups use plain enables.
 The macros' clocks are gated by access.
 The test enable of every clock gate is ``scan_en``, so every gated clock runs during shift.
@@ -591,16 +728,18 @@ Skew and insertion delay are measured by the project after clock tree synthesis 
 
 Every flip-flop becomes a scan flip-flop after the floorplan stage, using the kit's ``SDFH`` cells.
 These have only an inverting output, so each flop inverts the chain data that it passes on, and the scan shift simulation predicts ``scan_out`` with that inversion.
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused, and the layout flow connects both to the chains.
 
 The flip-flops are stitched into 8 chains by location after the first global placement.
-The chains are balanced to within one flip-flop, and each has its ``scan_in`` and ``scan_out`` pins on the south edge nearest its region.
-``scan_en`` has its own buffer tree, which is timed in shift mode at 200 MHz.
+The chains are balanced to within one flip-flop, 6 chains of 1,693 flops and 2 of 1,694 for the 13,546 flops of Run 03 Placement at 937.5 ps.
+Each chain has its ``scan_in`` and ``scan_out`` pins on the south edge, moved next to the chain's ends.
+``scan_en`` has its own buffer tree with a fanout of at most 24, which is timed in shift mode at 200 MHz.
 
 14. Threshold voltages
 ======================
 
 Cells are LVT.
-SLVT cells are used on critical paths, at most 32% of all cells.
+SLVT cells are used on critical paths, at most 32% of all cells, and the netlist of Run 03 Placement at 937.5 ps uses 5.6%.
 Flip-flops and clock buffers are always LVT.
 
 15. Verification
@@ -611,29 +750,49 @@ Flip-flops and clock buffers are always LVT.
 
 The self-checking top-level testbench is written from the Pukekohe-FRB Interface Specification, not from the RTL.
 It drives only the ports of ``frb_top`` and checks every chunk word and trailer against the reference model of section 15.2.
-It runs the bench runs in the table, each selected by its ``+test`` argument, and prints ``BENCH PASS`` or ``BENCH FAIL``.
+It runs the bench runs in the table, each selected by its ``+test`` argument (and ``+seed`` for the random runs), and prints ``BENCH PASS`` or ``BENCH FAIL``.
 
-===============  ==========================================================================================
-Run              Covers
-===============  ==========================================================================================
-workload         a sustained stream of mixed widths and heights, whole-screen primitives included, with
-                 ``chunk_ready`` high, printing the insertions per cycle and the bank count, and giving the
-                 activity for power
-latency          primitives of one to ``NUM_BANKS`` bins in rows, columns and blocks on an empty block,
-                 printing the worst latency
-forward          long runs over adjacent local indices and back-to-back one-bin primitives into one bin and
-                 into the two bins of one state word, with the poisoning register-file model
-parent0          a first primitive with parent 0 after reset and after each end of frame
-frames           every packet type in every state, a configuration in a frame, a rejected configuration,
-                 and ``chunk_ready`` low across an end of frame with a configuration offered next
-stalls           random ``chunk_ready`` and ``prim_valid`` gaps with a full scoreboard
-reset            reset alone in mid-traffic at the minimum length and longer, and an access in the first
-                 cycle in which ``prim_ready`` is high again
-random           random packets, configurations and stalls, with seeds 1 and 2 as two runs
-===============  ==========================================================================================
+================  ==========================================================================================
+Run               Covers
+================  ==========================================================================================
+workload          a sustained stream of rows, columns and blocks of seven to nine bins with two
+                  whole-screen primitives a period, each bin one bank past the one before, with
+                  ``chunk_ready`` high, printing the insertions per cycle and the bank count
+latency           primitives of one to ``NUM_BANKS`` bins in different banks (rows, columns, blocks and
+                  across rings), each four times on an empty block, printing the worst latency
+forward           long runs over adjacent local indices, whole screens back to back, and one-bin
+                  primitives into one bin and into the two bins of one state word, with the poisoning
+                  register-file model
+parent0           a first primitive with parent 0 after reset, after each end of frame and after a
+                  configuration
+frames            every packet type in every state, reserved packets, four whole-screen primitives on
+                  equal counts, a configuration in a frame, rejected configurations, and ``chunk_ready``
+                  low across an end of frame with a configuration offered next
+wrap              one bin taking more than 65,536 insertions, its count stepping from 65,535 to 4 with
+                  repeated parents on both sides, and the next frame starting from count 0
+boxes             empty, off-screen and extreme boxes, boxes on ring edges, IDs and parents of 0 and
+                  0xFFFF, and small and odd screens with the gaze off the screen
+stalls            ``chunk_ready`` in bursts and long holds, ``prim_valid`` gaps and withdrawn offers
+reset             reset in mid-traffic at the minimum length and longer, with packets offered and beats
+                  taken at each edge before it takes effect, while draining, while building and during
+                  the clear sweep, with an access in the first cycle in which ``prim_ready`` is high
+reset_random      random traffic with random resets and random ``chunk_ready``
+random            random packets, configurations, ends of frame and reserved packets with random or
+                  bursty ``chunk_ready``, with seeds 1 and 2 as two runs
+================  ==========================================================================================
 
 The workload run prints ``FIGURE insertions_per_cycle`` and ``FIGURE banks``, and the latency run prints ``FIGURE latency_cycles``, the worst over every insertion that never waits.
-All runs together stay under 40 seconds, because the netlist simulations and the mutant runs repeat them.
+The runs are kept short, because the netlist simulations and the mutant runs repeat them.
+
+The results at the time of writing are given in the table, from the sign-off command's bench check on the RTL.
+
+=================================  ====================================
+Result                             Value
+=================================  ====================================
+Runs that pass                     all 12
+Insertions per cycle (workload)    5.000 at 5 banks
+Worst latency (latency)            12 cycles
+=================================  ====================================
 
 15.2 Reference model
 --------------------
@@ -646,8 +805,20 @@ It also checks that every chunk of a frame precedes its trailer and that the tra
 -------------------------
 
 From RTL freeze on, the runs together reach 90% of the RTL's lines and 90% of its branches.
+The coverage check passes at the time of writing, with 99.6% of lines and 99.4% of branches.
+The first coverage build failed on a simulator fault, which the record Testbench Coverage Build describes, and the row stage was changed to avoid it (section 4.1).
+
 Mutant runs start with the first version of the RTL whose testbench passes, against the bars of the sign-off command.
-A surviving mutant is answered with a better test, and a run that fails stays in as a listed miss.
+A surviving mutant is answered with a better test where one can reach it, and a run that fails stays in as a listed miss.
+The mutant check passes with two survivors in control logic.
+No test can kill either of them, because each is equivalent in function to the design.
+
+1. The descriptor builder's geometry registers enabled on every cycle, instead of only from a build start through the setup stages.
+   The configuration registers that they copy change only when a configuration is taken, and no primitive is tested between that edge and the build.
+2. The frame control's term for a trailer taken at the port while the frame control is still offering it and the gather accepts it.
+   This cannot occur, since the trailer is taken at the port at least two cycles after the gather accepts it.
+
+Both are listed as weaknesses of the testbench and are not removed from the design.
 
 15.4 Netlist simulations and equivalence
 ----------------------------------------
@@ -665,7 +836,7 @@ The targets that the sign-off command does not measure are checked by the projec
 =================================  =============================================  ===========================
 Item                               Target                                         Checked on
 =================================  =============================================  ===========================
-Utilization                        52% at the start                               floorplan
+Utilization                        52% at the start, within 1%                    floorplan
 Macros and channels                rows of section 10.2, channels of 12 um or     floorplan
                                    more, at most two macros a channel
 Pin sides and layers               table of section 10.4                          placed design
@@ -676,7 +847,7 @@ Vt mix                             SLVT at most 32% of cells, flops and clock   
 Skew and insertion delay           recorded, closed by timing                     clock tree, routed design
 Reserved M7 tracks                 no signal wire and no block shape              routed design
 Clock nets                         below M7                                       routed design
-IR drop                            3% or less on each rail                        floorplan estimate,
+IR drop                            3% or less on each rail                        placement estimate,
                                                                                   routed design
 Reset and scan simulations         section 15.4                                   netlists
 =================================  =============================================  ===========================
@@ -692,19 +863,20 @@ The command checks the testbench on RTL and netlists, coverage and mutants, equi
 
 The locked goals are given in the table.
 
-===============================  ============================================  ==========  =========================
-Figure                           Computed from                                 Limit       Run
-===============================  ============================================  ==========  =========================
-``insertions_per_bank_cycle``    ``bench_insertions_per_cycle``                1.0 or      workload
+===============================  ============================================  ==========  ==========  ==========
+Figure                           Computed from                                 Limit       Measured    Run
+===============================  ============================================  ==========  ==========  ==========
+``insertions_per_bank_cycle``    ``bench_insertions_per_cycle``                1.0 or      1.0         workload
                                  divided by ``bench_banks``                    more
-``bench_latency_cycles``         the worst insertion that never waits          13 or less  latency
-===============================  ============================================  ==========  =========================
+``bench_latency_cycles``         the worst insertion that never waits          13 or less  12          latency
+===============================  ============================================  ==========  ==========  ==========
 
-At the planned size the first goal is 5.0 insertions per cycle (5.3 G/s).
-The second goal counts cycles from the accepting edge to the taking edge, and the planned pipeline gives 12.
+At 5 banks the first goal is 5.0 insertions per cycle (5.3 G/s), and the workload run measures 5.000.
+The second goal counts cycles from the accepting edge to the taking edge, and the latency run measures 12.
 
 CI runs the sign-off command on the lock, the design and the bench on every change, with mutants from the first passing testbench and coverage from RTL freeze.
 It also runs the flow through global placement with equivalence on its netlist, the early check on the placed design, and the project's floorplan and scan checks of section 15.5.
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
 Until then each miss is listed with its figure in the pending list of the sign-off folder.
+At the time of writing the bench, coverage and mutant checks pass, and the run records reach placement (Run 03 Placement at 937.5 ps), with no clock tree or routed layout recorded yet.

@@ -24,6 +24,6 @@ Banks      Standard cells   Without buffers, ties  Flip-flops  Cell area   Macro
 
 At 5 banks the committed RTL is 18% under 50,000 at synthesis.
 Placement adds port buffers, repair buffers and the scan-enable tree, and the placed design of Run 03 holds 44,442 standard cells without taps, before the clock tree and hold repair.
-The specification counts cells as placed, where 5 banks stays the nearer value: 6 banks would place about 52,000 cells and 24 macros against the planned 20.
-The count is recorded as it is.
-The design was neither padded nor cut to move it.
+On the committed RTL six banks would come nearer 50,000 (46,411 at synthesis), with 24 macros in place of the planned 20.
+The bank count was set once, at the first synthesis of the whole design, and is not changed by the later restructuring.
+The shortfall is recorded as it is, and the design was neither padded nor cut to move it.
