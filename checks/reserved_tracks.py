@@ -2,20 +2,22 @@
 # ===========================================================================
 # reserved_tracks.py : no block shape on the reserved M7 tracks
 # ===========================================================================
-"""Fails when a wire, via or pin shape on M7 lies on a reserved track.
+"""Fails when a wire, via or pin shape on M7 lies on or beside a reserved track.
 
 Usage: reserved_tracks.py DEF TECH_LEF [--layer M7] [--stride 3]
 
 Every third vertical track of the layer, counted from the first one at or
 east of the die's west edge (index 0, 3, 6 ...), is kept free for the GPU's
-buses. A shape counts when it overlaps the reserved wire (the track plus and
-minus half the layer's width) or comes closer to it than the layer's minimum
-spacing. Signal nets (regular and special wiring) and signal pins fail on
-either. Supply shapes fail only on an overlap, since the power grid's M6 to
-M8 vias follow the M6 grid; those within spacing are counted in a note.
+buses, which are drawn at the layer's minimum width. A block shape fails
+when it overlaps such a wire (the track plus and minus half the layer's
+width) or comes closer to it than the spacing that the layer's rules ask
+for, which is the minimum spacing unless the layer's spacing table asks
+more for the wider shape over its parallel run. Signal and supply shapes
+(regular and special wiring, vias and pins) are held to the same rule.
 """
 
 import argparse
+import re
 import sys
 from bisect import bisect_left
 from pathlib import Path
@@ -245,6 +247,51 @@ def rule_widths(path, library, dbu):
 
 
 # ---------------------------------------------------------------------------
+# Spacing rules
+# ---------------------------------------------------------------------------
+def spacing_table(path, layer):
+    """The layer's parallel-run spacing table as (run lengths, [(width, spacings)]), or None."""
+    with open(path) as stream:
+        text = re.sub(r'"[^"]*"', " ", re.sub(r"#[^\n]*", "", stream.read()))
+    block = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$", text, re.M | re.S)
+    if block is None:
+        raise LayoutError(f"no LAYER {layer} in {path}")
+    table = re.search(r"\bSPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", block.group(1))
+    if table is None:
+        return None
+    words = table.group(1).split()
+    first = words.index("WIDTH")
+    lengths = [float(w) for w in words[:first]]
+    rows = []
+    for chunk in " ".join(words[first:]).split("WIDTH")[1:]:
+        values = [float(w) for w in chunk.split()]
+        if len(values) != len(lengths) + 1:
+            raise LayoutError(f"{layer} spacing table row 'WIDTH {chunk.strip()}' has {len(values) - 1} "
+                              f"values for {len(lengths)} run lengths")
+        rows.append((values[0], values[1:]))
+    return lengths, rows
+
+
+def spacing_rule(table, minimum, dbu):
+    """Spacing in DEF units that a shape of the given width and parallel run needs to a minimum-width wire."""
+    if table is None:
+        return lambda width, run: minimum
+    lengths, rows = table
+
+    def rule(width, run):
+        row = rows[0][1]
+        for threshold, values in rows:
+            if width > round(threshold * dbu):
+                row = values
+        column = 0
+        for index, length in enumerate(lengths):
+            if run > round(length * dbu):
+                column = index
+        return max(minimum, round(row[column] * dbu))
+    return rule
+
+
+# ---------------------------------------------------------------------------
 # Reserved tracks
 # ---------------------------------------------------------------------------
 def reserved_tracks(design, library, layer, stride):
@@ -282,6 +329,11 @@ def main():
         reserved, grid = reserved_tracks(design, library, layer, arguments.stride)
         half_width = library.layers[layer]["width"] * dbu / 2
         spacing = library.layers[layer]["spacing"] * dbu
+        table = spacing_table(arguments.tech_lef, layer)
+        required = spacing_rule(table, spacing, dbu)
+        widest = spacing
+        if table is not None:
+            widest = max([spacing] + [round(v * dbu) for _, row in table[1] for v in row])
 
         vias = lef_vias(library, dbu)
         vias.update(def_vias(arguments.def_file))
@@ -289,15 +341,16 @@ def main():
 
         def crossing(box):
             """(overlaps, too close) against the nearest reserved tracks."""
-            x1, _, x2, _ = box
-            at = bisect_left(reserved, x1 - half_width - spacing)
+            x1, y1, x2, y2 = box
+            needed = required(max(min(x2 - x1, y2 - y1), 2 * half_width), y2 - y1)
+            at = bisect_left(reserved, x1 - half_width - widest)
             overlap = near = False
-            while at < len(reserved) and reserved[at] < x2 + half_width + spacing:
+            while at < len(reserved) and reserved[at] < x2 + half_width + widest:
                 track = reserved[at]
                 gap = max(track - half_width - x2, x1 - track - half_width)
                 if gap < 0:
                     overlap = True
-                elif gap < spacing:
+                elif gap < needed:
                     near = True
                 at += 1
             return overlap, near
@@ -346,20 +399,21 @@ def main():
 
     print(f"  {len(reserved)} reserved {layer} tracks of {grid['count']} (start {grid['start'] / dbu:.3f} um, "
           f"pitch {grid['step'] / dbu:.3f} um, every {arguments.stride}), keep-out "
-          f"{half_width / dbu:.3f} um each side plus {spacing / dbu:.3f} um spacing")
+          f"{half_width / dbu:.3f} um each side plus {spacing / dbu:.3f} um spacing "
+          f"({widest / dbu:.3f} um at most by the spacing table)")
     print(f"  read {nets['NETS']} nets and {nets['SPECIALNETS']} special nets, {len(design.pins)} pins; "
           f"{shapes_seen['signal']} signal and {shapes_seen['supply']} supply shapes on {layer}")
-    for line in examples["signal"] + examples["supply"][:3]:
+    for line in examples["signal"] + examples["supply"]:
         print(line)
     signal = sum(counts["signal"])
-    supply_on = counts["supply"][0]
-    if counts["supply"][1]:
-        print(f"  note: {counts['supply'][1]} supply shapes stand within {spacing / dbu:.3f} um of a reserved "
-              f"track without overlapping it; a bus wire on that track would break their spacing")
-    verdict = "PASS" if signal == 0 and supply_on == 0 else "FAIL"
+    supply = sum(counts["supply"])
+    if shapes_seen["signal"] + shapes_seen["supply"] == 0:
+        print(f"reserved_tracks: ERROR no shape on {layer} in {arguments.def_file}")
+        return 2
+    verdict = "PASS" if signal == 0 and supply == 0 else "FAIL"
     print(f"reserved_tracks: {verdict} {signal} signal shapes on reserved {layer} tracks "
           f"({counts['signal'][0]} overlapping, {counts['signal'][1]} within spacing), "
-          f"{supply_on} supply shapes overlapping")
+          f"{supply} supply shapes ({counts['supply'][0]} overlapping, {counts['supply'][1]} within spacing)")
     return 0 if verdict == "PASS" else 1
 
 

@@ -99,7 +99,7 @@ def def_sections(path):
     with open(path) as handle:
         text = handle.read()
     sections = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;(.*?)^END \1", text, re.S | re.M):
+    for match in re.finditer(r"^(VIAS|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;(.*?)^END \1", text, re.S | re.M):
         sections[match.group(1)] = [s.strip() for s in match.group(2).split(";") if s.strip()]
     header = text[: text.find("COMPONENTS")]
     return header, sections
@@ -160,12 +160,50 @@ def read_def(path):
             blockages.append((match.group(1),) + tuple(int(v) for v in match.groups()[1:]))
     design["blockages"] = blockages
 
+    # M7 extents (x1, x2) of the vias that the DEF defines
+    via_m7 = {}
+    for statement in sections.get("VIAS", []):
+        name = statement.split()[1]
+        rects = re.findall(r"RECT M7 \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", statement)
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", statement)
+        if rects:
+            via_m7[name] = [(int(a), int(b)) for a, b in rects]
+        elif layers and "M7" in layers.groups():
+            numbers = {key: [int(v) for v in values.split()] for key, values in
+                       re.findall(r"\+ (CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL|ORIGIN|OFFSET) ([-\d ]+)", statement)}
+            if "ORIGIN" in numbers or "OFFSET" in numbers:
+                fail(f"via {name} has an origin or offset, which is not read")
+                continue
+            columns = numbers.get("ROWCOL", [1, 1])[1]
+            half = (columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers.get("CUTSPACING", [0, 0])[0]) // 2
+            enclosure = numbers["ENCLOSURE"][0 if layers.group(1) == "M7" else 2]
+            via_m7[name] = [(-half - enclosure, half + enclosure)]
+        else:
+            via_m7[name] = []
+
+    # (layer, width, x, y, x2) of special wires, and M7 extents of special
+    # wires and vias
     special_shapes = []
+    special_m7 = []
     for statement in sections.get("SPECIALNETS", []):
         for match in re.finditer(r"(?:ROUTED|NEW) (M\d) (\d+) [^(]*\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
             layer, width, x1, y1, x2, y2 = match.groups()
             special_shapes.append((layer, int(width), int(x1), int(y1), int(x1) if x2 == "*" else int(x2)))
+            if layer == "M7":
+                low, high = sorted((int(x1), int(x1) if x2 == "*" else int(x2)))
+                special_m7.append((low - int(width) // 2, high + int(width) // 2))
+        for match in re.finditer(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \) ([A-Za-z_]\w*)(?: DO (\d+) BY \d+ STEP (-?\d+) -?\d+)?", statement):
+            x, _, via, columns, step = match.groups()
+            if via in ("NEW", "DO", "RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE"):
+                continue
+            if via not in via_m7:
+                fail(f"special wiring uses via {via}, which the DEF does not define")
+                continue
+            for column in range(int(columns or 1)):
+                origin = int(x) + column * int(step or 0)
+                special_m7.extend((origin + a, origin + b) for a, b in via_m7[via])
     design["special_shapes"] = special_shapes
+    design["special_m7"] = special_m7
 
     nets = {}
     wires = defaultdict(set)
@@ -408,7 +446,21 @@ def check_pins(placed):
 # ---------------------------------------------------------------------------
 # Reserved tracks and signal layers
 # ---------------------------------------------------------------------------
-def check_tracks(placed):
+def read_layer_rule(paths, name):
+    """Width and minimum spacing of a routing layer, in microns, from the LEFs."""
+    for path in paths:
+        with open(path) as handle:
+            text = re.sub(r'"[^"]*"', " ", handle.read())
+        block = re.search(rf"^\s*LAYER {name}\s*$(.*?)^\s*END {name}\s*$", text, re.M | re.S)
+        if block:
+            width = re.search(r"^\s*WIDTH ([\d.]+) ;", block.group(1), re.M)
+            spacing = re.search(r"^\s*SPACING ([\d.]+) ;", block.group(1), re.M)
+            if width and spacing:
+                return float(width.group(1)), float(spacing.group(1))
+    return None
+
+
+def check_tracks(placed, rule):
     die = placed["die"]
     track = placed["tracks"].get(("M7", "X"))
     if track is None:
@@ -433,18 +485,31 @@ def check_tracks(placed):
         fail(f"{len(extra)} free M7 tracks are obstructed, the first index {min(extra)}")
     if not missing and not extra:
         note(f"{len(reserved)} reserved M7 tracks obstructed over the die height, every {RESERVED_STRIDE}rd from index 0")
-    clashes = 0
-    for layer, width, x1, y1, x2 in placed["special_shapes"]:
-        if layer != "M7" or x1 != x2:
-            continue
-        for index in reserved:
-            x = start + index * step
-            if abs(x - x1) < (width + step // 2) / 2:
-                clashes += 1
-    if clashes:
-        fail(f"{clashes} supply shapes on reserved M7 tracks")
+    # The GPU's bus wires are of the layer's minimum width, and every M7
+    # supply shape, vias included, keeps the minimum spacing to them.
+    if rule is None:
+        fail("no width and spacing for M7 in the LEFs")
+    elif not placed["special_m7"]:
+        fail("no M7 supply shape in the placed DEF")
     else:
-        note("no supply shape on a reserved M7 track")
+        half_wire = round(rule[0] * placed["dbu"]) // 2
+        spacing = round(rule[1] * placed["dbu"])
+        period = step * RESERVED_STRIDE
+        on = near = 0
+        for x1, x2 in placed["special_m7"]:
+            first = max(0, (x1 - half_wire - spacing - start) // period)
+            last = min((count - 1) // RESERVED_STRIDE, (x2 + half_wire + spacing - start) // period + 1)
+            gaps = [max(x - half_wire - x2, x1 - x - half_wire) for x in
+                    (start + j * period for j in range(first, last + 1))]
+            gap = min(gaps, default=spacing)
+            if gap < 0:
+                on += 1
+            elif gap < spacing:
+                near += 1
+        if on or near:
+            fail(f"{on} M7 supply shapes on reserved M7 tracks and {near} within {rule[1]} um of their wires")
+        else:
+            note(f"{len(placed['special_m7'])} M7 supply shapes keep {rule[1]} um from the reserved tracks' wires")
     low, high = int(SIGNAL_LAYERS[0][1:]), int(SIGNAL_LAYERS[1][1:])
     outside = [n for n, layers in placed["wire_layers"].items() if any(not low <= int(l[1:]) <= high for l in layers)]
     if outside:
@@ -548,7 +613,7 @@ def main():
     check_outline(floorplan, masters)
     check_macros(placed, masters, settings)
     check_pins(placed)
-    check_tracks(placed)
+    check_tracks(placed, read_layer_rule(lefs, "M7"))
     check_chains(placed)
 
     if failures:

@@ -18,27 +18,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # M7 straps on free tracks
 # ---------------------------------------------------------------------------
-# Reserved tracks repeat every RESERVED_STRIDE tracks (0.192 um), so a pitch
-# and a net spacing of whole strides keep each strap on the first free track
-# after a reserved one. Offsets count from the core's west edge.
+# The GPU draws minimum-width bus wires on every RESERVED_STRIDE-th M7 track
+# from the die's west edge. A strap sits on a free track at the minimum
+# width, which leaves exactly the layer's spacing to the nearest reserved
+# wire; the kit's width table and its wider spacing for wide wires allow no
+# broader strap between two reserved tracks. Each net has a strap every 7
+# strides (1.344 um), VDD on the first free track of a gap and VSS on the
+# second free track of the gap 3 strides further east.
 set m7       [$tech findLayer M7]
 set m7_lines [[$block findTrackGrid $m7] getGridX]
-set stride   [expr {([lindex $m7_lines $::env(RESERVED_STRIDE)] - [lindex $m7_lines 0]) / double($dbu)}]
-set m7_width [expr {[$m7 getWidth] / double($dbu)}]
-set core_x0  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set first_free [expr {[lindex $m7_lines 1] / double($dbu)}]
-while {$first_free - $m7_width / 2 < $core_x0} { set first_free [expr {$first_free + $stride}] }
-set m7_pitch   [expr {7 * $stride}]
-set m7_offset  [expr {$first_free - $m7_width / 2 - $core_x0}]
-set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
-puts "grid: M7 straps $m7_width um wide every [format %.3f $m7_pitch] um a net, first centre at [format %.3f $first_free] um"
+set stride   $::env(RESERVED_STRIDE)
+set m7_track [expr {[lindex $m7_lines 1] - [lindex $m7_lines 0]}]
+set m7_width [$m7 getWidth]
+set core_x0  [[$block getCoreArea] xMin]
+
+set first_index 1
+while {[lindex $m7_lines $first_index] - $m7_width / 2 < $core_x0} { incr first_index $stride }
+set first_centre [lindex $m7_lines $first_index]
+
+# pdngen places the first strap's centre at the core's edge plus the offset.
+set m7_width   [expr {$m7_width / double($dbu)}]
+set m7_pitch   [expr {7 * $stride * $m7_track / double($dbu)}]
+set m7_step    [expr {(3 * $stride + 1) * $m7_track / double($dbu)}]
+set m7_spacing [expr {$m7_step - $m7_width}]
+set m7_offset  [expr {($first_centre - $core_x0) / double($dbu)}]
+puts [format "grid: M7 straps %.3f um wide every %.3f um a net, VSS %.3f um east of VDD, first centre at %.3f um" \
+  $m7_width $m7_pitch $m7_step [expr {$first_centre / double($dbu)}]]
 
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
 # M8 and M9 carry no signals, so their straps are wide; the M9 straps are
 # the block's supply pins. M5 straps at half the kit's pitch and M7 straps
-# of each net every 1.344 um keep the static drop near 2% with 175 mW of
+# of each net every 1.344 um keep the static drop under 2% with 175 mW of
 # macros at SS (place_report.tcl measures it).
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -87,30 +99,54 @@ puts "grid: [llength $lifted] reserved-track obstructions laid again"
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-# No supply shape may touch a reserved M7 track.
-set reserved_lines {}
-set index 0
-foreach x $m7_lines {
-  if {$index % $::env(RESERVED_STRIDE) == 0} { lappend reserved_lines $x }
-  incr index
+# Every M7 supply shape, via enclosures included, must keep the layer's
+# spacing to the reserved wires.
+proc reserved_gap {x1 x2} {
+  global m7_lines m7_track stride half_wire reach
+  set period [expr {$stride * $m7_track}]
+  set x0 [lindex $m7_lines 0]
+  set gap {}
+  for {set j [expr {max(0, ($x1 - $reach - $x0) / $period)}]} {$x0 + $j * $period < $x2 + $reach} {incr j} {
+    set x [expr {$x0 + $j * $period}]
+    set distance [expr {max($x - $half_wire - $x2, $x1 - $x - $half_wire)}]
+    if {$gap eq "" || $distance < $gap} { set gap $distance }
+  }
+  return $gap
 }
-set half_wire [expr {[$m7 getWidth] / 2}]
-set clashes 0
-set m7_shapes 0
+
+set half_wire  [expr {[$m7 getWidth] / 2}]
+set m7_space   [$m7 getSpacing]
+set reach      [expr {$half_wire + $m7_space + $stride * $m7_track}]
+set m7_shapes  0
+set near       0
+set worst      {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} continue
-      if {[$sbox getTechLayer] ne $m7} continue
-      incr m7_shapes
-      foreach x $reserved_lines {
-        if {[$sbox xMin] < $x + $half_wire && [$sbox xMax] > $x - $half_wire} { incr clashes }
+      set boxes {}
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} { set via [$sbox getTechVia] }
+        lassign [$sbox getViaXY] via_x via_y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $m7} { lappend boxes [list [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}]] }
+        }
+      } elseif {[$sbox getTechLayer] eq $m7} {
+        lappend boxes [list [$sbox xMin] [$sbox xMax]]
+      }
+      foreach box $boxes {
+        incr m7_shapes
+        set gap [reserved_gap {*}$box]
+        if {$gap eq ""} continue
+        if {$worst eq "" || $gap < $worst} { set worst $gap }
+        if {$gap < $m7_space} { incr near }
       }
     }
   }
 }
-puts "grid: $m7_shapes M7 supply shapes, $clashes on reserved tracks"
-if {$clashes} { puts stderr "pdn: $clashes supply shapes lie on reserved M7 tracks"; exit 1 }
+if {$worst eq ""} { puts stderr "pdn: no M7 supply shape beside a reserved track"; exit 1 }
+puts "grid: $m7_shapes M7 supply shapes, $near closer than [expr {$m7_space / double($dbu)}] um to a reserved wire, the nearest [expr {$worst / double($dbu)}] um"
+if {$near} { puts stderr "pdn: $near supply shapes break the spacing to the reserved M7 tracks"; exit 1 }
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name

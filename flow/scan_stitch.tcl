@@ -136,9 +136,8 @@ while {[llength $loads] > $::env(SCAN_EN_FANOUT)} {
   set next {}
   set index 0
   foreach group [split_group $loads $::env(SCAN_EN_FANOUT)] {
-    set name scan_en_buffer_${level}_$index
-    set buffer [odb::dbInst_create $block [find_master BUFx4_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [find_master BUFx4_ASAP7_75t_L] scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_${level}_$index]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
