@@ -58,8 +58,10 @@ export GRT_LAYER_ADJUSTMENT           = 0.25
 # ---------------------------------------------------------------------------
 # Clock tree, routing, ECO and final views
 # ---------------------------------------------------------------------------
-# Setup at SS, hold at SS and FF; the clock's wires are priced on M5, where
-# the tree is routed, and clock nets stay under the reserved M7 tracks.
+# Setup is judged at SS and hold at SS and FF. Clock wires are priced on M5,
+# where the tree is routed, and clock nets stay below M7, whose reserved
+# tracks carry the GPU's buses. The pin guards are explained in
+# pin_guards.tcl.
 export CORNERS               = slow fast
 export CORNER_PROCESS_slow   = SS
 export CORNER_PROCESS_fast   = FF
@@ -75,6 +77,9 @@ export CTS_NDR               = root_only
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 5
 export ECO_HOLD_SLACK_MARGIN = 2
+export PIN_GUARD_LAYER       = M5
+export PIN_GUARD_INNER       = 0.1
+export PIN_GUARD_OUTER       = 0.006
 export DROUTE_END_ITER       = 64
 export DROUTE_TIME_LIMIT     = 5400
 export FILL_CELLS            = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -1,0 +1,55 @@
+# ===========================================================================
+# cts.tcl : clock tree, post-tree constraints and timing repair
+# ===========================================================================
+
+set stage_input $::env(FLOW_BUILD)/4_place/frb.odb
+source flow/load_corners.tcl
+source flow/summary.tcl
+set folder $::env(FLOW_BUILD)/5_cts
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Each macro's clock pin hangs on its own ICG from the SRAM wrapper, and
+# the ICG's clock input is an ordinary sink of the one tree from the clk
+# pin, so the macros are balanced with the registers and get no tree of
+# their own.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf        $::env(CTS_ROOT_BUFFER) \
+  -buf_list        $::env(CTS_BUFFERS) \
+  -max_slew        $::env(CTS_MAX_SLEW) \
+  -max_skew        $::env(CTS_MAX_SKEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -apply_ndr       $::env(CTS_NDR)
+save_stage $folder 1_tree
+
+# ---------------------------------------------------------------------------
+# Constraints behind the tree
+# ---------------------------------------------------------------------------
+# Port budgets now count from the registers' mean clock arrival, which the
+# SDC finds once clock_tree_built is set. The SDC's loads are timed wrongly
+# until the parasitics are estimated again after it.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_reports $folder/tree
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Outputs and figures
+# ---------------------------------------------------------------------------
+save_stage $folder frb
+write_sdc $folder/frb.sdc
+write_reports $folder
+write_summary $folder cts

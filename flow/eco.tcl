@@ -1,0 +1,58 @@
+# ===========================================================================
+# eco.tcl : repair on extracted wires with incremental routing
+# ===========================================================================
+
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_BUILD)/6_route/frb.odb
+source flow/load_corners.tcl
+source flow/summary.tcl
+source flow/pin_guards.tcl
+set folder $::env(FLOW_BUILD)/7_eco
+
+set channel [open $folder/repair.txt]
+set repair [string trim [read $channel]]
+close $channel
+
+# ---------------------------------------------------------------------------
+# Repair and incremental route
+# ---------------------------------------------------------------------------
+# The check's parasitics are read at each corner. Fillers come out so that
+# new cells find room, the global router routes the changed nets in its
+# incremental mode, and the detailed router reroutes only those.
+set router_drc -
+if {$repair} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $folder/routed.spef
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  set guards [add_pin_guards]
+  detailed_route \
+    -output_drc         $folder/reports/drc.rpt \
+    -droute_end_iter    $::env(DROUTE_END_ITER) \
+    -droute_time_limit  $::env(DROUTE_TIME_LIMIT) \
+    -verbose 1
+  set router_drc [drt::detailed_route_num_drvs]
+  remove_pin_guards $guards
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+} else {
+  puts "eco: the routed design meets timing and limits, and is kept as it is"
+  set channel [open $::env(FLOW_BUILD)/6_route/summary.txt]
+  set router_drc [lindex [regexp -all -inline {\S+} [lindex [split [string trim [read $channel]] \n] end]] 8]
+  close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Outputs and figures
+# ---------------------------------------------------------------------------
+save_stage $folder frb
+extract_for_timing $folder/frb.spef
+write_reports $folder
+write_summary $folder eco - $router_drc

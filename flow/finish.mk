@@ -1,0 +1,103 @@
+# ===========================================================================
+# finish.mk : clock tree, routing, ECO and final views of frb
+# ===========================================================================
+
+CTS_DIR        := $(FLOW_BUILD)/5_cts
+ROUTE_DIR      := $(FLOW_BUILD)/6_route
+ECO_DIR        := $(FLOW_BUILD)/7_eco
+FINAL_DIR      := $(FLOW_BUILD)/final
+ROUTE_THREADS  ?= 8
+FINISH_COMMON  := $(LAYOUT_COMMON) flow/finish.mk flow/load_corners.tcl flow/summary.tcl flow/pin_guards.tcl
+KLAYOUT_RUN    ?= klayout -zz -r
+
+.PHONY: cts route eco final summaries
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+cts_INPUTS   = $(PLACE_DIR)/frb.odb $(SDC_FILES) flow/cts.tcl $(FINISH_COMMON)
+cts_SETTINGS = $(LAYOUT_VERSION) $(NUM_THREADS)
+
+cts: $(CTS_DIR)/frb.odb
+
+$(STAMP_DIR)/cts.sha256: $(PLACE_DIR)/frb.odb
+
+$(CTS_DIR)/frb.odb: $(STAMP_DIR)/cts.sha256
+	$(call layout_stage,cts,$(CTS_DIR))
+
+# ---------------------------------------------------------------------------
+# Global and detailed route
+# ---------------------------------------------------------------------------
+# One route at a time fits in memory; it takes the threads of the machine's
+# share.
+route_INPUTS   = $(CTS_DIR)/frb.odb $(SDC_FILES) flow/route.tcl $(FINISH_COMMON)
+route_SETTINGS = $(LAYOUT_VERSION)
+
+route: $(ROUTE_DIR)/frb.odb
+
+$(STAMP_DIR)/route.sha256: $(CTS_DIR)/frb.odb
+
+$(ROUTE_DIR)/frb.odb: private NUM_THREADS = $(ROUTE_THREADS)
+$(ROUTE_DIR)/frb.odb: $(STAMP_DIR)/route.sha256
+	$(call layout_stage,route,$(ROUTE_DIR))
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+eco_INPUTS   = $(ROUTE_DIR)/frb.odb $(SDC_FILES) flow/eco_check.tcl flow/eco.tcl $(FINISH_COMMON)
+eco_SETTINGS = $(LAYOUT_VERSION)
+
+eco: $(ECO_DIR)/frb.odb
+
+$(STAMP_DIR)/eco.sha256: $(ROUTE_DIR)/frb.odb
+
+$(ECO_DIR)/frb.odb: private NUM_THREADS = $(ROUTE_THREADS)
+$(ECO_DIR)/frb.odb: $(STAMP_DIR)/eco.sha256
+	$(call layout_stage,eco_check,$(ECO_DIR))
+	$(call layout_stage,eco,$(ECO_DIR))
+
+# ---------------------------------------------------------------------------
+# Final DEF, netlist, GDS and picture
+# ---------------------------------------------------------------------------
+FINAL_DEF := $(FINAL_DIR)/frb.def
+FINAL_GDS := $(FINAL_DIR)/frb.gds
+FINAL_PNG := $(FINAL_DIR)/frb_routed.png
+
+GDS_LEF_FILES   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELL_FILES  = $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS = fakeram_256x64 fakeregfile_128x64
+
+final_INPUTS   = $(ECO_DIR)/frb.odb flow/final.tcl flow/gds.py $(FINISH_COMMON)
+final_SETTINGS = $(LAYOUT_VERSION)
+
+final: $(FINAL_GDS) $(FINAL_PNG)
+
+$(STAMP_DIR)/final.sha256: $(ECO_DIR)/frb.odb
+
+$(FINAL_DEF): $(STAMP_DIR)/final.sha256
+	$(call layout_stage,final,$(FINAL_DIR))
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	GDS_DEF=$(FINAL_DEF) GDS_OUT=$@ GDS_LEF_FILES='$(GDS_LEF_FILES)' \
+	  GDS_CELL_FILES='$(GDS_CELL_FILES)' GDS_EMPTY_CELLS='$(GDS_EMPTY_CELLS)' \
+	  $(KLAYOUT_RUN) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	test -s $@
+
+$(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# ---------------------------------------------------------------------------
+# Stage figures
+# ---------------------------------------------------------------------------
+# The repair on global routes runs only where they miss timing.
+summaries:
+	@head -1 $(CTS_DIR)/summary.txt
+	@for stage in 5_cts 6_route/global 6_route/repair 6_route 7_eco/before 7_eco; do \
+	  if test -s $(FLOW_BUILD)/$$stage/summary.txt; then sed -n '2,$$p' $(FLOW_BUILD)/$$stage/summary.txt; \
+	  elif test $$stage != 6_route/repair; then echo "no summary for $$stage"; exit 1; fi; \
+	done

@@ -1,0 +1,80 @@
+# ===========================================================================
+# load_corners.tcl : SS and FF views and design for late stages
+# ===========================================================================
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# ---------------------------------------------------------------------------
+# Physical views
+# ---------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [string map {VT ""} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# ---------------------------------------------------------------------------
+# Timing views at SS and FF
+# ---------------------------------------------------------------------------
+# Setup is judged at SS and hold at both corners. The macros have only a
+# typical view, which both corners read; the SDC derates it.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  set process $::env(CORNER_PROCESS_$corner)
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
+    read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]] 0]
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+# Behind a built tree the port budgets count from the registers' mean clock
+# arrival, so the SDC is read with clock_tree_built set and the clock
+# propagated.
+read_db $::stage_input
+read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_CLOCK_LAYER)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics
+# ---------------------------------------------------------------------------
+# The extractor hands its result to the timer only through SPEF, which each
+# corner reads on its own. Extraction also drops the router's patches, so
+# the database is saved before this.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Stage outputs
+# ---------------------------------------------------------------------------
+proc save_stage {folder name} {
+  file mkdir $folder
+  write_db  $folder/$name.odb
+  write_def $folder/$name.def
+  puts "saved $folder/$name.odb and .def"
+}
