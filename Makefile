@@ -104,7 +104,7 @@ $(EQUIV_DIR)/place.pass: $(STAMP_DIR)/equiv_place.sha256
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG  := signoff/frb.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-bench

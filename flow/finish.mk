@@ -101,3 +101,14 @@ summaries:
 	  if test -s $(FLOW_BUILD)/$$stage/summary.txt; then sed -n '2,$$p' $(FLOW_BUILD)/$$stage/summary.txt; \
 	  elif test $$stage != 6_route/repair; then echo "no summary for $$stage"; exit 1; fi; \
 	done
+
+# ---------------------------------------------------------------------------
+# Picture for the README
+# ---------------------------------------------------------------------------
+# doc/frb_layout.png is committed; this target makes it again from the
+# final DEF at 0.5 um a pixel.
+.PHONY: doc-picture
+doc-picture: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/frb_layout.png PICTURE_RESOLUTION=0.5 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/doc_picture.log; exit 1; }

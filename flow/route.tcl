@@ -61,9 +61,15 @@ proc keep_clocks_low {} {
 }
 
 # Overflow left after an incremental route, or 0 where it names none.
+# A line that announces the router's own second pass of rerouting reports a
+# passing state, not the result, so it is left out before the text is read.
 proc incremental_overflow {text} {
   if {[regexp {exceed the adjusted capacity by (\d+) tracks} $text -> tracks]} { return $tracks }
-  if {[regexp -nocase {overflow} $text]} { error "route: unread overflow in '$text'" }
+  set result {}
+  foreach line [split $text "\n"] {
+    if {![regexp {left an overflow of \d+\. Rerouting them} $line]} { lappend result $line }
+  }
+  if {[regexp -nocase {overflow} [join $result "\n"]]} { error "route: unread overflow in '$text'" }
   return 0
 }
 
