@@ -19,6 +19,9 @@ export SDC_FILE         ?= constraints/frb_func.sdc
 # ---------------------------------------------------------------------------
 # CORE_ASPECT_RATIO is height over width, so 0.625 is the 1.6:1 outline
 export CORE_UTILIZATION  = 52
+# outline frozen at RTL freeze: core 212.976 x 133.110 um, die 217.296 x 135.810 um
+export FROZEN_CORE_ROWS  = 493
+export FROZEN_CORE_SITES = 3944
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN_ROWS  = 5
 export MACRO_HALO_X      = 1.08

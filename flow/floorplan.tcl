@@ -36,6 +36,14 @@ set ratio       $::env(CORE_ASPECT_RATIO)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set rows        [expr {round(sqrt($core_target * $ratio) / $row_height)}]
 set sites       [expr {round($rows * $row_height / $ratio / $site_width)}]
+
+# From RTL freeze the outline is held at its frozen rows and sites, and the
+# derivation above is only printed beside it.
+if {[info exists ::env(FROZEN_CORE_ROWS)] && $::env(FROZEN_CORE_ROWS) ne ""} {
+  puts "outline: derived $rows rows and $sites sites, frozen at $::env(FROZEN_CORE_ROWS) and $::env(FROZEN_CORE_SITES)"
+  set rows  $::env(FROZEN_CORE_ROWS)
+  set sites $::env(FROZEN_CORE_SITES)
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
