@@ -21,9 +21,7 @@ close $channel
 # incremental mode, and the detailed router reroutes only those.
 set router_drc -
 if {$repair} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $folder/routed.spef
-  }
+  read_extracted $folder/routed.spef
   remove_fillers
   global_route -start_incremental
   repair_design

@@ -24,7 +24,10 @@ write_summary $folder/before routed
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set repair [expr {$setup_slack < 0 || $hold_slack < 0 || $limits > 0}]
+# Hold is repaired up to the ECO's margin, which covers the few ps by which
+# sign-off's own extraction reads hold at the ports worse than the flow's.
+set hold_margin [expr {1e-12 * $::env(ECO_HOLD_SLACK_MARGIN)}]
+set repair [expr {$setup_slack < 0 || $hold_slack < $hold_margin || $limits > 0}]
 puts "eco: setup [format %.1f [expr {1e12 * $setup_slack}]] ps, hold [format %.1f [expr {1e12 * $hold_slack}]] ps, $limits slew and load violations, repair $repair"
 set channel [open $folder/repair.txt w]
 puts $channel $repair

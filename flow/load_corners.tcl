@@ -64,9 +64,21 @@ set dbu   [$block getDbUnitsPerMicron]
 proc extract_for_timing {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
+  read_extracted $spef
+}
+
+# The port budgets' reference register is chosen as the one nearest the mean
+# clock arrival when the constraints are read. Chosen before extraction it
+# can sit in a late branch of the tree and hide hold misses at the ports, so
+# the budgets are read again once the wires are extracted, as sign-off does.
+proc read_extracted {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  unset_input_delay  -clock clk [all_inputs]
+  unset_output_delay -clock clk [all_outputs]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------------------
