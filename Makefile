@@ -132,3 +132,4 @@ ci-floorplan: check-floorplan check-floorplan-fails
 clean:
 	rm -rf $(FLOW_BUILD) $(BUILD)/signoff-bench
 -include checks/checks.mk
+-include flow/bus.mk

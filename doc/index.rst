@@ -14,4 +14,5 @@ Its documents are the following.
 
    spec
    interface
+   bus_plan
    design_review

@@ -578,7 +578,7 @@ Timing and power through them are therefore estimates, and every report that res
 
 The outline is derived from the synthesized area.
 The core is a whole number of rows and sites with a width-to-height ratio of 1.6 to 1, sized for 52% starting utilization of cells and macros, and the die adds a margin of 5 rows and the matching sites on each side.
-The table gives the derivation for the netlist of Run 03 Placement at 937.5 ps.
+The table gives the derivation for the frozen RTL, synthesized in Run 05 First Routed Layout.
 
 =====================================================  =========================
 Item                                                   Value
@@ -586,20 +586,21 @@ Item                                                   Value
 Descriptor SRAMs, 5 x 16.72 x 42.00 um                 3,511 um2
 Register files, 15 x 8.36 x 33.60 um                   4,213 um2
 Macros, 20                                             7,724.6 um2
-Standard cells as synthesized                          7,007.9 um2
-Cells and macros                                       14,732.5 um2
-Core at 52% utilization                                28,331.7 um2
+Standard cells as synthesized                          7,029.8 um2
+Cells and macros                                       14,754.4 um2
+Core at 52% utilization                                28,374.0 um2
 Rows of 0.270 um                                       493
 Sites of 0.054 um                                      3,944
-Core                                                   212.976 x 133.110 um
+Core                                                   212.976 x 133.110 um (28,349.2 um2)
 Margins, west and east / south and north               2.160 um / 1.350 um
-Die                                                    217.296 x 135.810 um
-Starting utilization                                   51.97%
+Die                                                    217.296 x 135.810 um (29,511.0 um2)
+Starting utilization                                   52.05%
 =====================================================  =========================
 
-The utilization was 57% after placement (Run 03 Placement at 937.5 ps).
-The outline follows the netlist until RTL freeze, is fixed then and joins the locked limits.
-It has not been declared yet.
+The utilization was 60% after routing (Run 05 First Routed Layout).
+RTL freeze is declared at commit e790190, whose RTL synthesizes to 40,771 standard cells and 7,029.8 um2 of cells at ``NUM_BANKS`` = 5, and the table derives the outline from that area.
+The outline is fixed from then on: the floorplan builds the frozen 493 rows of 3,944 sites whatever the synthesized area, and the die area of 29,511.0 um2 is a goal of the sign-off configuration, for the locked limits to take.
+After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 10.2 Macro rows
 ---------------

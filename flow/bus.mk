@@ -1,0 +1,15 @@
+# ===========================================================================
+# bus.mk : report of the long buses on the routed design
+# ===========================================================================
+
+export BUS_REPORT_DIR ?= $(FLOW_BUILD)/reports
+BUS_REPORT            := $(BUS_REPORT_DIR)/bus_report.txt
+
+.PHONY: bus-report
+
+# The report reads the ECO database and its SPEF as they stand and never
+# rebuilds them, so it names no prerequisite; the script refuses a SPEF
+# older than the database.
+bus-report:
+	$(call layout_stage,bus_report,$(BUS_REPORT_DIR))
+	test -s $(BUS_REPORT)
