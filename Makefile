@@ -112,8 +112,11 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# The project's own checks run after the command, whatever its verdict, and
+# the target fails if either fails.
 signoff: $(FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); verdict=$$?; $(MAKE) checks; checks=$$?; \
+	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -133,3 +136,4 @@ clean:
 	rm -rf $(FLOW_BUILD) $(BUILD)/signoff-bench
 -include checks/checks.mk
 -include flow/bus.mk
+-include flow/coupling.mk

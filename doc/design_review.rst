@@ -128,8 +128,8 @@ The table lists every finding with its fix and its state.
      - Timing is signed off with the reserved M7 tracks empty, although GPU buses run on them in the chip.
      - Medium
      - Clock nets are routed on M2 to M6, below M7, and the routed block is extracted with grounded full-height wires on every reserved track, with setup and hold closed on that extraction.
-     - Not built yet, because the layout has not been routed at the time of writing.
-       The clock layers are set in the flow, and the timing check is planned.
+     - Built and checked on Run 06: no clock net has wire on M7, and with the grounded wires setup loses 8.0 ps at SS and still closes, and hold moves by less than 0.1 ps (Reserved-Track Coupling record, make target ``reserved-coupling``).
+       Switching crosstalk from the buses is not analysed.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

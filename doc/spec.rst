@@ -682,8 +682,11 @@ The floorplan covers each reserved track with a routing obstruction one wire wid
 No shape of the block lands on them, and the power connection from M6 to M8 uses only unreserved M7 tracks.
 A script of the project checks the routed database for any signal wire on a reserved track.
 
-Clock nets are routed on M2 to M6, below M7, so a GPU bus on a reserved track couples into no clock net.
-A timing check on the routed block with grounded full-height wires on every reserved track is planned.
+Clock nets are routed on M2 to M6, below M7, so a GPU bus on a reserved track runs beside no clock wire.
+It still adds a little capacitance to clock wires on the layers below that cross under it (85 fF over 1,166 clock nets, 1.4%).
+The routed block is also timed with a grounded minimum-width wire over the full height of every reserved track (make target ``reserved-coupling``).
+On Run 06 this costs 8.0 ps of setup slack at SS and leaves hold within 0.1 ps, and setup and hold still close at SS and FF (Reserved-Track Coupling record).
+Switching crosstalk from the buses is not analysed.
 It extracts the block with those wires in place and closes setup and hold on it.
 It is not built yet, because the layout has not been routed at the time of writing.
 

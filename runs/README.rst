@@ -36,3 +36,4 @@ The records below describe the runs that decided something.
 - Run 03, Placement at 937.5 ps: placement of the committed RTL.
 - Testbench Coverage Build: the coverage build's failure and the row-stage change.
 - Run 05, First Routed Layout: the whole flow and the first whole sign-off run, its hold and DRC misses and their fixes.
+- Reserved-Track Coupling: timing of Run 06 with grounded wires on every reserved M7 track.
