@@ -57,10 +57,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-# The M8 offset keeps the lowest and highest straps 0.4 um inside the ends
-# of the M7 straps (y = 1.72 to 133.75 um), so that every V7 has M7 beyond
-# it; at offsets of 1.0 and 2.0 one end strap overhung them (V7.M7.EN.1).
+# The grid builder ends each M7 strap at the outer edge of the last M8
+# strap of its net, which leaves the end row of V7 cuts with no M7 beyond
+# them (V7.M7.EN.1). The M7 straps therefore run to the core's edge, and the
+# M8 offset keeps the end M8 straps at least 0.8 um inside it.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4  -offset 1.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
