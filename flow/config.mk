@@ -7,6 +7,7 @@
 # ---------------------------------------------------------------------------
 export DESIGN_NAME       = frb_top
 export NUM_BANKS        ?= 5
+export FLOW_HOME        ?= /opt/orfs/flow
 export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT      = LVT SLVT
 export NUM_THREADS      ?= 4
