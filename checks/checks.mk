@@ -184,13 +184,18 @@ check-reset-x-fails:
 # ---------------------------------------------------------------------------
 # Static drop
 # ---------------------------------------------------------------------------
-check-ir-drop:
+# The flow's own drop comes from the placed design's reports, which are made
+# here when the build has none.
+$(FLOW_BUILD)/4_place/reports/ir_VDD.csv: $(FLOW_BUILD)/4_place/frb.odb
+	$(MAKE) place-report
+
+check-ir-drop: $(FLOW_IR_REPORTS)
 	$(CHECK_PYTHON) checks/ir_drop.py $(SIGNOFF_REPORT) $(dir $(FLOW_IR_REPORTS)) signoff/frb.limits.toml \
 	  --supply $(FLOW_IR_SUPPLY)
 
 # A report without the ir check must stop it, and one with a drop over the
 # limit must fail it.
-check-ir-drop-fails:
+check-ir-drop-fails: $(FLOW_IR_REPORTS)
 	mkdir -p $(MEAS_DIR)/ir_drop
 	echo '{"checks": {"lock": {"status": "pass", "items": []}}}' > $(MEAS_DIR)/ir_drop/no_ir.json
 	status=0; $(CHECK_PYTHON) checks/ir_drop.py $(MEAS_DIR)/ir_drop/no_ir.json $(dir $(FLOW_IR_REPORTS)) \
