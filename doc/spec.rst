@@ -685,7 +685,7 @@ A script of the project checks the routed database for any signal wire on a rese
 Clock nets are routed on M2 to M6, below M7, so a GPU bus on a reserved track runs beside no clock wire.
 It still adds a little capacitance to clock wires on the layers below that cross under it (85 fF over 1,166 clock nets, 1.4%).
 The routed block is also timed with a grounded minimum-width wire over the full height of every reserved track (make target ``reserved-coupling``).
-On Run 06 this costs 8.0 ps of setup slack at SS and leaves hold within 0.1 ps, and setup and hold still close at SS and FF (Reserved-Track Coupling record).
+On Runs 06 and 08 this costs 8.0 ps of setup slack at SS and leaves hold within 0.1 ps, and setup and hold still close at SS and FF (Reserved-Track Coupling record).
 Switching crosstalk from the buses is not analysed.
 It extracts the block with those wires in place and closes setup and hold on it.
 It is not built yet, because the layout has not been routed at the time of writing.
@@ -883,4 +883,6 @@ It also runs the flow through global placement with equivalence on its netlist, 
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
 Until then each miss is listed with its figure in the pending list of the sign-off folder.
-At the time of writing the bench, coverage and mutant checks pass, and the run records reach placement (Run 03 Placement at 937.5 ps), with no clock tree or routed layout recorded yet.
+Run 08 (record Runs 06 to 08: Power-Grid Ends and Pass, commit 2af3e1b) gave ``SIGNOFF PASS`` with every check of both modes at SS, TT and FF, and every script of section 15.5 passed on it, so no item is pending.
+Its worst setup slack is +21.0 ps at SS and its worst hold slack +6.3 ps at FF.
+Sign-off's DRC samples 62 of the die's 308 windows in one run; the record lists the further draws and what else the pass leaves out.

@@ -97,3 +97,10 @@ Glitches on quiet nets are not checked either.
 The GPU's real wire widths and spacing are not known to the block, and the check takes the minimum width, so wider buses couple more.
 The layers that the GPU routes over the block above M7 are not modelled.
 The figures are the flow's extraction, not sign-off's, which reads hold at the ports about 3 ps worse (Run 05 First Routed Layout).
+
+Repeat on Run 08
+================
+
+The same target ran with 4 threads on the routed database of Run 08 (commit 2af3e1b), whose signal routing the power-grid changes of Runs 07 and 08 left in place.
+With the wires, setup at SS went from +15.8 ps to +7.7 ps (-8.0 ps) and at FF from +230.8 ps to +226.7 ps (-4.1 ps); hold stayed at +20.1 ps at SS and moved from +6.7 ps to +6.8 ps at FF, with no violating endpoint at either corner.
+The 1,593 M7 nets gained 1,743.5 fF together and the clock nets 87.1 fF.

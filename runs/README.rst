@@ -14,16 +14,20 @@ Area is standard-cell area without taps and fill.
 A dash marks a figure that the stage does not give.
 
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
-Run   RTL commit   Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC       Cells  Area (um2)
+Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  DRC       Cells  Area (um2)
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 01    before       synthesis         --          --        --         --        --        49538  8153
 02    before       placement         -111.1      -51.9     +2.7       1         --        50341  8219
 03    0c0784e      placement         +32.4       0.0       +2.8       0         --        40819  7008
 05    46963e8      sign-off          +21.3       0.0       -1.1       0         30        40771  9167
+06    b7491e9      sign-off          +20.8       0.0       +6.3       0         14        40771  --
+07    53f36cb      sign-off          --          --        --         0         14        40771  --
+08    2af3e1b      sign-off, PASS    +21.0       0.0       +6.3       0         0         40771  9174
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
 Cells are the synthesized netlist's standard cells.
+Run 06's area and Run 07's timing were not kept beyond their verdicts, whose only miss was the DRC rule V7.M7.EN.1; the build folder that held them was emptied by a restart of the machine before Run 08.
 From Run 05 on the timing figures are sign-off's, hold is the worst over SS and FF, DRC counts the markers of sign-off's DRC check beyond a stock block's, and area includes the clock tree and repair buffers.
 
 Records
@@ -36,4 +40,5 @@ The records below describe the runs that decided something.
 - Run 03, Placement at 937.5 ps: placement of the committed RTL.
 - Testbench Coverage Build: the coverage build's failure and the row-stage change.
 - Run 05, First Routed Layout: the whole flow and the first whole sign-off run, its hold and DRC misses and their fixes.
-- Reserved-Track Coupling: timing of Run 06 with grounded wires on every reserved M7 track.
+- Reserved-Track Coupling: timing of Runs 06 and 08 with grounded wires on every reserved M7 track.
+- Runs 06 to 08, Power-Grid Ends and Pass: the V7 enclosure markers at the ends of the power grid, their cause and fix, and the run that gave SIGNOFF PASS.
