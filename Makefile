@@ -12,7 +12,10 @@ SHELL := /bin/bash
 .PHONY: all synth equiv equiv-place floorplan place early bench signoff clean FORCE
 .PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-all: ci-flow ci-equiv
+# The default target rebuilds every result from the committed files: the
+# layout to GDS, the whole sign-off run and the project's checks, the
+# placed netlist's equivalence, the coupling timing and the bus report.
+all: signoff equiv-place reserved-coupling bus-report
 
 # ---------------------------------------------------------------------------
 # Design

@@ -57,6 +57,7 @@ Open tools do the rest: Verilator, OpenROAD (pictures), KLayout (GDS merge) and 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model, cases, lock, design, testbench, mutants, coverage, flow through placement, equivalence, early sign-off and floorplan checks |
+| `make` | every result from the committed files: layout to GDS, the whole sign-off run, the project's checks, equivalence of the placed netlist, coupling timing and the bus report |
 | `make synth` | synthesis at SS into `build/flow/1_synth` |
 | `make final` | layout through routing, ECO, final DEF, netlist and GDS |
 | `make signoff` | the whole sign-off run on the final layout |
