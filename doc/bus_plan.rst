@@ -36,6 +36,18 @@ Primitive path    163 bits            none                               40,227 
 Each slack is the worst over the paths that start at one of the bus's register groups and end at the registers, macro pins or ports that the group drives along the bus.
 The block as a whole has +16.5 ps of setup slack at SS, on the bank update path from a state macro into a chunk-queue clock gate, which is on none of these buses.
 
+The same report on Run 08 (commit 2af3e1b), the signed-off layout, whose ECO stage repaired hold to a larger margin, gives the figures below.
+The tables of the later sections keep Run 05's figures, which differ from Run 08's by at most 1.4 ps of setup and 5.4 ps of hold on any bus.
+
+================  ===========  ==========  =========  =========
+Bus               Wire (um)    Setup SS    Hold SS    Hold FF
+================  ===========  ==========  =========  =========
+Crossbar          11,603       +329.1 ps   +35.8 ps   +11.1 ps
+Broadcast         9,645        +386.2 ps   +56.1 ps   +7.9 ps
+Gather            27,576       +173.2 ps   +34.1 ps   +11.2 ps
+Primitive path    40,227       +31.8 ps    +62.9 ps   +28.4 ps
+================  ===========  ==========  =========  =========
+
 1.2 Segments
 ------------
 
@@ -240,7 +252,7 @@ M7       vertical    22,465           7,905                35.2%
 The three buses alone use 5,364 um of M7 (crossbar 870 um, broadcast 3,312 um, gather 1,182 um).
 No segment of any bus missed timing or needed a station for lack of M7.
 The bus report does not check the reserved tracks themselves.
-The planned timing check with grounded wires on every reserved track has not been run, so coupling to the GPU's buses is not in these slacks.
+These slacks are taken with the reserved tracks empty; the timing check with grounded wires on every reserved track (Reserved-Track Coupling record) takes up to 8.0 ps of setup at SS from the block's M7 nets, and switching coupling to the GPU's buses is not analysed.
 
 7. Latency
 ==========

@@ -102,7 +102,7 @@ The table lists every finding with its fix and its state.
      - The grid is sized for the figure that sign-off computes, and the macros' clocks are gated when idle.
      - Fixed in the grid.
        The flow's drop estimate at placement gives 1.10% on VDD and 1.38% on VSS at SS (Run 03 Placement at 937.5 ps).
-       Sign-off's IR-drop check has not been run yet.
+       Sign-off's static drop on Run 08 is 0.59% on VDD and 0.86% on VSS, against 3% (Runs 06 to 08: Power-Grid Ends and Pass).
    * - R10
      - With a register tree on the reset, the ports keep accepting in the first cycles after ``rst_n`` falls while part of the logic is already in reset.
      - Low
@@ -128,7 +128,7 @@ The table lists every finding with its fix and its state.
      - Timing is signed off with the reserved M7 tracks empty, although GPU buses run on them in the chip.
      - Medium
      - Clock nets are routed on M2 to M6, below M7, and the routed block is extracted with grounded full-height wires on every reserved track, with setup and hold closed on that extraction.
-     - Built and checked on Run 06: no clock net has wire on M7, and with the grounded wires setup loses 8.0 ps at SS and still closes, and hold moves by less than 0.1 ps (Reserved-Track Coupling record, make target ``reserved-coupling``).
+     - Built and checked on Runs 06 and 08: no clock net has wire on M7, and with the grounded wires setup loses 8.0 ps at SS and still closes, and hold moves by less than 0.1 ps (Reserved-Track Coupling record, make target ``reserved-coupling``).
        Switching crosstalk from the buses is not analysed.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.

@@ -687,8 +687,6 @@ It still adds a little capacitance to clock wires on the layers below that cross
 The routed block is also timed with a grounded minimum-width wire over the full height of every reserved track (make target ``reserved-coupling``).
 On Runs 06 and 08 this costs 8.0 ps of setup slack at SS and leaves hold within 0.1 ps, and setup and hold still close at SS and FF (Reserved-Track Coupling record).
 Switching crosstalk from the buses is not analysed.
-It extracts the block with those wires in place and closes setup and hold on it.
-It is not built yet, because the layout has not been routed at the time of writing.
 
 11. Power grid
 ==============
@@ -711,7 +709,7 @@ About 175 mW of macros on a core of about 0.03 mm2 is the main load of the grid.
 The macros' clock pins are gated when they have no access, which lowers the real figure but not the one that sign-off computes.
 The static IR drop is at most 3% of the supply on each rail, VDD and VSS separately.
 The flow's own estimate at placement, with vectorless activity and the macro powers above, gives 1.10% on VDD and 1.38% on VSS at SS (Run 03 Placement at 937.5 ps).
-The sign-off figure is taken on the first routed layout.
+Sign-off's static drop on the routed layout of Run 08 is 0.59% on VDD and 0.86% on VSS (6.02 mV), with the supply fed over the M9 pin shapes, and the flow's estimate at the same run's placement is 1.35% and 1.40% (Runs 06 to 08: Power-Grid Ends and Pass).
 
 12. Clock tree and clock gating
 ===============================
