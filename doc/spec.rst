@@ -883,4 +883,4 @@ The design is signed off when one such run gives ``SIGNOFF PASS`` and every scri
 Until then each miss is listed with its figure in the pending list of the sign-off folder.
 Run 08 (record Runs 06 to 08: Power-Grid Ends and Pass, commit 2af3e1b) gave ``SIGNOFF PASS`` with every check of both modes at SS, TT and FF, and every script of section 15.5 passed on it, so no item is pending.
 Its worst setup slack is +21.0 ps at SS and its worst hold slack +6.3 ps at FF.
-Sign-off's DRC samples 62 of the die's 308 windows in one run; the record lists the further draws and what else the pass leaves out.
+Sign-off's DRC samples 62 of the die's 308 windows in one run; 22 further draws all passed and together with the first covered 229 windows, and the record lists what else the pass leaves out.

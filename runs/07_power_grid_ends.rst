@@ -85,3 +85,13 @@ These come from sign-off's own notes on Run 08 and stand as written.
 - Switching activity comes from a run without cell delays, so glitch power is left out.
 - The memories are black boxes in the GDS and in the layout-versus-schematic trace, and ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted.
 - Equivalence was proven with ``scan_en`` at 0 only; the shift mode is checked by the scan shift simulation of the project's checks.
+
+Further DRC draws
+=================
+
+Sign-off's DRC check ran 22 more times on the GDS of Run 08, alone, with ``--only drc --seed N`` for N = 2 to 23, 4 cores each and an output folder each.
+Every draw passed, with no marker beyond those of the 14 rules that stock blocks break too, which sign-off does not judge.
+Each draw again took 62 windows.
+Counted by the centre of each window's clipped shapes on the 22 by 14 grid of windows, the 23 draws together covered 229 of the 308 windows, so 79 windows were never checked.
+The draws are not uniform: after 14 draws the union was 209 windows, and the last nine added 20.
+DRC of the whole die therefore remains unchecked in those 79 windows.

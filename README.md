@@ -17,7 +17,7 @@ RTL freeze is declared at commit e790190 (RTL unchanged since), with `NUM_BANKS`
 
 What the pass leaves out, from sign-off's own notes and the project's records (the run records Runs 06 to 08: Power-Grid Ends and Pass, and Reserved-Track Coupling):
 
-- Sign-off's DRC samples 62 of the die's 308 windows a run; four further draws (`--seed` 2 to 5) are listed in the run record.
+- Sign-off's DRC samples 62 of the die's 308 windows a run; 22 further draws (`--seed` 2 to 23) all passed, and the 23 draws together covered 229 of the 308 windows, so 79 were never checked.
 - Timing, power and drop through the 20 SRAM macros are estimates: their timing views are typical only, and their power is what their Liberty and the stated macro power give.
 - The macros are black boxes in the GDS and the layout trace; ASAP7 has no LVS deck, so no device was extracted.
 - Switching crosstalk from the GPU buses on the reserved M7 tracks is not analysed; only their grounded load is (setup -8.0 ps at SS, +7.7 ps left).
