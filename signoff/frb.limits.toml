@@ -105,3 +105,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 13
+
+# outline fixed at RTL freeze: 217.296 x 135.810 um, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 29511.0

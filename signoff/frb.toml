@@ -55,13 +55,3 @@ reason = "flip-flops are swapped to scan flops after the floorplan and stitched 
 
 [power]
 workload = "test=workload"
-
-# ---------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
-# ---------------------------------------------------------------------------
-
-# die of 217.296 x 135.810 um: 52% starting utilization at 1.6:1 from the
-# synthesized area of the frozen RTL, as the specification derives it
-[[goal]]
-figure = "die_area_um2"
-max    = 29511.0
