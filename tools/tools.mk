@@ -30,6 +30,9 @@ endef
 LAYOUT_VERSION  = $(shell laypnr -version 2>/dev/null)
 LAYOUT_RUN      = laypnr -exit -no_init -no_splash -threads $(NUM_THREADS)
 
+# The route stage sources this before its first global route.
+export ROUTE_HOOK := tools/route_hook.tcl
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
