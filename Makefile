@@ -2,7 +2,7 @@
 # Makefile : synthesis, layout, checks and sign-off of frb
 # ===========================================================================
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 BUILD       := build
 FLOW_BUILD  := $(BUILD)/flow
 STAMP_DIR   := $(FLOW_BUILD)/.stamp

@@ -31,6 +31,7 @@ EAST_PORTS = ("chunk_",)
 SOUTH_PORTS = ("clk", "rst_n", "scan_")
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5"}}
 PASS_THROUGH = {"A": "Y"}
+BACK_SPACING = {}
 
 failures = []
 
@@ -74,9 +75,18 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}, "obs": []}
+                    obstruction = None
                 elif name is None:
                     continue
+                elif words[0] == "OBS":
+                    obstruction = ""
+                elif obstruction is not None and words[0] == "LAYER":
+                    obstruction = words[1]
+                elif obstruction is not None and words[0] == "RECT":
+                    masters[name]["obs"].append((obstruction,) + tuple(float(w) for w in words[1:5]))
+                elif obstruction is not None and words[0] == "END":
+                    obstruction = None
                 elif words[0] == "CLASS" and not masters[name]["class"]:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif words[0] == "SIZE":
@@ -327,7 +337,8 @@ def check_macros(placed, masters, settings):
         box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
         side = pin_side(master)
         face = FACING.get((side, component["orient"]))
-        macros.append({"name": name, "box": box, "face": face, "orient": component["orient"]})
+        macros.append({"name": name, "box": box, "face": face, "orient": component["orient"],
+                       "master": master})
         if component["status"] not in ("FIXED", "PLACED"):
             fail(f"macro {name} is not placed")
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
@@ -371,6 +382,8 @@ def check_macros(placed, masters, settings):
         note(f"every macro's pin edge faces a channel of at least {narrowest:.2f} um, at most "
              f"{max(len(n) for n in served.values())} macros a channel")
 
+    check_back_gaps(macros, dbu)
+
     halo_x = round(float(settings["MACRO_HALO_X"]) * dbu)
     halo_y = round(float(settings["MACRO_HALO_Y"]) * dbu)
     intruders = 0
@@ -388,6 +401,56 @@ def check_macros(placed, masters, settings):
                     fail(f"cell {name} lies within the halo of {macro['name']}")
     if intruders == 0:
         note(f"no cell within the macro halos of {halo_x / dbu} x {halo_y / dbu} um")
+
+
+def obstructions(macro, dbu):
+    """Obstruction boxes of a placed macro by layer, in database units."""
+    width, height = macro["master"]["size"]
+    x0, y0 = macro["box"][:2]
+    mirror_x = macro["orient"] in ("FN", "S")
+    mirror_y = macro["orient"] in ("FS", "S")
+    shapes = defaultdict(list)
+    for layer, x1, y1, x2, y2 in macro["master"]["obs"]:
+        if mirror_x:
+            x1, x2 = width - x2, width - x1
+        if mirror_y:
+            y1, y2 = height - y2, height - y1
+        shapes[layer].append((x0 + round(x1 * dbu), y0 + round(y1 * dbu), x0 + round(x2 * dbu), y0 + round(y2 * dbu)))
+    return shapes
+
+
+def check_back_gaps(macros, dbu):
+    """Macros that stand back to back keep their obstructions a spacing apart."""
+    pairs = 0
+    narrowest = None
+    for west in macros:
+        for east in macros:
+            wx1, wy1, wx2, wy2 = west["box"]
+            ex1, ey1, ex2, ey2 = east["box"]
+            if east is west or ex1 < wx2 or ey1 >= wy2 or ey2 <= wy1:
+                continue
+            if ex1 - wx2 >= CHANNEL_MIN * dbu:
+                continue
+            pairs += 1
+            west_shapes = obstructions(west, dbu)
+            east_shapes = obstructions(east, dbu)
+            for layer in sorted(set(west_shapes) & set(east_shapes)):
+                spacing = BACK_SPACING.get(layer)
+                if spacing is None:
+                    fail(f"no spacing rule for {layer}, which the macros' obstructions use")
+                    continue
+                gap = min((b[0] - a[2] for a in west_shapes[layer] for b in east_shapes[layer]
+                           if b[1] < a[3] and b[3] > a[1]), default=None)
+                if gap is None:
+                    continue
+                narrowest = gap / dbu if narrowest is None else min(narrowest, gap / dbu)
+                if gap < round(spacing * dbu):
+                    fail(f"macros {west['name']} and {east['name']} stand back to back with their {layer} "
+                         f"obstructions {gap / dbu:.3f} um apart, under the {spacing} um that {layer} asks")
+    if pairs == 0:
+        fail("no macros stand back to back, which the plan's rows have")
+    elif narrowest is not None:
+        note(f"{pairs} back-to-back macro pairs keep their obstructions at least {narrowest:.3f} um apart")
 
 
 # ---------------------------------------------------------------------------
@@ -457,6 +520,29 @@ def read_layer_rule(paths, name):
             spacing = re.search(r"^\s*SPACING ([\d.]+) ;", block.group(1), re.M)
             if width and spacing:
                 return float(width.group(1)), float(spacing.group(1))
+    return None
+
+
+def widest_spacing(paths, name):
+    """Largest spacing that a routing layer's rules ask, in microns.
+
+    That is the plain SPACING or, where the layer has a spacing table, its
+    last entry, which applies beside wide metal such as a macro's
+    obstruction.
+    """
+    for path in paths:
+        with open(path) as handle:
+            text = re.sub(r"#.*", "", re.sub(r'"[^"]*"', " ", handle.read()))
+        block = re.search(rf"^\s*LAYER {name}\s*$(.*?)^\s*END {name}\s*$", text, re.M | re.S)
+        if not block:
+            continue
+        values = [float(v) for v in re.findall(r"^\s*SPACING ([\d.]+)\s*;", block.group(1), re.M)]
+        table = re.search(r"SPACINGTABLE(.*?);", block.group(1), re.S)
+        if table:
+            rows = re.findall(r"WIDTH\s+[\d.]+\s+([\d.\s]+)", table.group(1))
+            values += [float(v) for row in rows for v in row.split()]
+        if values:
+            return max(values)
     return None
 
 
@@ -603,6 +689,10 @@ def main():
         print(f"FAIL no LEF files under {platform!r}; is FLOW_HOME set?")
         return 1
     masters = read_lef(lefs)
+    for layer in ("M1", "M2", "M3", "M4"):
+        spacing = widest_spacing(lefs, layer)
+        if spacing is not None:
+            BACK_SPACING[layer] = spacing
     for path in (floorplan_path, placed_path):
         if not os.path.isfile(path):
             print(f"FAIL {path} does not exist")

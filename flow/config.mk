@@ -10,7 +10,7 @@ export NUM_BANKS        ?= 5
 export FLOW_HOME        ?= /opt/orfs/flow
 export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT      = LVT SLVT
-export NUM_THREADS      ?= 4
+export NUM_THREADS      ?= 8
 export FLOW_BUILD       ?= build/flow
 export SYNTH_NETLIST    ?= $(FLOW_BUILD)/1_synth/frb.v
 export SDC_FILE         ?= constraints/frb_func.sdc
@@ -28,6 +28,8 @@ export CORE_MARGIN_ROWS  = 5
 export MACRO_HALO_X      = 1.08
 export MACRO_HALO_Y      = 2.16
 export MACRO_CHANNEL_MIN = 12
+# M4's spacing table asks 0.072 um beside wide metal, the most of M1 to M4
+export MACRO_BACK_SPACING = 0.072
 export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE      = 25
 export TAP_ROW_MIN       = 14

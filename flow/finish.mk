@@ -30,7 +30,7 @@ $(CTS_DIR)/frb.odb: $(STAMP_DIR)/cts.sha256
 # ---------------------------------------------------------------------------
 # One route at a time fits in memory; it takes the threads of the machine's
 # share.
-route_INPUTS   = $(CTS_DIR)/frb.odb $(SDC_FILES) flow/route.tcl $(FINISH_COMMON)
+route_INPUTS   = $(CTS_DIR)/frb.odb $(SDC_FILES) flow/route.tcl $(ROUTE_HOOK) $(FINISH_COMMON)
 route_SETTINGS = $(LAYOUT_VERSION)
 
 route: $(ROUTE_DIR)/frb.odb
@@ -80,6 +80,7 @@ $(FINAL_DEF): $(STAMP_DIR)/final.sha256
 	$(call layout_stage,final,$(FINAL_DIR))
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	rm -f $@
 	GDS_DEF=$(FINAL_DEF) GDS_OUT=$@ GDS_LEF_FILES='$(GDS_LEF_FILES)' \
 	  GDS_CELL_FILES='$(GDS_CELL_FILES)' GDS_EMPTY_CELLS='$(GDS_EMPTY_CELLS)' \
 	  $(KLAYOUT_RUN) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }

@@ -139,17 +139,21 @@ foreach side {north south} {
   set row_plan($side) $sequence
 }
 
-# Channels share what the row leaves of the core width, on the site grid.
+# Back-to-back macros keep a gap of the spacing that their M1 to M4
+# obstructions need, because two obstructions 10 or 20 nm apart break the
+# metal spacing rules and leave router markers. Channels share what the row
+# leaves of the core width after those gaps, on the site grid.
+set back_gap $::env(MACRO_BACK_SPACING)
 set grid_y [expr {8 * $row_height}]
 foreach side {north south} {
   set used 0.0
   set channels 0
   foreach {inst orient} $row_plan($side) {
     set used [expr {$used + [[$inst getMaster] getWidth] / double($dbu)}]
-    if {$orient eq "MY"} { incr channels }
+    if {$orient eq "MY"} { incr channels } else { set used [expr {$used + $back_gap + $site_width}] }
   }
   set channel [expr {floor(($core_width - $used - $channels * $site_width) / $channels / $site_width) * $site_width}]
-  puts "macros: $side row [format %.2f $used] um of macros, $channels channels of [format %.3f $channel] um"
+  puts "macros: $side row [format %.2f $used] um of macros and back gaps, $channels channels of [format %.3f $channel] um"
   if {$channel < $::env(MACRO_CHANNEL_MIN)} { fail "$side channels of $channel um are under $::env(MACRO_CHANNEL_MIN) um" }
 
   # Rows and M4 tracks meet every 2.16 um (8 rows, 45 tracks), so the
@@ -167,7 +171,7 @@ foreach side {north south} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "macros: %-48s %-2s at %8.3f %8.3f" [$inst getName] $orient $x $y]
-    set x [expr {$x + $width + ($orient eq "MY" ? $channel : 0.0)}]
+    set x [expr {$x + $width + ($orient eq "MY" ? $channel : $back_gap)}]
   }
 }
 

@@ -7,6 +7,14 @@ import sys
 
 import klayout.db as db
 
+
+# The script host takes sys.exit with a message as success, so a failure
+# prints its reason and exits with a code.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
@@ -48,7 +56,7 @@ for cell in layout.each_cell():
     elif "_ASAP7_75t_" in cell.name:
         missing.append(cell.name)
 if missing:
-    sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
+    fail(f"gds: no layout for {', '.join(sorted(missing))}")
 
 for path in cell_gds:
     layout.read(path)
@@ -61,6 +69,6 @@ for name in orphans:
 # Output
 # ---------------------------------------------------------------------------
 if len(layout.top_cells()) != 1:
-    sys.exit(f"gds: {len(layout.top_cells())} top cells")
+    fail(f"gds: {len(layout.top_cells())} top cells")
 layout.write(gds_file)
 print(f"gds: {gds_file} from {def_file}, top {top.name}, {len(library)} library cells, empty {' '.join(empty_cells)}")

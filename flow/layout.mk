@@ -82,7 +82,8 @@ check-floorplan: $(PLACE_DIR)/frb.odb
 	python3 flow/check_floorplan.py flow/config.mk $(FLOORPLAN_DIR)/frb.def $(PLACED_DEF)
 
 # One state macro is turned back to R0, so its pins face its back-to-back
-# neighbour; the check must fail on that copy.
+# neighbour, and in a second copy lane 4's SRAM moves one site west, to
+# 20 nm from lane 3's; the check must fail on both.
 check-floorplan-fails: $(PLACE_DIR)/frb.odb
 	mkdir -p $(FAILS_DIR)
 	sed -e '0,/\( fakeregfile_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $(PLACED_DEF) > $(FAILS_DIR)/frb.def
@@ -90,6 +91,12 @@ check-floorplan-fails: $(PLACE_DIR)/frb.odb
 	if python3 flow/check_floorplan.py flow/config.mk $(FLOORPLAN_DIR)/frb.def $(FAILS_DIR)/frb.def > $(FAILS_DIR)/check.log; \
 	  then echo "check_floorplan passed a damaged DEF"; exit 1; fi
 	grep 'faces a channel of' $(FAILS_DIR)/check.log
+	awk '/g_lane\\\[4\\\]\.u_lane\.u_sram\.u_macro fakeram_256x64 \+ FIXED/ { $$7 -= 54 } { print }' \
+	  $(PLACED_DEF) > $(FAILS_DIR)/frb_gap.def
+	! cmp -s $(PLACED_DEF) $(FAILS_DIR)/frb_gap.def
+	if python3 flow/check_floorplan.py flow/config.mk $(FLOORPLAN_DIR)/frb.def $(FAILS_DIR)/frb_gap.def > $(FAILS_DIR)/check_gap.log; \
+	  then echo "check_floorplan passed a DEF without the back-to-back gap"; exit 1; fi
+	grep 'stand back to back with their M4 obstructions 0.020 um apart' $(FAILS_DIR)/check_gap.log
 
 # ---------------------------------------------------------------------------
 # Constraints on the placed design

@@ -63,8 +63,10 @@ proc keep_clocks_low {} {
 # Overflow left after an incremental route, or 0 where it names none.
 # A line that announces the router's own second pass of rerouting reports a
 # passing state, not the result, so it is left out before the text is read.
+# Overflow that the routes held before the edits counts too.
 proc incremental_overflow {text} {
   if {[regexp {exceed the adjusted capacity by (\d+) tracks} $text -> tracks]} { return $tracks }
+  if {[regexp {routes already in memory overflow their gcell edges by (\d+) tracks} $text -> tracks]} { return $tracks }
   set result {}
   foreach line [split $text "\n"] {
     if {![regexp {left an overflow of \d+\. Rerouting them} $line]} { lappend result $line }
@@ -76,6 +78,10 @@ proc incremental_overflow {text} {
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
+# Clock leaves rerouted onto the clock layers after a full route left
+# overflow at the lanes' SRAM pins, so the hook binds them beforehand and
+# keep_clocks_low only checks.
+source $::env(ROUTE_HOOK)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 with_output_to_variable text {
   global_route -allow_congestion -verbose -congestion_report_file $folder/reports/congestion.rpt
