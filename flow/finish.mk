@@ -106,10 +106,14 @@ summaries:
 # ---------------------------------------------------------------------------
 # Picture for the README
 # ---------------------------------------------------------------------------
-# doc/frb_layout.png is committed; this target makes it again from the
-# final DEF at 0.5 um a pixel.
+# doc/frb_layout.png is committed; this target draws it again from the
+# final DEF as a floorplan, with the macros by role, the pins by port and the
+# placed cells, and leaves the wires out.
 .PHONY: doc-picture
-doc-picture: $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=doc/frb_layout.png PICTURE_RESOLUTION=0.5 \
-	  $(PICTURE_RUN) flow/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1 \
+doc-picture: $(FINAL_DEF) flow/floorplan_picture.py
+	rm -f $(FINAL_DIR)/frb_layout.png
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/frb_layout.png PICTURE_LEF_FILES='$(GDS_LEF_FILES)' \
+	  $(KLAYOUT_RUN) flow/floorplan_picture.py > $(FINAL_DIR)/doc_picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/doc_picture.log; exit 1; }
+	test -s $(FINAL_DIR)/frb_layout.png
+	cp $(FINAL_DIR)/frb_layout.png doc/frb_layout.png

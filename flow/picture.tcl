@@ -25,7 +25,4 @@ foreach bterm [$block getBTerms] {
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
-# um per pixel; the README picture takes a coarser one
-set resolution 0.2
-if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
-save_image -resolution $resolution $::env(PICTURE_PNG)
+save_image -resolution 0.2 $::env(PICTURE_PNG)
