@@ -94,8 +94,8 @@ The table lists every finding with its fix and its state.
      - Three banks in the eastern half of the north row left 6.5 um channels, 2.5 um of cell rows after halos, with 420 macro pins on one channel between two macros.
      - Medium
      - The rows are split as two SRAMs and banks 0 to 2 in the north and three SRAMs and banks 3 and 4 in the south, with channels of at least 12 um and at most two macros a channel.
-     - Fixed, with channels of 17.280 um in the north row and 22.464 um in the south row (Run 03 Placement at 937.5 ps).
-       Covered by the floorplan check of channels in the flow.
+     - Fixed, with channels of 17.172 um in the north row and 22.356 um in the south row after the back gaps between macros (Run 09 Macro Back Gaps).
+       Covered by the floorplan check of channels and back gaps in the flow.
    * - R9
      - The grid was planned for 75 mW of macros, but sign-off adds the stated 4 mW and 3 mW to the clock-edge power of the macros' Liberty, about 175 mW in all.
      - Medium

@@ -599,7 +599,7 @@ Starting utilization                                   52.05%
 
 The utilization was 60% after routing (Run 05 First Routed Layout).
 RTL freeze is declared at commit e790190, whose RTL synthesizes to 40,771 standard cells and 7,029.8 um2 of cells at ``NUM_BANKS`` = 5, and the table derives the outline from that area.
-The outline is fixed from then on: the floorplan builds the frozen 493 rows of 3,944 sites whatever the synthesized area, and the die area of 29,511.0 um2 is a goal of the sign-off configuration, for the locked limits to take.
+The outline is fixed from then on: the floorplan builds the frozen 493 rows of 3,944 sites whatever the synthesized area, and the locked limits hold the die area to 29,511.0 um2 at most.
 After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 10.2 Macro rows
@@ -615,15 +615,19 @@ Each east face shares the channel east of it with the next west face, and west f
 A bank is laid out as state, tail 0, tail 1 or as tail 1, tail 0, state, whichever puts its state macro and first tail macro on one channel, and that channel holds the bank's update logic.
 A channel between two descriptor SRAMs serves the logic of both lanes.
 
-The rows span the core width, and the channels share what the macros leave of it on the site grid.
-The table gives the rows as built (Run 03 Placement at 937.5 ps).
+Neither macro is a whole number of sites wide, so two macros that stand back to back would be left 10 or 20 nm apart by the round-up to the site grid.
+Their obstructions on M1 to M4 would then break the metal spacing rules, which ask 18 nm on M1 to M3 and 72 nm on M4 beside wide metal.
+Each back-to-back pair therefore keeps a gap of 0.072 um before the round-up, which comes out at 0.118 um between register files and 0.074 um where an SRAM is involved (Run 09 Macro Back Gaps).
 
-=======  ========  ================  ==========  ================
-Row      Macros    Macro width       Channels    Channel width
-=======  ========  ================  ==========  ================
-north    11        108.68 um         6           17.280 um
-south    11        100.32 um         5           22.464 um
-=======  ========  ================  ==========  ================
+The rows span the core width, and the channels share what the macros and the back gaps leave of it on the site grid.
+The table gives the rows as built (Run 09 Macro Back Gaps).
+
+=======  ========  ================  ==========  ==========  ================
+Row      Macros    Macro width       Back gaps   Channels    Channel width
+=======  ========  ================  ==========  ==========  ================
+north    11        108.68 um         5           6           17.172 um
+south    11        100.32 um         4           5           22.356 um
+=======  ========  ================  ==========  ==========  ================
 
 Every macro pin edge therefore faces a channel at least 12 um wide, the floor that the floorplan script enforces.
 Each macro has a halo of 1.08 um in x and 2.16 um in y, row pieces within a halo are cut, and every remaining row piece holds a tap cell (taps every 25 um).
@@ -871,6 +875,8 @@ Figure                           Computed from                                 L
 ``insertions_per_bank_cycle``    ``bench_insertions_per_cycle``                1.0 or      1.0         workload
                                  divided by ``bench_banks``                    more
 ``bench_latency_cycles``         the worst insertion that never waits          13 or less  12          latency
+``die_area_um2``                 the outline fixed at RTL freeze               29,511.0    29,511.0    layout
+                                                                               or less
 ===============================  ============================================  ==========  ==========  ==========
 
 At 5 banks the first goal is 5.0 insertions per cycle (5.3 G/s), and the workload run measures 5.000.

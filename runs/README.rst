@@ -23,12 +23,14 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 06    b7491e9      sign-off          +20.8       0.0       +6.3       0         14        40771  --
 07    53f36cb      sign-off          --          --        --         0         14        40771  --
 08    2af3e1b      sign-off, PASS    +21.0       0.0       +6.3       0         0         40771  9174
+09    2bec4e6      sign-off, PASS    +24.0       0.0       +8.2       0         0         40771  9210
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
 Cells are the synthesized netlist's standard cells.
 Run 06's area and Run 07's timing were not kept beyond their verdicts, whose only miss was the DRC rule V7.M7.EN.1; the build folder that held them was emptied by a restart of the machine before Run 08.
 From Run 05 on the timing figures are sign-off's, hold is the worst over SS and FF, DRC counts the markers of sign-off's DRC check beyond a stock block's, and area includes the clock tree and repair buffers.
+The flow's detailed router left 22 markers between back-to-back macros in Runs 05 to 08 and none from Run 09 on.
 
 Records
 =======
@@ -42,3 +44,4 @@ The records below describe the runs that decided something.
 - Run 05, First Routed Layout: the whole flow and the first whole sign-off run, its hold and DRC misses and their fixes.
 - Reserved-Track Coupling: timing of Runs 06 and 08 with grounded wires on every reserved M7 track.
 - Runs 06 to 08, Power-Grid Ends and Pass: the V7 enclosure markers at the ends of the power grid, their cause and fix, and the run that gave SIGNOFF PASS.
+- Run 09, Macro Back Gaps: the router's 22 markers between back-to-back macros, the gap that removed them, and the clock nets held to their layers from the first global route.
