@@ -2,14 +2,17 @@
 # bus.mk : report of the long buses on the routed design
 # ===========================================================================
 
-export BUS_REPORT_DIR ?= $(FLOW_BUILD)/reports
-BUS_REPORT            := $(BUS_REPORT_DIR)/bus_report.txt
+export BUS_REPORT_DIR  ?= $(FLOW_BUILD)/reports
+export BUS_REPORT_DB   ?= $(FLOW_BUILD)/7_eco/frb.odb
+export BUS_REPORT_SPEF ?= $(FLOW_BUILD)/7_eco/frb.spef
+export BUS_MILLER_SPEF ?= $(COUPLING_SPEF)
+BUS_REPORT             := $(BUS_REPORT_DIR)/bus_report.txt
 
 .PHONY: bus-report
 
-# The report reads the ECO database and its SPEF as they stand and never
-# rebuilds them, so it names no prerequisite; the script refuses a SPEF
-# older than the database.
+# The report reads the ECO database, its SPEF and the coupling check's
+# factor-2 SPEF as they stand and never rebuilds them, so it names no
+# prerequisite; the script refuses a SPEF older than the database.
 bus-report:
 	$(call layout_stage,bus_report,$(BUS_REPORT_DIR))
 	test -s $(BUS_REPORT)

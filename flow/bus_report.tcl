@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/7_eco/frb.odb
+set stage_input $::env(BUS_REPORT_DB)
 source flow/load_corners.tcl
 set folder $::env(BUS_REPORT_DIR)
 file mkdir $folder
@@ -11,11 +11,16 @@ file mkdir $folder
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# The ECO stage extracts its saved database into this SPEF, so a SPEF older
-# than the database belongs to another layout and is refused.
-set spef $::env(FLOW_BUILD)/7_eco/frb.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $stage_input]} {
-  error "bus report: $spef is missing or older than $stage_input"
+# The ECO stage extracts its saved database into the first SPEF, and the
+# coupling check writes the second from the same database with the bus
+# wires' couplings at Miller factor 2, so a SPEF older than the database
+# belongs to another layout and is refused.
+set spef        $::env(BUS_REPORT_SPEF)
+set miller_spef $::env(BUS_MILLER_SPEF)
+foreach file [list $spef $miller_spef] {
+  if {![file exists $file] || [file mtime $file] < [file mtime $stage_input]} {
+    error "bus report: $file is missing or older than $stage_input"
+  }
 }
 read_extracted $spef
 
@@ -350,10 +355,12 @@ proc worst_path {registers sinks delay scene} {
 # ---------------------------------------------------------------------------
 set out [open $folder/bus_report.txt w]
 puts $out "bus report of $stage_input with parasitics from $spef"
+puts $out "setup at Miller factor 2 on the reserved-track bus wires from $miller_spef"
 puts $out [format "clock period %.1f ps, setup at %s, hold at %s and %s, lengths in um from drawn wires, slack in ps" \
   [get_property [get_clocks clk] period] $::env(CORNER_PROCESS_slow) $::env(CORNER_PROCESS_slow) $::env(CORNER_PROCESS_fast)]
-set table [list [format "%-10s %-3s %-58s %5s %5s %8s %8s %8s %8s %8s %8s %9s %8s %8s %8s %8s" \
-  bus seg from_to bits nets M2 M3 M4 M5 M6 M7 total_um longest setup_SS hold_SS hold_FF]]
+set table_header [format "%-10s %-3s %-58s %5s %5s %8s %8s %8s %8s %8s %8s %9s %8s %8s %8s %8s %8s" \
+  bus seg from_to bits nets M2 M3 M4 M5 M6 M7 total_um longest setup_SS hold_SS hold_FF setup_x2]
+set rows {}
 set usage [dict create]
 set sums  [dict create]
 foreach layer $layers {
@@ -421,7 +428,8 @@ dict for {bus spec} $buses {
     }
     append row [format " %9.1f %8.1f %8.1f %8.1f %8.1f" [dict get $lengths total] [dict get $lengths longest] \
       $setup $hold_slow $hold_fast]
-    lappend table $row
+    lappend rows [list $row $bus "$bus [expr {$index + 1}], $label -> $towards" [dict get $lengths $::env(RESERVED_LAYER)] \
+      $registers $sinks $setup]
 
     foreach layer [concat $layers total] {
       dict set sums $bus $layer [expr {[dict get $sums $bus $layer] + [dict get $lengths $layer]}]
@@ -442,6 +450,32 @@ dict for {bus spec} $buses {
       puts $out [format "  %-18s %-64s %8.3f %8.3f" $key $name $x $y]
     }
   }
+}
+
+# ---------------------------------------------------------------------------
+# Setup at Miller factor 2
+# ---------------------------------------------------------------------------
+# Segments with wire on the reserved layer run beside the bus wires and get
+# the slack at factor 2. Both sides of the timing read the factor-2 file
+# here, clocks included.
+read_extracted $miller_spef
+puts $out "\n=== Miller factor 2 on $::env(RESERVED_LAYER)"
+puts $out [format "%-70s %8s %9s %9s %8s  %s" segment M7_um setup_SS setup_x2 change "worst path at factor 2"]
+set table [list $table_header]
+foreach bus [dict keys $buses] {
+  dict set sums $bus setup_x2 inf
+}
+foreach entry $rows {
+  lassign $entry row bus title m7 registers sinks setup
+  if {$m7 <= 0} {
+    lappend table [format "%s %8s" $row -]
+    continue
+  }
+  lassign [worst_path $registers $sinks max slow] miller miller_from miller_to
+  lappend table [format "%s %8.1f" $row $miller]
+  dict set sums $bus setup_x2 [expr {min([dict get $sums $bus setup_x2], $miller)}]
+  puts $out [format "%-70s %8.1f %9.1f %9.1f %+8.1f  from %s to %s" $title $m7 $setup $miller \
+    [expr {$miller - $setup}] $miller_from $miller_to]
 }
 
 # ---------------------------------------------------------------------------
@@ -481,7 +515,7 @@ puts $out [join $table \n]
 
 puts $out "\n=== buses"
 set line [format "%-10s" bus]
-foreach key [concat $layers total_um setup_SS hold_SS hold_FF] {
+foreach key [concat $layers total_um setup_SS hold_SS hold_FF setup_x2] {
   append line [format " %9s" $key]
 }
 puts $out $line
@@ -489,6 +523,11 @@ dict for {bus figures} $sums {
   set line [format "%-10s" $bus]
   foreach key [concat $layers total setup hold_slow hold_fast] {
     append line [format " %9.1f" [dict get $figures $key]]
+  }
+  if {[dict get $figures setup_x2] == inf} {
+    append line [format " %9s" -]
+  } else {
+    append line [format " %9.1f" [dict get $figures setup_x2]]
   }
   puts $out $line
 }
