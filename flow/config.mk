@@ -83,6 +83,12 @@ export CTS_NDR               = root_only
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 5
 export ECO_HOLD_SLACK_MARGIN = 6
+# The ECO times late paths with the GPU buses on the reserved M7 tracks at
+# twice their coupling, kept from 0.001 fF up, and repairs setup with room
+# for the nets that it reroutes.
+export ECO_MILLER_FACTOR      = 2
+export COUPLING_THRESHOLD     = 0.001
+export ECO_SETUP_SLACK_MARGIN = 5
 export PIN_GUARD_LAYER       = M5
 export PIN_GUARD_INNER       = 0.1
 export PIN_GUARD_OUTER       = 0.006

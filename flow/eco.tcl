@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set stage_input $::env(FLOW_BUILD)/6_route/frb.odb
 source flow/load_corners.tcl
 source flow/summary.tcl
+source flow/bus_wires.tcl
 source flow/pin_guards.tcl
 set folder $::env(FLOW_BUILD)/7_eco
 
@@ -16,16 +17,18 @@ close $channel
 # ---------------------------------------------------------------------------
 # Repair and incremental route
 # ---------------------------------------------------------------------------
-# The check's parasitics are read at each corner. Fillers come out so that
-# new cells find room, the global router routes the changed nets in its
-# incremental mode, and the detailed router reroutes only those.
+# The check's parasitics are read at each corner, with late paths at the
+# Miller bound of the bus wires. Fillers come out so that new cells find
+# room, the global router routes the changed nets in its incremental mode,
+# and the detailed router reroutes only those. The setup margin covers the
+# couplings of the rerouted nets, which the bound has not seen.
 set router_drc -
 if {$repair} {
-  read_extracted $folder/routed.spef
+  read_miller $folder/miller/factor_$::env(ECO_MILLER_FACTOR).spef $folder/routed.spef
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
   repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental

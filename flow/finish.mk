@@ -44,7 +44,8 @@ $(ROUTE_DIR)/frb.odb: $(STAMP_DIR)/route.sha256
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-eco_INPUTS   = $(ROUTE_DIR)/frb.odb $(SDC_FILES) flow/eco_check.tcl flow/eco.tcl $(FINISH_COMMON)
+eco_INPUTS   = $(ROUTE_DIR)/frb.odb $(SDC_FILES) flow/eco_check.tcl flow/eco.tcl flow/bus_wires.tcl \
+               flow/miller_spef.py $(FINISH_COMMON)
 eco_SETTINGS = $(LAYOUT_VERSION)
 
 eco: $(ECO_DIR)/frb.odb
@@ -98,7 +99,7 @@ $(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
 # The repair on global routes runs only where they miss timing.
 summaries:
 	@head -1 $(CTS_DIR)/summary.txt
-	@for stage in 5_cts 6_route/global 6_route/repair 6_route 7_eco/before 7_eco; do \
+	@for stage in 5_cts 6_route/global 6_route/repair 6_route 7_eco/before 7_eco/bound 7_eco; do \
 	  if test -s $(FLOW_BUILD)/$$stage/summary.txt; then sed -n '2,$$p' $(FLOW_BUILD)/$$stage/summary.txt; \
 	  elif test $$stage != 6_route/repair; then echo "no summary for $$stage"; exit 1; fi; \
 	done
