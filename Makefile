@@ -14,8 +14,9 @@ SHELL := /bin/bash
 
 # The default target rebuilds every result from the committed files: the
 # layout to GDS, the whole sign-off run and the project's checks, the
-# placed netlist's equivalence, the coupling timing and the bus report.
-all: signoff equiv-place reserved-coupling bus-report
+# placed netlist's equivalence, the coupling timing, the bus report and the
+# hand-off views.
+all: signoff equiv-place reserved-coupling bus-report views
 
 # ---------------------------------------------------------------------------
 # Design
@@ -140,3 +141,4 @@ clean:
 -include checks/checks.mk
 -include flow/bus.mk
 -include flow/coupling.mk
+-include flow/views.mk

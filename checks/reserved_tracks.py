@@ -2,9 +2,10 @@
 # ===========================================================================
 # reserved_tracks.py : no block shape on the reserved M7 tracks
 # ===========================================================================
-"""Fails when a wire, via or pin shape on M7 lies on or beside a reserved track.
+"""Fails when a wire, via, pin or obstruction on M7 lies on or beside a reserved track.
 
 Usage: reserved_tracks.py DEF TECH_LEF [--layer M7] [--stride 3]
+       reserved_tracks.py ABSTRACT.lef TECH_LEF (--def DEF | --track-start UM) [--layer M7] [--stride 3]
 
 Every third vertical track of the layer, counted from the first one at or
 east of the die's west edge (index 0, 3, 6 ...), is kept free for the GPU's
@@ -14,6 +15,12 @@ width) or comes closer to it than the spacing that the layer's rules ask
 for, which is the minimum spacing unless the layer's spacing table asks
 more for the wider shape over its parallel run. Signal and supply shapes
 (regular and special wiring, vias and pins) are held to the same rule.
+
+A LEF abstract of the block is judged the same way, on the shapes of its
+pins and obstructions. Its tracks are those of the DEF given with --def,
+whose die must match the macro's size, or start at --track-start microns
+east of the macro's west edge. An obstruction's SPACING or DESIGNRULEWIDTH
+takes the place of the shape's own spacing or width in the rule.
 """
 
 import argparse
@@ -23,7 +30,7 @@ from bisect import bisect_left
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_views import Design, Library, LayoutError, points_after, statements, turn  # noqa: E402
+from layout_views import Design, Library, LayoutError, open_text, points_after, statements, turn  # noqa: E402
 
 SUPPLY_USES = {"POWER", "GROUND"}
 
@@ -292,6 +299,157 @@ def spacing_rule(table, minimum, dbu):
 
 
 # ---------------------------------------------------------------------------
+# LEF abstract
+# ---------------------------------------------------------------------------
+LEF_TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
+LEF_BLOCKS = {"PROPERTYDEFINITIONS"}
+
+
+class Abstract:
+    """The one macro of a LEF abstract: its size, the use of each pin and every pin and obstruction shape."""
+
+    def __init__(self, path, library):
+        self.path = str(path)
+        self.library = library
+        self.dbu = 1000
+        self.name = None
+        self.size = None
+        self.pins = {}
+        self.shapes = []
+        with open_text(path) as stream:
+            text = "".join(line.split("#", 1)[0] if '"' not in line else line for line in stream)
+        self.tokens = LEF_TOKEN.findall(text)
+        self.index = 0
+        self._library()
+        if self.name is None or self.size is None:
+            raise LayoutError(f"{path} has no MACRO with a SIZE")
+
+    def _next(self):
+        if self.index >= len(self.tokens):
+            raise LayoutError(f"{self.path} ends inside a statement")
+        word = self.tokens[self.index]
+        self.index += 1
+        return word
+
+    def _statement(self):
+        """The words up to the next ';', which is consumed."""
+        words = []
+        while True:
+            word = self._next()
+            if word == ";":
+                return words
+            words.append(word)
+
+    def _microns(self, value):
+        return round(float(value) * self.dbu)
+
+    def _library(self):
+        while self.index < len(self.tokens):
+            word = self._next()
+            if word == "END":
+                if self._next() == "LIBRARY":
+                    return
+                raise LayoutError(f"{self.path}: END outside a block")
+            if word == "MACRO":
+                if self.name is not None:
+                    raise LayoutError(f"{self.path} holds more than one MACRO")
+                self.name = self._next()
+                self._macro()
+            elif word == "UNITS":
+                while self.tokens[self.index] != "END":
+                    words = self._statement()
+                    if words[:2] == ["DATABASE", "MICRONS"]:
+                        self.dbu = int(float(words[2]))
+                self.index += 2
+            elif word in LEF_BLOCKS:
+                while not (self._next() == "END" and self.tokens[self.index] == word):
+                    pass
+                self.index += 1
+            else:
+                self._statement()
+
+    def _macro(self):
+        while True:
+            word = self._next()
+            if word == "END":
+                if self._next() != self.name:
+                    raise LayoutError(f"{self.path}: MACRO {self.name} ends with another name")
+                return
+            if word == "PIN":
+                self._pin(self._next())
+            elif word == "OBS":
+                self._geometry("obstruction", "obstruction")
+            else:
+                words = self._statement()
+                if word == "SIZE":
+                    self.size = (self._microns(words[0]), self._microns(words[2]))
+                elif word == "ORIGIN" and any(float(value) for value in words):
+                    raise LayoutError(f"{self.path}: ORIGIN {' '.join(words)} is not read, only 0 0")
+
+    def _pin(self, name):
+        self.pins[name] = "SIGNAL"
+        while True:
+            word = self._next()
+            if word == "END":
+                if self._next() != name:
+                    raise LayoutError(f"{self.path}: PIN {name} ends with another name")
+                return
+            if word == "PORT":
+                self._geometry("pin", f"pin {name}")
+            else:
+                words = self._statement()
+                if word == "USE":
+                    self.pins[name] = words[0]
+
+    def _geometry(self, kind, owner):
+        """Shapes of a PORT or OBS up to its END: (kind, owner, layer, box, width, spacing) in DEF units."""
+        layer, width, spacing = None, None, None
+        while True:
+            word = self._next()
+            if word == "END":
+                return
+            words = self._statement()
+            if word == "LAYER":
+                layer, width, spacing = words[0], None, None
+                for at, option in enumerate(words[1:-1], start=1):
+                    if option == "SPACING":
+                        spacing = self._microns(words[at + 1])
+                    elif option == "DESIGNRULEWIDTH":
+                        width = self._microns(words[at + 1])
+                continue
+            if words[:1] == ["MASK"]:
+                words = words[2:]
+            if word == "RECT":
+                x1, y1, x2, y2 = (self._microns(v) for v in words[:4])
+                self._add(kind, owner, layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)), width, spacing)
+            elif word == "POLYGON":
+                values = [self._microns(v) for v in words]
+                xs, ys = values[0::2], values[1::2]
+                self._add(kind, owner, layer, (min(xs), min(ys), max(xs), max(ys)), width, spacing)
+            elif word == "VIA":
+                x, y = self._microns(words[0]), self._microns(words[1])
+                name = words[2]
+                if name not in self.library.vias:
+                    raise LayoutError(f"{self.path}: via {name} is not in the technology LEF")
+                for via_layer, box in self.library.vias[name]:
+                    x1, y1, x2, y2 = (self._microns(v) for v in box)
+                    self._add(kind, owner, via_layer, (x + x1, y + y1, x + x2, y + y2), None, None)
+            elif word in ("WIDTH", "CLASS"):
+                continue
+            else:
+                raise LayoutError(f"{self.path}: {word} in the geometry of {owner} is not read")
+
+    def _add(self, kind, owner, layer, box, width, spacing):
+        if layer is None:
+            raise LayoutError(f"{self.path}: a shape of {owner} comes before its LAYER")
+        self.shapes.append((kind, owner, layer, box, width, spacing))
+
+
+def is_abstract(path):
+    return str(path).endswith((".lef", ".lef.gz"))
+
+
+# ---------------------------------------------------------------------------
 # Reserved tracks
 # ---------------------------------------------------------------------------
 def reserved_tracks(design, library, layer, stride):
@@ -310,23 +468,60 @@ def reserved_tracks(design, library, layer, stride):
     return tracks[0::stride], grid
 
 
+def abstract_tracks(macro, library, layer, stride, reference_def, track_start):
+    """Reserved tracks in the macro's own coordinates, from the DEF's grid or the given start."""
+    width, height = macro.size
+    if reference_def is not None:
+        design = Design(reference_def)
+        if design.dbu != macro.dbu:
+            raise LayoutError(f"the DEF has {design.dbu} units a micron, the LEF {macro.dbu}")
+        die_x, die_y = design.die[2] - design.die[0], design.die[3] - design.die[1]
+        if (die_x, die_y) != (width, height):
+            raise LayoutError(f"the DEF's die is {die_x / macro.dbu:.3f} x {die_y / macro.dbu:.3f} um, "
+                              f"the macro {width / macro.dbu:.3f} x {height / macro.dbu:.3f} um")
+        tracks, grid = reserved_tracks(design, library, layer, stride)
+        shifted = dict(grid, start=grid["start"] - design.die[0])
+        return [x - design.die[0] for x in tracks], shifted
+    if track_start is None:
+        raise LayoutError("a LEF abstract needs --def or --track-start for its track grid")
+    pitch = library.layers[layer]["pitch"]
+    if pitch is None:
+        raise LayoutError(f"the technology LEF gives {layer} no pitch")
+    step = round(pitch * macro.dbu)
+    start = round(track_start * macro.dbu)
+    half_width = round(library.layers[layer]["width"] * macro.dbu / 2)
+    count = (width - half_width - start) // step + 1
+    grid = {"start": start, "step": step, "count": count}
+    return [start + i * step for i in range(count)][0::stride], grid
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("def_file")
+    parser.add_argument("layout", help="the block's DEF, or a LEF abstract of it (*.lef)")
     parser.add_argument("tech_lef")
+    parser.add_argument("--def", dest="reference_def", help="DEF whose track grid a LEF abstract is judged on")
+    parser.add_argument("--track-start", type=float, help="first track of a LEF abstract, um from its west edge")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--stride", type=int, default=3)
     parser.add_argument("--list", type=int, default=10, help="offending shapes to print")
     arguments = parser.parse_args()
+    abstract = is_abstract(arguments.layout)
+    kinds = ("obstruction", "pin") if abstract else ("signal", "supply")
 
     try:
         library = Library([arguments.tech_lef])
-        design = Design(arguments.def_file)
-        dbu = design.dbu
         layer = arguments.layer
         if layer not in library.layers:
             raise LayoutError(f"the LEF has no layer {layer}")
-        reserved, grid = reserved_tracks(design, library, layer, arguments.stride)
+        if abstract:
+            macro = Abstract(arguments.layout, library)
+            dbu = macro.dbu
+            reserved, grid = abstract_tracks(macro, library, layer, arguments.stride, arguments.reference_def,
+                                             arguments.track_start)
+        else:
+            design = Design(arguments.layout)
+            dbu = design.dbu
+            reserved, grid = reserved_tracks(design, library, layer, arguments.stride)
         half_width = library.layers[layer]["width"] * dbu / 2
         spacing = library.layers[layer]["spacing"] * dbu
         table = spacing_table(arguments.tech_lef, layer)
@@ -335,17 +530,17 @@ def main():
         if table is not None:
             widest = max([spacing] + [round(v * dbu) for _, row in table[1] for v in row])
 
-        vias = lef_vias(library, dbu)
-        vias.update(def_vias(arguments.def_file))
-        widths_for = rule_widths(arguments.def_file, library, dbu)
-
-        def crossing(box):
+        def crossing(box, rule_width=None, rule_spacing=None):
             """(overlaps, too close) against the nearest reserved tracks."""
             x1, y1, x2, y2 = box
-            needed = required(max(min(x2 - x1, y2 - y1), 2 * half_width), y2 - y1)
-            at = bisect_left(reserved, x1 - half_width - widest)
+            width = rule_width if rule_width is not None else max(min(x2 - x1, y2 - y1), 2 * half_width)
+            needed = required(width, y2 - y1)
+            if rule_spacing is not None:
+                needed = max(needed, rule_spacing)
+            reach = max(widest, needed)
+            at = bisect_left(reserved, x1 - half_width - reach)
             overlap = near = False
-            while at < len(reserved) and reserved[at] < x2 + half_width + widest:
+            while at < len(reserved) and reserved[at] < x2 + half_width + reach:
                 track = reserved[at]
                 gap = max(track - half_width - x2, x1 - track - half_width)
                 if gap < 0:
@@ -355,65 +550,76 @@ def main():
                 at += 1
             return overlap, near
 
-        counts = {"signal": [0, 0], "supply": [0, 0]}
-        examples = {"signal": [], "supply": []}
-        shapes_seen = {"signal": 0, "supply": 0}
+        counts = {kind: [0, 0] for kind in kinds}
+        examples = {kind: [] for kind in kinds}
+        shapes_seen = {kind: 0 for kind in kinds}
 
-        def judge(kind, owner, shape_layer, box):
+        def judge(kind, owner, shape_layer, box, rule_width=None, rule_spacing=None):
             if shape_layer != layer:
                 return
             shapes_seen[kind] += 1
-            overlap, near = crossing(box)
+            overlap, near = crossing(box, rule_width, rule_spacing)
             if overlap:
                 counts[kind][0] += 1
             elif near:
                 counts[kind][1] += 1
             if (overlap or near) and len(examples[kind]) < arguments.list:
                 what = "on" if overlap else "within spacing of"
-                examples[kind].append(f"  {kind} {owner}: {layer} ({box[0] / dbu:.3f} {box[1] / dbu:.3f}) "
-                                f"({box[2] / dbu:.3f} {box[3] / dbu:.3f}) {what} a reserved track")
+                label = owner if abstract else f"{kind} {owner}"
+                examples[kind].append(f"  {label}: {layer} ({box[0] / dbu:.3f} {box[1] / dbu:.3f}) "
+                                      f"({box[2] / dbu:.3f} {box[3] / dbu:.3f}) {what} a reserved track")
 
-        for name, pin in design.pins.items():
-            kind = "supply" if pin["use"] in SUPPLY_USES else "signal"
-            for shape_layer, box in design.pin_shapes(name):
-                judge(kind, f"pin {name}", shape_layer, box)
-            for port in pin["ports"]:
-                if port["location"] is None:
-                    continue
-                for via, (vx, vy) in port["vias"]:
-                    for shape_layer, box in vias[via]:
-                        x1, y1, x2, y2 = turn((box[0] + vx, box[1] + vy, box[2] + vx, box[3] + vy), port["orient"])
-                        px, py = port["location"]
-                        judge(kind, f"pin {name}", shape_layer, (px + x1, py + y1, px + x2, py + y2))
+        if abstract:
+            for kind, owner, shape_layer, box, rule_width, rule_spacing in macro.shapes:
+                judge(kind, owner, shape_layer, box, rule_width, rule_spacing)
+            summary = (f"read macro {macro.name} of {macro.size[0] / dbu:.3f} x {macro.size[1] / dbu:.3f} um, "
+                       f"{len(macro.pins)} pins")
+        else:
+            vias = lef_vias(library, dbu)
+            vias.update(def_vias(arguments.layout))
+            widths_for = rule_widths(arguments.layout, library, dbu)
+            for name, pin in design.pins.items():
+                kind = "supply" if pin["use"] in SUPPLY_USES else "signal"
+                for shape_layer, box in design.pin_shapes(name):
+                    judge(kind, f"pin {name}", shape_layer, box)
+                for port in pin["ports"]:
+                    if port["location"] is None:
+                        continue
+                    for via, (vx, vy) in port["vias"]:
+                        for shape_layer, box in vias[via]:
+                            x1, y1, x2, y2 = turn((box[0] + vx, box[1] + vy, box[2] + vx, box[3] + vy),
+                                                  port["orient"])
+                            px, py = port["location"]
+                            judge(kind, f"pin {name}", shape_layer, (px + x1, py + y1, px + x2, py + y2))
 
-        nets = {"NETS": 0, "SPECIALNETS": 0}
-        for section, tokens in statements(arguments.def_file, {"NETS", "SPECIALNETS"}):
-            nets[section] += 1
-            name, use, shapes = net_shapes(tokens, vias, widths_for, section == "SPECIALNETS")
-            kind = "supply" if use in SUPPLY_USES else "signal"
-            for shape_layer, box in shapes:
-                judge(kind, f"net {name}", shape_layer, box)
+            nets = {"NETS": 0, "SPECIALNETS": 0}
+            for section, tokens in statements(arguments.layout, {"NETS", "SPECIALNETS"}):
+                nets[section] += 1
+                name, use, shapes = net_shapes(tokens, vias, widths_for, section == "SPECIALNETS")
+                kind = "supply" if use in SUPPLY_USES else "signal"
+                for shape_layer, box in shapes:
+                    judge(kind, f"net {name}", shape_layer, box)
+            summary = f"read {nets['NETS']} nets and {nets['SPECIALNETS']} special nets, {len(design.pins)} pins"
     except (LayoutError, OSError, ValueError, IndexError, KeyError, TypeError) as error:
         print(f"reserved_tracks: ERROR {type(error).__name__}: {error}")
         return 2
 
+    first, second = kinds
     print(f"  {len(reserved)} reserved {layer} tracks of {grid['count']} (start {grid['start'] / dbu:.3f} um, "
           f"pitch {grid['step'] / dbu:.3f} um, every {arguments.stride}), keep-out "
           f"{half_width / dbu:.3f} um each side plus {spacing / dbu:.3f} um spacing "
           f"({widest / dbu:.3f} um at most by the spacing table)")
-    print(f"  read {nets['NETS']} nets and {nets['SPECIALNETS']} special nets, {len(design.pins)} pins; "
-          f"{shapes_seen['signal']} signal and {shapes_seen['supply']} supply shapes on {layer}")
-    for line in examples["signal"] + examples["supply"]:
+    print(f"  {summary}; {shapes_seen[first]} {first} and {shapes_seen[second]} {second} shapes on {layer}")
+    for line in examples[first] + examples[second]:
         print(line)
-    signal = sum(counts["signal"])
-    supply = sum(counts["supply"])
-    if shapes_seen["signal"] + shapes_seen["supply"] == 0:
-        print(f"reserved_tracks: ERROR no shape on {layer} in {arguments.def_file}")
+    if shapes_seen[first] + shapes_seen[second] == 0:
+        print(f"reserved_tracks: ERROR no shape on {layer} in {arguments.layout}")
         return 2
-    verdict = "PASS" if signal == 0 and supply == 0 else "FAIL"
-    print(f"reserved_tracks: {verdict} {signal} signal shapes on reserved {layer} tracks "
-          f"({counts['signal'][0]} overlapping, {counts['signal'][1]} within spacing), "
-          f"{supply} supply shapes ({counts['supply'][0]} overlapping, {counts['supply'][1]} within spacing)")
+    verdict = "PASS" if sum(counts[first]) == 0 and sum(counts[second]) == 0 else "FAIL"
+    print(f"reserved_tracks: {verdict} {sum(counts[first])} {first} shapes on reserved {layer} tracks "
+          f"({counts[first][0]} overlapping, {counts[first][1]} within spacing), "
+          f"{sum(counts[second])} {second} shapes ({counts[second][0]} overlapping, "
+          f"{counts[second][1]} within spacing)")
     return 0 if verdict == "PASS" else 1
 
 
