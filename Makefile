@@ -142,3 +142,4 @@ clean:
 -include flow/bus.mk
 -include flow/coupling.mk
 -include flow/views.mk
+-include tools/crosstalk.mk
