@@ -107,7 +107,8 @@ check-clock-tree: private NUM_THREADS = $(CHECK_THREADS)
 check-clock-tree:
 	mkdir -p $(MEAS_DIR)/clock_tree
 	for corner in $(CORNERS); do \
-	  CORNERS=$$corner CLOCK_TREE_DB=$(CLOCK_TREE_DB) $(LAYOUT_RUN) checks/clock_tree.tcl \
+	  CORNERS=$$corner CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/$$corner.spef \
+	    $(LAYOUT_RUN) checks/clock_tree.tcl \
 	    > $(MEAS_DIR)/clock_tree/$$corner.log 2>&1; status=$$?; \
 	  grep -E '^(  [0-9]+ clock pins|  (latest|earliest)|clock_tree:)|skew$$' $(MEAS_DIR)/clock_tree/$$corner.log; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(MEAS_DIR)/clock_tree/$$corner.log || exit 1; \
@@ -117,7 +118,8 @@ check-clock-tree:
 check-clock-tree-fails: private NUM_THREADS = $(CHECK_THREADS)
 check-clock-tree-fails:
 	mkdir -p $(MEAS_DIR)/clock_tree
-	status=0; CORNERS=slow CLOCK_TREE_DB=$(PLACE_DIR)/frb.odb $(LAYOUT_RUN) checks/clock_tree.tcl \
+	status=0; CORNERS=slow CLOCK_TREE_DB=$(PLACE_DIR)/frb.odb CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/placed.spef \
+	  $(LAYOUT_RUN) checks/clock_tree.tcl \
 	  > $(MEAS_DIR)/clock_tree/placed.log 2>&1 || status=$$?; grep '^clock_tree:' $(MEAS_DIR)/clock_tree/placed.log; \
 	  test $$status -ne 0
 	grep -q 'has no clock tree' $(MEAS_DIR)/clock_tree/placed.log

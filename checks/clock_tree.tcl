@@ -20,8 +20,9 @@ proc fail {message} {
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} { fail "no net on the port clk" }
 set port_net [$clock_port getNet]
+# The extraction reaches the timer only through a SPEF that it reads back.
 if {[$port_net getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing $::env(CLOCK_TREE_SPEF)
   set parasitics extracted
 } else {
   estimate_parasitics -placement
