@@ -197,6 +197,7 @@ def main():
     parser.add_argument("--cover", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6"])
     parser.add_argument("--metal", nargs="+", default=["M7", "M8"])
     parser.add_argument("--supply", default="M9")
+    parser.add_argument("--clocks", nargs="*", default=[], help="pins that carry a clock")
     arguments = parser.parse_args()
 
     try:
@@ -215,7 +216,9 @@ def main():
                 pins.append(dict(pin, shapes=kept))
             else:
                 misses.extend(check_signal_pin(pin, raw.size, table, dbu))
-                pins.append(pin)
+                pins.append(dict(pin, use="CLOCK") if pin["name"] in arguments.clocks else pin)
+        misses.extend(f"clock {name} is not a pin of the abstract" for name in arguments.clocks
+                      if name not in {pin["name"] for pin in raw.pins})
         missing = sorted(set(table) - {pin["name"] for pin in raw.pins})
         misses.extend(f"{name} of the pin table is not in the abstract" for name in missing)
 

@@ -99,7 +99,7 @@ views-lef:
 	rm -f $(VIEWS_WORK)/frb_db.def
 	$(VIEWS_PYTHON) flow/view_abstract.py $(VIEWS_WORK)/frb_raw.lef $(VIEWS_DIR)/frb.lef \
 	  --pins $(VIEWS_WORK)/frb_pins.csv --cover $(VIEWS_COVER_LAYERS) --metal $(VIEWS_METAL_LAYERS) \
-	  --supply $(VIEWS_SUPPLY_LAYER)
+	  --supply $(VIEWS_SUPPLY_LAYER) --clocks clk
 	rm -f $(VIEWS_WORK)/frb_raw.lef
 
 # The LEF is judged on the DEF's own track grid, and the DEF with it.
