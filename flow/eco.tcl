@@ -24,7 +24,7 @@ close $channel
 # couplings of the rerouted nets, which the bound has not seen.
 set router_drc -
 if {$repair} {
-  read_miller $folder/miller/factor_$::env(ECO_MILLER_FACTOR).spef $folder/routed.spef
+  read_miller $folder/miller/factor_$::env(ECO_MILLER_FACTOR).spef $folder/miller/factor_0.spef
   remove_fillers
   global_route -start_incremental
   repair_design

@@ -24,11 +24,11 @@ write_summary $folder/before routed
 # ---------------------------------------------------------------------------
 # The GPU's buses on the reserved tracks can switch against the block's M7
 # nets, so late paths read their couplings to the bus wires at the Miller
-# factor and early paths the block's own extraction. The repair is judged
-# on that bound, which the reserved-coupling check times again at the end.
+# factor and early paths at 0. The repair is judged on that bound, the one
+# that the reserved-coupling check times again at the end.
 file mkdir $folder/miller
-set miller [write_miller_spefs $folder/miller $::env(ECO_MILLER_FACTOR) $::env(COUPLING_THRESHOLD)]
-read_miller [dict get $miller $::env(ECO_MILLER_FACTOR)] $folder/routed.spef
+set miller [write_miller_spefs $folder/miller [list 0 $::env(ECO_MILLER_FACTOR)] $::env(COUPLING_THRESHOLD)]
+read_miller [dict get $miller $::env(ECO_MILLER_FACTOR)] [dict get $miller 0]
 write_reports $folder/bound
 write_summary $folder/bound bound
 
