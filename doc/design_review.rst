@@ -127,9 +127,10 @@ The table lists every finding with its fix and its state.
    * - S3
      - Timing is signed off with the reserved M7 tracks empty, although GPU buses run on them in the chip.
      - Medium
-     - Clock nets are routed on M2 to M6, below M7, and the routed block is extracted with grounded full-height wires on every reserved track, with setup and hold closed on that extraction.
-     - Built and checked on Runs 06 and 08: no clock net has wire on M7, and with the grounded wires setup loses 8.0 ps at SS and still closes, and hold moves by less than 0.1 ps (Reserved-Track Coupling record, make target ``reserved-coupling``).
-       Switching crosstalk from the buses is not analysed.
+     - Clock nets are routed on M2 to M6, below M7, and the routed block is extracted with a full-height wire on every reserved track as a net of its own, its couplings to those wires timed at Miller factors 0, 1 and 2, with setup closed at factor 2.
+     - Built and checked: no clock net has wire on M7 (Run 09 Macro Back Gaps), and on Run 10 setup at SS is +9.6 ps at factor 2 and +5.1 ps in the bound of late paths at 2 and early paths at 0, which the ECO stage repairs against (Reserved-Track Coupling record, make target ``reserved-coupling``).
+       Run 08's layout missed by 14.7 ps at factor 2.
+       Timing windows and glitches on quiet nets are not analysed.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

@@ -688,9 +688,12 @@ A script of the project checks the routed database for any signal wire on a rese
 
 Clock nets are routed on M2 to M6, below M7, so a GPU bus on a reserved track runs beside no clock wire.
 It still adds a little capacitance to clock wires on the layers below that cross under it (85 fF over 1,166 clock nets, 1.4%).
-The routed block is also timed with a grounded minimum-width wire over the full height of every reserved track (make target ``reserved-coupling``).
-On Runs 06 and 08 this costs 8.0 ps of setup slack at SS and leaves hold within 0.1 ps, and setup and hold still close at SS and FF (Reserved-Track Coupling record).
-Switching crosstalk from the buses is not analysed.
+The switching of the GPU's buses is bounded statically with Miller factors (make target ``reserved-coupling``).
+The routed block is extracted with a minimum-width wire over the full height of every reserved track, each on a net of its own, and its couplings to those wires are timed at 0, 1 and 2 times their value, the block's own couplings as extracted.
+Setup at SS must close at factor 2 and in the bound that reads late paths at factor 2 and early paths at factor 0.
+The ECO stage repairs on that bound with a setup margin of 5 ps.
+On Run 10 setup at SS is +9.6 ps at factor 2 and +5.1 ps in the bound, and hold at FF +6.4 ps in the bound (Reserved-Track Coupling record).
+Timing windows, glitches on quiet nets and crosstalk among the block's own nets are not analysed.
 
 11. Power grid
 ==============
@@ -739,7 +742,8 @@ The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused, and the layout flo
 The flip-flops are stitched into 8 chains by location after the first global placement.
 The chains are balanced to within one flip-flop, 6 chains of 1,693 flops and 2 of 1,694 for the 13,546 flops of Run 03 Placement at 937.5 ps.
 Each chain has its ``scan_in`` and ``scan_out`` pins on the south edge, moved next to the chain's ends.
-``scan_en`` has its own buffer tree with a fanout of at most 24, which is timed in shift mode at 200 MHz.
+``scan_en`` has its own buffer tree with a fanout of at most 24.
+Both modes hold ``scan_en`` constant by case analysis, so the timing covers the paths that it enables but not its own change between capture and shift, and the test controller must let it settle before the next edge of ``clk``, which is a listed weakness.
 
 14. Threshold voltages
 ======================

@@ -42,6 +42,6 @@ The records below describe the runs that decided something.
 - Run 03, Placement at 937.5 ps: placement of the committed RTL.
 - Testbench Coverage Build: the coverage build's failure and the row-stage change.
 - Run 05, First Routed Layout: the whole flow and the first whole sign-off run, its hold and DRC misses and their fixes.
-- Reserved-Track Coupling: timing of Runs 06 and 08 with grounded wires on every reserved M7 track.
+- Reserved-Track Coupling: timing of Runs 06 and 08 with grounded wires on every reserved M7 track, then the Miller-factor bound of the GPU buses' switching, Run 08's miss, the ECO's repair against the bound, and Run 10's figures.
 - Runs 06 to 08, Power-Grid Ends and Pass: the V7 enclosure markers at the ends of the power grid, their cause and fix, and the run that gave SIGNOFF PASS.
 - Run 09, Macro Back Gaps: the router's 22 markers between back-to-back macros, the gap that removed them, and the clock nets held to their layers from the first global route.
