@@ -14,5 +14,6 @@ Its documents are the following.
 
    spec
    interface
+   integration
    bus_plan
    design_review

@@ -1,0 +1,297 @@
+.. ===========================================================================
+.. integration.rst : placing frb in the GPU from its hand-off views
+.. ===========================================================================
+
+==============================
+Pukekohe-FRB Integration Notes
+==============================
+
+1. Design
+=========
+
+``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
+The figures in this chapter are from Run 10 unless another run is named.
+Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make views`` from its routed database and final DEF.
+
+2. Outline and orientation
+==========================
+
+2.1 Outline
+-----------
+
+The abstract of Run 10 describes the block as the table gives.
+
+==============  ===========================================================================
+Item            Value
+==============  ===========================================================================
+Outline         217.296 x 135.810 um (29,510.970 um2), origin at the south-west corner
+Signal pins     279, on M4 and M6 at the west (98) and east (162) edges, on M5 at the south
+                edge (19), none at the north edge
+Supply pins     20 ``VDD`` and 20 ``VSS`` straps on M9 (section 7.1)
+M1 to M6        closed over the whole outline
+M7              the block's wires as obstructions, the reserved tracks free (section 8)
+M8              the block's 49 supply straps as obstructions
+==============  ===========================================================================
+
+2.2 Orientation
+---------------
+
+The block may be placed in R0 only, and both instances then have the primitive port at the west edge and the chunk port at the east edge.
+The table lists every orientation with the place of the reserved M7 tracks that it would give.
+
+===========  ============  =======  ===================  ==================================================
+Orientation  DEF names     Allowed  Reserved M7 tracks   Reason
+===========  ============  =======  ===================  ==================================================
+R0           N             yes      0.016 + 0.192k um    every pin and reserved track on the GPU's tracks
+MY           FN            no       0.128 + 0.192k um    ports change edges, south pins off the M5 tracks
+MX           FS            no       0.016 + 0.192k um    south pins move north, west and east pins off the
+                                                         M4 or M6 tracks
+R180         S             no       0.128 + 0.192k um    both of the above
+R90, R270    W, E, FW, FE  no       none                 M7 would run east to west
+===========  ============  =======  ===================  ==================================================
+
+Track positions are counted from the west edge of the placed instance.
+The final DEF has 3,395 M7 tracks from x = 0.016 um at a pitch of 0.064 um, and the last lies at 217.232 um, 0.064 um from the east edge.
+Mirrored about the vertical axis, the last reserved track (index 3393, at 217.168 um) comes to 0.128 um from the new west edge.
+The track patterns are not symmetric about the die's centre lines (the M5 tracks, for example, start 0.012 um from the west edge and end 0.036 um from the east edge).
+With the GPU's tracks in the kit's pattern, an MY instance whose reserved tracks align therefore has its 19 south pins 0.008 um off the GPU's M5 tracks.
+Under MX the M4 and M6 pins of the west and east edges cannot both land on the GPU's tracks, and the pins of one of the two layers are 0.008 um off.
+A rotation by 90 degrees would turn M7 horizontal, and the reserved tracks could then not carry the GPU's vertical buses.
+
+The abstract states no ``SYMMETRY``, which LEF reads as R0 only, in agreement with this section.
+
+2.3 Reserved-track alignment
+----------------------------
+
+Every third M7 track of the block, from index 0, is reserved for the GPU's buses.
+These are 1,132 tracks at x = 0.016 + 0.192k um (k = 0 to 1131), the last at 217.168 um.
+The block's origin must therefore sit 0.016 um west of one of the GPU's reserved tracks, at x = G - 0.016 + 0.192n um, where G is the position of any reserved track of the GPU.
+With the GPU's tracks in the kit's pattern (M7 from 0.016 um at 0.064 um, reserved from index 0), this is an origin at a multiple of 0.192 um in x, which also puts the south M5 pins on the GPU's tracks.
+A multiple of 0.192 um in y puts the M4 and M6 pins on the GPU's tracks.
+The test top of the views' read-back places the block at (19.200, 21.120) um, and a wire that it routes from south to north of the block takes a reserved M7 track.
+
+3. Clock
+========
+
+3.1 Clock pin
+-------------
+
+``clk`` is a 0.024 x 0.084 um M5 pin on the south edge, centred at x = 108.636 um, between ``rst_n`` (107.628 um) and ``scan_en`` (109.644 um).
+The abstract declares it with ``USE CLOCK``, and its capacitance in the SS model is 8.33 fF.
+It drives one clock tree, whose leaves are 13,549 register and 35 macro clock pins, with a worst slew of 39.6 ps at TT.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The table gives sign-off's clock figures, those of the project's clock-tree check and the clock-tree arcs of the Liberty models, for the rising edge.
+
+=============================================  ==================  =========  ==================  ======================
+Figure                                         SS                  TT         FF                  Source
+=============================================  ==================  =========  ==================  ======================
+Mean clock arrival at the registers            235.6 ps            172.9 ps   137.4 ps            sign-off, clocks check
+Port skew over 538 port registers              22.8 ps             18.0 ps    15.1 ps             sign-off, clocks check
+Late arrival at 13,584 clock pins              229.3 to 271.9 ps   not run    131.6 to 158.6 ps   clock-tree check
+Global skew over the same pins                 42.6 ps             not run    27.1 ps             clock-tree check
+Clock-tree arc, minimum, 20 ps input slew      188.9 ps            139.8 ps   111.6 ps            Liberty models
+Clock-tree arc, maximum, 20 ps input slew      238.1 ps            175.5 ps   139.8 ps            Liberty models
+=============================================  ==================  =========  ==================  ======================
+
+The mean arrival is the reference of every port budget (section 4).
+Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.2 ps at SS on the worst setup path.
+Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
+Sign-off also records a clock skew of 37.7 ps, and its report does not name the corner.
+
+The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
+The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
+Balanced to the pin, the block captures late by its insertion delay.
+The views' test top, whose clock has no tree, shows this with hold slacks of -1.9 ps at SS and -12.2 ps at FF at ``prim_valid``, and -62.7 ps at ``scan_in[0]`` in shift mode at SS.
+
+The clock-tree check has read its extraction into the timer since its fix, so its arrivals include the tree's wires.
+Its global skew is the spread of the late arrivals over the register and macro clock pins.
+The check times the flow's own extraction with the late derate of the constraints, so its figures do not match sign-off's one for one, and the port budgets count from sign-off's mean arrival.
+
+4. Port budgets
+===============
+
+The budgets are the delays outside the block, counted from the mean clock arrival at the block's registers (Pukekohe-FRB Specification, section 2.3).
+The table gives the maximum delay at each port, and the minimum is 0 at every port in both modes.
+
+======================================  ==========  =====  =========  =========  ========
+Ports                                   Interface   Edge   Input      Output     Shift
+======================================  ==========  =====  =========  =========  ========
+``prim_valid``, ``prim_data``           primitive   west   375 ps                1.5 ns
+``prim_ready``                          primitive   west              420 ps     1.5 ns
+``chunk_valid``, ``chunk_data``         chunk       east              470 ps     1.5 ns
+``chunk_ready``                         chunk       east   470 ps                1.5 ns
+``rst_n``, ``scan_en``, ``scan_in``     test        south  375 ps                1.5 ns
+``scan_out``                            test        south             375 ps     1.5 ns
+======================================  ==========  =====  =========  =========  ========
+
+An input budget is the time that the GPU may take from the mean arrival to a settled input pin, and an output budget the time that it may take from the pin to the setup of its capturing register.
+With a minimum of 0, the GPU must change no input before the mean arrival, and its capturing registers must need no hold after it.
+
+The integrator's constraints are ``frb_func.sdc`` (937.5 ps) and ``frb_shift.sdc`` (5,000 ps) of the views.
+They are self-contained, with the clock propagated, the budgets above, the uncertainty of 28 ps for setup and 8 ps for hold, the derates of 5% on cells and wires and 10% on the memories, a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every output and ``scan_en`` held at 0 or 1.
+Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``u_dispatch.u_issue.g_row[0].g_column[3].stored[7]$_DFF_P_/CLK``).
+
+5. Reset
+========
+
+``rst_n`` is synchronous and active low, and it must arrive already synchronized to ``clk``, because the block has no reset synchronizer (Pukekohe-FRB Specification, section 2.4).
+Reset takes effect 3 edges after ``rst_n`` is first sampled low, and ``rst_n`` must stay low for at least 5 consecutive edges.
+At the edges before it takes effect both ports work as before, and packets accepted there are lost.
+From then on ``prim_ready`` and ``chunk_valid`` are low and ``chunk_data`` is 0.
+After the release each bank clears its bins in a sweep of 128 cycles, and ``prim_ready`` rises at most 140 cycles after the third edge that follows the last low sample of ``rst_n``, in the unconfigured state.
+SRAM contents survive reset, and no trailer is sent for a frame that reset cuts off.
+The edge-by-edge behaviour is given in the Pukekohe-FRB Interface Specification, section 8.
+The project's reset check found no unknown control output in the 202 cycles after 5 cycles of reset, on the RTL and on the synthesized netlist.
+
+6. Scan
+=======
+
+The 8 chains shift on the rising edge of ``clk`` while ``scan_en`` is high, in shift mode at 200 MHz.
+``scan_en`` is also the test enable of all 210 clock gates, so every gated clock runs during shift.
+The kit's scan flip-flop has only an inverting output, and each flop inverts the data that it passes on, and the inverters between flops add to the count.
+The table gives each chain from the chain file of the views, with its pins' x positions on the south edge.
+
+=====  =============  ==============  =====  ==========  ==================
+Chain  ``scan_in``    ``scan_out``    Flops  Inversions  At ``scan_out``
+=====  =============  ==============  =====  ==========  ==================
+0      24.444 um      25.836 um       1693   1771        inverted
+1      38.748 um      67.788 um       1694   1706        true
+2      82.284 um      105.324 um      1693   1705        inverted
+3      116.220 um     130.332 um      1694   1696        true
+4      131.100 um     155.148 um      1694   1694        true
+5      155.436 um     164.796 um      1693   1693        inverted
+6      171.852 um     194.028 um      1694   1694        true
+7      194.412 um     203.004 um      1694   1694        true
+=====  =============  ==============  =====  ==========  ==================
+
+A bit at ``scan_in`` appears at ``scan_out`` after as many shift edges as the chain has flops, inverted where the count of inversions is odd.
+The chain file also lists every flop in order with the inversions from ``scan_in`` to its scan input.
+The project's scan shift check shifted every chain clean on the final netlist.
+Capture runs with ``scan_en`` low and is covered by the functional timing at any period of 937.5 ps or longer.
+``scan_en`` is a constant in both modes' constraints, so its own switching is not timed, and the test controller must let it settle before the next edge of ``clk``.
+
+7. Power
+========
+
+7.1 Supply straps
+-----------------
+
+The supply pins are vertical M9 straps from y = 1.341 um to 134.469 um, alternating ``VDD`` and ``VSS`` every 5.4 um from the west, ``VDD`` first.
+The table gives their west edges.
+
+=======  ==========  ==========  =========  =====  =========
+Net      First       Last        Width      Count  Pitch
+=======  ==========  ==========  =========  =====  =========
+VDD      3.360 um    208.560 um  1.600 um   20     10.800 um
+VSS      8.760 um    213.960 um  1.600 um   20     10.800 um
+=======  ==========  ==========  =========  =====  =========
+
+The GPU's grid lands on these 40 straps, at x = 3.360 + 10.8k um for ``VDD`` and 8.760 + 10.8k um for ``VSS`` (k = 0 to 19) from the block's origin.
+Below them the block has its own M8 straps (1.6 um at 2.7 um) and straps on M7, M6 and M5 down to the rails.
+Sign-off's drop holds each strap at the supply over its whole length, which the GPU's grid matches only if it feeds every strap along its length rather than from one end.
+
+7.2 Power and drop
+------------------
+
+The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check.
+
+======================================  ====================================================
+Figure                                  Value
+======================================  ====================================================
+Power, workload run, TT                 159.1 mW
+Macros                                  145.4 mW, of which 75.0 mW stated and the rest from
+                                        their Liberty
+Standard cells                          13.7 mW (clock 3.1 mW, registers 5.3 mW, logic
+                                        5.2 mW)
+Leakage, within the figures above       2.7 mW
+Static drop, ``VDD``                    0.59% (4.15 mV), at the state macro of bank 2
+Static drop, ``VSS``                    0.86% (5.99 mV), at the state macro of bank 4
+======================================  ====================================================
+
+The drop is computed with ideal supplies at the 20 M9 straps of each net and covers the block alone.
+The drops of the levels add, and the GPU grid's drop down to the block's M9 straps comes on top of the block's own.
+Taking the GPU's budget as the specification's 3% a rail, the block uses 19.8% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.41% and 2.14% to the GPU's grid.
+
+8. Reserved M7 tracks
+=====================
+
+The reserved tracks have a pitch of 0.192 um and start 0.016 um from the block's west edge (section 2.3).
+No signal or supply shape of the block lies on a reserved track or within the layer's spacing of a 0.032 um wire centred on it, in the final DEF or in the abstract.
+Clock nets are routed on M2 to M6, below the buses.
+
+The switching of the GPU's buses is bounded statically with Miller factors (Reserved-Track Coupling record).
+A minimum-width wire is laid over the full height of every reserved track, each on a net of its own, and the block's couplings to these wires are timed at 0, 1 and 2 times their value, while its own couplings stay as extracted.
+Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
+The Miller bound times late paths at factor 2 and early paths at factor 0, and the ECO stage repairs the block against it with a setup margin of 5 ps.
+The table gives the worst slacks of Run 10 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
+
+============  ==========  ===========  ====================================  ===============  ==============
+Case          Late paths  Early paths  Bus bit against the block's net       Setup WNS at SS  Hold WNS at FF
+============  ==========  ===========  ====================================  ===============  ==============
+block alone   --          --           no bus wire                           +18.2 ps         +7.3 ps
+factor 0      0           0            switching with it                     +19.2 ps         +7.2 ps
+factor 1      1           1            quiet                                 +17.4 ps         +7.3 ps
+factor 2      2           2            switching against it                  +9.6 ps          +7.3 ps
+Miller bound  2           0            against it on late paths, with it on  +5.1 ps          +6.4 ps
+                                       early paths
+============  ==========  ===========  ====================================  ===============  ==============
+
+No endpoint fails in any case, at SS or at FF.
+
+9. Estimates and limits
+=======================
+
+The following figures rest on estimates.
+
+- The macros have typical timing views only, and their delays are derated by 10% each way at every corner.
+- Macro power is what their Liberty gives plus the stated 4.0 mW per register file and 3.0 mW per SRAM, so the power and the drop are estimates.
+- Power activity comes from a simulation without cell delays, which leaves out glitch power.
+- The views' SPEF is the flow's extraction, one file for all three corners, with 62.73 pF of wire capacitance against sign-off's 56.34 pF (11% more). With it the final netlist reads +21.5 ps of setup slack at SS, where sign-off reads +24.0 ps.
+- The Liberty models hold no power.
+
+The following were not analysed.
+
+- Switching crosstalk from the GPU's buses beyond the static Miller bound of section 8, glitches on quiet nets and timing windows.
+- Crosstalk among the block's own nets, whose couplings are timed as extracted. With a blanket factor of 2 on every coupling of the block, its own included, the block alone misses setup at SS by 54.6 ps and hold at FF by 14.1 ps, and this bound is not closed.
+- DRC ran on 62 of the die's 308 windows, and no further windows were drawn on this layout.
+- The macros are black boxes in DRC and LVS.
+- The kit has no LVS deck, and LVS traced the metal to the cells' pins without extracting devices.
+- The kit has no antenna rules, and the antenna check does not apply.
+- Equivalence was proved with ``scan_en`` at 0 only, and the chains rest on the scan shift simulation.
+
+10. Hand-off views
+==================
+
+The views are written by ``make views`` into ``build/views`` and listed with their SHA-256 in ``MANIFEST``, which ``grep -v '^#' MANIFEST | sha256sum -c`` checks.
+The target reads them back, with the stream against the abstract, the abstract and each model in a test top, and both netlists in the timer with the SPEF and constraints of each corner and mode.
+The table lists them.
+
+==========================  ============================================================  ============================
+File                        Contents                                                      Read by
+==========================  ============================================================  ============================
+``frb.gds``                 stream of the final layout, as signed off, with the macros    GDS merge, DRC and LVS
+                            as empty cells
+``frb.lef``                 abstract with outline, pins, M9 supply straps and             floorplan, placer and router
+                            obstructions
+``frb.v``                   final netlist                                                 timer, simulator, equivalence
+``frb_power.v``             final netlist with supply connections and physical cells      LVS, simulator with supplies
+``frb_func.sdc``            constraints of the functional mode                            timer
+``frb_shift.sdc``           constraints of the shift mode                                 timer
+``frb_SS.spef``             parasitics of the final layout, the same in all three files   timer
+``frb_TT.spef``             as ``frb_SS.spef``                                            timer
+``frb_FF.spef``             as ``frb_SS.spef``                                            timer
+``frb_func_SS.lib``         timing model, functional mode, SS                             timer, synthesis
+``frb_func_TT.lib``         timing model, functional mode, TT                             timer
+``frb_func_FF.lib``         timing model, functional mode, FF                             timer
+``frb_shift_SS.lib``        timing model, shift mode, SS                                  timer
+``frb_shift_FF.lib``        timing model, shift mode, FF                                  timer
+``frb_scan_chains.txt``     chains, their flops in order and their inversions             pattern generation
+``frb_pins.csv``            every signal pin with its edge, layer and position            floorplan, bus planning
+``MANIFEST``                SHA-256 of every view                                         ``sha256sum -c``
+==========================  ============================================================  ============================
+
+No timing model is written for the shift mode at TT.
+Each timing model gives the block the area of its outline (section 2.1).
