@@ -70,6 +70,30 @@ With the GPU's tracks in the kit's pattern (M7 from 0.016 um at 0.064 um, reserv
 A multiple of 0.192 um in y puts the M4 and M6 pins on the GPU's tracks.
 The test top of the views' read-back places the block at (19.200, 21.120) um, and a wire that it routes from south to north of the block takes a reserved M7 track.
 
+2.4 Pin order
+-------------
+
+The pin order is committed as ``doc/frb_pins.csv``, which ``make pin-order`` writes from the final DEF and ``make views`` holds to it.
+It lists every signal pin with its name, direction, bit, edge, layer and position, and the table sums it up by interface.
+
+================  ==============================================  =====  =====  ======  ==========================================
+Interface         Ports                                           Pins   Edge   Layers  Order and span
+================  ==============================================  =====  =====  ======  ==========================================
+primitive         ``prim_ready``, ``prim_valid``,                 98     west   M4, M6  ``prim_ready``, ``prim_valid``, then
+                  ``prim_data[95:0]``                                                   ``prim_data`` in bit order upwards,
+                                                                                        y = 46.764 to 88.144 um
+chunk             ``chunk_ready``, ``chunk_valid``,               162    east   M4, M6  ``chunk_ready``, ``chunk_valid``, then
+                  ``chunk_data[159:0]``                                                 ``chunk_data`` in bit order upwards,
+                                                                                        y = 15.324 to 120.464 um
+clock and reset   ``clk``, ``rst_n``                              2      south  M5      ``rst_n`` at x = 107.628 um, ``clk`` at
+                                                                                        108.636 um
+test              ``scan_en``, ``scan_in[7:0]``,                  17     south  M5      ``scan_en`` at 109.644 um, each chain's
+                  ``scan_out[7:0]``                                                     pins at its ends (section 6),
+                                                                                        x = 24.444 to 203.004 um
+================  ==============================================  =====  =====  ======  ==========================================
+
+The pins of the west and east columns alternate between M4 and M6.
+
 3. Clock
 ========
 

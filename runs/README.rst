@@ -24,6 +24,7 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 07    53f36cb      sign-off          --          --        --         0         14        40771  --
 08    2af3e1b      sign-off, PASS    +21.0       0.0       +6.3       0         0         40771  9174
 09    2bec4e6      sign-off, PASS    +24.0       0.0       +8.2       0         0         40771  9210
+10    8920ca3      release, PASS     +24.0       0.0       +6.8       0         0         40771  9224
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -45,3 +46,4 @@ The records below describe the runs that decided something.
 - Reserved-Track Coupling: timing of Runs 06 and 08 with grounded wires on every reserved M7 track, then the Miller-factor bound of the GPU buses' switching, Run 08's miss, the ECO's repair against the bound, and Run 10's figures.
 - Runs 06 to 08, Power-Grid Ends and Pass: the V7 enclosure markers at the ends of the power grid, their cause and fix, and the run that gave SIGNOFF PASS.
 - Run 09, Macro Back Gaps: the router's 22 markers between back-to-back macros, the gap that removed them, and the clock nets held to their layers from the first global route.
+- Run 10, Release 1.0: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hand-off views.

@@ -5,78 +5,103 @@ It takes one primitive or configuration packet a cycle on a 96-bit valid/ready p
 Five lanes and five list banks make up to five insertions a cycle, and four-entry chunks of the lists leave, two a cycle, on a 160-bit valid/ready port at the east edge.
 The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard cells and 20 SRAM macros.
 
-![Routed layout of frb](doc/frb_layout.png)
+![Floorplan of frb](doc/frb_layout.png)
 
-*Routed layout of Run 08 (commit 2af3e1b), drawn from the final DEF by `make doc-picture`. Descriptor SRAMs sit at the west end of the north and south macro rows, the banks' register files east of them, and the logic fills the band between.*
+*Floorplan of Run 10, the release run, drawn from its final DEF by `make doc-picture`: the lanes' descriptor SRAMs (L), the banks' state (S) and tail (T) register files numbered by lane and bank, the placed standard cells in grey, and the ports as ticks on the west (primitive), east (chunk) and south (clock, reset, scan) edges.*
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the routed layout of Run 08 (commit 2af3e1b) ends `SIGNOFF PASS frb: 28 passed`, in both modes (`func` and `shift`) at SS, TT and FF, and every one of the project's own checks (`make checks`) passes on it.
-No item is pending, so there is no `signoff/pending`.
-RTL freeze is declared at commit e790190 (RTL unchanged since), with `NUM_BANKS` = 5 and a die of 217.296 x 135.810 um.
-
-What the pass leaves out, from sign-off's own notes and the project's records (the run records Runs 06 to 08: Power-Grid Ends and Pass, and Reserved-Track Coupling):
-
-- Sign-off's DRC samples 62 of the die's 308 windows a run; 22 further draws (`--seed` 2 to 23) all passed, and the 23 draws together covered 229 of the 308 windows, so 79 were never checked.
-- Timing, power and drop through the 20 SRAM macros are estimates: their timing views are typical only, and their power is what their Liberty and the stated macro power give.
-- The macros are black boxes in the GDS and the layout trace; ASAP7 has no LVS deck, so no device was extracted.
-- Switching crosstalk from the GPU buses on the reserved M7 tracks is not analysed; only their grounded load is (setup -8.0 ps at SS, +7.7 ps left).
-- The synthesized design has 40,771 standard cells, 18% under the planned 50,000, at the `NUM_BANKS` nearest to it (run record Run 01: First Synthesis and Sizing).
-- Two control mutants survive, both shown equivalent in the specification's section on coverage and mutants.
-- The die-area goal (29,511 um2 at most) stands in the sign-off configuration and is not yet part of the locked limits.
+Release 1.0 is **signed off**.
+Run 10, the release run, was made from a clean checkout of commit 8920ca3 with `make`, which ended in `SIGNOFF PASS frb: 29 passed`, and `signoff run signoff/frb.toml --release`, which ended in `SIGNOFF PASS frb: 29 passed`.
+Both modes (`func` and `shift`) pass at SS, TT and FF, the locked outline goal is judged, every one of the project's own checks (`make checks`) passes, and nothing is pending, so there is no `signoff/pending`.
+RTL freeze is at commit e790190 (RTL unchanged since), with `NUM_BANKS` = 5 and a die of 217.296 x 135.810 um.
+The run record is Run 10: Release 1.0, in `runs/`.
 
 ## Targets and results
 
-The table compares each target of the specification with the latest measured figure, and names the run and commit that made it.
+The table compares each target of the specification, and two further aims of the layout (bus crosstalk and router markers), with the figures of the release run.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Clock, func mode | 937.5 ps, setup at SS | +21.0 ps worst setup slack | Run 08, 2af3e1b |
-| Hold | SS, TT and FF, both modes | +6.3 ps worst (FF) | Run 08, 2af3e1b |
-| Throughput | 1.0 insertion a bank a cycle | 5.000 insertions a cycle at 5 banks | workload run, Run 08 |
-| Latency without contention | 13 cycles at most | 12 cycles | latency run, Run 08 |
-| Outline | 1.6:1, 52% starting utilization | 217.296 x 135.810 um die (29,511 um2), 52.15% at the floorplan, 59.73% at the end | Run 08, 2af3e1b |
-| Standard cells | about 50,000 | 40,771 synthesized, 53,386 in the final netlist (see run record Run 01) | Run 08, 2af3e1b |
-| SLVT share | 32% of cells at most | 4.52% | Run 08, 2af3e1b |
-| Static IR drop | 3% per rail | 0.59% VDD, 0.86% VSS | Run 08, 2af3e1b |
-| Power | none | 159.0 mW on the workload run, TT | Run 08, 2af3e1b |
-| Clock tree | port skew 46.9 ps at most | port skew 17.1 ps; insertion 150 to 197 ps at SS | Run 08, 2af3e1b |
-| Reserved M7 tracks | no signal wire on them | 0 shapes on or within spacing | Run 08, 2af3e1b |
-| Scan | 8 chains, balanced within one flop | 8 chains of 1,693 to 1,694 flops, shifted clean | Run 08, 2af3e1b |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | Run 08, 2af3e1b |
-| Mutants | 85% of all, 70% of control | 100%, 90% | Run 08, 2af3e1b |
+| Target | Limit | Measured (Run 10) |
+|---|---|---|
+| Clock, func mode | 937.5 ps, setup at SS | +24.0 ps worst setup slack |
+| Hold | SS, TT and FF, both modes | +6.8 ps worst (FF) |
+| Throughput | 1.0 insertion a bank a cycle | 5.000 insertions a cycle at 5 banks (workload run) |
+| Latency without contention | 13 cycles at most | 12 cycles (latency run) |
+| Outline | 1.6:1, 52% starting utilization, 29,511 um2 at most | 217.296 x 135.810 um die (29,511 um2), 52.15% at the floorplan, 59.91% at the end |
+| Standard cells | about 50,000 | 40,771 synthesized, 53,999 placed without taps and fill (see run record Run 01) |
+| SLVT share | 32% of cells at most | 3.79% |
+| Static IR drop | 3% per rail | 0.59% VDD, 0.86% VSS |
+| Power | none | 159.1 mW on the workload run, TT |
+| Clock tree | port skew 46.9 ps at most | port skew 22.8 ps; mean arrival 235.6 ps at SS |
+| Reserved M7 tracks | no signal wire on them | 0 shapes on or within spacing, in the DEF and the LEF |
+| Bus crosstalk | setup closed at Miller factor 2 | +9.6 ps at factor 2, +5.1 ps in the bound, at SS (flow's extraction) |
+| Router markers | none | 0 |
+| Scan | 8 chains, balanced within one flop | 8 chains of 1,693 to 1,694 flops, shifted clean |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches |
+| Mutants | 85% of all, 70% of control | 100%, 90% |
+
+## Release notes
+
+Release 1.0 is tagged `v1.0`. It contains the signed-off layout of Run 10 and the hand-off views that `make views` writes into `build/views` from it: the GDS, a LEF abstract with every reserved M7 track open and the supply pins on the M9 straps, Liberty models of the functional mode at SS, TT and FF and of the shift mode at SS and FF, the SPEF at each of sign-off's extraction corners, the scan-inserted netlist with and without supply pins, a self-contained SDC for each mode, and the scan chains.
+The pin order is committed as `doc/frb_pins.csv`.
+The datasheet chapters are the specification, the interface specification, the integration notes, the bus plan and the design review, in `doc/`.
+
+Since the first signed-off layout (Run 08) the release adds:
+
+- a gap of the metal spacing rule between back-to-back macros, which removed the router's 22 markers (Run 09 Macro Back Gaps);
+- clock nets held to M2 to M6 from the first global route;
+- a Miller-factor bound of the GPU buses' switching on the reserved tracks, which the ECO stage repairs against (Reserved-Track Coupling record);
+- the outline goal in the locked limits;
+- the hand-off views with their read-back, the pin order and the integration notes.
+
+What stays open or unanalysed (each is written down in the records and the integration notes):
+
+- Sign-off's DRC samples 62 of the die's 308 windows a run, and no further draws were made on this layout.
+- Timing, power and drop through the 20 SRAM macros are estimates, because their timing views are typical only and their power is what their Liberty and the stated macro power give.
+- The macros are black boxes in the GDS, DRC and LVS; ASAP7 has no LVS deck, so no device was extracted.
+- Crosstalk is bounded only for the GPU buses on the reserved tracks, with no timing windows and no glitch analysis. Crosstalk among the block's own nets is not analysed; the layout tool's own setting, which times every coupling at factor 2, reads -54.6 ps of setup at SS on this layout.
+- Equivalence is proved with `scan_en` at 0 only; the shift mode rests on the scan shift simulation. The switching of `scan_en` itself is not timed, because both modes hold it constant.
+- The views' SPEF is the flow's extraction, with about 11% more wire capacitance than sign-off's, and the Liberty models hold no power.
+- The block may be placed in R0 only (integration notes, section 2.2).
+- The synthesized design has 40,771 standard cells, 18% under the planned 50,000, at the `NUM_BANKS` nearest to it (run record Run 01).
+- Two control mutants survive, both shown equivalent in the specification's section on coverage and mutants.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
 Synthesis, layout, simulation and equivalence run on the tools listed in [tools/README.rst](tools/README.rst), which also gives their versions and which step each runs.
-Open tools do the rest: Verilator, OpenROAD (pictures), KLayout (GDS merge) and Python 3.
+Open tools do the rest: Verilator, OpenROAD (pictures), KLayout (GDS merge, picture and views' read-back) and Python 3.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model, cases, lock, design, testbench, mutants, coverage, flow through placement, equivalence, early sign-off and floorplan checks |
-| `make` | every result from the committed files: layout to GDS, the whole sign-off run, the project's checks, equivalence of the placed netlist, coupling timing and the bus report |
+| `make` | every result from the committed files: layout to GDS, the whole sign-off run, the project's checks, equivalence of the placed netlist, the Miller-factor coupling check, the bus report and the hand-off views |
 | `make synth` | synthesis at SS into `build/flow/1_synth` |
 | `make final` | layout through routing, ECO, final DEF, netlist and GDS |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make signoff` | the whole sign-off run on the final layout, then the project's checks |
 | `make checks` | the project's own checks (reserved tracks, Vt mix, pins, utilization, clock tree, scan shift, reset, IR drop) |
+| `make reserved-coupling` | timing with the GPU buses on the reserved tracks at Miller factors 0, 1 and 2 |
+| `make bus-report` | stations, layers and slack of the long buses |
+| `make views` | the hand-off views in `build/views`, each read back |
+| `make pin-order` | `doc/frb_pins.csv` from the final DEF |
+| `make doc-picture` | `doc/frb_layout.png` from the final DEF |
 
-Stages are redone when the content of their inputs changes.
+Stages are redone when the content of their inputs changes, and run at 8 threads unless `NUM_THREADS` says otherwise.
 `build/` holds every result and is never committed.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review, bus plan |
+| `doc/` | specification, interface specification, integration notes, bus plan, design review, pin order |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model in Python |
-| `tb/`, `tests/` | testbench, memory and clock-gate models, generated test cases |
+| `tb/`, `tests/` | testbench, memory and clock-gate models, generated test cases, the views' test top |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | layout stages and their settings |
+| `flow/` | layout stages and their settings, the views |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits |
 | `runs/` | run table and run records |
 | `tools/` | tool-specific scripts, command lines and versions |
