@@ -891,6 +891,7 @@ It also runs the flow through global placement with equivalence on its netlist, 
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
 Until then each miss is listed with its figure in the pending list of the sign-off folder.
-Run 08 (record Runs 06 to 08: Power-Grid Ends and Pass, commit 2af3e1b) gave ``SIGNOFF PASS`` with every check of both modes at SS, TT and FF, and every script of section 15.5 passed on it, so no item is pending.
-Its worst setup slack is +21.0 ps at SS and its worst hold slack +6.3 ps at FF.
-Sign-off's DRC samples 62 of the die's 308 windows in one run; 22 further draws all passed and together with the first covered 229 windows, and the record lists what else the pass leaves out.
+Run 10, the release run of release 1.0 (record Run 10: Release 1.0, commit 8920ca3), gave ``SIGNOFF PASS`` in the whole run and under the release bars, with every check of both modes at SS, TT and FF, and every script of section 15.5 passed on it, so no item is pending.
+Its worst setup slack is +24.0 ps at SS and its worst hold slack +6.8 ps at FF.
+Sign-off's DRC samples 62 of the die's 308 windows in one run.
+On Run 10, 18 further draws all passed and together with the first covered 223 windows, and the record lists what else the pass leaves out.

@@ -25,6 +25,7 @@ Step                             Result
 
 The synthesized netlist, the ECO database and the final DEF came out byte-identical to those of the development build made from the same scripts before the commit, from which the bus plan, the integration notes and the Reserved-Track Coupling record took their figures.
 The GDS differs only in the time stamps of its records, and its geometry is identical (KLayout's layout comparison).
+The commit that records this run adds the pin order, summed up by interface, to the integration notes, and changes no input of the build.
 
 Stages
 ======
@@ -122,11 +123,19 @@ In the test top the abstract and each model timed a register through ``prim_vali
 With the test top's clock propagated, hold into ``prim_valid`` reads -1.9 ps at SS and -12.2 ps at FF, because that top has no tree to match the block's insertion delay, which the integration notes, section 3.2, explain.
 Every view but the stream has the same SHA-256 as in the development build.
 
+DRC draws
+=========
+
+Sign-off's DRC runs the deck on 62 of the die's 308 windows, drawn by a seed.
+After the release run, 18 further draws (``signoff run --only drc --seed N``, N = 2 to 19, three at a time with 4 cores each) ran on the same build, from 11 to 13 minutes each.
+Every draw passed, with no marker beyond those of the 12 to 14 rules that stock blocks break too, which sign-off does not judge.
+Counted from the extents of the windows' clipped streams, the release run and the 18 draws together covered 223 of the 308 windows, and 85 were never checked.
+
 What failed or went unchecked
 =============================
 
 Nothing failed.
-Sign-off's DRC ran on its fixed draw of 62 of the die's 308 windows, and no further draws were made on this layout.
+Sign-off's DRC runs on 62 of the die's 308 windows a draw, and 85 windows of this layout were never checked (section on DRC draws).
 Timing, power and drop through the macros rest on typical-only views and the stated macro power, so they are estimates.
 Crosstalk among the block's own nets is not analysed, and the layout tool's blanket factor of 2 on every coupling reads -54.6 ps of setup at SS (Reserved-Track Coupling record).
 The views' SPEF is the flow's extraction, and the Liberty models hold no power.

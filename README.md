@@ -48,19 +48,19 @@ The datasheet chapters are the specification, the interface specification, the i
 
 Since the first signed-off layout (Run 08) the release adds:
 
-- a gap of the metal spacing rule between back-to-back macros, which removed the router's 22 markers (Run 09 Macro Back Gaps);
-- clock nets held to M2 to M6 from the first global route;
-- a Miller-factor bound of the GPU buses' switching on the reserved tracks, which the ECO stage repairs against (Reserved-Track Coupling record);
-- the outline goal in the locked limits;
-- the hand-off views with their read-back, the pin order and the integration notes.
+- A gap of the metal spacing rule between back-to-back macros, which removed the router's 22 markers (Run 09 Macro Back Gaps).
+- Clock nets held to M2 to M6 from the first global route.
+- A Miller-factor bound of the GPU buses' switching on the reserved tracks, which the ECO stage repairs against (Reserved-Track Coupling record).
+- The outline goal in the locked limits.
+- The hand-off views with their read-back, the pin order and the integration notes.
 
 What stays open or unanalysed (each is written down in the records and the integration notes):
 
-- Sign-off's DRC samples 62 of the die's 308 windows a run, and no further draws were made on this layout.
+- Sign-off's DRC samples 62 of the die's 308 windows a run. On Run 10 the run itself and 18 further draws (`--seed` 2 to 19) all passed and together covered 223 windows, so 85 were never checked.
 - Timing, power and drop through the 20 SRAM macros are estimates, because their timing views are typical only and their power is what their Liberty and the stated macro power give.
-- The macros are black boxes in the GDS, DRC and LVS; ASAP7 has no LVS deck, so no device was extracted.
-- Crosstalk is bounded only for the GPU buses on the reserved tracks, with no timing windows and no glitch analysis. Crosstalk among the block's own nets is not analysed; the layout tool's own setting, which times every coupling at factor 2, reads -54.6 ps of setup at SS on this layout.
-- Equivalence is proved with `scan_en` at 0 only; the shift mode rests on the scan shift simulation. The switching of `scan_en` itself is not timed, because both modes hold it constant.
+- The macros are black boxes in the GDS, DRC and LVS. ASAP7 has no LVS deck, so no device was extracted.
+- Crosstalk is bounded only for the GPU buses on the reserved tracks, with no timing windows and no glitch analysis. Crosstalk among the block's own nets is not analysed, and the layout tool's own setting, which times every coupling at factor 2, reads -54.6 ps of setup at SS on this layout.
+- Equivalence is proved with `scan_en` at 0 only, and the shift mode rests on the scan shift simulation. The switching of `scan_en` itself is not timed, because both modes hold it constant.
 - The views' SPEF is the flow's extraction, with about 11% more wire capacitance than sign-off's, and the Liberty models hold no power.
 - The block may be placed in R0 only (integration notes, section 2.2).
 - The synthesized design has 40,771 standard cells, 18% under the planned 50,000, at the `NUM_BANKS` nearest to it (run record Run 01).
