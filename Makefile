@@ -10,7 +10,7 @@ STAMP_DIR   := $(FLOW_BUILD)/.stamp
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place floorplan place early bench signoff clean FORCE
-.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-constraints
 
 # The default target rebuilds every result from the committed files: the
 # layout to GDS, the whole sign-off run and the project's checks, the
@@ -32,7 +32,8 @@ endif
 
 FUNC_SDC  := constraints/frb_func.sdc
 SHIFT_SDC := constraints/frb_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/frb_common.sdc
+MACRO_SDC := constraints/frb_macros.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/frb_common.sdc $(MACRO_SDC)
 
 include tools/tools.mk
 
@@ -123,6 +124,30 @@ signoff: $(FINAL_TARGET)
 	  [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # ---------------------------------------------------------------------------
+# Memory corner factors
+# ---------------------------------------------------------------------------
+# The memories' slow and fast timing is scaled from their typical view as the
+# kit's own cells scale; the SDC that carries the factors is generated.
+MACRO_FACTORS_RUN = python3 constraints/macro_factors.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --vt LVT
+MACRO_FAILS_DIR  := $(BUILD)/macro_factors_fails
+
+.PHONY: macro-factors check-macro-factors check-macro-factors-fails
+macro-factors:
+	$(MACRO_FACTORS_RUN) --out $(MACRO_SDC)
+
+check-macro-factors:
+	$(MACRO_FACTORS_RUN) --check $(MACRO_SDC)
+
+# The released model's late factor of 1.10 at SS must fail the check.
+check-macro-factors-fails:
+	mkdir -p $(MACRO_FAILS_DIR)
+	sed -e '/^    SS /s/{\([0-9.]*\) [0-9.]* [0-9.]* /{\1 1.10 1.10 /' $(MACRO_SDC) > $(MACRO_FAILS_DIR)/frb_macros.sdc
+	! cmp -s $(MACRO_SDC) $(MACRO_FAILS_DIR)/frb_macros.sdc
+	if $(MACRO_FACTORS_RUN) --check $(MACRO_FAILS_DIR)/frb_macros.sdc > $(MACRO_FAILS_DIR)/check.log 2>&1; \
+	  then echo "macro_factors passed an SDC with the late SS factor at 1.10"; exit 1; fi
+	grep 'differs from the factors' $(MACRO_FAILS_DIR)/check.log
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -131,6 +156,7 @@ ci-flow: synth place check-constraints check-constraints-fails
 ci-equiv: equiv-place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-fails
+ci-constraints: check-macro-factors check-macro-factors-fails
 
 # ---------------------------------------------------------------------------
 # Cleaning

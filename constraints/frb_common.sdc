@@ -18,9 +18,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The memories have a typical view only, so their delays get 10% each way
-# in place of a slow and a fast corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The memories have a typical view only: their corner factors are derived from
+# the kit's cells by constraints/macro_factors.py (specification, timing budget).
+source [file join [file dirname [info script]] frb_macros.sdc]

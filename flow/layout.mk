@@ -53,7 +53,7 @@ $(PDN_DIR)/frb.odb: $(STAMP_DIR)/pdn.sha256
 # ---------------------------------------------------------------------------
 # Scan swap, placement and chains
 # ---------------------------------------------------------------------------
-place_INPUTS   = $(PDN_DIR)/frb.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+place_INPUTS   = $(PDN_DIR)/frb.odb $(SDC_FILES) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
 place_SETTINGS = $(LAYOUT_VERSION) $(NUM_THREADS)
 
 place: $(PLACE_DIR)/frb.odb
