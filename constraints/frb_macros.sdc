@@ -12,9 +12,10 @@
 #   early at FF = 0.709 x 0.95 = 0.67 (delays)
 #   hold checks stay at the typical figure; every other bound keeps 10%.
 #
-# Sign-off times one corner a session and names it in SIGNOFF_CORNER. A
-# session that names no corner (the flow's, which holds SS and FF at once)
-# takes the stricter factor of each kind.
+# Sign-off times one corner a session and names it in SIGNOFF_CORNER; the
+# project's one-corner sessions (the timing views) name it in the
+# environment's TIMING_CORNER. A session that names no corner (the flow's,
+# which holds SS and FF at once) takes the stricter factor of each kind.
 #
 #   corner  early delay  late delay  setup check  hold check
 #   SS             0.90        1.58         1.58        1.00
@@ -22,7 +23,12 @@
 #   FF             0.67        1.10         1.10        1.00
 #   none           0.67        1.58         1.58        1.00
 
-set frb_macro_corner [expr {[info exists ::SIGNOFF_CORNER] ? $::SIGNOFF_CORNER : ""}]
+set frb_macro_corner ""
+if {[info exists ::SIGNOFF_CORNER]} {
+    set frb_macro_corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(TIMING_CORNER)]} {
+    set frb_macro_corner $::env(TIMING_CORNER)
+}
 switch -- $frb_macro_corner {
     SS { set frb_macro_factors {0.90 1.58 1.58 1.00} }
     TT { set frb_macro_factors {0.90 1.10 1.10 1.00} }

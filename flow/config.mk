@@ -80,6 +80,12 @@ export CTS_MAX_SLEW          = 60
 export CTS_MAX_SKEW          = 30
 export CTS_CLUSTER_SIZE      = 24
 export CTS_NDR               = root_only
+# The lane SRAMs' and the state macros' read clock gates hang this many tree
+# levels higher than the tree builder put them, and drive their memory pin
+# without a buffer (flow/clock_hoist.tcl).
+export MACRO_CLOCK_GATES     = *u_lane.u_sram.u_gate.u_icg *u_state.u_read_gate.u_icg
+export MACRO_CLOCK_HOIST     = 1
+export MACRO_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 5
 export ECO_HOLD_SLACK_MARGIN = 6

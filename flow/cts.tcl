@@ -24,6 +24,11 @@ clock_tree_synthesis \
   -apply_ndr       $::env(CTS_NDR)
 save_stage $folder 1_tree
 
+# The lane SRAMs' and state macros' read clocks come from higher in the tree.
+source flow/clock_hoist.tcl
+hoist_macro_clock_gates $::env(MACRO_CLOCK_GATES) $::env(MACRO_CLOCK_HOIST) \
+  $::env(MACRO_CLOCK_GATE_CELL)
+
 # ---------------------------------------------------------------------------
 # Constraints behind the tree
 # ---------------------------------------------------------------------------

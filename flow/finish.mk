@@ -15,7 +15,7 @@ KLAYOUT_RUN    ?= klayout -zz -r
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-cts_INPUTS   = $(PLACE_DIR)/frb.odb $(SDC_FILES) flow/cts.tcl $(FINISH_COMMON)
+cts_INPUTS   = $(PLACE_DIR)/frb.odb $(SDC_FILES) flow/cts.tcl flow/clock_hoist.tcl $(FINISH_COMMON)
 cts_SETTINGS = $(LAYOUT_VERSION) $(NUM_THREADS)
 
 cts: $(CTS_DIR)/frb.odb
@@ -118,3 +118,4 @@ doc-picture: $(FINAL_DEF) flow/floorplan_picture.py
 	  || { tail -20 $(FINAL_DIR)/doc_picture.log; exit 1; }
 	test -s $(FINAL_DIR)/frb_layout.png
 	cp $(FINAL_DIR)/frb_layout.png doc/frb_layout.png
+

@@ -142,14 +142,15 @@ views-sdc:
 # The run-time copy of the constraints drops set_driving_cell, whose cell
 # the model would otherwise count into every arc. Each model is written in a
 # session with its one corner loaded, since with several the fast model
-# takes the slow clock-to-output.
+# takes the slow clock-to-output, and names that corner in TIMING_CORNER, so
+# that the memories get that corner's factors.
 views-liberty:
 	mkdir -p $(VIEWS_WORK)/sdc
 	for file in $(SDC_FILES); do sed -e '/^ *set_driving_cell/d' $$file > $(VIEWS_WORK)/sdc/$$(basename $$file); done
 	if grep -n set_driving_cell $(VIEWS_WORK)/sdc/*; then exit 1; fi
 	for view in $(VIEWS_TIMING); do \
 	  mode=$${view%:*}; process=$${view#*:}; \
-	  env CORNERS=$$process CORNER_PROCESS_$$process=$$process SDC_FILE=$(VIEWS_WORK)/sdc/frb_$$mode.sdc \
+	  env CORNERS=$$process CORNER_PROCESS_$$process=$$process TIMING_CORNER=$$process SDC_FILE=$(VIEWS_WORK)/sdc/frb_$$mode.sdc \
 	    VIEWS_MODE=$$mode VIEWS_SPEF=$(VIEWS_DIR)/frb_$$process.spef VIEWS_LIBERTY=$(VIEWS_DIR)/frb_$${mode}_$$process.lib \
 	    $(call views_run,flow/view_timing.tcl,liberty_$${mode}_$$process); \
 	  test -s $(VIEWS_DIR)/frb_$${mode}_$$process.lib || exit 1; \
