@@ -140,9 +140,12 @@ $(CELL_MODELS): checks/checks.mk
 	yosys -q -p 'read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $@.next' > $(@D)/yosys.log 2>&1
 	mv -f $@.next $@
 
+# The final netlist also holds the larger clock gates that the layout swaps in.
+SCAN_MODELS := $(MACRO_MODELS) checks/models/icg_sized.sv
+
 check-scan-shift: $(CELL_MODELS)
 	$(CHECK_PYTHON) checks/scan_shift/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_MODELS) \
-	  $(MEAS_DIR)/scan_shift/design $(addprefix --model ,$(MACRO_MODELS)) --threads $(CHECK_THREADS)
+	  $(MEAS_DIR)/scan_shift/design $(addprefix --model ,$(SCAN_MODELS)) --threads $(CHECK_THREADS)
 
 # The 5000th scan flop takes its scan input from scan_en, which breaks one chain.
 check-scan-shift-fails: $(CELL_MODELS)
@@ -152,7 +155,7 @@ check-scan-shift-fails: $(CELL_MODELS)
 	  $(CHECK_NETLIST) > $(MEAS_DIR)/scan_shift/damaged.v
 	! cmp -s $(CHECK_NETLIST) $(MEAS_DIR)/scan_shift/damaged.v
 	status=0; $(CHECK_PYTHON) checks/scan_shift/scan_shift.py $(MEAS_DIR)/scan_shift/damaged.v $(CHECK_CHAINS) \
-	  $(CELL_MODELS) $(MEAS_DIR)/scan_shift/damaged $(addprefix --model ,$(MACRO_MODELS)) --threads $(CHECK_THREADS) \
+	  $(CELL_MODELS) $(MEAS_DIR)/scan_shift/damaged $(addprefix --model ,$(SCAN_MODELS)) --threads $(CHECK_THREADS) \
 	  > $(MEAS_DIR)/scan_shift/damaged.log || status=$$?; cat $(MEAS_DIR)/scan_shift/damaged.log; test $$status -eq 1
 	grep -q '^scan_shift: FAIL 7 of 8 chains' $(MEAS_DIR)/scan_shift/damaged.log
 
