@@ -14,6 +14,7 @@ They worked concrete cases through it step by step, recomputed its budgets, and 
 The plan was then fixed, and a second review of the fixed plan found three more faults.
 Findings R1 to R10 come from the first review and S1 to S3 from the second.
 Entry A1 records a change of the architecture that was made after the reviews, during the design, with the failing case that it prevents.
+Entry T1 records a fault in the timing model of the memories that release 1.0 was signed off with, found after that release, and the runs that closed it.
 
 Severity is high when the block would produce wrong lists or miss a locked target, medium when a target or a budget is at risk, and low when behaviour at the ports was left unstated.
 The last column gives the state of each fix and names the testbench runs of the Pukekohe-FRB Specification, section 15.1, or the check that covers it.
@@ -131,6 +132,16 @@ The table lists every finding with its fix and its state.
      - Built and checked: no clock net has wire on M7 (Run 09 Macro Back Gaps), and on Run 10 setup at SS is +9.6 ps at factor 2 and +5.1 ps in the bound of late paths at 2 and early paths at 0, which the ECO stage repairs against (Reserved-Track Coupling record, make target ``reserved-coupling``).
        Run 08's layout missed by 14.7 ps at factor 2.
        Timing windows and glitches on quiet nets are not analysed.
+   * - T1
+     - Release 1.0 (Run 10) was signed off with the memories' typical timing (218 ps clock to output, 50 ps setup and hold) derated by 10% on their delays only, at every corner.
+       The kit's own LVT cells are 1.50 times slower at SS than at TT at the 95th percentile of their delay tables, so the memories were timed about 30% too fast at SS, and their setup checks were not scaled at all.
+       Timed by sign-off with factors derived from the kit, Run 10's layout misses setup at SS by 80.6 ps on the lane paths from the descriptor SRAM to ``out_bin`` and by 70.8 ps on the bin-state update from the state macro, 178 endpoints and 6.493 ns in all.
+     - High
+     - The memories' corner factors are derived from the kit's cells by a committed script and reach sign-off, the flow and the timing views: 1.58 late at SS on delays and setup checks, 0.67 early at FF on delays, hold checks never below typical (Pukekohe-FRB Specification, section 9.1).
+       The read clocks of the lane SRAMs and the state macros, which hung a gate and a buffer below the registers that they feed, are taken from higher in the register tree (section 12).
+     - Fixed.
+       Timed on these factors, the layout with the read clocks moved meets setup at SS with +32.5 ps on the lane paths, +37.3 ps on the update and +38.3 ps elsewhere, and hold at FF with +6.6 ps (record Runs 11 to 14: Memory Corner Factors).
+       Release 1.1 (Run 15) is signed off on them, with the RTL unchanged.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

@@ -426,7 +426,7 @@ The update from edge 8 to edge 9 is the path that cannot be split.
 It runs from the macro's clock to its read data, through the forwarding and bin select, the 16-bit compare and increment and the write mask, to the macro's write setup.
 Splitting it would lose back-to-back insertions into one bin, so the bank's update logic is placed at its macros' pin edges.
 
-The kit provides only typical timing for the macros, with a flat table, so their figures are derated by 10% at SS.
+The kit provides only typical timing for the macros, with a flat table, so their figures are scaled to SS by the late factor of section 9.1, 1.58, on the clock to output and on the write setup.
 The cells are derated by 5%.
 The table derives the cell delay that the path may use at SS.
 
@@ -435,17 +435,19 @@ Term                                              ps
 ================================================  ===========
 Clock period                                      937.5
 Setup uncertainty                                 - 28.0
-Macro clock to output, 218 typical plus 10%       - 239.8
-Macro write setup, 50 typical plus 10%            - 55.0
-Left for cells and wires                          614.7
-Cell delay at SS before the 5% derate, / 1.05     585.4
+Macro clock to output, 218 typical x 1.58         - 344.4
+Macro write setup, 50 typical x 1.58              - 79.0
+Left for cells and wires                          486.1
+Cell delay at SS before the 5% derate, / 1.05     463.0
 Update logic in the bank's trial synthesis        about 440
-Margin for wires and skew                         about 145
+Margin for wires and skew                         about 23
 ================================================  ===========
 
 A trial synthesis of the bank alone closed at a clock of 760 ps, and in it the update logic from the macro's read data to its write pins fits in about 440 ps.
 The figure is an estimate of synthesis with wire models, not of the placed block.
-The launching and capturing clock pins of a bank are leaves of one branch of the register tree (section 12), so the skew term is small and comes out of the margin.
+With the scaled macro the budget leaves about 23 ps for wires, so the path needs the clock skew that section 12 gives it: the state macro's read clock is taken from one level higher in the register tree than its write clock and the bank's registers, and its read data starts that much earlier.
+In Run 15, the release run of release 1.1, the state macros' read ports are clocked at 232.9 to 238.9 ps at SS and their write ports at 269.4 to 277.2 ps, 30 to 41 ps later, and the path's worst setup slack is +37.3 ps (record Runs 11 to 14: Memory Corner Factors).
+Release 1.0 budgeted the macro at 218 ps plus 10% (239.8 ps) and the write setup at 55.0 ps, which left about 145 ps of margin, and its layout misses this path by 70.8 ps with the factors of section 9.1 (record Runs 11 to 14: Memory Corner Factors).
 The macros also require 50 ps of hold, which the FF corner checks.
 
 6.7 Sweeps
@@ -569,6 +571,35 @@ The SRAM model writes when both its enable and write enable are high, returns un
 
 The kit ships only typical Liberty and abstracts for these macros.
 Timing and power through them are therefore estimates, and every report that rests on them is marked so.
+
+9.1 Memory timing at the corners
+--------------------------------
+
+Both macros' Liberty views are typical only (0.7 V, 25 C), with a flat clock to output of 218 ps and setup and hold checks of 50 ps.
+Their timing at SS and FF is estimated by scaling that view as the kit's own cells scale between the corners.
+``constraints/macro_factors.py`` reads every delay table (``cell_rise`` and ``cell_fall``) of the kit's LVT libraries INVBUF, SIMPLE, AO, OA and SEQ at TT, SS and FF, LVT being the flip-flops' threshold voltage.
+That is 200 cells and 10,291 tables of 7 by 7 points a corner.
+It takes the ratio of the SS or FF value to the TT value at each inner point of each table, leaving out the first and last index of each axis, which gives 257,275 SS ratios and 257,272 FF ratios (a non-positive delay has no ratio).
+The script writes the factors into ``constraints/frb_macros.sdc``, which the functional and shift constraints read, and ``make check-macro-factors`` fails while that file differs from the script's result.
+
+===============================  ======================================================  ========
+Factor                           Derivation                                              Value
+===============================  ======================================================  ========
+SS/TT ratio of the kit's cells   median 1.392, 95th percentile 1.500 (nearest rank)      --
+FF/TT ratio of the kit's cells   median 0.759, 5th percentile 0.709 (nearest rank)       --
+Late at SS                       95th percentile x 1.05, the cells' own 5% OCV,          1.58
+                                 rounded up; on delays and setup checks
+Early at FF                      5th percentile x 0.95, rounded down; on delays          0.67
+Hold checks                      never below the typical figure, at every corner         1.00
+Every other bound                the 10% that sign-off asks of a typical-only view       0.90, 1.10
+===============================  ======================================================  ========
+
+Per corner the macros are timed so (early delay, late delay, setup check, hold check): SS 0.90, 1.58, 1.58, 1.00; TT 0.90, 1.10, 1.10, 1.00; FF 0.67, 1.10, 1.10, 1.00.
+Sign-off times one corner a session and names it, and the project's one-corner sessions name theirs in ``TIMING_CORNER``.
+A session that holds SS and FF at once, as the layout flow's does, takes the stricter factor of each kind: 0.67, 1.58, 1.58 and 1.00.
+So at SS the macros' clock to output is 344.4 ps and their setup check 79.0 ps, and at FF their clock to output is 146.1 ps.
+The factors are the kit's cells' spread, not a characterisation of the memories, so timing through the memories stays an estimate.
+Release 1.0 (Run 10) was timed with 10% each way on the delays alone, which at SS is 239.8 ps of clock to output, about 30% faster than these factors give.
 
 10. Floorplan
 =============
@@ -722,7 +753,14 @@ Sign-off's static drop on the routed layout of Run 08 is 0.59% on VDD and 0.86% 
 ===============================
 
 One clock tree is built from the ``clk`` pin on the south edge, for a skew of at most 30 ps and a slew of at most 60 ps, with its wires routed on M2 to M6.
-The macros' clock pins are leaves of the register tree, not of a separate macro tree, so that a bank's read-to-write path sees little skew.
+The macros' clock pins are leaves of the register tree, not of a separate macro tree.
+Each macro hangs on its own clock gate, which the tree builder takes for a leaf sink and follows with a buffer, so a macro is clocked one gate and one buffer after the registers beside it.
+For the two read ports whose data starts the longest paths, the lane SRAM (into the slot arithmetic) and the state macro's read port (into the update), that delay is turned into useful skew.
+After the tree is built, the layout flow moves each of these clock gates' clock input one buffer level up the tree, takes out the buffer behind the gate and sizes the gate up to ``ICGx4_ASAP7_75t_L`` to drive the macro's pin itself.
+The tail macros, the state macros' write ports and every register keep the places that the tree builder gave them.
+The paths into the moved read ports (address and enables) lose the same time, and their hold checks gain it.
+The larger gate drives the macro's pin and its wire alone, so those clock pins see 62 to 66 ps of slew at SS and 41 to 45 ps at TT, against 28 ps behind the buffer, within sign-off's 60 ps at TT (Run 15).
+The flow's own choice among the ways of taking this skew is recorded in Runs 11 to 14: Memory Corner Factors.
 
 Every register group of 8 or more flip-flops that loads under an enable is gated through ``frb_clock_gate``, the wrapper around the kit's ``ICGx2_ASAP7_75t_L``.
 This covers the pipeline stations, the queues, the descriptor and ring registers and the bank forwarding registers, 210 clock gates in all (Run 03 Placement at 937.5 ps).
@@ -750,6 +788,7 @@ Both modes hold ``scan_en`` constant by case analysis, so the timing covers the 
 
 Cells are LVT.
 SLVT cells are used on critical paths, at most 32% of all cells, and the netlist of Run 03 Placement at 937.5 ps uses 5.6%.
+The final netlist of Run 15, the release run of release 1.1, uses 4.10% of 55,318 cells.
 Flip-flops and clock buffers are always LVT.
 
 15. Verification
