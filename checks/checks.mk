@@ -76,7 +76,8 @@ check-vt-mix-fails:
 check-pins:
 	$(CHECK_PYTHON) checks/pins.py $(CHECK_DEF)
 
-# prim_data[5] is moved to the north end of the west edge.
+# prim_data[5] is moved to the north end of the west edge, and in a second
+# copy scan_out[0] to 0.144 um beside clk.
 check-pins-fails:
 	mkdir -p $(MEAS_DIR)/pins
 	sed -e '/- prim_data\[5\] /,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 140000 )/' \
@@ -84,6 +85,12 @@ check-pins-fails:
 	status=0; $(CHECK_PYTHON) checks/pins.py $(MEAS_DIR)/pins/damaged.def \
 	  > $(MEAS_DIR)/pins/damaged.log || status=$$?; cat $(MEAS_DIR)/pins/damaged.log; test $$status -eq 1
 	grep -q 'prim_data is out of bit order' $(MEAS_DIR)/pins/damaged.log
+	sed -e '/- scan_out\[0\] /,/FIXED/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 108780 \1 )/' \
+	  $(CHECK_DEF) > $(MEAS_DIR)/pins/crowded.def
+	! cmp -s $(CHECK_DEF) $(MEAS_DIR)/pins/crowded.def
+	status=0; $(CHECK_PYTHON) checks/pins.py $(MEAS_DIR)/pins/crowded.def \
+	  > $(MEAS_DIR)/pins/crowded.log || status=$$?; cat $(MEAS_DIR)/pins/crowded.log; test $$status -eq 1
+	grep -q 'scan_out\[0\] stands 0.144 um from clk' $(MEAS_DIR)/pins/crowded.log
 
 # ---------------------------------------------------------------------------
 # Utilization

@@ -2,7 +2,8 @@
 # ===========================================================================
 # pins.py : pin edges, layers and bit order of the block
 # ===========================================================================
-"""Fails when a port's pin is off its edge or layer, or a bus is out of order.
+"""Fails when a port's pin is off its edge or layer, a bus is out of order,
+or another pin stands nearer to the clock pin than CLOCK_CLEARANCE_UM.
 
 Usage: pins.py DEF
 """
@@ -26,6 +27,10 @@ RULES = [
     (re.compile(r"^(clk|rst_n|scan_.*)$"),  "south", {"M5"},       False),
 ]
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
+
+# centre to centre along the edge; rst_n and scan_en stand at exactly this
+CLOCK_PIN = "clk"
+CLOCK_CLEARANCE_UM = 1.0
 
 
 def edge_of(box, die):
@@ -81,6 +86,23 @@ def main():
             along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
             buses[bit.group(1)].append((int(bit.group(2)), along))
 
+    # clearance around the clock pin
+    clock_shapes = design.pin_shapes(CLOCK_PIN)
+    if not clock_shapes:
+        misses.append(f"{CLOCK_PIN} has no placed shape")
+    else:
+        _, box = clock_shapes[0]
+        clock_x = (box[0] + box[2]) / 2
+        for name in sorted(signal_pins):
+            if name == CLOCK_PIN or not design.pin_shapes(name):
+                continue
+            _, other = design.pin_shapes(name)[0]
+            if "south" not in edge_of(other, design.die):
+                continue
+            gap = abs((other[0] + other[2]) / 2 - clock_x) / design.dbu
+            if gap < CLOCK_CLEARANCE_UM - 1e-6:
+                misses.append(f"{name} stands {gap:.3f} um from {CLOCK_PIN}, the plan keeps {CLOCK_CLEARANCE_UM} um")
+
     orders = []
     for bus, bits in sorted(buses.items()):
         bits.sort()
@@ -103,7 +125,7 @@ def main():
         print(f"  miss: {miss}")
     verdict = "FAIL" if misses or not signal_pins else "PASS"
     print(f"pins: {verdict} {len(signal_pins)} pins on their edges and layers, {len(orders)} buses in bit order, "
-          f"{len(misses)} misses")
+          f"{CLOCK_CLEARANCE_UM} um clear of {CLOCK_PIN}, {len(misses)} misses")
     return 0 if verdict == "PASS" else 1
 
 

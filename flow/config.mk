@@ -49,6 +49,8 @@ export RESERVED_STRIDE   = 3
 export PLACE_DENSITY     = 0.60
 export SCAN_CHAINS       = 8
 export SCAN_EN_FANOUT    = 24
+# scan pins stay this far from clk, whose neighbours rst_n and scan_en are at 1 um
+export SCAN_PIN_CLOCK_KEEP = 2.0
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -36,6 +36,21 @@ proc serpentine {flops band descending} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# The clock pin and its two neighbours keep their places in the middle of
+# the south edge; a chain end that falls beside them moves its pin out of
+# that stretch, each pin to its own spot, so that no scan pin runs next to
+# the clock at the GPU's level.
+proc clear_of_clock {x slot} {
+  set keep [expr {round($::env(SCAN_PIN_CLOCK_KEEP) * $::dbu)}]
+  set step [expr {round(0.2 * $::dbu)}]
+  if {abs($x - $::clock_x) >= $keep} { return $x }
+  if {$x < $::clock_x} { return [expr {$::clock_x - $keep - $slot * $step}] }
+  return [expr {$::clock_x + $keep + $slot * $step}]
+}
+
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+
 # ---------------------------------------------------------------------------
 # Flops in strips
 # ---------------------------------------------------------------------------
@@ -93,8 +108,8 @@ for {set c 0} {$c < $chains} {incr c} {
   $out_buffer setPlacementStatus PLACED
 
   # pins beside the chain's ends
-  set in_x  [lindex [centre [lindex $order 0]] 0]
-  set out_x [lindex [centre [lindex $order end]] 0]
+  set in_x  [clear_of_clock [lindex [centre [lindex $order 0]] 0] [expr {2 * $c}]]
+  set out_x [clear_of_clock [lindex [centre [lindex $order end]] 0] [expr {2 * $c + 1}]]
   if {abs($in_x - $out_x) < $dbu} { set out_x [expr {$in_x + $dbu}] }
   place_pin -pin_name "scan_in\[$c\]"  -layer M5 -location [list [expr {$in_x / double($dbu)}] 0.0] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$c\]" -layer M5 -location [list [expr {$out_x / double($dbu)}] 0.0] -force_to_die_boundary
