@@ -140,8 +140,8 @@ The table lists every finding with its fix and its state.
      - The memories' corner factors are derived from the kit's cells by a committed script and reach sign-off, the flow and the timing views: 1.58 late at SS on delays and setup checks, 0.67 early at FF on delays, hold checks never below typical (Pukekohe-FRB Specification, section 9.1).
        The read clocks of the lane SRAMs and the state macros, which hung a gate and a buffer below the registers that they feed, are taken from higher in the register tree (section 12).
      - Fixed.
-       Timed on these factors, the layout with the read clocks moved meets setup at SS with +32.5 ps on the lane paths, +37.3 ps on the update and +38.3 ps elsewhere, and hold at FF with +6.6 ps (record Runs 11 to 14: Memory Corner Factors).
-       Release 1.1 (Run 15) is signed off on them, with the RTL unchanged.
+       Timed on these factors, the first layout with the read clocks moved (Run 12) met setup at SS with +32.5 ps on the lane paths, +37.3 ps on the update and +38.3 ps elsewhere (record Runs 11 to 14: Memory Corner Factors).
+       Release 1.1 (Run 15) is signed off on them with +24.8 ps on the lane paths, +30.4 ps on the update and +28.4 ps elsewhere, and hold at FF with +6.6 ps, with the RTL unchanged (record Run 15: Release 1.1).
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

@@ -10,8 +10,9 @@ Pukekohe-FRB Integration Notes
 =========
 
 ``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
-The figures in this chapter are from Run 10 unless another run is named.
+The figures in this chapter are from Run 15, the release run of release 1.1, unless another run is named.
 Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make views`` from its routed database and final DEF.
+The memories are timed with corner factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), and the read clocks of the lane SRAMs and the state macros are taken from one buffer level higher in the clock tree (section 3.3).
 
 2. Outline and orientation
 ==========================
@@ -19,7 +20,7 @@ Its layout was made by the flow's make targets and signed off with ``SIGNOFF PAS
 2.1 Outline
 -----------
 
-The abstract of Run 10 describes the block as the table gives.
+The abstract of Run 15 describes the block as the table gives.
 
 ==============  ===========================================================================
 Item            Value
@@ -88,11 +89,14 @@ chunk             ``chunk_ready``, ``chunk_valid``,               162    east   
 clock and reset   ``clk``, ``rst_n``                              2      south  M5      ``rst_n`` at x = 107.628 um, ``clk`` at
                                                                                         108.636 um
 test              ``scan_en``, ``scan_in[7:0]``,                  17     south  M5      ``scan_en`` at 109.644 um, each chain's
-                  ``scan_out[7:0]``                                                     pins at its ends (section 6),
-                                                                                        x = 24.444 to 203.004 um
+                  ``scan_out[7:0]``                                                     pins near its ends (section 6),
+                                                                                        x = 23.052 to 204.636 um
 ================  ==============================================  =====  =====  ======  ==========================================
 
 The pins of the west and east columns alternate between M4 and M6.
+``rst_n`` and ``scan_en`` stand 1.008 um either side of ``clk``, and no other pin is nearer to it than 1 um.
+Every scan pin stands at least 2 um from ``clk``, so that no switching scan output runs beside the GPU's clock wire.
+A chain end that falls within that stretch has its pin moved out of it, as ``scan_out[2]`` is, to 105.660 um, 2.976 um west of ``clk``.
 
 3. Clock
 ========
@@ -100,9 +104,10 @@ The pins of the west and east columns alternate between M4 and M6.
 3.1 Clock pin
 -------------
 
-``clk`` is a 0.024 x 0.084 um M5 pin on the south edge, centred at x = 108.636 um, between ``rst_n`` (107.628 um) and ``scan_en`` (109.644 um).
-The abstract declares it with ``USE CLOCK``, and its capacitance in the SS model is 8.33 fF.
-It drives one clock tree, whose leaves are 13,549 register and 35 macro clock pins, with a worst slew of 39.6 ps at TT.
+``clk`` is a 0.024 x 0.084 um M5 pin on the south edge, centred at x = 108.636 um, between ``rst_n`` (107.628 um) and ``scan_en`` (109.644 um), and the scan pins keep clear of it (section 2.4).
+The abstract declares ``clk`` with ``USE CLOCK``, and its capacitance in the SS model is 8.46 fF.
+It drives one clock tree, whose leaves are 13,549 register and 35 macro clock pins.
+The worst slew at a register clock pin is 40.3 ps at TT, and the memory clock pins of section 3.3 are slower.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -112,27 +117,37 @@ The table gives sign-off's clock figures, those of the project's clock-tree chec
 =============================================  ==================  =========  ==================  ======================
 Figure                                         SS                  TT         FF                  Source
 =============================================  ==================  =========  ==================  ======================
-Mean clock arrival at the registers            235.6 ps            172.9 ps   137.4 ps            sign-off, clocks check
-Port skew over 538 port registers              22.8 ps             18.0 ps    15.1 ps             sign-off, clocks check
-Late arrival at 13,584 clock pins              229.3 to 271.9 ps   not run    131.6 to 158.6 ps   clock-tree check
-Global skew over the same pins                 42.6 ps             not run    27.1 ps             clock-tree check
-Clock-tree arc, minimum, 20 ps input slew      188.9 ps            139.8 ps   111.6 ps            Liberty models
-Clock-tree arc, maximum, 20 ps input slew      238.1 ps            175.5 ps   139.8 ps            Liberty models
+Mean clock arrival at the registers            246.6 ps            181.2 ps   144.2 ps            sign-off, clocks check
+Port skew over 537 port registers              18.1 ps             14.0 ps    12.0 ps             sign-off, clocks check
+Late arrival at 13,584 clock pins              235.0 to 292.6 ps   not run    128.7 to 173.7 ps   clock-tree check
+Global skew over the same pins                 57.5 ps             not run    45.0 ps             clock-tree check
+Clock-tree arc, minimum, 20 ps input slew      194.3 ps            142.6 ps   111.7 ps            Liberty models
+Clock-tree arc, maximum, 20 ps input slew      256.4 ps            191.3 ps   153.6 ps            Liberty models
 =============================================  ==================  =========  ==================  ======================
 
 The mean arrival is the reference of every port budget (section 4).
 Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.2 ps at SS on the worst setup path.
 Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
-Sign-off also records a clock skew of 37.7 ps, and its report does not name the corner.
+Sign-off also records a clock skew of 43.7 ps, and its report does not name the corner.
 
 The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
 The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
 Balanced to the pin, the block captures late by its insertion delay.
-The views' test top, whose clock has no tree, shows this with hold slacks of -1.9 ps at SS and -12.2 ps at FF at ``prim_valid``, and -62.7 ps at ``scan_in[0]`` in shift mode at SS.
+The views' test top, whose clock has no tree, shows this with hold slacks of -17.1 ps at SS and -18.1 ps at FF at ``prim_valid``, and -38.7 ps at ``scan_in[0]`` in shift mode at SS.
 
 The clock-tree check has read its extraction into the timer since its fix, so its arrivals include the tree's wires.
 Its global skew is the spread of the late arrivals over the register and macro clock pins.
+The earliest of these pins, at SS and at FF, is the read clock of bank 3's state macro, which is early by design, so the global skew includes the useful skew of section 3.3.
 The check times the flow's own extraction with the late derate of the constraints, so its figures do not match sign-off's one for one, and the port budgets count from sign-off's mean arrival.
+
+3.3 Memory read clocks
+----------------------
+
+After the clock tree is built, the clock gates of the 5 lane SRAMs and the read clock gates of the 5 state macros are moved one buffer level up the register tree, the buffer behind each gate is removed and the gate is sized to ``ICGx4_ASAP7_75t_L`` (Pukekohe-FRB Specification, section 12).
+The read clocks then arrive earlier, which gives the paths out of these read ports more time and takes the same time from the paths into them (address and enables).
+The state macros' read ports are clocked at 229.9 to 236.5 ps at SS, against 266.3 to 274.8 ps at their write ports, which keep their places in the tree, as do the tail macros and every register.
+Each moved gate drives its memory's clock pin and wire alone, so these 10 pins see 62 to 66 ps of slew at SS and 41 to 45 ps at TT.
+At TT they are within sign-off's limit of 60 ps, which its clocks check applies to the register clock pins only, and at SS they exceed the tree's target of 60 ps, which sign-off does not judge.
 
 4. Port budgets
 ===============
@@ -155,8 +170,10 @@ An input budget is the time that the GPU may take from the mean arrival to a set
 With a minimum of 0, the GPU must change no input before the mean arrival, and its capturing registers must need no hold after it.
 
 The integrator's constraints are ``frb_func.sdc`` (937.5 ps) and ``frb_shift.sdc`` (5,000 ps) of the views.
-They are self-contained, with the clock propagated, the budgets above, the uncertainty of 28 ps for setup and 8 ps for hold, the derates of 5% on cells and wires and 10% on the memories, a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every output and ``scan_en`` held at 0 or 1.
-Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``u_dispatch.u_issue.g_row[0].g_column[3].stored[7]$_DFF_P_/CLK``).
+They are self-contained, with the clock propagated, the budgets above, the uncertainty of 28 ps for setup and 8 ps for hold, derates of 5% each way on cells and wires, a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every output and ``scan_en`` held at 0 or 1.
+The files are written in a session with all three corners loaded, so they carry the stricter memory factor of each kind (Pukekohe-FRB Specification, section 9.1): early 0.67 and late 1.58 on the memories' delays, 1.58 on their setup checks and 1.00 on their hold checks.
+Because sign-off uses each corner's own factors, these files time setup through the memories more strictly than sign-off at TT and FF, and hold at SS and TT.
+Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``u_dispatch.g_lane[4].u_lane.column_valid$_DFF_P_/CLK``).
 
 5. Reset
 ========
@@ -181,14 +198,14 @@ The table gives each chain from the chain file of the views, with its pins' x po
 =====  =============  ==============  =====  ==========  ==================
 Chain  ``scan_in``    ``scan_out``    Flops  Inversions  At ``scan_out``
 =====  =============  ==============  =====  ==========  ==================
-0      24.444 um      25.836 um       1693   1771        inverted
-1      38.748 um      67.788 um       1694   1706        true
-2      82.284 um      105.324 um      1693   1705        inverted
-3      116.220 um     130.332 um      1694   1696        true
-4      131.100 um     155.148 um      1694   1694        true
-5      155.436 um     164.796 um      1693   1693        inverted
-6      171.852 um     194.028 um      1694   1694        true
-7      194.412 um     203.004 um      1694   1694        true
+0      23.052 um      26.700 um       1693   1791        inverted
+1      44.940 um      76.668 um       1694   1716        true
+2      81.324 um      105.660 um      1693   1703        inverted
+3      117.084 um     120.780 um      1694   1694        true
+4      134.700 um     142.236 um      1694   1694        true
+5      160.284 um     170.892 um      1693   1695        inverted
+6      170.940 um     182.076 um      1694   1694        true
+7      195.564 um     204.636 um      1694   1694        true
 =====  =============  ==============  =====  ==========  ==================
 
 A bit at ``scan_in`` appears at ``scan_out`` after as many shift edges as the chain has flops, inverted where the count of inversions is odd.
@@ -228,16 +245,16 @@ Figure                                  Value
 Power, workload run, TT                 159.1 mW
 Macros                                  145.4 mW, of which 75.0 mW stated and the rest from
                                         their Liberty
-Standard cells                          13.7 mW (clock 3.1 mW, registers 5.3 mW, logic
-                                        5.2 mW)
+Standard cells                          13.7 mW (clock 3.0 mW, registers 5.3 mW, logic
+                                        5.4 mW)
 Leakage, within the figures above       2.7 mW
-Static drop, ``VDD``                    0.59% (4.15 mV), at the state macro of bank 2
+Static drop, ``VDD``                    0.61% (4.27 mV), at a buffer at (144.774, 122.580) um
 Static drop, ``VSS``                    0.86% (5.99 mV), at the state macro of bank 4
 ======================================  ====================================================
 
 The drop is computed with ideal supplies at the 20 M9 straps of each net and covers the block alone.
 The drops of the levels add, and the GPU grid's drop down to the block's M9 straps comes on top of the block's own.
-Taking the GPU's budget as the specification's 3% a rail, the block uses 19.8% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.41% and 2.14% to the GPU's grid.
+Taking the GPU's budget as the specification's 3% a rail, the block uses 20.3% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.39% and 2.14% to the GPU's grid.
 
 8. Reserved M7 tracks
 =====================
@@ -250,16 +267,16 @@ The switching of the GPU's buses is bounded statically with Miller factors (Rese
 A minimum-width wire is laid over the full height of every reserved track, each on a net of its own, and the block's couplings to these wires are timed at 0, 1 and 2 times their value, while its own couplings stay as extracted.
 Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
 The Miller bound times late paths at factor 2 and early paths at factor 0, and the ECO stage repairs the block against it with a setup margin of 5 ps.
-The table gives the worst slacks of Run 10 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
+The table gives the worst slacks of Run 15 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
 
 ============  ==========  ===========  ====================================  ===============  ==============
 Case          Late paths  Early paths  Bus bit against the block's net       Setup WNS at SS  Hold WNS at FF
 ============  ==========  ===========  ====================================  ===============  ==============
-block alone   --          --           no bus wire                           +18.2 ps         +7.3 ps
-factor 0      0           0            switching with it                     +19.2 ps         +7.2 ps
-factor 1      1           1            quiet                                 +17.4 ps         +7.3 ps
-factor 2      2           2            switching against it                  +9.6 ps          +7.3 ps
-Miller bound  2           0            against it on late paths, with it on  +5.1 ps          +6.4 ps
+block alone   --          --           no bus wire                           +20.4 ps         +7.2 ps
+factor 0      0           0            switching with it                     +20.3 ps         +7.3 ps
+factor 1      1           1            quiet                                 +20.1 ps         +7.2 ps
+factor 2      2           2            switching against it                  +6.5 ps          +7.2 ps
+Miller bound  2           0            against it on late paths, with it on  +6.2 ps          +5.2 ps
                                        early paths
 ============  ==========  ===========  ====================================  ===============  ==============
 
@@ -270,17 +287,17 @@ No endpoint fails in any case, at SS or at FF.
 
 The following figures rest on estimates.
 
-- The macros have typical timing views only, and their delays are derated by 10% each way at every corner.
+- The macros have typical timing views only. Their delays and checks are scaled at each corner by factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), from 0.67 on early delays at FF to 1.58 on late delays and setup checks at SS. The factors are the spread of the kit's cells, not a characterisation of the memories, so timing through the memories is an estimate.
 - Macro power is what their Liberty gives plus the stated 4.0 mW per register file and 3.0 mW per SRAM, so the power and the drop are estimates.
 - Power activity comes from a simulation without cell delays, which leaves out glitch power.
-- The views' SPEF is the flow's extraction, one file for all three corners, with 62.73 pF of wire capacitance against sign-off's 56.34 pF (11% more). With it the final netlist reads +21.5 ps of setup slack at SS, where sign-off reads +24.0 ps.
+- The views' SPEF is the flow's extraction, one file for all three corners, with 60.79 pF of wire capacitance against sign-off's 54.57 pF (11% more). With it the final netlist reads +22.8 ps of setup slack at SS, where sign-off reads +24.8 ps.
 - The Liberty models hold no power.
 
 The following were not analysed.
 
 - Switching crosstalk from the GPU's buses beyond the static Miller bound of section 8, glitches on quiet nets and timing windows.
-- Crosstalk among the block's own nets, whose couplings are timed as extracted. With a blanket factor of 2 on every coupling of the block, its own included, the block alone misses setup at SS by 54.6 ps and hold at FF by 14.1 ps, and this bound is not closed.
-- DRC samples 62 of the die's 308 windows a run. The release run and 18 further draws all passed and together covered 223 windows, so 85 were never checked.
+- Crosstalk among the block's own nets, whose couplings are timed as extracted. With a blanket factor of 2 on every coupling of the block, its own included, the block alone misses setup at SS by 45.0 ps and hold at FF by 5.6 ps, and this bound is not closed.
+- DRC samples 62 of the die's 308 windows a run. On this layout only the release run's own sample was checked, and it passed, so 246 windows were never checked.
 - The macros are black boxes in DRC and LVS.
 - The kit has no LVS deck, and LVS traced the metal to the cells' pins without extracting devices.
 - The kit has no antenna rules, and the antenna check does not apply.
@@ -291,6 +308,7 @@ The following were not analysed.
 
 The views are written by ``make views`` into ``build/views`` and listed with their SHA-256 in ``MANIFEST``, which ``grep -v '^#' MANIFEST | sha256sum -c`` checks.
 The target reads them back, with the stream against the abstract, the abstract and each model in a test top, and both netlists in the timer with the SPEF and constraints of each corner and mode.
+Each timing model is written in a session of its own corner and carries that corner's memory factors, while the constraints carry the stricter factor of each kind (section 4).
 The table lists them.
 
 ==========================  ============================================================  ============================

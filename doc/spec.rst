@@ -446,7 +446,7 @@ Margin for wires and skew                         about 23
 A trial synthesis of the bank alone closed at a clock of 760 ps, and in it the update logic from the macro's read data to its write pins fits in about 440 ps.
 The figure is an estimate of synthesis with wire models, not of the placed block.
 With the scaled macro the budget leaves about 23 ps for wires, so the path needs the clock skew that section 12 gives it: the state macro's read clock is taken from one level higher in the register tree than its write clock and the bank's registers, and its read data starts that much earlier.
-In Run 15, the release run of release 1.1, the state macros' read ports are clocked at 232.9 to 238.9 ps at SS and their write ports at 269.4 to 277.2 ps, 30 to 41 ps later, and the path's worst setup slack is +37.3 ps (record Runs 11 to 14: Memory Corner Factors).
+In Run 15, the release run of release 1.1, the state macros' read ports are clocked at 230.0 to 236.5 ps at SS and their write ports at 267.1 to 274.9 ps, 35 to 44 ps later, and the path's worst setup slack is +30.4 ps (records Runs 11 to 14: Memory Corner Factors, and Run 15: Release 1.1).
 Release 1.0 budgeted the macro at 218 ps plus 10% (239.8 ps) and the write setup at 55.0 ps, which left about 145 ps of margin, and its layout misses this path by 70.8 ps with the factors of section 9.1 (record Runs 11 to 14: Memory Corner Factors).
 The macros also require 50 ps of hold, which the FF corner checks.
 
@@ -689,7 +689,8 @@ north    none                                                 0
 =======  ===================================================  ======  ==========  ===========================
 
 The pins of a column alternate between the two layers.
-``clk``, ``rst_n`` and ``scan_en`` sit at the middle of the south edge.
+``clk``, ``rst_n`` and ``scan_en`` sit at the middle of the south edge, ``rst_n`` 1 um west of ``clk`` and ``scan_en`` 1 um east of it.
+No other pin stands within 2 um of ``clk``: a chain end that falls there has its scan pin moved out of that stretch, so that no switching scan output runs beside the clock at the GPU's level.
 
 10.5 Layers and reserved tracks
 -------------------------------
@@ -759,7 +760,7 @@ For the two read ports whose data starts the longest paths, the lane SRAM (into 
 After the tree is built, the layout flow moves each of these clock gates' clock input one buffer level up the tree, takes out the buffer behind the gate and sizes the gate up to ``ICGx4_ASAP7_75t_L`` to drive the macro's pin itself.
 The tail macros, the state macros' write ports and every register keep the places that the tree builder gave them.
 The paths into the moved read ports (address and enables) lose the same time, and their hold checks gain it.
-The larger gate drives the macro's pin and its wire alone, so those clock pins see 62 to 66 ps of slew at SS and 41 to 45 ps at TT, against 28 ps behind the buffer, within sign-off's 60 ps at TT (Run 15).
+The larger gate drives the macro's pin and its wire alone, so those clock pins see 62 to 66 ps of slew at SS and 41 to 45 ps at TT, against 28 ps behind the buffer (Run 15). That is within the 60 ps at TT to which sign-off holds the registers' clock pins, but sign-off does not judge these memory pins, and at SS it is above the tree's own target of 60 ps.
 The flow's own choice among the ways of taking this skew is recorded in Runs 11 to 14: Memory Corner Factors.
 
 Every register group of 8 or more flip-flops that loads under an enable is gated through ``frb_clock_gate``, the wrapper around the kit's ``ICGx2_ASAP7_75t_L``.
@@ -788,7 +789,7 @@ Both modes hold ``scan_en`` constant by case analysis, so the timing covers the 
 
 Cells are LVT.
 SLVT cells are used on critical paths, at most 32% of all cells, and the netlist of Run 03 Placement at 937.5 ps uses 5.6%.
-The final netlist of Run 15, the release run of release 1.1, uses 4.10% of 55,318 cells.
+The final netlist of Run 15, the release run of release 1.1, uses 3.81% of 54,912 cells.
 Flip-flops and clock buffers are always LVT.
 
 15. Verification
@@ -888,7 +889,8 @@ Item                               Target                                       
 Utilization                        52% at the start, within 1%                    floorplan
 Macros and channels                rows of section 10.2, channels of 12 um or     floorplan
                                    more, at most two macros a channel
-Pin sides and layers               table of section 10.4                          placed design
+Pin sides and layers               table of section 10.4, 1 um or more from       placed design
+                                   ``clk`` along the south edge
 Routing layers                     signals on M2 to M7                            flow settings
 Scan chains                        8 chains balanced within one flop              placed design
 Vt mix                             SLVT at most 32% of cells, flops and clock     final netlist
@@ -899,6 +901,7 @@ Clock nets                         below M7                                     
 IR drop                            3% or less on each rail                        placement estimate,
                                                                                   routed design
 Reset and scan simulations         section 15.4                                   netlists
+Memory corner factors              those of the kit's cells, section 9.1          constraints
 =================================  =============================================  ===========================
 
 A check that cannot run, through a missing tool, file or report section, an unread line or a time-out, fails.
@@ -930,7 +933,7 @@ It also runs the flow through global placement with equivalence on its netlist, 
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
 Until then each miss is listed with its figure in the pending list of the sign-off folder.
-Run 10, the release run of release 1.0 (record Run 10: Release 1.0, commit 8920ca3), gave ``SIGNOFF PASS`` in the whole run and under the release bars, with every check of both modes at SS, TT and FF, and every script of section 15.5 passed on it, so no item is pending.
-Its worst setup slack is +24.0 ps at SS and its worst hold slack +6.8 ps at FF.
-Sign-off's DRC samples 62 of the die's 308 windows in one run.
-On Run 10, 18 further draws all passed and together with the first covered 223 windows, and the record lists what else the pass leaves out.
+Run 15, the release run of release 1.1 (record Run 15: Release 1.1), gave ``SIGNOFF PASS`` in the whole run and under the release bars, with every check of both modes at SS, TT and FF and the memories timed on the factors of section 9.1, and every script of section 15.5 passed on it, so no item is pending.
+Its worst setup slack is +24.8 ps at SS and its worst hold slack +6.6 ps at FF.
+Release 1.0 (Run 10, commit 8920ca3) was signed off with 10% on the memories' delays, and its layout misses setup at SS by 80.6 ps on the factors of section 9.1.
+Sign-off's DRC samples 62 of the die's 308 windows in one run, and the record of Run 15 lists the further draws and what else the pass leaves out.

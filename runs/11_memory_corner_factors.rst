@@ -167,7 +167,7 @@ Run 12 in full
 
 A development build of commit 23ce0e1 reproduced Run 12's trial layout, and its whole sign-off run passed every check but the record check, whose wire length lay 2.1% from ``runs/signoff.csv`` of Run 09; the file was then renewed with ``--record``.
 The project's scan shift simulation stopped on the ICGx4 gate, which the bench's clock-gate model does not cover, and passed once the checks were given a model of it (commit 9021855).
-The table gives the development build's figures, which the release run of release 1.1 (Run 15) repeats.
+The table gives the development build's figures.
 
 =====================================  ==============================================
 Figure                                 Run 12, development build of 23ce0e1
@@ -181,6 +181,10 @@ Power, workload run at TT              159.2 mW
 Port skew, mean arrival at SS          17.3 ps, 248.8 ps
 Memory read clock pins, slew           62 to 66 ps at SS, 41 to 45 ps at TT
 =====================================  ==============================================
+
+The new placement also put chain 2's end beside the clock pin, so ``scan_out[2]`` stood 0.096 um from ``clk``.
+Commit feccf0e keeps every scan pin 2 um clear of ``clk`` and adds that clearance to the pins check, which failed on this layout.
+The release layout (Run 15) is therefore rebuilt from placement on, with the same factors and read clocks, and its figures are in its own record.
 
 What the runs leave open:
 

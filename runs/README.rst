@@ -7,7 +7,8 @@ Run Table
 =========
 
 Each row is one run of the flow on the full design.
-Timing is setup at SS in the functional mode, with the 5% derates, 10% on the memories and 28 ps of uncertainty.
+Timing is setup at SS in the functional mode, with the 5% derates and 28 ps of uncertainty.
+The memories had 10% on their delays up to Run 10 and from Run 11 on carry the factors derived from the kit's cells (1.58 late at SS on their delays and setup checks).
 Before the clock tree the clock is ideal, so hold figures at placement only show that nothing is grossly short.
 Overflow is the global router's, counted in tracks after its last iteration.
 Area is standard-cell area without taps and fill.
@@ -25,6 +26,10 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 08    2af3e1b      sign-off, PASS    +21.0       0.0       +6.3       0         0         40771  9174
 09    2bec4e6      sign-off, PASS    +24.0       0.0       +8.2       0         0         40771  9210
 10    8920ca3      release, PASS     +24.0       0.0       +6.8       0         0         40771  9224
+11    a412ba8      sign-off timing   +18.8       0.0       +6.4       0         --        40823  --
+12    23ce0e1      sign-off, PASS    +32.5       0.0       +6.6       0         0         40823  9376
+13    trial        sign-off timing   +33.4       0.0       +6.5       0         --        40823  --
+14    trial        sign-off timing   +15.1       0.0       +6.4       0         --        40823  --
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -32,6 +37,8 @@ Cells are the synthesized netlist's standard cells.
 Run 06's area and Run 07's timing were not kept beyond their verdicts, whose only miss was the DRC rule V7.M7.EN.1; the build folder that held them was emptied by a restart of the machine before Run 08.
 From Run 05 on the timing figures are sign-off's, hold is the worst over SS and FF, DRC counts the markers of sign-off's DRC check beyond a stock block's, and area includes the clock tree and repair buffers.
 The flow's detailed router left 22 markers between back-to-back macros in Runs 05 to 08 and none from Run 09 on.
+Runs 11, 13 and 14 ran only sign-off's timing group, so they have no DRC count or sign-off area; Runs 13 and 14 were trials of uncommitted settings on commit 23ce0e1.
+Run 10 on the new factors, which is no run of the flow, missed by 80.6 ps (record Runs 11 to 14).
 
 Records
 =======
@@ -47,3 +54,4 @@ The records below describe the runs that decided something.
 - Runs 06 to 08, Power-Grid Ends and Pass: the V7 enclosure markers at the ends of the power grid, their cause and fix, and the run that gave SIGNOFF PASS.
 - Run 09, Macro Back Gaps: the router's 22 markers between back-to-back macros, the gap that removed them, and the clock nets held to their layers from the first global route.
 - Run 10, Release 1.0: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hand-off views.
+- Runs 11 to 14, Memory Corner Factors: the memories' factors derived from the kit's cells, Run 10's misses on them by class of path, and the four layouts that closed setup at SS, sizing alone and three ways of clocking the memories' reads earlier.
