@@ -297,7 +297,7 @@ The following were not analysed.
 
 - Switching crosstalk from the GPU's buses beyond the static Miller bound of section 8, glitches on quiet nets and timing windows.
 - Crosstalk among the block's own nets, whose couplings are timed as extracted. With a blanket factor of 2 on every coupling of the block, its own included, the block alone misses setup at SS by 45.0 ps and hold at FF by 5.6 ps, and this bound is not closed.
-- DRC samples 62 of the die's 308 windows a run. On this layout only the release run's own sample was checked, and it passed, so 246 windows were never checked.
+- DRC samples 62 of the die's 308 windows a run. On this layout the release run and 8 further draws all passed and together covered 196 windows, so 112 were never checked.
 - The macros are black boxes in DRC and LVS.
 - The kit has no LVS deck, and LVS traced the metal to the cells' pins without extracting devices.
 - The kit has no antenna rules, and the antenna check does not apply.

@@ -933,7 +933,7 @@ It also runs the flow through global placement with equivalence on its netlist, 
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
 Until then each miss is listed with its figure in the pending list of the sign-off folder.
-Run 15, the release run of release 1.1 (record Run 15: Release 1.1), gave ``SIGNOFF PASS`` in the whole run and under the release bars, with every check of both modes at SS, TT and FF and the memories timed on the factors of section 9.1, and every script of section 15.5 passed on it, so no item is pending.
+Run 15, the release run of release 1.1 (record Run 15: Release 1.1, commit dfbf701), gave ``SIGNOFF PASS`` in the whole run and under the release bars, with every check of both modes at SS, TT and FF and the memories timed on the factors of section 9.1, and every script of section 15.5 passed on it, so no item is pending.
 Its worst setup slack is +24.8 ps at SS and its worst hold slack +6.6 ps at FF.
 Release 1.0 (Run 10, commit 8920ca3) was signed off with 10% on the memories' delays, and its layout misses setup at SS by 80.6 ps on the factors of section 9.1.
 Sign-off's DRC samples 62 of the die's 308 windows in one run, and the record of Run 15 lists the further draws and what else the pass leaves out.

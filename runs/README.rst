@@ -30,6 +30,7 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 12    23ce0e1      sign-off, PASS    +32.5       0.0       +6.6       0         0         40823  9376
 13    trial        sign-off timing   +33.4       0.0       +6.5       0         --        40823  --
 14    trial        sign-off timing   +15.1       0.0       +6.4       0         --        40823  --
+15    dfbf701      release, PASS     +24.8       0.0       +6.6       1         0         40823  9334
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -37,6 +38,7 @@ Cells are the synthesized netlist's standard cells.
 Run 06's area and Run 07's timing were not kept beyond their verdicts, whose only miss was the DRC rule V7.M7.EN.1; the build folder that held them was emptied by a restart of the machine before Run 08.
 From Run 05 on the timing figures are sign-off's, hold is the worst over SS and FF, DRC counts the markers of sign-off's DRC check beyond a stock block's, and area includes the clock tree and repair buffers.
 The flow's detailed router left 22 markers between back-to-back macros in Runs 05 to 08 and none from Run 09 on.
+Run 15's overflow of 1 is the incremental global route's after the repair, one gcell edge one track over its adjusted capacity, and its detailed route ended with 0 markers.
 Runs 11, 13 and 14 ran only sign-off's timing group, so they have no DRC count or sign-off area; Runs 13 and 14 were trials of uncommitted settings on commit 23ce0e1.
 Run 10 on the new factors, which is no run of the flow, missed by 80.6 ps (record Runs 11 to 14).
 
@@ -55,3 +57,4 @@ The records below describe the runs that decided something.
 - Run 09, Macro Back Gaps: the router's 22 markers between back-to-back macros, the gap that removed them, and the clock nets held to their layers from the first global route.
 - Run 10, Release 1.0: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hand-off views.
 - Runs 11 to 14, Memory Corner Factors: the memories' factors derived from the kit's cells, Run 10's misses on them by class of path, and the four layouts that closed setup at SS, sizing alone and three ways of clocking the memories' reads earlier.
+- Run 15, Release 1.1: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the memories' corner factors, the read clocks moved up the tree and the scan pins clear of ``clk``, and its DRC draws.

@@ -11,11 +11,11 @@ The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard c
 
 ## Status
 
-Release 1.1 is this commit, signed off on its development build.
-`make` on that build ended in `SIGNOFF PASS frb: 29 passed` with every one of the project's own checks (`make checks`), the Miller-factor coupling check, the bus report and the views passing.
-Both modes (`func` and `shift`) pass at SS, TT and FF with the memories timed on factors derived from the kit's cells, the locked outline goal is judged, and nothing is pending, so there is no `signoff/pending`.
-The release run from a clean checkout, `make` and `signoff run signoff/frb.toml --release`, is recorded as Run 15: Release 1.1, in `runs/`.
+Release 1.1 is **signed off**.
+Run 15, its release run, was made from a clean checkout of commit dfbf701 with `make`, which ended in `SIGNOFF PASS frb: 29 passed`, and `signoff run signoff/frb.toml --release`, which ended in `SIGNOFF PASS frb: 29 passed`.
+Both modes (`func` and `shift`) pass at SS, TT and FF with the memories timed on factors derived from the kit's cells, the locked outline goal is judged, every one of the project's own checks (`make checks`) passes, and nothing is pending, so there is no `signoff/pending`.
 RTL freeze is at commit e790190 (RTL unchanged since), with `NUM_BANKS` = 5 and a die of 217.296 x 135.810 um.
+The run record is Run 15: Release 1.1, in `runs/`.
 
 Release 1.0 was Run 10, made from commit 8920ca3 (record Run 10: Release 1.0).
 It is superseded: its memory timing was about 30% too fast at SS, and its layout misses setup by 80.6 ps on the factors of release 1.1 (review finding T1).
@@ -46,7 +46,7 @@ The table compares each target of the specification, and two further aims of the
 
 ## Release notes
 
-Release 1.1 is recorded in Run 15: Release 1.1.
+Release 1.1 is commit dfbf701, recorded in Run 15: Release 1.1.
 It contains the signed-off layout of Run 15 and the hand-off views that `make views` writes into `build/views` from it: the GDS, a LEF abstract with every reserved M7 track open and the supply pins on the M9 straps, Liberty models of the functional mode at SS, TT and FF and of the shift mode at SS and FF, the SPEF at each of sign-off's extraction corners, the scan-inserted netlist with and without supply pins, a self-contained SDC for each mode, and the scan chains.
 The pin order is committed as `doc/frb_pins.csv`.
 The datasheet chapters are the specification, the interface specification, the integration notes, the bus plan and the design review, in `doc/`.
@@ -63,7 +63,7 @@ What stays open or unanalysed (each is written down in the records and the integ
 
 - Timing, power and drop through the 20 SRAM macros are estimates. Their timing is the typical view scaled by the spread of the kit's logic cells, not a characterisation of the memories, and their power is what their Liberty and the stated macro power give.
 - The ten moved memory clock gates drive their pins with 62 to 66 ps of slew at SS and 41 to 45 ps at TT, within sign-off's 60 ps at TT but above the tree's 60 ps target at SS.
-- Sign-off's DRC samples 62 of the die's 308 windows a run, and on Run 15 only that one draw ran, so 246 windows of this layout were not checked.
+- Sign-off's DRC samples 62 of the die's 308 windows a run. On Run 15's layout the release run and 8 further draws (`--seed` 2 to 9) all passed and together covered 196 windows, so 112 were never checked.
 - The macros are black boxes in the GDS, DRC and LVS. ASAP7 has no LVS deck, so no device was extracted.
 - Crosstalk is bounded only for the GPU buses on the reserved tracks, with no timing windows and no glitch analysis. Crosstalk among the block's own nets is not analysed, and the layout tool's own setting, which times every coupling at factor 2, misses setup at SS on this layout (integration notes, section 9).
 - Equivalence is proved with `scan_en` at 0 only, and the shift mode rests on the scan shift simulation. The switching of `scan_en` itself is not timed, because both modes hold it constant.
