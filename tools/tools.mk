@@ -33,6 +33,12 @@ LAYOUT_RUN      = laypnr -exit -no_init -no_splash -threads $(NUM_THREADS)
 # The route stage sources this before its first global route.
 export ROUTE_HOOK := tools/route_hook.tcl
 
+# Extraction with couplings kept by pairs of nets, for the coupling checks.
+export EXTRACT_HOOK := tools/extraction.tcl
+
+# Coupling-aware timing for the repairs after the tree and on global routes.
+export AIM_HOOK := tools/aim_hook.tcl
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
