@@ -10,7 +10,7 @@ STAMP_DIR   := $(FLOW_BUILD)/.stamp
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place floorplan place early bench signoff clean FORCE
-.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-constraints
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-constraints ci-crosstalk
 
 # The default target rebuilds every result from the committed files: the
 # layout to GDS, the whole sign-off run and the project's checks, the
@@ -157,6 +157,7 @@ ci-equiv: equiv-place
 ci-early: early
 ci-floorplan: check-floorplan check-floorplan-fails
 ci-constraints: check-macro-factors check-macro-factors-fails
+ci-crosstalk: crosstalk-fails check-noise-thresholds-fails spice-cases-fails spice-calibration
 
 # ---------------------------------------------------------------------------
 # Cleaning
@@ -169,3 +170,5 @@ clean:
 -include flow/coupling.mk
 -include flow/views.mk
 -include tools/crosstalk.mk
+include checks/crosstalk/crosstalk.mk
+include checks/crosstalk/spice.mk

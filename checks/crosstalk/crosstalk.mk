@@ -1,0 +1,139 @@
+# ===========================================================================
+# crosstalk.mk : crosstalk delay and glitch analysis of frb
+# ===========================================================================
+
+# Modes and corners: setup is judged at SS, hold at SS and FF, in the
+# functional mode and in scan shift. Late paths count couplings to
+# aggressors whose windows overlap at XTALK_LATE_FACTOR, early paths at
+# XTALK_EARLY_FACTOR, and glitch bounds are raised by XTALK_GLITCH_FACTOR.
+# The specification's crosstalk section derives all three from the SPICE
+# cases, which raised them from 2, 0 and 1.
+XTALK_DB        ?= $(FLOW_BUILD)/7_eco/frb.odb
+XTALK_DIR       ?= $(BUILD)/crosstalk
+XTALK_SESSIONS  ?= func_SS func_FF shift_SS shift_FF
+XTALK_THREADS   ?= 3
+XTALK_PASSES    ?= 12
+XTALK_PYTHON    ?= python3
+XTALK_COUPLING_THRESHOLD ?= 0.001
+XTALK_LUMP      ?= 0
+export XTALK_SHIELD ?=
+export XTALK_GLITCH ?= 1
+export XTALK_LATE_FACTOR  ?= 4.0
+export XTALK_EARLY_FACTOR ?= -0.5
+export XTALK_GLITCH_FACTOR ?= 1.1
+export XTALK_THRESHOLDS   ?= checks/crosstalk/noise_thresholds.csv
+# Input ports are driven by the SDC's driving cell; output ports and memory
+# inputs take the threshold rows named here.
+export XTALK_PORT_DRIVER   ?= BUFx4_ASAP7_75t_L
+export XTALK_PORT_RECEIVER ?= port
+
+XTALK_INPUTS := checks/crosstalk/crosstalk.mk checks/crosstalk/extract.tcl checks/crosstalk/xtalk.tcl \
+                checks/crosstalk/xtalk.py
+XTALK_SPEF   = $(XTALK_DIR)/coupled.spef
+XTALK_MODEL  = $(XTALK_DIR)/model.pkl
+XTALK_REPORT = $(XTALK_DIR)/crosstalk.txt
+XTALK_FAILS  = $(XTALK_DIR)/fails
+XTALK_PENDING ?= checks/crosstalk/pending
+
+.PHONY: crosstalk crosstalk-sessions crosstalk-calibration crosstalk-fails
+
+# The check reads the final database as it stands and names no
+# prerequisite, like the other checks on the routed layout. The sessions
+# run side by side, on a few threads each. The ECO runs the same sessions
+# on the routed database and repairs on their parasitics.
+crosstalk: crosstalk-sessions
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_DIR) --sessions '$(XTALK_SESSIONS)' \
+	  --report $(XTALK_REPORT) $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))
+
+crosstalk-sessions: private NUM_THREADS = $(XTALK_THREADS)
+crosstalk-sessions:
+	test -s $(XTALK_DB)
+	rm -rf $(XTALK_DIR)
+	mkdir -p $(XTALK_DIR)
+	XTALK_DB=$(XTALK_DB) XTALK_SPEF=$(XTALK_SPEF) XTALK_COUPLING_THRESHOLD=$(XTALK_COUPLING_THRESHOLD) \
+	  $(LAYOUT_RUN) checks/crosstalk/extract.tcl > $(XTALK_DIR)/extract.log 2>&1 \
+	  || { tail -30 $(XTALK_DIR)/extract.log; exit 1; }
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py prepare --spef $(XTALK_SPEF) \
+	  --bus-pattern '^reserved_track_[0-9]+$$' --out $(XTALK_MODEL)
+	status=0; \
+	for session in $(XTALK_SESSIONS); do \
+	  mode=$${session%_*}; process=$${session#*_}; \
+	  env CORNERS=$$process CORNER_PROCESS_$$process=$$process TIMING_CORNER=$$process \
+	    SDC_FILE=constraints/frb_$$mode.sdc NUM_THREADS=$(XTALK_THREADS) XTALK_MODE=$$mode \
+	    XTALK_DB=$(XTALK_DB) XTALK_MODEL=$(XTALK_MODEL) XTALK_SPEF=$(XTALK_SPEF) \
+	    XTALK_WORK=$(XTALK_DIR)/$$session XTALK_PYTHON=$(XTALK_PYTHON) XTALK_LUMP=$(XTALK_LUMP) \
+	    XTALK_PASSES=$(XTALK_PASSES) \
+	    $(LAYOUT_RUN) checks/crosstalk/xtalk.tcl \
+	    > $(XTALK_DIR)/$$session.log 2>&1 & \
+	done; \
+	for session in $(XTALK_SESSIONS); do wait -n || status=1; done; \
+	for session in $(XTALK_SESSIONS); do \
+	  test -s $(XTALK_DIR)/$$session/report.txt || { echo "crosstalk: $$session ended without a report"; \
+	    tail -20 $(XTALK_DIR)/$$session.log; status=1; }; \
+	done; \
+	test $$status -eq 0
+
+# ---------------------------------------------------------------------------
+# Calibration in SPICE
+# ---------------------------------------------------------------------------
+# Five coupled cases of the analysed layout are simulated with the kit's
+# netlists, and each must find the analysis's delta, glitch and factor no
+# smaller than SPICE's.
+XTALK_LIBERTY_SS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                     $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+crosstalk-calibration:
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py cases --model $(XTALK_MODEL) --dir $(XTALK_DIR) \
+	  --out $(XTALK_DIR)/cases --port-driver $(XTALK_PORT_DRIVER) --liberty $(XTALK_LIBERTY_SS) \
+	  --late-factor $(XTALK_LATE_FACTOR) --early-factor $(XTALK_EARLY_FACTOR)
+	$(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) \
+	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))'
+
+# ---------------------------------------------------------------------------
+# Fail cases
+# ---------------------------------------------------------------------------
+# A hand-written extraction plants a 5 fF coupling between a weakly held
+# register input and a fast aggressor whose windows overlap, beside a
+# smaller one whose windows do not. The check must count the first and not
+# the second, find the glitch over its threshold, refuse a cut extraction
+# and a net without a window, and fail a session that misses.
+XTALK_CASE := checks/crosstalk/fails
+XTALK_CASE_LIBERTY = $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*))) \
+                     $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)))
+
+crosstalk-fails:
+	rm -rf $(XTALK_FAILS)
+	mkdir -p $(XTALK_FAILS)/judge/func_SS
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py prepare --spef $(XTALK_CASE)/planted.spef \
+	  --bus-pattern '^reserved_track_[0-9]+$$' --out $(XTALK_FAILS)/model.pkl
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py factors --model $(XTALK_FAILS)/model.pkl \
+	  --windows $(XTALK_CASE)/windows.tsv --period 937.5 --late-factor 2 --early-factor 0 --lump 0 \
+	  --late-out $(XTALK_FAILS)/late.spef --early-out $(XTALK_FAILS)/early.spef \
+	  --state $(XTALK_FAILS)/switching.npy --summary $(XTALK_FAILS)/summary.json
+	grep -q '"switching": 1,' $(XTALK_FAILS)/summary.json
+	grep -q '^2 \*1:1 0.011$$' $(XTALK_FAILS)/late.spef
+	grep -q '^2 \*1:1 0.001$$' $(XTALK_FAILS)/early.spef
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py glitch --model $(XTALK_FAILS)/model.pkl \
+	  --windows $(XTALK_CASE)/windows.tsv --nets $(XTALK_CASE)/nets.tsv --thresholds $(XTALK_THRESHOLDS) \
+	  --corner SS --liberty $(XTALK_CASE_LIBERTY) --port-receiver $(XTALK_PORT_RECEIVER) --factor 1 \
+	  --out $(XTALK_FAILS)/glitch.txt --summary $(XTALK_FAILS)/glitch.json --violations $(XTALK_FAILS)/glitch_nets.tsv
+	grep -q '"violations": 1,' $(XTALK_FAILS)/glitch.json
+	grep -q '^victim' $(XTALK_FAILS)/glitch_nets.tsv
+	head -40 $(XTALK_CASE)/planted.spef > $(XTALK_FAILS)/cut.spef
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py prepare --spef $(XTALK_FAILS)/cut.spef \
+	  --bus-pattern '^reserved_track_[0-9]+$$' --out $(XTALK_FAILS)/cut.pkl 2> $(XTALK_FAILS)/cut.log
+	grep -q 'has no \*END' $(XTALK_FAILS)/cut.log
+	grep -v '^victim' $(XTALK_CASE)/windows.tsv > $(XTALK_FAILS)/no_window.tsv
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py factors --model $(XTALK_FAILS)/model.pkl \
+	  --windows $(XTALK_FAILS)/no_window.tsv --period 937.5 --late-factor 2 --early-factor 0 --lump 0 \
+	  --late-out $(XTALK_FAILS)/late.spef --early-out $(XTALK_FAILS)/early.spef \
+	  --state $(XTALK_FAILS)/switching.npy --summary $(XTALK_FAILS)/summary.json 2> $(XTALK_FAILS)/no_window.log
+	grep -q 'have no row in the window table' $(XTALK_FAILS)/no_window.log
+	printf 'analysis\tsetup\tsetup_tns\tsetup_ends\thold\thold_tns\thold_ends\n' > $(XTALK_FAILS)/judge/func_SS/result.tsv
+	printf 'plain\t12.0\t0\t0\t8.0\t0\t0\nwindowed\t-3.0\t-3.0\t1\t8.0\t0\t0\nblanket\t-9.0\t-9.0\t2\t8.0\t0\t0\n' \
+	  >> $(XTALK_FAILS)/judge/func_SS/result.tsv
+	cp $(XTALK_FAILS)/glitch.json $(XTALK_FAILS)/judge/func_SS/glitch.json
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
+	  --report $(XTALK_FAILS)/judge/crosstalk.txt
+	grep -q 'func_SS setup -3.0 ps' $(XTALK_FAILS)/judge/crosstalk.txt
