@@ -84,7 +84,8 @@ proc remove_bus_wires {nets} {
 # couplings stay as extracted. The bus nets are gone again afterwards.
 proc write_miller_spefs {work factors threshold} {
   set nets [add_bus_wires [reserved_tracks]]
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -coupling_threshold $threshold -pairs
+  source $::env(EXTRACT_HOOK)
+  extract_coupled $::platform/rcx_patterns.rules $threshold
   write_spef $work/with_bus.spef
   remove_bus_wires $nets
   set outputs {}

@@ -87,14 +87,23 @@ export CTS_NDR               = root_only
 # without a buffer (flow/clock_hoist.tcl).
 export MACRO_CLOCK_GATES     = *u_lane.u_sram.u_gate.u_icg *u_state.u_read_gate.u_icg
 export MACRO_CLOCK_HOIST     = 1
-export MACRO_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export MACRO_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
+# Repairs after the tree and on global routes see switching neighbours
+# (tools/aim_hook.tcl).
+export REPAIR_CROSSTALK_AIM  = 1
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 5
 export ECO_HOLD_SLACK_MARGIN = 6
-# The ECO times late paths with the GPU buses on the reserved M7 tracks at
-# twice their coupling, kept from 0.001 fF up, and repairs setup with room
-# for the nets that it reroutes.
-export ECO_MILLER_FACTOR      = 2
+# The ECO repairs on the crosstalk analysis's parasitics in both modes, in
+# two rounds, with couplings kept from 0.001 fF up and setup repaired with
+# room for the nets it reroutes. It times overlapping couplings at the
+# Miller factors 2 and 0, not at the calibrated 4.0 and -0.5 that judge the
+# layout, at which hold would take over twice the buffers and setup cannot
+# close (specification, crosstalk).
+export SHIFT_SDC_FILE         = constraints/frb_shift.sdc
+export ECO_ROUNDS             = 2
+export ECO_LATE_FACTOR        = 2
+export ECO_EARLY_FACTOR       = 0
 export COUPLING_THRESHOLD     = 0.001
 export ECO_SETUP_SLACK_MARGIN = 5
 export PIN_GUARD_LAYER       = M5

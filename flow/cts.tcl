@@ -45,8 +45,13 @@ write_reports $folder/tree
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
+if {$::env(REPAIR_CROSSTALK_AIM)} {
+  source $::env(AIM_HOOK)
+  crosstalk_aim_on
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+if {$::env(REPAIR_CROSSTALK_AIM)} { crosstalk_aim_off }
 detailed_placement
 check_placement
 estimate_parasitics -placement

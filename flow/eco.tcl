@@ -3,12 +3,13 @@
 # ===========================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/6_route/frb.odb
+set stage_input $::env(ECO_INPUT)
 source flow/load_corners.tcl
 source flow/summary.tcl
 source flow/bus_wires.tcl
+source flow/crosstalk_parasitics.tcl
 source flow/pin_guards.tcl
-set folder $::env(FLOW_BUILD)/7_eco
+set folder $::env(ECO_FOLDER)
 
 set channel [open $folder/repair.txt]
 set repair [string trim [read $channel]]
@@ -17,19 +18,25 @@ close $channel
 # ---------------------------------------------------------------------------
 # Repair and incremental route
 # ---------------------------------------------------------------------------
-# The check's parasitics are read at each corner, with late paths at the
-# Miller bound of the bus wires. Fillers come out so that new cells find
-# room, the global router routes the changed nets in its incremental mode,
-# and the detailed router reroutes only those. The setup margin covers the
-# couplings of the rerouted nets, which the bound has not seen.
+# The crosstalk analysis's parasitics are read at each corner. Fillers come
+# out so that new cells find room, the global router routes the changed
+# nets in its incremental mode, and the detailed router reroutes only
+# those. The setup margin covers the couplings of the rerouted nets, which
+# the analysis has not seen.
 set router_drc -
 if {$repair} {
-  read_miller $folder/miller/factor_$::env(ECO_MILLER_FACTOR).spef $folder/miller/factor_0.spef
+  read_crosstalk $folder/crosstalk func $::env(SDC_FILE)
   remove_fillers
   global_route -start_incremental
+  size_glitch_drivers $folder/crosstalk
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
   repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+
+  # Scan shift has hold paths of its own, through the scan inputs.
+  read_crosstalk $folder/crosstalk shift $::env(SHIFT_SDC_FILE)
+  repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+  read_crosstalk $folder/crosstalk func $::env(SDC_FILE)
   detailed_placement
   global_route -end_incremental
   set guards [add_pin_guards]
@@ -45,7 +52,7 @@ if {$repair} {
   check_placement
 } else {
   puts "eco: the routed design meets timing and limits, and is kept as it is"
-  set channel [open $::env(FLOW_BUILD)/6_route/summary.txt]
+  set channel [open [file dirname $stage_input]/summary.txt]
   set router_drc [lindex [regexp -all -inline {\S+} [lindex [split [string trim [read $channel]] \n] end]] 8]
   close $channel
 }

@@ -3,11 +3,12 @@
 # ===========================================================================
 
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/6_route/frb.odb
+set stage_input $::env(ECO_INPUT)
 source flow/load_corners.tcl
 source flow/summary.tcl
 source flow/bus_wires.tcl
-set folder $::env(FLOW_BUILD)/7_eco
+source flow/crosstalk_parasitics.tcl
+set folder $::env(ECO_FOLDER)
 file mkdir $folder/reports
 
 # ---------------------------------------------------------------------------
@@ -20,17 +21,18 @@ write_reports $folder/before
 write_summary $folder/before routed
 
 # ---------------------------------------------------------------------------
-# Miller bound of the bus wires
+# Crosstalk
 # ---------------------------------------------------------------------------
-# The GPU's buses on the reserved tracks can switch against the block's M7
-# nets, so late paths read their couplings to the bus wires at the Miller
-# factor and early paths at 0. The repair is judged on that bound, the one
-# that the reserved-coupling check times again at the end.
-file mkdir $folder/miller
-set miller [write_miller_spefs $folder/miller [list 0 $::env(ECO_MILLER_FACTOR)] $::env(COUPLING_THRESHOLD)]
-read_miller [dict get $miller $::env(ECO_MILLER_FACTOR)] [dict get $miller 0]
-write_reports $folder/bound
-write_summary $folder/bound bound
+# The crosstalk analysis has run on this database in both modes at SS and
+# FF. Late paths read its late parasitics and early paths its early ones,
+# which hold the GPU's bus wires at the Miller bound too. The repair is
+# judged on them, as the final check judges the layout: the functional mode
+# here, and hold in scan shift below.
+read_crosstalk $folder/crosstalk shift $::env(SHIFT_SDC_FILE)
+set shift_hold [sta::worst_slack_cmd min]
+read_crosstalk $folder/crosstalk func $::env(SDC_FILE)
+write_reports $folder/crosstalk
+write_summary $folder/crosstalk crosstalk
 
 # ---------------------------------------------------------------------------
 # Repair decision
@@ -42,8 +44,18 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 # sign-off's own extraction reads hold at the ports worse than the flow's.
 set hold_margin [expr {1e-12 * $::env(ECO_HOLD_SLACK_MARGIN)}]
 set setup_margin [expr {1e-12 * $::env(ECO_SETUP_SLACK_MARGIN)}]
-set repair [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limits > 0}]
-puts "eco: setup [format %.1f [expr {1e12 * $setup_slack}]] ps, hold [format %.1f [expr {1e12 * $hold_slack}]] ps, $limits slew and load violations, repair $repair"
+set glitch_nets 0
+foreach file [glob -nocomplain $folder/crosstalk/*/glitch_nets.tsv] {
+  set channel [open $file]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} { incr glitch_nets [llength [split $text \n]] }
+}
+set repair [expr {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $shift_hold < $hold_margin \
+  || $limits > 0 || $glitch_nets > 0}]
+puts "eco: setup [format %.1f [expr {1e12 * $setup_slack}]] ps, hold [format %.1f [expr {1e12 * $hold_slack}]] ps,\
+  shift hold [format %.1f [expr {1e12 * $shift_hold}]] ps, $limits slew and load violations,\
+  $glitch_nets glitches, repair $repair"
 set channel [open $folder/repair.txt w]
 puts $channel $repair
 close $channel

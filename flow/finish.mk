@@ -45,17 +45,33 @@ $(ROUTE_DIR)/frb.odb: $(STAMP_DIR)/route.sha256
 # ECO
 # ---------------------------------------------------------------------------
 eco_INPUTS   = $(ROUTE_DIR)/frb.odb $(SDC_FILES) flow/eco_check.tcl flow/eco.tcl flow/bus_wires.tcl \
-               flow/miller_spef.py $(FINISH_COMMON)
+               flow/crosstalk_parasitics.tcl $(XTALK_INPUTS) $(EXTRACT_HOOK) $(FINISH_COMMON)
 eco_SETTINGS = $(LAYOUT_VERSION)
 
 eco: $(ECO_DIR)/frb.odb
 
 $(STAMP_DIR)/eco.sha256: $(ROUTE_DIR)/frb.odb
 
+# Each round runs the crosstalk analysis on the layout before it, repairs on
+# its parasitics and routes the changes. The rerouted nets couple anew, so
+# a later round repairs what the earlier one's wires moved.
+ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
+
 $(ECO_DIR)/frb.odb: private NUM_THREADS = $(ROUTE_THREADS)
 $(ECO_DIR)/frb.odb: $(STAMP_DIR)/eco.sha256
-	$(call layout_stage,eco_check,$(ECO_DIR))
-	$(call layout_stage,eco,$(ECO_DIR))
+	rm -rf $(ECO_DIR)
+	input=$(ROUTE_DIR)/frb.odb; \
+	for round in $(ECO_ROUND_LIST); do \
+	  folder=$(ECO_DIR)/round$$round; mkdir -p $$folder; \
+	  $(MAKE) --no-print-directory crosstalk-sessions XTALK_DB=$$input XTALK_DIR=$$folder/crosstalk \
+	    XTALK_LATE_FACTOR=$(ECO_LATE_FACTOR) XTALK_EARLY_FACTOR=$(ECO_EARLY_FACTOR) || exit 1; \
+	  for step in eco_check eco; do \
+	    ECO_INPUT=$$input ECO_FOLDER=$$folder $(LAYOUT_RUN) flow/$$step.tcl > $$folder/$$step.log 2>&1 \
+	      || { tail -30 $$folder/$$step.log; exit 1; }; \
+	  done; \
+	  input=$$folder/frb.odb; \
+	done; \
+	for file in frb.odb frb.def frb.spef summary.txt; do cp $$(dirname $$input)/$$file $(ECO_DIR)/$$file || exit 1; done
 
 # ---------------------------------------------------------------------------
 # Final DEF, netlist, GDS and picture
@@ -99,7 +115,8 @@ $(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
 # The repair on global routes runs only where they miss timing.
 summaries:
 	@head -1 $(CTS_DIR)/summary.txt
-	@for stage in 5_cts 6_route/global 6_route/repair 6_route 7_eco/before 7_eco/bound 7_eco; do \
+	@for stage in 5_cts 6_route/global 6_route/repair 6_route \
+	  $(foreach round,$(ECO_ROUND_LIST),7_eco/round$(round)/before 7_eco/round$(round)/crosstalk 7_eco/round$(round)); do \
 	  if test -s $(FLOW_BUILD)/$$stage/summary.txt; then sed -n '2,$$p' $(FLOW_BUILD)/$$stage/summary.txt; \
 	  elif test $$stage != 6_route/repair; then echo "no summary for $$stage"; exit 1; fi; \
 	done

@@ -4,9 +4,9 @@
 // ===========================================================================
 
 // The layout flow sizes the lane SRAMs' and state macros' read clock gates
-// up to ICGx4 (flow/clock_hoist.tcl). The function is that of ICGx2, whose
-// model the testbench carries.
-module ICGx4_ASAP7_75t_L (
+// up to ICGx8DC (flow/clock_hoist.tcl). The function is that of ICGx2,
+// whose model the testbench carries.
+module ICGx8DC_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
