@@ -479,6 +479,31 @@ foreach entry $rows {
 }
 
 # ---------------------------------------------------------------------------
+# Crosstalk
+# ---------------------------------------------------------------------------
+# Every segment again on the crosstalk analysis's late and early files of the
+# functional mode, one session's a corner, at its calibrated factors.
+source flow/crosstalk_parasitics.tcl
+foreach file [glob -nocomplain $::env(BUS_CROSSTALK_DIR)/func_*/late.spef $::env(BUS_CROSSTALK_DIR)/func_*/early.spef] {
+  if {[file mtime $file] < [file mtime $stage_input]} { error "bus report: $file is older than $stage_input" }
+}
+read_crosstalk $::env(BUS_CROSSTALK_DIR) func $::env(SDC_FILE)
+puts $out "\n=== crosstalk, functional mode, analysis of $::env(BUS_CROSSTALK_DIR)"
+puts $out [format "%-70s %9s %9s %9s %9s" segment setup_SS setup_xt hold_SSxt hold_FFxt]
+foreach bus [dict keys $buses] {
+  foreach key {setup_xt hold_slow_xt hold_fast_xt} { dict set sums $bus $key inf }
+}
+foreach entry $rows {
+  lassign $entry row bus title m7 registers sinks setup
+  set figures [list [lindex [worst_path $registers $sinks max slow] 0] \
+    [lindex [worst_path $registers $sinks min slow] 0] [lindex [worst_path $registers $sinks min fast] 0]]
+  foreach key {setup_xt hold_slow_xt hold_fast_xt} value $figures {
+    dict set sums $bus $key [expr {min([dict get $sums $bus $key], $value)}]
+  }
+  puts $out [format "%-70s %9.1f %9.1f %9.1f %9.1f" $title $setup {*}$figures]
+}
+
+# ---------------------------------------------------------------------------
 # Reserved M7 tracks and the layers' totals
 # ---------------------------------------------------------------------------
 # Track index 0 is the die's west edge, and every RESERVED_STRIDE-th track
@@ -515,7 +540,7 @@ puts $out [join $table \n]
 
 puts $out "\n=== buses"
 set line [format "%-10s" bus]
-foreach key [concat $layers total_um setup_SS hold_SS hold_FF setup_x2] {
+foreach key [concat $layers total_um setup_SS hold_SS hold_FF setup_x2 setup_xt hold_SSxt hold_FFxt] {
   append line [format " %9s" $key]
 }
 puts $out $line
@@ -524,10 +549,12 @@ dict for {bus figures} $sums {
   foreach key [concat $layers total setup hold_slow hold_fast] {
     append line [format " %9.1f" [dict get $figures $key]]
   }
-  if {[dict get $figures setup_x2] == inf} {
-    append line [format " %9s" -]
-  } else {
-    append line [format " %9.1f" [dict get $figures setup_x2]]
+  foreach key {setup_x2 setup_xt hold_slow_xt hold_fast_xt} {
+    if {[dict get $figures $key] == inf} {
+      append line [format " %9s" -]
+    } else {
+      append line [format " %9.1f" [dict get $figures $key]]
+    }
   }
   puts $out $line
 }

@@ -581,7 +581,7 @@ def main():
     if not args.out:
         parser.error("OUT_CSV is needed unless --compare is given")
 
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     plan = []
     for flavour in args.flavours:
         kit = KitNetlist(flavour)

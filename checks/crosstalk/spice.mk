@@ -5,7 +5,7 @@
 CROSSTALK_DIR   ?= $(BUILD)/crosstalk
 PDK_ROOT        ?= /opt/pdk
 SPICE_PYTHON    ?= python3
-SPICE_WORK      ?= $(BUILD)/spice
+SPICE_WORK      ?= $(abspath $(BUILD)/spice)
 SPICE_JOBS      ?= 4
 SPICE_FLAGS     ?=
 

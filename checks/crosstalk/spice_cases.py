@@ -472,7 +472,7 @@ def main():
     args = parser.parse_args()
 
     if args.calibrate:
-        return calibrate(args.work)
+        return calibrate(str(Path(args.work).resolve()))
     if not args.cases or not args.out:
         parser.error("case files and --out are needed")
 
@@ -499,7 +499,7 @@ def main():
                 kits[name] = kits[name] or kit_spice.KitNetlist(name)
             circuit = Circuit(case, kits)
             run = run_delay_case if case["kind"] == "delay" else run_glitch_case
-            result = run(circuit, Path(args.work), args.jobs)
+            result = run(circuit, Path(args.work).resolve(), args.jobs)
         except (CaseError, RuntimeError, KeyError, ValueError, OSError) as error:
             errors.append(f"{path}: {error}")
             continue

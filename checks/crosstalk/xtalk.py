@@ -324,10 +324,20 @@ def write_spef(model, path, factors):
     count = len(model["node_names"])
     nodes = model["node_ground"] + np.bincount(model["index_a"], weights=scaled, minlength=count) \
         + np.bincount(model["index_b"], weights=scaled, minlength=count)
-    # An early factor below 0 can leave a node below nothing; the node is
-    # held at 0 and what was lost is reported.
-    clamped = float(-nodes[nodes < 0].sum())
-    nodes = np.maximum(nodes, 0.0)
+    # An early factor below 0 can leave a node below nothing. Such a net keeps
+    # its total, spread over its nodes as their ground capacitance is, and a
+    # net whose total falls below nothing is held at 0, which is reported.
+    start = model["node_start"]
+    net_of_node = np.repeat(np.arange(len(start) - 1), np.diff(start))
+    totals = np.bincount(net_of_node, weights=nodes, minlength=len(start) - 1)
+    negative = np.bincount(net_of_node, weights=(nodes < 0).astype(float), minlength=len(start) - 1) > 0
+    clamped = float(-totals[totals < 0].sum())
+    if negative.any():
+        ground = model["node_ground"]
+        ground_totals = np.bincount(net_of_node, weights=ground, minlength=len(start) - 1)
+        scale = np.where(ground_totals > 0, np.maximum(totals, 0.0) / np.where(ground_totals > 0, ground_totals, 1.0), 0.0)
+        spread = ground * scale[net_of_node]
+        nodes = np.where(negative[net_of_node], spread, nodes)
     unit = model["cap_unit"]
     values = [f"{value / unit:.6g}" for value in nodes]
     names = model["node_names"]
@@ -807,6 +817,8 @@ def glitch_step(args):
 # Setup is judged in the sessions at SS, hold in every session, and
 # glitches everywhere.
 def read_pending(path):
+    """Rows SESSION:CHECK REASON; the SPICE cases' rows (case:NAME) are the
+    calibration's."""
     rows = []
     if not path:
         return rows
@@ -815,6 +827,8 @@ def read_pending(path):
             if not line.strip() or line.startswith("#"):
                 continue
             key, _, reason = line.strip().partition(" ")
+            if key.startswith("case:"):
+                continue
             if not reason.strip() or ":" not in key:
                 fail(f"{path}: a pending row wants SESSION:CHECK and a reason, not '{line.strip()}'")
             rows.append((key, reason.strip()))
