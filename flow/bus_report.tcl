@@ -484,8 +484,13 @@ foreach entry $rows {
 # Every segment again on the crosstalk analysis's late and early files of the
 # functional mode, one session's a corner, at its calibrated factors.
 source flow/crosstalk_parasitics.tcl
-foreach file [glob -nocomplain $::env(BUS_CROSSTALK_DIR)/func_*/late.spef $::env(BUS_CROSSTALK_DIR)/func_*/early.spef] {
-  if {[file mtime $file] < [file mtime $stage_input]} { error "bus report: $file is older than $stage_input" }
+foreach corner $::env(CORNERS) {
+  foreach side {late early} {
+    set file $::env(BUS_CROSSTALK_DIR)/func_$::env(CORNER_PROCESS_$corner)/$side.spef
+    if {![file exists $file] || [file mtime $file] < [file mtime $stage_input]} {
+      error "bus report: $file is missing or older than $stage_input"
+    }
+  }
 }
 read_crosstalk $::env(BUS_CROSSTALK_DIR) func $::env(SDC_FILE)
 puts $out "\n=== crosstalk, functional mode, analysis of $::env(BUS_CROSSTALK_DIR)"

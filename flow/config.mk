@@ -97,7 +97,7 @@ export ECO_HOLD_SLACK_MARGIN = 6
 # The ECO repairs on the crosstalk analysis's parasitics in both modes, in
 # two rounds, with couplings kept from 0.001 fF up and setup repaired with
 # room for the nets it reroutes. It times overlapping couplings at the
-# Miller factors 2 and 0, not at the calibrated 4.0 and -0.5 that judge the
+# Miller factors 2 and 0, not at the calibrated 4.0 and -1.0 that judge the
 # layout, at which hold would take over twice the buffers and setup cannot
 # close (specification, crosstalk).
 export SHIFT_SDC_FILE         = constraints/frb_shift.sdc

@@ -19,7 +19,7 @@ XTALK_LUMP      ?= 0
 export XTALK_SHIELD ?=
 export XTALK_GLITCH ?= 1
 export XTALK_LATE_FACTOR  ?= 4.0
-export XTALK_EARLY_FACTOR ?= -0.5
+export XTALK_EARLY_FACTOR ?= -1.0
 export XTALK_GLITCH_FACTOR ?= 1.1
 export XTALK_THRESHOLDS   ?= checks/crosstalk/noise_thresholds.csv
 # Input ports are driven by the SDC's driving cell; output ports and memory

@@ -43,8 +43,9 @@ RAMP_LAG_PS = 25.0
 OFFSETS_PS = np.arange(-150.0, 151.0, 5.0)
 REFINE_PS = np.arange(-4.0, 5.0, 1.0)
 # Grounded factors to search, by check. Below 0 a node's capacitance can
-# turn negative, which only a speed-up needs.
-FACTORS = {"setup": np.arange(0.0, 5.01, 0.25), "hold": np.arange(-1.0, 2.01, 0.25)}
+# turn negative, which only a speed-up needs; at -1 such decks stopped on
+# too small a time step.
+FACTORS = {"setup": np.arange(0.0, 5.01, 0.25), "hold": np.arange(-0.75, 2.01, 0.25)}
 LIBERTY = "/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz"
 
 

@@ -203,9 +203,10 @@ def prepare(args):
     with open(args.out, "wb") as out:
         pickle.dump(model, out, protocol=pickle.HIGHEST_PROTOCOL)
     values = model["value"]
-    block = ~(bus[model["net_a"]] | bus[model["net_b"]])
+    on_a, on_b = bus[model["net_a"]], bus[model["net_b"]]
     print(f"crosstalk: {len(net_names)} nets ({int(bus.sum())} bus wires), {len(values)} couplings, "
-          f"{values[block].sum():.1f} fF among block nets, {values[~block].sum():.1f} fF to bus wires, "
+          f"{values[~on_a & ~on_b].sum():.1f} fF among block nets, {values[on_a ^ on_b].sum():.1f} fF from "
+          f"block nets to bus wires, {values[on_a & on_b].sum():.1f} fF among bus wires, "
           f"{model['node_ground'].sum():.1f} fF to ground")
 
 
@@ -416,6 +417,7 @@ def factors_step(args):
 
     bus = model["bus"]
     block = ~(bus[model["net_a"]] | bus[model["net_b"]])
+    to_bus = bus[model["net_a"]] ^ bus[model["net_b"]]
     value = model["value"]
     summary = {
         "couplings": int(len(value)),
@@ -424,8 +426,8 @@ def factors_step(args):
         "lumped_ff": float(value[small].sum()),
         "block_ff": float(value[block].sum()),
         "block_switching_ff": float(value[block & switching].sum()),
-        "bus_ff": float(value[~block].sum()),
-        "bus_switching_ff": float(value[~block & switching].sum()),
+        "bus_ff": float(value[to_bus].sum()),
+        "bus_switching_ff": float(value[to_bus & switching].sum()),
         "changed": changed,
         "early_clamped_ff": clamped,
         "kinds": kinds,
