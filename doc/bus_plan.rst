@@ -17,25 +17,30 @@ Three buses cross the block between the 20 macros.
 The lane-to-bank crossbar carries issued bins from the issue stage to the five banks, the descriptor broadcast carries row descriptors from the descriptor builder to the five lanes' SRAMs, and the bank-to-port chunk gather carries chunk words from the five bank queues to the chunk port at the east edge.
 The primitive path from the ring tester to the expander is listed with them, to show whether it crosses the die as well.
 
-All figures are from Run 15, the release run of release 1.1, on the database after the ECO stage and the parasitics that the ECO stage extracted from it.
+All figures are from Run 24, the release run of release 1.2, on the database after the ECO stage and the parasitics that the ECO stage extracted from it.
 Setup is timed at SS and hold at SS and FF, at 937.5 ps.
 The factor-2 slack is the setup slack at SS with the couplings to the GPU's bus wires on the reserved M7 tracks taken at Miller factor 2 (section 6.2).
 Wire lengths are those of the drawn wires.
 Positions are placed centres in um, x from the die's west edge and y from its south edge, on the die of 217.296 x 135.810 um.
 
+The crosstalk slacks are those of the project's crosstalk analysis at its calibrated factors, 4.0 late and -1.0 early, in the functional mode on the same database (Pukekohe-FRB Specification, section 17).
+They are open, because no check of the analysis closes at these factors and each stands as pending (Pukekohe-FRB Specification, section 17.5).
+
 The table gives the main figures of each bus.
 
-================  ==================  ============================  ===========  ==========  ==========  =========  =========
-Bus               Width               Stations                      Wire (um)    Setup SS    Factor 2    Hold SS    Hold FF
-================  ==================  ============================  ===========  ==========  ==========  =========  =========
-Crossbar          126 bits            crossbar station              12,068       +314.2 ps   +300.2 ps   +28.5 ps   +9.7 ps
-Broadcast         41 bits registered  none                          8,874        +298.5 ps   +262.4 ps   +77.1 ps   +14.7 ps
-Gather            161 bits a beat     gather station, skid buffer   26,935       +173.1 ps   +164.2 ps   +32.0 ps   +10.3 ps
-Primitive path    163 bits            none                          37,973       +29.4 ps    +12.5 ps    +64.9 ps   +25.3 ps
-================  ==================  ============================  ===========  ==========  ==========  =========  =========
+================  ==================  ============================  ===========  ==========  ==========  =========  =========  ==========  ==========  ==========
+Bus               Width               Stations                      Wire (um)    Setup SS    Factor 2    Hold SS    Hold FF    Crosstalk   Crosstalk   Crosstalk
+                                                                                                                               setup SS    hold SS     hold FF
+================  ==================  ============================  ===========  ==========  ==========  =========  =========  ==========  ==========  ==========
+Crossbar          126 bits            crossbar station              12,823       +219.8 ps   +190.4 ps   +47.5 ps   +21.6 ps   -166.0 ps   -96.6 ps    -49.2 ps
+Broadcast         41 bits registered  none                          8,972        +212.5 ps   +169.3 ps   +100.6 ps  +26.8 ps   -257.9 ps   +8.6 ps     -32.6 ps
+Gather            161 bits a beat     gather station, skid buffer   29,746       +175.4 ps   +164.3 ps   +57.4 ps   +22.4 ps   -264.4 ps   -86.3 ps    -51.8 ps
+Primitive path    163 bits            none                          39,949       +64.5 ps    +65.3 ps    +88.6 ps   +45.2 ps   -285.9 ps   -94.9 ps    -47.6 ps
+================  ==================  ============================  ===========  ==========  ==========  =========  =========  ==========  ==========  ==========
 
 Each slack is the worst over the paths that start at one of the bus's register groups and end at the registers, macro pins or ports that the group drives along the bus.
-The block as a whole has +20.4 ps of setup slack at SS in the flow's extraction and +6.5 ps at factor 2, both on paths inside the expander's packer that end at ``u_dispatch.u_expander.u_packer.head_remaining[6]`` and lie on none of these buses.
+The block as a whole has +36.7 ps of setup slack at SS in the flow's extraction and +29.8 ps at factor 2, both on the path from the ``chunk_ready`` port into the enable of the skid buffer's clock gate (``u_gather.u_skid_gate1.u_icg``), which starts at a port and is counted in none of these buses.
+In the crosstalk analysis at the calibrated factors the block reads -299.9 ps of setup at SS, and -156.9 ps of hold at SS and -72.2 ps at FF.
 
 1.2 Segments
 ------------
@@ -101,16 +106,17 @@ In the north banks the parent bits of the input register are placed 20 to 48 um 
 
 The routed wire of each segment is given by layer in the table, with its slack.
 
-=====================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======
-Segment                Nets  M2     M3     M4     M5     M6     M7    Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF
-                             (um)   (um)   (um)   (um)   (um)   (um)  (um)    net      (ps)      (ps)      (ps)     (ps)
-=====================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======
-issue to station       636   793    1,203  1,152  776    268    324   4,517   37.6     +426.2    +401.7    +61.9    +26.8
-station to banks       549   566    1,143  1,385  1,905  1,924  627   7,551   92.6     +314.2    +300.2    +28.5    +9.7
-=====================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======
+=====================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+Segment                Nets  M2     M3     M4     M5     M6     M7    Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF  Crosstalk  Crosstalk  Crosstalk
+                             (um)   (um)   (um)   (um)   (um)   (um)  (um)    net      (ps)      (ps)      (ps)     (ps)     setup SS   hold SS    hold FF
+                                                                                                                             (ps)       (ps)       (ps)
+=====================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+issue to station       827   858    1,300  1,176  849    288    259   4,730   36.4     +395.9    +385.5    +68.2    +30.1    +88.9      -81.6      -37.8
+station to banks       966   860    1,404  1,295  1,912  2,049  573   8,093   92.9     +219.8    +190.4    +47.5    +21.6    -166.0     -96.6      -49.2
+=====================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======  =========  =========  =========
 
-The worst setup path runs from ``g_station[1].index_held[4]`` into bank 1's ``op_tail_read0``, at factor 2 as well.
-The worst hold path runs from ``g_station[3].parent_held[5]`` into bit 5 of bank 3's ``op_parent`` at SS, and from ``parent_held[3]`` into bit 3 at FF.
+The worst setup path runs from ``g_station[2].index_held[6]`` into bank 2's ``op_tail_read0``, at factor 2 as well.
+The worst hold path runs from ``g_station[3].parent_held[5]`` into bit 5 of bank 3's ``op_parent``, at SS and at FF.
 
 3. Descriptor broadcast
 =======================
@@ -146,17 +152,18 @@ The address and chip-enable pins stand at y = 128.9 to 132.1 um in the north row
 
 The routed wire is given by layer in the table, with its slack.
 
-=====================  ====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======
-Segment                Nets  M2     M3     M4     M5     M6     M7     Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF
-                             (um)   (um)   (um)   (um)   (um)   (um)   (um)    net      (ps)      (ps)      (ps)     (ps)
-=====================  ====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======
-builder to SRAMs       170   246    244    763    1,323  3,227  3,071  8,874   167.2    +298.5    +262.4    +77.1    +14.7
-=====================  ====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======
+=====================  ====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+Segment                Nets  M2     M3     M4     M5     M6     M7     Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF  Crosstalk  Crosstalk  Crosstalk
+                             (um)   (um)   (um)   (um)   (um)   (um)   (um)    net      (ps)      (ps)      (ps)     (ps)     setup SS   hold SS    hold FF
+                                                                                                                              (ps)       (ps)       (ps)
+=====================  ====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+builder to SRAMs       271   390    329    811    1,666  3,090  2,687  8,972   165.4    +212.5    +169.3    +100.6   +26.8    -257.9     +8.6       -32.6
+=====================  ====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======  =========  =========  =========
 
-The broadcast spans both macro rows from a register beside the south row, so 35% of its wire runs north and south on M7, the largest share of any segment.
-The worst setup path runs from ``desc_we`` to address pin 0 of lane 1's SRAM in the north row, at factor 2 as well, and the segment loses 36.1 ps at factor 2, more than any other.
+The broadcast spans both macro rows from a register beside the south row, so 30% of its wire runs north and south on M7, the largest share of any segment.
+The worst setup path runs from ``desc_we`` to address pin 0 of lane 1's SRAM in the north row, at factor 2 as well, and the segment loses 43.2 ps at factor 2, more than any other.
 The address and chip-enable pins also take the lane's read address through the lane's multiplexer, and the paths counted here start at the builder's register only.
-The worst hold path runs from ``descriptor_used[28]`` to write-data pin 28 of lane 2's SRAM at both corners.
+The worst hold path runs from ``descriptor_used[26]`` to write-data pin 26 of lane 3's SRAM at SS, and from ``descriptor_used[2]`` to write-data pin 2 of lane 1's SRAM at FF.
 
 4. Bank-to-port chunk gather
 ============================
@@ -175,11 +182,11 @@ The register groups are placed as the table gives.
 Group                         Bits   Centre x, y       x span           y span
 ============================  =====  ================  ===============  ===============
 chunk queue head, bank 0      78     127.4, 86.3       108.7 to 162.2   72.8 to 103.8
-chunk queue head, bank 1      78     167.0, 77.2       150.4 to 180.1   67.6 to 90.0
-chunk queue head, bank 2      78     189.9, 84.1       172.3 to 201.1   69.3 to 110.0
-chunk queue head, bank 3      78     159.1, 53.3       142.6 to 169.2   34.7 to 63.6
-chunk queue head, bank 4      78     184.3, 60.7       169.5 to 195.1   52.2 to 64.4
-gather station                161    200.6, 69.0       175.5 to 210.0   54.9 to 103.5
+chunk queue head, bank 1      78     167.1, 77.2       150.4 to 180.1   67.6 to 90.0
+chunk queue head, bank 2      78     189.9, 84.1       172.3 to 201.2   68.2 to 110.0
+chunk queue head, bank 3      78     159.2, 53.3       142.6 to 171.4   34.7 to 63.6
+chunk queue head, bank 4      78     184.3, 60.7       169.8 to 195.1   52.0 to 64.4
+gather station                161    200.6, 69.0       174.8 to 210.1   54.9 to 103.5
 skid buffer                   320    209.6, 71.1       204.6 to 213.2   47.4 to 103.8
 output register               161    213.1, 70.8       208.1 to 214.4   46.0 to 104.6
 ============================  =====  ================  ===============  ===============
@@ -193,39 +200,41 @@ The five head valid bits are placed at x = 162.2 to 172.3 um, and bank 0's lies 
 
 The routed wire of each segment is given by layer in the table, with its slack.
 
-=========================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======
-Segment                    Nets  M2     M3     M4     M5     M6     M7    Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF
-                                 (um)   (um)   (um)   (um)   (um)   (um)  (um)    net      (ps)      (ps)      (ps)     (ps)
-=========================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======
-heads to station           994   1,428  2,832  4,482  3,255  5,738  838   18,573  118.6    +173.1    +164.2    +60.5    +24.7
-station to skid, output    943   802    981    1,208  613    212    182   3,998   59.0     +476.9    +461.7    +50.8    +14.9
-skid to output             931   517    858    187    15     0      0     1,577   15.0     +724.3    --        +32.0    +10.3
-output to chunk port       483   625    1,389  117    608    7      41    2,787   39.4     +214.7    +208.2    +61.6    +30.1
-=========================  ====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======
+=========================  =====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+Segment                    Nets   M2     M3     M4     M5     M6     M7    Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF  Crosstalk  Crosstalk  Crosstalk
+                                  (um)   (um)   (um)   (um)   (um)   (um)  (um)    net      (ps)      (ps)      (ps)     (ps)     setup SS   hold SS    hold FF
+                                                                                                                                  (ps)       (ps)       (ps)
+=========================  =====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+heads to station           1,252  1,511  3,029  4,527  3,206  5,726  794   18,793  105.4    +175.4    +164.3    +96.4    +44.3    -264.4     -86.3      -51.8
+station to skid, output    1,724  1,237  1,429  1,629  875    393    174   5,736   60.2     +508.1    +495.5    +90.9    +39.3    +282.8     -18.9      -22.3
+skid to output             1,329  704    1,062  353    33     2      0     2,155   15.2     +669.1    --        +57.4    +22.4    +583.9     +2.9       -5.2
+output to chunk port       757    600    1,557  254    609    11     31    3,061   31.4     +198.4    +184.2    +83.8    +41.1    +2.4       -26.1      -17.9
+=========================  =====  =====  =====  =====  =====  =====  ====  ======  =======  ========  ========  =======  =======  =========  =========  =========
 
 The segment from the skid buffer to the output register has no wire on M7 and is not timed at factor 2.
-The worst setup path of the gather, and of the three buses, runs from bank 0's ``head_valid`` into ``u_gather.station_data[130]``, and at factor 2 into ``station_data[123]``.
-The output segment's setup slack is counted against the 470 ps output budget of the chunk port, and its worst path runs from ``u_gather.chunk_valid`` to the ``chunk_valid`` port.
+The worst setup path of the gather, and of the three buses, runs from bank 0's ``head_valid`` into ``u_gather.station_data[153]``, at factor 2 as well.
+The output segment's setup slack is counted against the 470 ps output budget of the chunk port, and its worst path runs from ``u_gather.chunk_data[156]`` to the ``chunk_data[156]`` port.
 
 5. Primitive path
 =================
 
-The ring tester register (``u_ring_tester.stored``, ``test_valid``, 163 bits) is placed with its centre at 29.0, 66.8, over x = 8.8 to 59.9 um and y = 52.2 to 87.9 um.
+The ring tester register (``u_ring_tester.stored``, ``test_valid``, 163 bits) is placed with its centre at 28.9, 66.8, over x = 8.8 to 59.9 um and y = 52.2 to 87.9 um.
 It feeds the row stage's decode into the primitive queue and, while the queue is empty, the packer's run queue directly (Pukekohe-FRB Specification, section 3.2).
 Its receivers lie between x = 13.8 and 111.2 um, no more than 2.6 um east of the die's centre line, so the path does not cross the die and has no station.
 
 The routed wire is given by layer in the table, with its slack.
 
-=====================  =====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======
-Segment                Nets   M2     M3     M4     M5     M6     M7     Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF
-                              (um)   (um)   (um)   (um)   (um)   (um)   (um)    net      (ps)      (ps)      (ps)     (ps)
-=====================  =====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======
-tester to expander     6,378  6,860  9,088  9,524  4,168  5,558  2,775  37,973  111.7    +29.4     +12.5     +64.9    +25.3
-=====================  =====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======
+=====================  =====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+Segment                Nets   M2     M3     M4     M5     M6     M7     Total   Longest  Setup SS  Factor 2  Hold SS  Hold FF  Crosstalk  Crosstalk  Crosstalk
+                              (um)   (um)   (um)   (um)   (um)   (um)   (um)    net      (ps)      (ps)      (ps)     (ps)     setup SS   hold SS    hold FF
+                                                                                                                               (ps)       (ps)       (ps)
+=====================  =====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======  =========  =========  =========
+tester to expander     7,699  7,240  9,975  9,821  4,231  6,018  2,664  39,949  107.9    +64.5     +65.3     +88.6    +45.2    -285.9     -94.9      -47.6
+=====================  =====  =====  =====  =====  =====  =====  =====  ======  =======  ========  ========  =======  =======  =========  =========  =========
 
-The 6,378 nets average 6.0 um, so most of this wire belongs to the decode logic between the two registers rather than to long wires.
-The worst setup path runs from ``u_ring_tester.stored[103]`` into the packer's run queue (``u_dispatch.u_expander.u_packer.g_row[2].g_column[0].stored[51]``), and at factor 2 from ``stored[30]`` into ``g_row[1].g_column[3].stored[32]``.
-The path has the most M7 wire of any segment after the broadcast and loses 16.9 ps at factor 2.
+The 7,699 nets average 5.2 um, so most of this wire belongs to the decode logic between the two registers rather than to long wires.
+The worst setup path runs from ``u_ring_tester.stored[106]`` into the row stage's almost-full flag (``u_dispatch.u_expander.u_row_stage.exp_afull``), at factor 2 as well.
+The path has the most M7 wire of any segment after the broadcast, and its setup slack is 0.9 ps higher at factor 2 than in the flow's extraction (section 6.2).
 
 6. Layers and reserved tracks
 =============================
@@ -235,7 +244,7 @@ The path has the most M7 wire of any segment after the broadcast and loses 16.9 
 
 M7 runs vertically, and every third M7 track from the die's west edge is reserved for the GPU's buses.
 Of the 3,395 M7 tracks, 1,132 are reserved and 2,263 remain, which give 307,338 um of track over the die height before the power connection from M6 to M8 takes its share.
-The routed design puts 19,988 um of signal wire on M7, 6.5% of that track, so the reservation leaves the buses ample M7.
+The routed design puts 18,000 um of signal wire on M7, 5.9% of that track, so the reservation leaves the buses ample M7.
 The buses run west to east mostly on M4 and M6, and north and south to the macro rows on M3, M5 and M7.
 
 The table compares the buses' wire with the design's signal wire on each layer.
@@ -243,16 +252,16 @@ The table compares the buses' wire with the design's signal wire on each layer.
 =======  ==========  ===============  ===================  =======
 Layer    Direction   Design (um)      Four paths (um)      Share
 =======  ==========  ===============  ===================  =======
-M2       horizontal  59,318           11,836               20.0%
-M3       vertical    104,039          17,738               17.0%
-M4       horizontal  74,626           18,819               25.2%
-M5       vertical    50,870           12,663               24.9%
-M6       horizontal  56,890           16,935               29.8%
-M7       vertical    19,988           7,858                39.3%
+M2       horizontal  71,543           13,399               18.7%
+M3       vertical    117,463          20,085               17.1%
+M4       horizontal  80,647           19,865               24.6%
+M5       vertical    52,957           13,381               25.3%
+M6       horizontal  57,163           17,579               30.8%
+M7       vertical    18,000           7,181                39.9%
 =======  ==========  ===============  ===================  =======
 
-The three buses alone use 5,082.6 um of M7 (crossbar 951.7 um, broadcast 3,070.8 um, gather 1,060.2 um), and the primitive path 2,775.4 um.
-No segment of any bus missed timing or needed a station for lack of M7.
+The three buses alone use 4,516.8 um of M7 (crossbar 831.2 um, broadcast 2,686.9 um, gather 998.7 um), and the primitive path 2,663.7 um.
+No segment of any bus missed timing in the flow's extraction or needed a station for lack of M7.
 
 6.2 Crosstalk bound by segment
 ------------------------------
@@ -262,7 +271,7 @@ The coupling check (make target ``reserved-coupling``) extracts the routed block
 Factor 2 stands for a bus bit that switches against the victim, factor 1 for a quiet bus, and factor 0 for a bit that switches with the victim.
 The method is given in the run record Reserved-Track Coupling, section Switching at Miller factors.
 The 1,132 bus wires are 0.032 um wide and 135.810 um long.
-Of the block's 56,555 nets, 23,384 couple to them, 4,732.2 fF in all, against 20,812.0 fF of coupling among the block's nets and 16,638.3 fF to ground.
+Of the block's 80,734 nets, 28,461 couple to them, 4,536.9 fF in all, against 24,750.6 fF of coupling among the block's nets and 16,662.5 fF to ground.
 
 The table gives, for each segment with wire on M7, its routed setup slack at SS and its setup slack at factor 2.
 
@@ -270,23 +279,24 @@ The table gives, for each segment with wire on M7, its routed setup slack at SS 
 Segment                              M7     Setup SS  Factor 2  Change
                                      (um)   (ps)      (ps)      (ps)
 ===================================  =====  ========  ========  ========
-crossbar, issue to station           324    +426.2    +401.7    -24.5
-crossbar, station to banks           627    +314.2    +300.2    -14.0
-broadcast, builder to SRAMs          3,071  +298.5    +262.4    -36.1
-gather, heads to station             838    +173.1    +164.2    -8.9
-gather, station to skid, output      182    +476.9    +461.7    -15.2
-gather, output to chunk port         41     +214.7    +208.2    -6.6
-primitive, tester to expander        2,775  +29.4     +12.5     -16.9
+crossbar, issue to station           259    +395.9    +385.5    -10.3
+crossbar, station to banks           573    +219.8    +190.4    -29.5
+broadcast, builder to SRAMs          2,687  +212.5    +169.3    -43.2
+gather, heads to station             794    +175.4    +164.3    -11.0
+gather, station to skid, output      174    +508.1    +495.5    -12.6
+gather, output to chunk port         31     +198.4    +184.2    -14.2
+primitive, tester to expander        2,664  +64.5     +65.3     +0.9
 ===================================  =====  ========  ========  ========
 
 The change is taken before rounding.
 It is not in proportion to a segment's M7 wire, because the factor applies to each coupling to a bus wire along the path and along its clocks, on the layers below M7 as well.
-The least setup slack at factor 2 is the primitive path's +12.5 ps, and the least of the three buses is the gather's +164.2 ps.
+The primitive path gains 0.9 ps at factor 2 on the same worst path, which the factor's delay on its capture clock can account for, though this was not analysed further.
+The least setup slack at factor 2 is the primitive path's +65.3 ps, and the least of the three buses is the gather's +164.3 ps.
 
 These slacks read factor 2 on the launch and the capture paths alike, so the delay that the bus wires add to a capture clock is credited to them.
 The bound of the coupling check reads the capture clocks at factor 0, and the factor-2 slacks can therefore be kinder than the bound.
-For the whole block the worst setup slack is +6.5 ps at factor 2 and +6.2 ps in the bound (section 6.3), 0.3 ps apart on the same path.
-The bound is not reported by segment, but no path in the bound, on a bus or elsewhere, has less than the block's +6.2 ps.
+For the whole block the worst setup slack is +29.8 ps at factor 2 and +7.7 ps in the bound (section 6.3), 22.1 ps apart on the same path.
+The bound is not reported by segment, but no path in the bound, on a bus or elsewhere, has less than the block's +7.7 ps.
 
 6.3 Whole block
 ---------------
@@ -297,28 +307,27 @@ No row has a violating endpoint.
 =============  =====  =====  ========  ========  ========  ========
 Extraction     Late   Early  Setup SS  Hold SS   Setup FF  Hold FF
 =============  =====  =====  ========  ========  ========  ========
-block alone    --     --     +20.4     +21.2     +211.5    +7.2
-factor 0       0      0      +20.3     +21.2     +213.5    +7.3
-factor 1       1      1      +20.1     +21.2     +211.6    +7.2
-factor 2       2      2      +6.5      +21.1     +209.7    +7.2
-bound          2      0      +6.2      +16.3     +201.2    +5.2
+block alone    --     --     +36.7     +33.6     +215.7    +11.7
+factor 0       0      0      +40.2     +33.8     +218.9    +11.8
+factor 1       1      1      +33.7     +33.7     +214.1    +11.7
+factor 2       2      2      +29.8     +33.7     +211.3    +11.6
+bound          2      0      +7.7      +33.0     +199.8    +11.3
 =============  =====  =====  ========  ========  ========  ========
 
 The block-alone row is the block's own extraction without the bus wires.
 The bound reads factor 2 on late paths and factor 0 on early ones, so the capture clocks get no help from the buses.
 The coupling check fails unless setup at SS closes at factor 2 and in the bound.
-The worst setup path at factor 2 runs in the expander's packer from ``count[2]`` into ``head_remaining[6]``, through five nets that couple to the bus wires, the largest with 4.6 fF (``_18733_``, 50.8% of its wire capacitance).
+The worst setup path at factor 2 runs from the ``chunk_ready`` port into the enable of the skid buffer's clock gate (``u_gather.u_skid_gate1.u_icg``), through six nets that couple to the bus wires, the largest with 5.6 fF (``net2607``, the output of the port's input buffer, 70.2% of its wire capacitance).
 Hold is reported by the check and not judged, because the block's own extraction, which sign-off times, stands for factor 0.
 
-The ECO stage judges and repairs setup and hold on the same bound as the check.
-It repairs setup to a margin of 5 ps, which leaves room for the couplings of the nets that it reroutes, and hold to a margin of 6 ps.
-Before its ECO, Run 15 read -10.8 ps of setup at SS and -3.0 ps of hold at FF in the bound.
-Setup was under its margin at four endpoints, the worst in lane 4's ``column_held[5]``, and the ECO changed the threshold voltage of six cells, which by the repair's own estimate left +6.2 ps.
-Hold was under its margin at 163 endpoints, the worst at a read-address pin of bank 0's tail 0 register file, so the ECO inserted 1,411 hold buffers and resized 367 cells, which by the repair's own estimate left +6.1 ps.
-After the ECO the check reads +6.2 ps of setup at SS in the bound and +6.5 ps at factor 2.
-Hold at FF in the bound, with the capture clocks at factor 2, reads +5.2 ps on a path into the read address of bank 2's state macro, under the ECO's margin, and is not judged.
-The reasons for the gap between the repair's estimate for hold and the extracted result were not analysed.
-Run 10, the release run of release 1.0, had read +2.1 ps of setup and -3.1 ps of hold in the bound before its ECO and needed both repairs as well (run record Reserved-Track Coupling, section Run 10).
+The ECO stage judges and repairs the layout on the parasitics of the crosstalk analysis at the starting factors, 2 late and 0 early, which hold the bus wires at the same bound as the check (Pukekohe-FRB Specification, section 17.4).
+It repairs setup to a margin of 5 ps, which leaves room for the couplings of the nets that it reroutes, and hold to a margin of 6 ps, in two rounds.
+Before its first round, Run 24 read -34.1 ps of setup at SS at 581 endpoints, -56.4 ps of hold at SS and -25.6 ps at FF on these parasitics, with 307 nets over their glitch threshold.
+The two rounds inserted 20,792 hold buffers and sized up 94 drivers of glitching nets.
+After the ECO the check reads +7.7 ps of setup at SS in the bound and +29.8 ps at factor 2.
+Hold at FF in the bound, with the capture clocks at factor 2, reads +11.3 ps on a scan path from ``u_gather.chunk_data[88]`` into ``chunk_data[89]``, above the ECO's margin, and is not judged.
+The crosstalk analysis still reads -63.4 ps of setup at SS on the same layout at the starting factors (Pukekohe-FRB Specification, section 17.5).
+Runs 10 and 15, the release runs of releases 1.0 and 1.1, were repaired on the bound alone (run record Reserved-Track Coupling, section Run 10, and record Run 15: Release 1.1).
 
 6.4 Not analysed
 ----------------
@@ -333,12 +342,16 @@ The bound leaves the following unanalysed.
 - Coupling among the block's own nets, which stays as extracted at each factor.
 - Couplings under the extraction's threshold of 0.001 fF, which count once at each factor.
 
+The project's crosstalk analysis covers the block's own couplings with switching windows, and glitches on quiet nets, with the bus wires taken as switching anywhere in the cycle (Pukekohe-FRB Specification, section 17).
+Its checks at the calibrated factors stand as pending.
+
 7. Latency
 ==========
 
 The pipeline of the Pukekohe-FRB Specification, section 3.2, takes a chunk at edge 12, one cycle inside the limit of 13, with one station on the crossbar (edge 7) and one on the gather (edge 10).
 The spare cycle was kept for one more station on either bus, should the routed layout need it.
-In Run 15 each segment of the three buses meets setup at SS with at least +173.1 ps, and with at least +164.2 ps at factor 2, so the spare cycle is not used and remains free.
+In Run 24 each segment of the three buses meets setup at SS with at least +175.4 ps, and with at least +164.3 ps at factor 2, so the spare cycle is not used and remains free.
+In the crosstalk analysis at the calibrated factors three segments of the buses miss setup, by up to 261.8 ps, which is within the whole block's pending miss of 299.9 ps (section 1.1).
 
 8. Method and limits
 ====================
@@ -351,9 +364,11 @@ It reads the parasitics that the ECO stage extracted from the same database and 
 It then reads the factor-2 parasitics that the coupling check wrote from the same database, at both corners for late and early paths, reads the constraints again, and times setup at SS once more for each segment with wire on M7.
 The capture clocks read factor 2 as well, which is why these slacks can be kinder than the bound (section 6.2).
 The target builds neither parasitics file, so the coupling check must have run on the same database first.
-The report stops with an error when a group, a net's wire, a timing path or a report column is missing, when a line of the router's length report cannot be read, or when either parasitics file is missing or older than the database.
+Last it reads the late and early parasitics that the crosstalk analysis wrote for the functional mode at SS and at FF, at the analysis's calibrated factors, reads the constraints again, and times setup at SS and hold at SS and FF once more for every segment.
+The target does not build these files either, so ``make crosstalk`` must have run on the same database first.
+The report stops with an error when a group, a net's wire, a timing path or a report column is missing, when a line of the router's length report cannot be read, when either of the first two parasitics files is missing or older than the database, or when a parasitics file of the crosstalk analysis is older than the database.
 
-The report gives hold from the block's own extraction only, and neither hold nor the bound by segment at factor 2.
-The slacks are those of the flow's extraction, not of sign-off's.
+The report gives hold from the block's own extraction and from the crosstalk analysis, and neither hold nor the bound by segment at factor 2.
+Apart from the crosstalk columns, the slacks are those of the flow's extraction, not of sign-off's.
 The report does not check the reserved tracks themselves, and the coupling check stops on any block wire that lies on one.
 The macros have only typical timing, which is scaled to the corners by the kit-derived corner factors (Pukekohe-FRB Specification, section 9.1), so slack on paths that start or end at the macros' pins is an estimate.

@@ -10,7 +10,7 @@ Pukekohe-FRB Integration Notes
 =========
 
 ``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
-The figures in this chapter are from Run 15, the release run of release 1.1, unless another run is named.
+The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named.
 Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make views`` from its routed database and final DEF.
 The memories are timed with corner factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), and the read clocks of the lane SRAMs and the state macros are taken from one buffer level higher in the clock tree (section 3.3).
 
@@ -20,7 +20,7 @@ The memories are timed with corner factors derived from the kit's cells (Pukekoh
 2.1 Outline
 -----------
 
-The abstract of Run 15 describes the block as the table gives.
+The abstract of Run 24 describes the block as the table gives.
 
 ==============  ===========================================================================
 Item            Value
@@ -105,9 +105,9 @@ A chain end that falls within that stretch has its pin moved out of it, as ``sca
 -------------
 
 ``clk`` is a 0.024 x 0.084 um M5 pin on the south edge, centred at x = 108.636 um, between ``rst_n`` (107.628 um) and ``scan_en`` (109.644 um), and the scan pins keep clear of it (section 2.4).
-The abstract declares ``clk`` with ``USE CLOCK``, and its capacitance in the SS model is 8.46 fF.
+The abstract declares ``clk`` with ``USE CLOCK``, and its capacitance in the SS model is 8.52 fF.
 It drives one clock tree, whose leaves are 13,549 register and 35 macro clock pins.
-The worst slew at a register clock pin is 40.3 ps at TT, and the memory clock pins of section 3.3 are slower.
+The worst slew at a register clock pin is 40.5 ps at TT, and the memory clock pins of section 3.3 see at most 25.0 ps there.
 
 3.2 Insertion delay and skew
 ----------------------------
@@ -117,37 +117,39 @@ The table gives sign-off's clock figures, those of the project's clock-tree chec
 =============================================  ==================  =========  ==================  ======================
 Figure                                         SS                  TT         FF                  Source
 =============================================  ==================  =========  ==================  ======================
-Mean clock arrival at the registers            246.6 ps            181.2 ps   144.2 ps            sign-off, clocks check
-Port skew over 537 port registers              18.1 ps             14.0 ps    12.0 ps             sign-off, clocks check
-Late arrival at 13,584 clock pins              235.0 to 292.6 ps   not run    128.7 to 173.7 ps   clock-tree check
-Global skew over the same pins                 57.5 ps             not run    45.0 ps             clock-tree check
-Clock-tree arc, minimum, 20 ps input slew      194.3 ps            142.6 ps   111.7 ps            Liberty models
-Clock-tree arc, maximum, 20 ps input slew      256.4 ps            191.3 ps   153.6 ps            Liberty models
+Mean clock arrival at the registers            248.8 ps            182.6 ps   145.1 ps            sign-off, clocks check
+Port skew over 537 port registers              21.7 ps             15.8 ps    13.2 ps             sign-off, clocks check
+Late arrival at 13,584 clock pins              214.4 to 304.2 ps   not run    123.5 to 179.9 ps   clock-tree check
+Global skew over the same pins                 89.8 ps             not run    56.4 ps             clock-tree check
+Clock-tree arc, minimum, 20 ps input slew      172.7 ps            128.1 ps   102.1 ps            Liberty models
+Clock-tree arc, maximum, 20 ps input slew      270.1 ps            197.8 ps   159.9 ps            Liberty models
 =============================================  ==================  =========  ==================  ======================
 
 The mean arrival is the reference of every port budget (section 4).
-Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.2 ps at SS on the worst setup path.
+Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.6 ps at SS on the worst setup path.
 Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
-Sign-off also records a clock skew of 43.7 ps, and its report does not name the corner.
+Sign-off also records a clock skew of 50.1 ps, and its report does not name the corner.
 
 The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
 The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
 Balanced to the pin, the block captures late by its insertion delay.
-The views' test top, whose clock has no tree, shows this with hold slacks of -17.1 ps at SS and -18.1 ps at FF at ``prim_valid``, and -38.7 ps at ``scan_in[0]`` in shift mode at SS.
+The views' test top, whose clock has no tree, shows this at ``scan_in[0]`` in shift mode, with a hold slack of -6.8 ps at FF (+6.6 ps at SS).
+At ``prim_valid`` it reads +52.2 ps at SS and +22.5 ps at FF, because the models' hold constraint at that pin (21 to 85 ps at SS) is well under the insertion delay.
 
 The clock-tree check has read its extraction into the timer since its fix, so its arrivals include the tree's wires.
 Its global skew is the spread of the late arrivals over the register and macro clock pins.
-The earliest of these pins, at SS and at FF, is the read clock of bank 3's state macro, which is early by design, so the global skew includes the useful skew of section 3.3.
+The earliest of these pins, at SS and at FF, is the clock of lane 4's SRAM, which is early by design, so the global skew includes the useful skew of section 3.3.
 The check times the flow's own extraction with the late derate of the constraints, so its figures do not match sign-off's one for one, and the port budgets count from sign-off's mean arrival.
 
 3.3 Memory read clocks
 ----------------------
 
-After the clock tree is built, the clock gates of the 5 lane SRAMs and the read clock gates of the 5 state macros are moved one buffer level up the register tree, the buffer behind each gate is removed and the gate is sized to ``ICGx4_ASAP7_75t_L`` (Pukekohe-FRB Specification, section 12).
+After the clock tree is built, the clock gates of the 5 lane SRAMs and the read clock gates of the 5 state macros are moved one buffer level up the register tree, the buffer behind each gate is removed and the gate is sized to ``ICGx8DC_ASAP7_75t_L`` (Pukekohe-FRB Specification, section 12).
 The read clocks then arrive earlier, which gives the paths out of these read ports more time and takes the same time from the paths into them (address and enables).
-The state macros' read ports are clocked at 229.9 to 236.5 ps at SS, against 266.3 to 274.8 ps at their write ports, which keep their places in the tree, as do the tail macros and every register.
-Each moved gate drives its memory's clock pin and wire alone, so these 10 pins see 62 to 66 ps of slew at SS and 41 to 45 ps at TT.
-At TT they are within sign-off's limit of 60 ps, which its clocks check applies to the register clock pins only, and at SS they exceed the tree's target of 60 ps, which sign-off does not judge.
+The state macros' write ports keep their places in the tree, as do the tail macros and every register.
+Each moved gate drives its memory's clock pin and wire alone, and these 10 pins see 33.2 to 36.4 ps of slew at SS and 21.8 to 25.0 ps at TT in the flow's extraction.
+They are within the tree's target of 60 ps at both corners, and sign-off, whose clocks check applies its limit of 60 ps at TT to the register clock pins only, does not judge them.
+Release 1.1 sized these gates to ``ICGx4_ASAP7_75t_L``, whose pins saw 62 to 66 ps at SS.
 
 4. Port budgets
 ===============
@@ -173,7 +175,7 @@ The integrator's constraints are ``frb_func.sdc`` (937.5 ps) and ``frb_shift.sdc
 They are self-contained, with the clock propagated, the budgets above, the uncertainty of 28 ps for setup and 8 ps for hold, derates of 5% each way on cells and wires, a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every output and ``scan_en`` held at 0 or 1.
 The files are written in a session with all three corners loaded, so they carry the stricter memory factor of each kind (Pukekohe-FRB Specification, section 9.1): early 0.67 and late 1.58 on the memories' delays, 1.58 on their setup checks and 1.00 on their hold checks.
 Because sign-off uses each corner's own factors, these files time setup through the memories more strictly than sign-off at TT and FF, and hold at SS and TT.
-Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``u_dispatch.g_lane[4].u_lane.column_valid$_DFF_P_/CLK``).
+Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``u_dispatch.u_issue.g_row[3].g_column[2].stored[17]$_DFF_P_/CLK``).
 
 5. Reset
 ========
@@ -198,12 +200,12 @@ The table gives each chain from the chain file of the views, with its pins' x po
 =====  =============  ==============  =====  ==========  ==================
 Chain  ``scan_in``    ``scan_out``    Flops  Inversions  At ``scan_out``
 =====  =============  ==============  =====  ==========  ==================
-0      23.052 um      26.700 um       1693   1791        inverted
-1      44.940 um      76.668 um       1694   1716        true
-2      81.324 um      105.660 um      1693   1703        inverted
+0      23.052 um      26.700 um       1693   1871        inverted
+1      44.940 um      76.668 um       1694   1738        true
+2      81.324 um      105.660 um      1693   1715        inverted
 3      117.084 um     120.780 um      1694   1694        true
 4      134.700 um     142.236 um      1694   1694        true
-5      160.284 um     170.892 um      1693   1695        inverted
+5      160.284 um     170.892 um      1693   1693        inverted
 6      170.940 um     182.076 um      1694   1694        true
 7      195.564 um     204.636 um      1694   1694        true
 =====  =============  ==============  =====  ==========  ==================
@@ -242,19 +244,19 @@ The table gives the power of the workload run at TT from sign-off's power check 
 ======================================  ====================================================
 Figure                                  Value
 ======================================  ====================================================
-Power, workload run, TT                 159.1 mW
+Power, workload run, TT                 160.3 mW
 Macros                                  145.4 mW, of which 75.0 mW stated and the rest from
                                         their Liberty
-Standard cells                          13.7 mW (clock 3.0 mW, registers 5.3 mW, logic
-                                        5.4 mW)
-Leakage, within the figures above       2.7 mW
-Static drop, ``VDD``                    0.61% (4.27 mV), at a buffer at (144.774, 122.580) um
+Standard cells                          14.9 mW (clock 3.1 mW, registers 5.3 mW, logic
+                                        6.5 mW)
+Leakage, within the figures above       2.8 mW
+Static drop, ``VDD``                    0.59% (4.15 mV), at the state macro of bank 3
 Static drop, ``VSS``                    0.86% (5.99 mV), at the state macro of bank 4
 ======================================  ====================================================
 
 The drop is computed with ideal supplies at the 20 M9 straps of each net and covers the block alone.
 The drops of the levels add, and the GPU grid's drop down to the block's M9 straps comes on top of the block's own.
-Taking the GPU's budget as the specification's 3% a rail, the block uses 20.3% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.39% and 2.14% to the GPU's grid.
+Taking the GPU's budget as the specification's 3% a rail, the block uses 19.8% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.41% and 2.14% to the GPU's grid.
 
 8. Reserved M7 tracks
 =====================
@@ -266,21 +268,23 @@ Clock nets are routed on M2 to M6, below the buses.
 The switching of the GPU's buses is bounded statically with Miller factors (Reserved-Track Coupling record).
 A minimum-width wire is laid over the full height of every reserved track, each on a net of its own, and the block's couplings to these wires are timed at 0, 1 and 2 times their value, while its own couplings stay as extracted.
 Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
-The Miller bound times late paths at factor 2 and early paths at factor 0, and the ECO stage repairs the block against it with a setup margin of 5 ps.
-The table gives the worst slacks of Run 15 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
+The Miller bound times late paths at factor 2 and early paths at factor 0.
+The ECO stage repairs the block on the crosstalk analysis at the factors 2 and 0 (section 9), which holds the bus wires at this bound, with a setup margin of 5 ps and a hold margin of 6 ps.
+The table gives the worst slacks of Run 24 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
 
 ============  ==========  ===========  ====================================  ===============  ==============
 Case          Late paths  Early paths  Bus bit against the block's net       Setup WNS at SS  Hold WNS at FF
 ============  ==========  ===========  ====================================  ===============  ==============
-block alone   --          --           no bus wire                           +20.4 ps         +7.2 ps
-factor 0      0           0            switching with it                     +20.3 ps         +7.3 ps
-factor 1      1           1            quiet                                 +20.1 ps         +7.2 ps
-factor 2      2           2            switching against it                  +6.5 ps          +7.2 ps
-Miller bound  2           0            against it on late paths, with it on  +6.2 ps          +5.2 ps
+block alone   --          --           no bus wire                           +36.7 ps         +11.7 ps
+factor 0      0           0            switching with it                     +40.2 ps         +11.8 ps
+factor 1      1           1            quiet                                 +33.7 ps         +11.7 ps
+factor 2      2           2            switching against it                  +29.8 ps         +11.6 ps
+Miller bound  2           0            against it on late paths, with it on  +7.7 ps          +11.3 ps
                                        early paths
 ============  ==========  ===========  ====================================  ===============  ==============
 
 No endpoint fails in any case, at SS or at FF.
+Hold at FF in the bound is above the ECO's margin of 6 ps.
 
 9. Estimates and limits
 =======================
@@ -290,14 +294,41 @@ The following figures rest on estimates.
 - The macros have typical timing views only. Their delays and checks are scaled at each corner by factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), from 0.67 on early delays at FF to 1.58 on late delays and setup checks at SS. The factors are the spread of the kit's cells, not a characterisation of the memories, so timing through the memories is an estimate.
 - Macro power is what their Liberty gives plus the stated 4.0 mW per register file and 3.0 mW per SRAM, so the power and the drop are estimates.
 - Power activity comes from a simulation without cell delays, which leaves out glitch power.
-- The views' SPEF is the flow's extraction, one file for all three corners, with 60.79 pF of wire capacitance against sign-off's 54.57 pF (11% more). With it the final netlist reads +22.8 ps of setup slack at SS, where sign-off reads +24.8 ps.
+- The views' SPEF is the flow's extraction, one file for all three corners, with 68.58 pF of wire capacitance against sign-off's 61.35 pF (12% more). With it the final netlist reads +40.5 ps of setup slack at SS, where sign-off reads +41.2 ps.
 - The Liberty models hold no power.
+
+Crosstalk among the block's own nets is analysed by the project's crosstalk analysis (Pukekohe-FRB Specification, section 17), which runs on the final layout after sign-off.
+It takes the switching window of every net, times the delta delay of setup and hold in the functional mode and in scan shift at SS and at FF, and bounds glitches at the receivers of registers, clock gates, memories and ports.
+Its factors were calibrated on five SPICE cases and raised from 2 late and 0 early to 4.0 and -1.0 (Pukekohe-FRB Specification, section 17.2).
+The table gives its worst slacks on the layout of Run 24.
+
+==========  ======  ==================  ================
+Session     Check   Calibrated factors  Starting factors
+                    (4.0, -1.0)         (2, 0)
+==========  ======  ==================  ================
+func SS     setup   -299.9 ps           -63.4 ps
+func SS     hold    -156.9 ps           +7.0 ps
+func FF     hold    -72.2 ps            +5.5 ps
+shift SS    hold    -129.0 ps           +21.4 ps
+shift FF    hold    -51.9 ps            +6.1 ps
+==========  ======  ==================  ================
+
+At the calibrated factors glitch bounds exceed their thresholds on 43 nets at SS and 80 at FF in the functional mode.
+No check of the analysis closes at the calibrated factors, and each stands as pending (Pukekohe-FRB Specification, section 17.5).
+The analysis rests on the following estimates (Pukekohe-FRB Specification, section 17.6).
+
+- Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
+- Switching windows take no credit for logical correlation.
+- The factors come from five cases on one layout, and one of them lies beyond any factor searched.
+- The glitch bound is a one-pole model raised by 1.1.
+- Memory inputs and output ports take estimated glitch thresholds.
+- Crosstalk through the memories and through the power grid is not analysed.
 
 The following were not analysed.
 
-- Switching crosstalk from the GPU's buses beyond the static Miller bound of section 8, glitches on quiet nets and timing windows.
-- Crosstalk among the block's own nets, whose couplings are timed as extracted. With a blanket factor of 2 on every coupling of the block, its own included, the block alone misses setup at SS by 45.0 ps and hold at FF by 5.6 ps, and this bound is not closed.
-- DRC samples 62 of the die's 308 windows a run. On this layout the release run and 8 further draws all passed and together covered 196 windows, so 112 were never checked.
+- Timing windows of the GPU's buses, whose wires the Miller bound of section 8 and the crosstalk analysis both take as switching anywhere in the cycle.
+- DRC samples 62 of the die's 308 windows a run.
+  On Run 24's layout the sign-off run and four further draws all passed and together covered 160 windows, so 148 were never checked.
 - The macros are black boxes in DRC and LVS.
 - The kit has no LVS deck, and LVS traced the metal to the cells' pins without extracting devices.
 - The kit has no antenna rules, and the antenna check does not apply.

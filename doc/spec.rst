@@ -725,7 +725,7 @@ The routed block is extracted with a minimum-width wire over the full height of 
 Setup at SS must close at factor 2 and in the bound that reads late paths at factor 2 and early paths at factor 0.
 The ECO stage repairs on that bound with a setup margin of 5 ps.
 On Run 10 setup at SS is +9.6 ps at factor 2 and +5.1 ps in the bound, and hold at FF +6.4 ps in the bound (Reserved-Track Coupling record).
-Timing windows, glitches on quiet nets and crosstalk among the block's own nets are not analysed.
+Section 17 analyses crosstalk with switching windows, the buses' wires among the aggressors, and glitches on quiet nets.
 
 11. Power grid
 ==============
@@ -757,10 +757,12 @@ One clock tree is built from the ``clk`` pin on the south edge, for a skew of at
 The macros' clock pins are leaves of the register tree, not of a separate macro tree.
 Each macro hangs on its own clock gate, which the tree builder takes for a leaf sink and follows with a buffer, so a macro is clocked one gate and one buffer after the registers beside it.
 For the two read ports whose data starts the longest paths, the lane SRAM (into the slot arithmetic) and the state macro's read port (into the update), that delay is turned into useful skew.
-After the tree is built, the layout flow moves each of these clock gates' clock input one buffer level up the tree, takes out the buffer behind the gate and sizes the gate up to ``ICGx4_ASAP7_75t_L`` to drive the macro's pin itself.
+After the tree is built, the layout flow moves each of these clock gates' clock input one buffer level up the tree, takes out the buffer behind the gate and sizes the gate up to ``ICGx8DC_ASAP7_75t_L`` to drive the macro's pin itself.
 The tail macros, the state macros' write ports and every register keep the places that the tree builder gave them.
 The paths into the moved read ports (address and enables) lose the same time, and their hold checks gain it.
-The larger gate drives the macro's pin and its wire alone, so those clock pins see 62 to 66 ps of slew at SS and 41 to 45 ps at TT, against 28 ps behind the buffer (Run 15). That is within the 60 ps at TT to which sign-off holds the registers' clock pins, but sign-off does not judge these memory pins, and at SS it is above the tree's own target of 60 ps.
+The gate drives the macro's pin and its wire alone.
+With ``ICGx4_ASAP7_75t_L`` in release 1.1 those clock pins saw 62 to 66 ps of slew at SS, above the tree's own target of 60 ps (Run 15); ``ICGx8DC_ASAP7_75t_L`` halves its drive resistance, and they see 33.2 to 36.4 ps at SS and 21.8 to 25.0 ps at TT (Run 24, the flow's extraction).
+Sign-off does not judge these memory pins; it holds the registers' clock pins to 60 ps at TT.
 The flow's own choice among the ways of taking this skew is recorded in Runs 11 to 14: Memory Corner Factors.
 
 Every register group of 8 or more flip-flops that loads under an enable is gated through ``frb_clock_gate``, the wrapper around the kit's ``ICGx2_ASAP7_75t_L``.
@@ -902,6 +904,11 @@ IR drop                            3% or less on each rail                      
                                                                                   routed design
 Reset and scan simulations         section 15.4                                   netlists
 Memory corner factors              those of the kit's cells, section 9.1          constraints
+Crosstalk                          setup at SS, hold at SS and FF in both modes   final layout
+                                   and glitches closed, section 17
+Crosstalk factors                  no smaller than SPICE's on five cases,         final layout
+                                   section 17.2
+Noise thresholds                   the table reproduced from the kit's netlists   thresholds table
 =================================  =============================================  ===========================
 
 A check that cannot run, through a missing tool, file or report section, an unread line or a time-out, fails.
@@ -937,3 +944,150 @@ Run 15, the release run of release 1.1 (record Run 15: Release 1.1, commit dfbf7
 Its worst setup slack is +24.8 ps at SS and its worst hold slack +6.6 ps at FF.
 Release 1.0 (Run 10, commit 8920ca3) was signed off with 10% on the memories' delays, and its layout misses setup at SS by 80.6 ps on the factors of section 9.1.
 Sign-off's DRC samples 62 of the die's 308 windows in one run, and the record of Run 15 lists the further draws and what else the pass leaves out.
+
+17. Crosstalk
+=============
+
+Sign-off times every coupling capacitance as grounded, so the project's own analysis (``make crosstalk``) bounds what switching neighbours do to delay and to quiet nets.
+It runs on the final layout, after sign-off, and fails on any miss that does not stand as pending with its reason in ``checks/crosstalk/pending``.
+
+17.1 Method
+-----------
+
+The final database is extracted with its couplings kept apart from ground, by pairs of nets over all layers, down to 0.001 fF; smaller ones are grounded by the extractor.
+Spacing therefore comes from the routed shapes, not from a rule's declared value.
+A minimum-width wire is laid over the full height of every reserved M7 track, on a net of its own, so that the GPU's buses couple as they will.
+
+Each session times one mode at one corner with every constraint of sign-off: its uncertainties, the 5% OCV derates, the memories' corner factors of section 9.1 and the port budgets.
+Setup is judged at SS, and hold at SS and at FF, in the functional mode and in scan shift (four sessions).
+
+=======================  =====================================================================================
+Term                     Rule
+=======================  =====================================================================================
+Window of a net          for each edge, from the earliest arrival at its driver less the largest transition
+                         on the net to the latest arrival at any of its pins plus that transition, taken
+                         modulo the period, as whole picoseconds rounded outwards
+Clock nets               windows of the propagated tree's rising and falling edges
+Input ports              windows from their SDC delays, as the timer propagates them
+Bus wires                switching anywhere in the cycle
+Constant nets            quiet in the mode (``scan_en`` and its tree, ties)
+Net without a window     the check fails
+Late paths               a coupling to an aggressor whose window overlaps the victim's counts at the late
+                         factor, every other one at 1
+Early paths              the same couplings count at the early factor; a node whose capacitance would fall
+                         below 0 is held at 0
+Small couplings          none lumped by the analysis (threshold 0 fF); the extractor grounds those under
+                         0.001 fF
+Logical correlation      no credit
+=======================  =====================================================================================
+
+Each coupling becomes a ground capacitance at both its nodes, times its factor, in a late and an early parasitics file, which the timer reads for late and early paths.
+Windows move with the new delays, so the passes repeat on the new windows.
+A coupling once found switching stays so, which makes the set only grow, and the analysis has converged when a pass adds none.
+At most 12 passes are allowed, and a session that has not converged fails.
+The same passes with every coupling switching give the blanket bound, reported beside the result for comparison.
+
+17.2 Factors
+------------
+
+The analysis started from the factors 2 late and 0 early.
+Five coupled cases are taken from the layout into SPICE (ngspice with the kit's BSIM-CMG models and cell netlists, at the corner of the case) by ``make crosstalk-calibration``: the worst setup delta on the worst setup path, the buffered data net with the most coupling, the clock net with the largest late delta, a short net on the worst hold path at FF, and the worst glitch.
+A case holds the victim's driver as the kit's cell, its extracted RC, its receivers' pin capacitance, its eight largest switching aggressors whose drivers are buffers or inverters as the kit's cells with their own RC, and every other switching coupling as an ideal full-swing ramp at that aggressor's fastest transition.
+All aggressors are swept together in 5 ps steps, then 1 ps, for the worst delay.
+The effective factor is the one at which the victim, with those couplings grounded at that factor and the aggressors removed, has the same delay.
+The check fails where the analysis's delta delay, glitch bound or factor falls short of SPICE's.
+
+On the layout of Run 22 (record Runs 16 to 23: Crosstalk Analysis and Closure) the cases gave:
+
+==================  ==========  =============  ================  =========
+Case                Quiet (ps)  SPICE delta    Analysis delta    Effective
+                                (ps)           at 2 and 0 (ps)   factor
+==================  ==========  =============  ================  =========
+Clock net           68.1        +17.5          +13.0             3.06
+Long net            95.6        +85.6          +30.5             3.80
+Worst setup delta   43.2        +137.1         +16.1             over 5
+Short net, hold     16.6        -0.9           -1.6              -0.08
+==================  ==========  =============  ================  =========
+
+The worst glitch peaked at 0.389 V in SPICE against a bound of 0.381 V.
+Factor 2 does not bound a victim that moves slowly while its aggressors switch in a few picoseconds, and on the worst setup case the aggressors pushed a BUFx2's net, 80% of whose capacitance is coupling, back across half the supply.
+The late factor was raised to 4.0 and the glitch bound by a factor of 1.1.
+The same check on the release layout (Run 24) gave the table below, whose short hold net asked for an early factor below -0.5, and the early factor was lowered to -1.0.
+The grid of grounded factors runs from 0 to 5 for setup and from -0.75 to 2 for hold, since decks at -1 stopped on too small a time step.
+
+==================  =========================  ==========  =============  ================  =========
+Case                Victim (driver)            Quiet (ps)  SPICE delta    Analysis delta    Effective
+                                                           (ps)           at 4.0, -1.0      factor
+==================  =========================  ==========  =============  ================  =========
+Clock net           clknet_1_0__f_clk (BUFx4)  61.1        +28.7          +37.3             3.38
+Long net            net444 (BUFx5)             95.7        +85.0          +91.0             3.78
+Worst setup delta   net1519 (INVx2)            75.2        +53.5          +112.3            2.77
+Short net, hold     net10 (INVx2)              27.2        -19.7          -17.0             -0.73
+==================  =========================  ==========  =============  ================  =========
+
+The worst glitch (``net2449``, BUFx4 into a clock gate's enable) peaked at 0.423 V in SPICE against a bound of 0.427 V.
+Every case of Run 24 is covered but the short hold net: its factor of -0.73 is, but its speed-up is not, because 7.0 of its 7.2 fF are coupling and the analysis cannot take a net's wire capacitance below zero, which it already reaches there.
+That case stands as pending, as does the worst setup case of Run 22, whose factor lay beyond the grid.
+
+17.3 Glitches
+-------------
+
+Every net that feeds a register's data, scan, enable, reset or clock pin, a clock gate's enable or clock, a memory input or an output port is taken as quiet, and every coupling to a net that switches in the mode as switching, all at once and whatever the windows.
+Each aggressor is a full-swing ramp over its fastest transition at its driver.
+The victim is one pole: its driver's holding resistance, plus the wire's resistance from the driver to the coupled node, charging its whole capacitance of wire, couplings and receiver pins.
+The holding resistance is the larger of the driver's delay slope over load divided by ln 2 and its transition slope divided by ln 9, at the smallest input slew, over every arc of the pin; a switching transistor is weaker than one that only holds, so it errs high.
+Tie cells, which have no tables, take the unit inverter's.
+Under a ramp of length t the pole peaks at Cc/C x VDD x (tau/t)(1 - exp(-t/tau)), which is never above Devgan's bound or the charge-sharing bound, and the aggressors' peaks add.
+The glitch's width is taken as the ramp's length plus twice the time constant.
+
+The thresholds are simulated on the kit's netlists by ``checks/crosstalk/noise_thresholds.py`` into ``noise_thresholds.csv``, for every register, scan register and clock gate of the LVT library that the design uses, at SS and FF, for both polarities and for triangular glitches of 10 to 160 ps at the base.
+The cell is held in its most sensitive state, and the threshold is the smallest peak at which the node driven by the pin's first stage, or the output, crosses half the supply.
+A pin undisturbed up to the rail is given the supply.
+Memory inputs and output ports have no netlist here and take the lowest threshold of the kit's receivers at each width, an estimate.
+The table's lowest values are those of clock gates' clock pins, 0.55 to 0.57 of the supply for 160 ps glitches at SS (0.350 V for ICGx8DC).
+A net over its lowest receiver's threshold at the glitch's width is a violation, and the ECO sizes its driver up.
+
+17.4 Repair
+-----------
+
+The flow's repairs after the clock tree and on global routes time switching neighbours through the layout tool's own coupling-aware setting (tools/).
+The ECO stage runs the analysis on the routed layout in both modes, at the factors 2 and 0, and repairs on its parasitics: the drivers of glitching nets, setup, hold in the functional mode and hold in scan shift, all with the ECO's margins of 5 ps of setup and 6 ps of hold.
+It runs twice, the second time on the first one's routed layout, because the rerouted nets couple anew.
+The repair is not run at the raised factors, at which hold would take roughly twice the buffers of the first round (17,853 on Run 24) and setup cannot close.
+On Run 24 the two rounds inserted 20,792 hold buffers and sized up 94 drivers of glitching nets, and in the second round 32 such drivers had no stronger size.
+
+17.5 Results
+------------
+
+The release layout (Run 24, record Run 24: Release 1.2) reads as the table gives, in ps, beside the same layout at the starting factors and the blanket bound at factor 2 and 0 (every coupling switching).
+
+==========  ==============  ==================  ===================  ==================
+Session     Check           Calibrated factors  Starting factors     Blanket, factors
+                            (4.0, -1.0)         (2, 0)               2 and 0
+==========  ==============  ==================  ===================  ==================
+func SS     setup           -299.9              -63.4                -75.0
+func SS     hold            -156.9              +7.0                 -4.5
+func FF     hold            -72.2               +5.5                 -0.3
+shift SS    hold            -129.0              +21.4                -4.5
+shift FF    hold            -51.9               +6.1                 -0.3
+==========  ==============  ==================  ===================  ==================
+
+Every coupling as ground, the same layout has +33.2 ps of setup at SS and +11.7 ps of hold at FF in the analysis's own extraction.
+Glitch bounds, raised by 1.1, exceed their thresholds on 43 nets at SS and 80 at FF in the functional mode (worst by 138.3 mV at FF), and on 43 and 80 in scan shift; 28 to 40 of them remain without the raise.
+The worst are enables of clock gates driven by ``AND4x2`` and ``AO21x2`` cells, which have no stronger size in the library.
+
+No check of the analysis closes at the calibrated factors, and each stands as pending (``checks/crosstalk/pending``).
+At the starting factors the ECO closes hold in both modes, and setup at SS misses by the clock tree's own delta, which no repair of data paths moves: with the clock nets' couplings held at factor 1 the data paths' class met setup with +25.4 ps (Run 21's ECO view).
+The layout tool's own blanket setting read -45.0 ps of setup at SS on release 1.1's layout, against -105.7 ps for the analysis's blanket bound on the same layout.
+
+17.6 Estimates
+--------------
+
+The analysis rests on these estimates, each of which the record of Runs 16 to 23 discusses.
+
+- Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
+- Windows come from the timer's arrivals and transitions under the analysis's own parasitics; they do not narrow within a cycle by logical correlation.
+- The factors are taken from five cases on one layout, whose aggressors are aligned together at their fastest transitions; one case exceeds any factor searched.
+- The glitch bound is a one-pole model raised by 1.1, checked against one SPICE case, and its thresholds judge a disturbed first stage, which does not always corrupt state.
+- Memory inputs and output ports take an estimated threshold, and the memories have no netlist.
+- Crosstalk through the memories' own wires and through the power grid is not analysed.

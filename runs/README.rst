@@ -31,6 +31,15 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 13    trial        sign-off timing   +33.4       0.0       +6.5       0         --        40823  --
 14    trial        sign-off timing   +15.1       0.0       +6.4       0         --        40823  --
 15    dfbf701      release, PASS     +24.8       0.0       +6.6       1         0         40823  9334
+16    cc23c62      crosstalk         --          --        --         1         0         40823  9334
+17    trial        crosstalk         --          --        --         0         0         40823  --
+18    trial        crosstalk         --          --        --         0         0         40823  --
+19    trial        crosstalk         --          --        --         0         0         40823  --
+20    trial        crosstalk         --          --        --         0         0         40823  --
+21    trial        crosstalk         --          --        --         0         0         40823  --
+22    trial        crosstalk         --          --        --         0         0         40823  --
+23    trial        crosstalk         --          --        --         0         0         40823  --
+24    release      release, PASS     +41.2       0.0       +11.0      0         0         40823  11405
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -41,6 +50,8 @@ The flow's detailed router left 22 markers between back-to-back macros in Runs 0
 Run 15's overflow of 1 is the incremental global route's after the repair, one gcell edge one track over its adjusted capacity, and its detailed route ended with 0 markers.
 Runs 11, 13 and 14 ran only sign-off's timing group, so they have no DRC count or sign-off area; Runs 13 and 14 were trials of uncommitted settings on commit 23ce0e1.
 Run 10 on the new factors, which is no run of the flow, missed by 80.6 ps (record Runs 11 to 14).
+Runs 16 to 23 were timed by the crosstalk analysis alone, and their figures are in their record; Run 16 is Run 15's layout rebuilt, and Runs 17 to 23 were trials on copies of the working tree, Run 21's taken to the routed layout only.
+Run 24's cells are the synthesized netlist's; the layout places 79,126, of which 20,792 are the crosstalk ECO's hold buffers.
 
 Records
 =======
@@ -58,3 +69,5 @@ The records below describe the runs that decided something.
 - Run 10, Release 1.0: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hand-off views.
 - Runs 11 to 14, Memory Corner Factors: the memories' factors derived from the kit's cells, Run 10's misses on them by class of path, and the four layouts that closed setup at SS, sizing alone and three ways of clocking the memories' reads earlier.
 - Run 15, Release 1.1: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the memories' corner factors, the read clocks moved up the tree and the scan pins clear of ``clk``, and its DRC draws.
+- Runs 16 to 23, Crosstalk Analysis and Closure: the crosstalk analysis on Run 15's layout, the classes that carry it, the attempts on the clock tree, the coupling-aware repairs and the ECO under the analysis, and the SPICE cases that raised its factors.
+- Run 24, Release 1.2: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the crosstalk analysis and its pending classes, and its DRC draws.
