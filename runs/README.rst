@@ -39,7 +39,7 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 21    trial        crosstalk         --          --        --         0         0         40823  --
 22    trial        crosstalk         --          --        --         0         0         40823  --
 23    trial        crosstalk         --          --        --         0         0         40823  --
-24    release      release, PASS     +41.2       0.0       +11.0      0         0         40823  11405
+24    0df5bb6      release, PASS     +41.2       0.0       +11.0      0         0         40823  11405
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.

@@ -12,7 +12,7 @@ The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard c
 ## Status
 
 Release 1.2 is **signed off, with its crosstalk analysis open at the calibrated factors**.
-Run 24, its release run, is made from a clean checkout of the commit that carries the crosstalk analysis and these documents, with `make` and `signoff run signoff/frb.toml --release`; the record Run 24: Release 1.2 in `runs/` gives the commit and the verdicts.
+Run 24, its release run, was made from a clean checkout of commit 0df5bb6 with `make`, which ended in `SIGNOFF PASS frb: 29 passed`, and `signoff run signoff/frb.toml --release`, which ended in `SIGNOFF PASS frb: 29 passed` (record Run 24: Release 1.2 in `runs/`).
 Both modes (`func` and `shift`) pass sign-off at SS, TT and FF, the locked outline goal is judged, and the project's own checks pass.
 The project's crosstalk analysis (`make crosstalk`, specification, section 17) does not close at the factors that its SPICE cases ask for: setup at SS, hold in both modes and glitches on up to 80 nets stand as pending with their reasons in `checks/crosstalk/pending`, and so does one SPICE case whose speed-up the analysis cannot reach.
 Sign-off itself has nothing pending, so there is no `signoff/pending`.
@@ -52,7 +52,7 @@ The table compares each target of the specification, and further aims of the lay
 
 ## Release notes
 
-Release 1.2 is recorded in Run 24: Release 1.2.
+Release 1.2 is commit 0df5bb6, recorded in Run 24: Release 1.2.
 It contains the signed-off layout of Run 24 and the hand-off views that `make views` writes into `build/views` from it, as for release 1.1 (integration notes, section 10).
 The pin order is committed as `doc/frb_pins.csv`.
 The datasheet chapters are the specification, the interface specification, the integration notes, the bus plan and the design review, in `doc/`.
