@@ -12,7 +12,7 @@ XTALK_DB        ?= $(FLOW_BUILD)/7_eco/frb.odb
 XTALK_DIR       ?= $(BUILD)/crosstalk
 XTALK_SESSIONS  ?= func_SS func_FF shift_SS shift_FF
 XTALK_THREADS   ?= 3
-XTALK_PASSES    ?= 12
+XTALK_PASSES    ?= 20
 XTALK_PYTHON    ?= python3
 XTALK_COUPLING_THRESHOLD ?= 0.001
 XTALK_LUMP      ?= 0
@@ -21,6 +21,14 @@ export XTALK_GLITCH ?= 1
 export XTALK_LATE_FACTOR  ?= 4.0
 export XTALK_EARLY_FACTOR ?= -1.0
 export XTALK_GLITCH_FACTOR ?= 1.1
+export XTALK_NOISE_FACTOR ?= 1.0
+export XTALK_TOLERANCE    ?= 0.5
+export XTALK_WINDOW_GUARD ?= 5
+export XTALK_WORKERS      ?= 3
+export XTALK_COMPARE      ?= 1
+# The deltas go on the wire arcs, which the SDC's net derates scale.
+export XTALK_LATE_DERATE  := $(shell sed -n 's/^set_timing_derate -late  *\([0-9.]*\) -net_delay$$/\1/p' constraints/frb_common.sdc)
+export XTALK_EARLY_DERATE := $(shell sed -n 's/^set_timing_derate -early  *\([0-9.]*\) -net_delay$$/\1/p' constraints/frb_common.sdc)
 export XTALK_THRESHOLDS   ?= checks/crosstalk/noise_thresholds.csv
 # Input ports are driven by the SDC's driving cell; output ports and memory
 # inputs take the threshold rows named here.
@@ -48,6 +56,7 @@ crosstalk: crosstalk-sessions
 crosstalk-sessions: private NUM_THREADS = $(XTALK_THREADS)
 crosstalk-sessions:
 	test -s $(XTALK_DB)
+	test -n '$(XTALK_LATE_DERATE)' -a -n '$(XTALK_EARLY_DERATE)' || { echo "crosstalk: no net derates in the SDC"; exit 1; }
 	rm -rf $(XTALK_DIR)
 	mkdir -p $(XTALK_DIR)
 	XTALK_DB=$(XTALK_DB) XTALK_SPEF=$(XTALK_SPEF) XTALK_COUPLING_THRESHOLD=$(XTALK_COUPLING_THRESHOLD) \
@@ -59,6 +68,7 @@ crosstalk-sessions:
 	for session in $(XTALK_SESSIONS); do \
 	  mode=$${session%_*}; process=$${session#*_}; \
 	  env CORNERS=$$process CORNER_PROCESS_$$process=$$process TIMING_CORNER=$$process \
+	    OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 \
 	    SDC_FILE=constraints/frb_$$mode.sdc NUM_THREADS=$(XTALK_THREADS) XTALK_MODE=$$mode \
 	    XTALK_DB=$(XTALK_DB) XTALK_MODEL=$(XTALK_MODEL) XTALK_SPEF=$(XTALK_SPEF) \
 	    XTALK_WORK=$(XTALK_DIR)/$$session XTALK_PYTHON=$(XTALK_PYTHON) XTALK_LUMP=$(XTALK_LUMP) \
@@ -83,10 +93,13 @@ XTALK_LIBERTY_SS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIM
                      $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+XTALK_PERIOD := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/frb_func.sdc)
+
 crosstalk-calibration:
+	test -n '$(XTALK_PERIOD)' || { echo "crosstalk: no clock period in the SDC"; exit 1; }
 	$(XTALK_PYTHON) checks/crosstalk/xtalk.py cases --model $(XTALK_MODEL) --dir $(XTALK_DIR) \
 	  --out $(XTALK_DIR)/cases --port-driver $(XTALK_PORT_DRIVER) --liberty $(XTALK_LIBERTY_SS) \
-	  --late-factor $(XTALK_LATE_FACTOR) --early-factor $(XTALK_EARLY_FACTOR)
+	  --period $(XTALK_PERIOD)
 	$(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) \
 	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))'
 
@@ -116,8 +129,24 @@ crosstalk-fails:
 	grep -q '^2 \*1:1 0.001$$' $(XTALK_FAILS)/early.spef
 	$(XTALK_PYTHON) checks/crosstalk/xtalk.py glitch --model $(XTALK_FAILS)/model.pkl \
 	  --windows $(XTALK_CASE)/windows.tsv --nets $(XTALK_CASE)/nets.tsv --thresholds $(XTALK_THRESHOLDS) \
-	  --corner SS --liberty $(XTALK_CASE_LIBERTY) --port-receiver $(XTALK_PORT_RECEIVER) --factor 1 \
+	  --corner SS --liberty $(XTALK_CASE_LIBERTY) --port-receiver $(XTALK_PORT_RECEIVER) --factor 1 --period 937.5 \
 	  --out $(XTALK_FAILS)/glitch.txt --summary $(XTALK_FAILS)/glitch.json --violations $(XTALK_FAILS)/glitch_nets.tsv
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py deltas --model $(XTALK_FAILS)/model.pkl \
+	  --windows $(XTALK_CASE)/windows.tsv --nets $(XTALK_CASE)/nets.tsv --liberty $(XTALK_CASE_LIBERTY) \
+	  --period 937.5 --noise-factor 1 --early-derate 0.95 --union-out $(XTALK_FAILS)/union.npy \
+	  --state $(XTALK_FAILS)/switching.npy --deltas-out $(XTALK_FAILS)/deltas.npy \
+	  --table $(XTALK_FAILS)/deltas.tsv --summary $(XTALK_FAILS)/deltas.json
+	awk -F'\t' '$$1 == "victim" && $$8 > 1 && $$9 > 1 { found = 1 } END { exit !found }' $(XTALK_FAILS)/deltas.tsv
+	sed 's/^aggressor\(\t[^\t]*\t[^\t]*\t\)380\t450\t380\t450/aggressor\1700\t720\t700\t720/' \
+	  $(XTALK_CASE)/windows.tsv > $(XTALK_FAILS)/apart.tsv
+	grep -q '^aggressor.*700' $(XTALK_FAILS)/apart.tsv
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py deltas --model $(XTALK_FAILS)/model.pkl \
+	  --windows $(XTALK_FAILS)/apart.tsv --nets $(XTALK_CASE)/nets.tsv --liberty $(XTALK_CASE_LIBERTY) \
+	  --period 937.5 --noise-factor 1 --early-derate 0.95 --union-out $(XTALK_FAILS)/union_apart.npy \
+	  --state $(XTALK_FAILS)/switching_apart.npy --deltas-out $(XTALK_FAILS)/deltas_apart.npy \
+	  --table $(XTALK_FAILS)/deltas_apart.tsv --summary $(XTALK_FAILS)/deltas_apart.json
+	awk -F'\t' '$$1 == "victim" { found = 1; if ($$8 != 0 || $$9 != 0 || $$10 != 0 || $$11 != 0) exit 1 } END { exit !found }' \
+	  $(XTALK_FAILS)/deltas_apart.tsv
 	grep -q '"violations": 1,' $(XTALK_FAILS)/glitch.json
 	grep -q '^victim' $(XTALK_FAILS)/glitch_nets.tsv
 	head -40 $(XTALK_CASE)/planted.spef > $(XTALK_FAILS)/cut.spef
@@ -131,7 +160,7 @@ crosstalk-fails:
 	  --state $(XTALK_FAILS)/switching.npy --summary $(XTALK_FAILS)/summary.json 2> $(XTALK_FAILS)/no_window.log
 	grep -q 'have no row in the window table' $(XTALK_FAILS)/no_window.log
 	printf 'analysis\tsetup\tsetup_tns\tsetup_ends\thold\thold_tns\thold_ends\n' > $(XTALK_FAILS)/judge/func_SS/result.tsv
-	printf 'plain\t12.0\t0\t0\t8.0\t0\t0\nwindowed\t-3.0\t-3.0\t1\t8.0\t0\t0\nblanket\t-9.0\t-9.0\t2\t8.0\t0\t0\n' \
+	printf 'plain\t12.0\t0\t0\t8.0\t0\t0\nper_victim\t-3.0\t-3.0\t1\t8.0\t0\t0\nuniform_4\t-9.0\t-9.0\t2\t8.0\t0\t0\n' \
 	  >> $(XTALK_FAILS)/judge/func_SS/result.tsv
 	cp $(XTALK_FAILS)/glitch.json $(XTALK_FAILS)/judge/func_SS/glitch.json
 	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \

@@ -200,6 +200,7 @@ def prepare(args):
         "value": np.array(value),
         "cap_unit": cap_unit,
     }
+    model["node_reach"], model["driver_node"] = wire_reach(model)
     with open(args.out, "wb") as out:
         pickle.dump(model, out, protocol=pickle.HIGHEST_PROTOCOL)
     values = model["value"]
@@ -208,6 +209,48 @@ def prepare(args):
           f"{values[~on_a & ~on_b].sum():.1f} fF among block nets, {values[on_a ^ on_b].sum():.1f} fF from "
           f"block nets to bus wires, {values[on_a & on_b].sum():.1f} fF among bus wires, "
           f"{model['node_ground'].sum():.1f} fF to ground")
+
+
+# Wire resistance in kOhm from each net's driver to each of its nodes. A
+# node that no resistor reaches from the driver takes the net's farthest.
+def wire_reach(model):
+    import heapq
+    start = model["node_start"]
+    number = {}
+    reach = np.zeros(len(model["node_names"]))
+    drivers = np.full(len(model["net_names"]), -1, dtype=np.int64)
+    for net in range(len(model["net_names"])):
+        first, last = start[net], start[net + 1]
+        local = {model["node_names"][n]: n for n in range(first, last)}
+        driver = None
+        for line in model["conn"][net].splitlines():
+            words = line.split()
+            if len(words) >= 3 and ((words[0] == "*I" and words[2] == "O") or (words[0] == "*P" and words[2] == "I")):
+                driver = words[1]
+        graph = {}
+        for line in model["res"][net].splitlines():
+            words = line.split()
+            ohms = float(words[3]) / 1000.0
+            graph.setdefault(words[1], []).append((words[2], ohms))
+            graph.setdefault(words[2], []).append((words[1], ohms))
+        if driver is None:
+            continue
+        if driver in local:
+            drivers[net] = local[driver]
+        distance = {}
+        heap = [(0.0, driver)]
+        while heap:
+            value, node = heapq.heappop(heap)
+            if node in distance:
+                continue
+            distance[node] = value
+            for other, ohms in graph.get(node, ()):
+                if other not in distance:
+                    heapq.heappush(heap, (value + ohms, other))
+        far = max(distance.values()) if distance else 0.0
+        for name, n in local.items():
+            reach[n] = distance.get(name, far)
+    return reach, drivers
 
 
 def load_model(path):
@@ -251,6 +294,9 @@ def read_windows(path, model):
 
 
 def window_masks(model, rows, period):
+    # A guard band on each side keeps small moves of the arrivals from one
+    # pass to the next from changing the switching set.
+    guard = float(os.environ.get("XTALK_WINDOW_GUARD", "0"))
     bins = int(math.ceil(period))
     words = (bins + 63) // 64
     count = len(model["net_names"])
@@ -280,8 +326,8 @@ def window_masks(model, rows, period):
         for early, late, slew in ((min_rise, max_rise, slew_rise), (min_fall, max_fall, slew_fall)):
             if not (math.isfinite(early) and math.isfinite(late)):
                 fail(f"net {model['net_names'][i]} has no arrival of one edge at {driver}")
-            start = math.floor(early - slew)
-            end = math.ceil(late + slew)
+            start = math.floor(early - slew - guard)
+            end = math.ceil(late + slew + guard)
             if end - start >= bins:
                 bits[:bins] = True
                 continue
@@ -439,6 +485,362 @@ def factors_step(args):
           f"{summary['bus_switching_ff']:.1f} of {summary['bus_ff']:.1f} fF to bus wires), "
           f"{changed} changed")
 
+
+
+# ---------------------------------------------------------------------------
+# Delta delay per victim
+# ---------------------------------------------------------------------------
+# Each victim is one pole: its driver's holding resistance plus the wire's
+# resistance to the coupled node, charging the net's whole capacitance. An
+# aggressor ramp over its fastest transition T puts a pulse of peak
+# A = Cc/C (tau/T)(1 - exp(-T/tau)) of the supply on the victim, and the
+# pulses add, each aligned anywhere inside its aggressor's window. The
+# victim's own edge, of its slowest transition S, is the lower of a ramp
+# and an exponential through its 50 % point after it, and the ramp before
+# it. The late delta is the latest 50 % crossing over every peak time
+# whose aggressors are all inside their windows, with the pulse decaying
+# on the victim's slowest time constant; the early delta is the earliest
+# crossing, with the pulse rising on the driver's own time constant. An
+# aggressor counts where its ramp overlaps the victim's edge; one wholly
+# before or after it makes a glitch, which the glitch bound judges. Pulses
+# that take the victim back across half the supply are kept.
+SIDES = ("late_rise", "late_fall", "early_rise", "early_fall")
+
+
+def unpack_masks(masks, bins):
+    bits = np.unpackbits(masks.view(np.uint8), axis=1, bitorder="little")
+    return bits[:, :bins].astype(bool)
+
+
+def electrical(args, model, nets):
+    """Holding resistance and total capacitance of every net, cached for the
+    session's later passes."""
+    if args.cache and os.path.exists(args.cache):
+        with open(args.cache, "rb") as handle:
+            return pickle.load(handle)
+    names = model["net_names"]
+    cells = {row[1] for row in nets.values() if row[1] != "-"}
+    cells |= {TIE.sub("INVx1", cell) for cell in cells if TIE.match(cell)}
+    cells |= {receiver.rpartition("/")[0] for row in nets.values() if row[3] != "-" for receiver in row[3].split(",")}
+    holding, pin_caps = holding_resistance(args.liberty, cells)
+    hold = np.zeros(len(names))
+    pins = np.zeros(len(names))
+    cell_of = [""] * len(names)
+    missing = set()
+    for i, name in enumerate(names):
+        row = nets.get(name)
+        if row is None or model["bus"][i]:
+            continue
+        driver, driver_cell, driver_pin, receivers, _ = row
+        cell_of[i] = driver_cell
+        if driver_cell != "-":
+            value = holding.get((driver_cell, driver_pin), holding.get((driver_cell, driver_pin.split("[")[0])))
+            if value is None and TIE.match(driver_cell):
+                value = holding.get((TIE.sub("INVx1", driver_cell), "Y"))
+            if value is None:
+                missing.add(f"{driver_cell}/{driver_pin}")
+            else:
+                hold[i] = value
+        for receiver in ([] if receivers == "-" else receivers.split(",")):
+            cell, _, pin = receiver.rpartition("/")
+            pins[i] += pin_caps.get((cell, pin), pin_caps.get((cell, pin.split("[")[0]), 0.0))
+    if missing:
+        fail(f"no holding resistance for {', '.join(sorted(missing))}")
+    start = model["node_start"]
+    net_of_node = np.repeat(np.arange(len(names)), np.diff(start))
+    ground = np.bincount(net_of_node, weights=model["node_ground"], minlength=len(names))
+    coupling = np.bincount(model["net_a"], weights=model["value"], minlength=len(names)) \
+        + np.bincount(model["net_b"], weights=model["value"], minlength=len(names))
+    far = np.zeros(len(names))
+    np.maximum.at(far, net_of_node, model["node_reach"])
+    data = {"hold": hold, "total": ground + coupling + pins, "coupling": coupling, "far": far, "cells": cell_of}
+    if args.cache:
+        with open(args.cache, "wb") as out:
+            pickle.dump(data, out, protocol=pickle.HIGHEST_PROTOCOL)
+    return data
+
+
+def late_crossings(x0, amplitude, decay, slew):
+    """Latest 50 % crossing of a rising edge with a falling pulse of the given
+    peak at x0, decaying on `decay` after it; -inf where the edge is already
+    past the pulse."""
+    a = 1.25 * slew
+    tw = slew / 2.2
+    level = np.minimum(x0 / a, 0.5 - 0.5 * np.exp(-x0 / tw))
+    hit = (amplitude > 0) & (level <= amplitude)
+    z_ramp = np.zeros_like(x0)
+    z_exp = np.zeros_like(x0)
+    for _ in range(30):
+        f = (x0 + z_ramp) / a - amplitude * np.exp(-z_ramp / decay)
+        slope = 1.0 / a + amplitude / decay * np.exp(-z_ramp / decay)
+        z_ramp = np.maximum(z_ramp - np.minimum(f, 0.0) / slope, z_ramp)
+        g = 0.5 - 0.5 * np.exp(-(x0 + z_exp) / tw) - amplitude * np.exp(-z_exp / decay)
+        slope = 0.5 / tw * np.exp(-(x0 + z_exp) / tw) + amplitude / decay * np.exp(-z_exp / decay)
+        z_exp = np.maximum(z_exp - np.minimum(g, 0.0) / slope, z_exp)
+    return np.where(hit, x0 + np.maximum(z_ramp, z_exp), -np.inf)
+
+
+def early_crossings(x0, amplitude, ramp, rise, slew):
+    """Earliest 50 % crossing of a rising edge helped by a rising pulse that
+    peaks at x0 after a ramp of `ramp`, rising on `rise`; +inf where the
+    pulse never lifts it to half the supply."""
+    a = 1.25 * slew
+    norm = 1.0 - np.exp(-ramp / rise)
+
+    def height(x):
+        edge = np.clip(0.5 + x / a, 0.0, 1.0)
+        u = np.clip(x - x0 + ramp, 0.0, ramp)
+        return edge + amplitude * (1.0 - np.exp(-u / rise)) / norm
+
+    low = x0 - ramp
+    high = x0.copy()
+    hit = (amplitude > 0) & (height(high) >= 0.5)
+    for _ in range(30):
+        middle = 0.5 * (low + high)
+        above = height(middle) >= 0.5
+        high = np.where(above, middle, high)
+        low = np.where(above, low, middle)
+    return np.where(hit, high, np.inf)
+
+
+def read_base_sdf(path, driver_net):
+    """INTERCONNECT rows of the plain session's SDF, by the net of their
+    driver pin."""
+    pattern = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \((-?[0-9.]+)::(-?[0-9.]+)\)(?: \((-?[0-9.]+)::(-?[0-9.]+)\))?\)\s*$")
+    rows = []
+    unknown = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if "INTERCONNECT" not in line:
+                continue
+            match = pattern.match(line)
+            if not match:
+                fail(f"{path}:{number}: unparsed line '{line.strip()}'")
+            source = plain(match.group(1))
+            net = driver_net.get(source)
+            if net is None:
+                unknown.add(source)
+                continue
+            values = [float(match.group(k)) for k in range(3, 5)]
+            values += [float(match.group(k)) for k in range(5, 7)] if match.group(5) is not None else values
+            rows.append((net, match.group(1), match.group(2), *values))
+    if unknown:
+        fail(f"{len(unknown)} drivers of the SDF drive no net of the extraction, first {sorted(unknown)[0]}")
+    return rows
+
+
+_COMPUTE = None
+
+
+def _compute_chunk(bounds):
+    return _COMPUTE(*bounds)
+
+
+def deltas_step(args):
+    model = load_model(args.model)
+    names = model["net_names"]
+    count = len(names)
+    rows = read_windows(args.windows, model)
+    nets = read_nets(args.nets)
+    data = electrical(args, model, nets)
+    hold, total, far = data["hold"], data["total"], data["far"]
+    period = args.period
+    bins = int(math.ceil(period))
+
+    masks, kinds = window_masks(model, rows, period)
+    if args.union_in:
+        previous = np.load(args.union_in)
+        if previous.shape != masks.shape:
+            fail(f"{args.union_in} holds masks of another shape")
+        masks |= previous
+    np.save(args.union_out, masks)
+    active = unpack_masks(masks, bins)
+
+    kind = np.array(["bus" if model["bus"][i] else (rows[i][1] if rows[i] else "none") for i in range(count)])
+    numbers = np.array([rows[i][2] if rows[i] else [np.nan] * 8 for i in range(count)], dtype=float)
+    min_rise, max_rise, min_fall, max_fall, slew_rise, slew_fall, fast_rise, fast_fall = numbers.T
+    switching_kind = np.isin(kind, ("data", "clock", "port"))
+    fastest = np.nanmin(np.where(switching_kind & (np.minimum(fast_rise, fast_fall) > 0),
+                                 np.minimum(fast_rise, fast_fall), np.nan))
+    bus = model["bus"]
+    fast_rise = np.where(bus, fastest, np.where(fast_rise > 0, fast_rise, fastest))
+    fast_fall = np.where(bus, fastest, np.where(fast_fall > 0, fast_fall, fastest))
+
+    overlap = overlapping(model, masks)
+    switching = overlap.copy()
+    changed = -1
+    if args.previous:
+        before = np.load(args.previous)
+        switching |= before
+        changed = int((before != switching).sum())
+    np.save(args.state, switching)
+
+    # Directed couplings: victims that switch, aggressors that can.
+    victim = np.concatenate([model["net_a"], model["net_b"]])
+    aggressor = np.concatenate([model["net_b"], model["net_a"]])
+    node = np.concatenate([model["index_a"], model["index_b"]])
+    value = np.concatenate([model["value"], model["value"]])
+    keep = switching_kind[victim] & (switching_kind[aggressor] | bus[aggressor]) & (total[victim] > 0)
+    victim, aggressor, node, value = victim[keep], aggressor[keep], node[keep], value[keep]
+    order = np.argsort(victim, kind="stable")
+    victim, aggressor, node, value = victim[order], aggressor[order], node[order], value[order]
+    tau = np.maximum((hold[victim] + model["node_reach"][node]) * total[victim], 1e-3)
+    ramp_rise = fast_rise[aggressor] / 0.8
+    ramp_fall = fast_fall[aggressor] / 0.8
+
+    def peak(ramp):
+        return args.noise_factor * value / total[victim] * (tau / ramp) * (1.0 - np.exp(-ramp / tau))
+
+    amplitude = {"rise": peak(ramp_rise), "fall": peak(ramp_fall)}
+    ramps = {"rise": ramp_rise, "fall": ramp_fall}
+    bounds = np.searchsorted(victim, np.arange(count + 1))
+
+    result = np.zeros((count, 4))
+    # Each side: the victim's edge, the aggressors' edge, its reference time
+    # and its slowest transition.
+    plan = (("late_rise", "fall", max_rise, slew_rise), ("late_fall", "rise", max_fall, slew_fall),
+            ("early_rise", "rise", min_rise, slew_rise), ("early_fall", "fall", min_fall, slew_fall))
+    pending = {side: [] for side, _, _, _ in plan}
+
+    def flush():
+        for column, (side, _, _, _) in enumerate(plan):
+            if not pending[side]:
+                continue
+            parts = [np.concatenate([piece[k] for piece in pending[side]]) for k in range(6)]
+            owner, x0, amp, slow, fast, edge = parts
+            if side.startswith("late"):
+                cross = late_crossings(x0, amp, slow, edge)
+                best = np.full(count, -np.inf)
+                np.maximum.at(best, owner.astype(np.int64), cross)
+                result[:, column] = np.maximum(result[:, column], np.where(np.isfinite(best), best, 0.0))
+            else:
+                cross = early_crossings(x0, amp, fast[:, 0], fast[:, 1], edge)
+                best = np.full(count, np.inf)
+                np.minimum.at(best, owner.astype(np.int64), cross)
+                result[:, column] = np.minimum(result[:, column], np.where(np.isfinite(best), best, 0.0))
+            pending[side] = []
+
+    def compute(low, high):
+        queued = 0
+        for v in range(low, high):
+            first, last = bounds[v], bounds[v + 1]
+            if first == last:
+                continue
+            partners = aggressor[first:last]
+            decay = max((hold[v] + far[v]) * total[v], 1e-3)
+            rise_time = max(hold[v] * total[v], 1e-3)
+            for side, aggressor_edge, reference, slew in plan:
+                edge = slew[v]
+                if not edge > 0 or not math.isfinite(reference[v]):
+                    fail(f"net {names[v]} has no {side.split('_')[1]} transition or arrival")
+                amp = amplitude[aggressor_edge][first:last]
+                # Below half a picosecond a victim takes the bound of every pulse
+                # at once on its edge's ramp, which the crossing never exceeds.
+                bound = 1.25 * edge * float(amp.sum())
+                if bound < 0.5:
+                    column = SIDES.index(side)
+                    result[v, column] = bound if side.startswith("late") else -bound
+                    continue
+                ramp = ramps[aggressor_edge][first:last]
+                longest = float(ramp.max())
+                offsets = np.arange(math.floor(-0.625 * edge), math.ceil(0.625 * edge + longest) + 1)
+                columns = np.floor(reference[v] + offsets).astype(np.int64) % bins
+                inside = active[partners[:, None], columns[None, :]] & (offsets[None, :] <= 0.625 * edge + ramp[:, None])
+                total_peak = amp @ inside
+                # A later peak of the same height moves a late crossing later, and
+                # an earlier one an early crossing earlier, so each run of equal
+                # height keeps one peak time.
+                ends = np.ones(len(offsets), dtype=bool)
+                if side.startswith("late"):
+                    level = np.minimum(offsets / (1.25 * edge), 0.5 - 0.5 * np.exp(-offsets / (edge / 2.2)))
+                    useful = (total_peak > 0) & (level <= total_peak)
+                    ends[:-1] = (total_peak[1:] != total_peak[:-1]) | ~useful[1:]
+                else:
+                    useful = total_peak > 0
+                    ends[1:] = (total_peak[1:] != total_peak[:-1]) | ~useful[:-1]
+                useful &= ends
+                if not useful.any():
+                    continue
+                x0 = offsets[useful].astype(float)
+                fastest_ramp = np.where(inside[:, useful], ramp[:, None], np.inf).min(axis=0)
+                pieces = (np.full(len(x0), v, dtype=float), x0, total_peak[useful], np.full(len(x0), decay),
+                          np.stack([fastest_ramp, np.full(len(x0), rise_time)], axis=1), np.full(len(x0), edge))
+                pending[side].append(pieces)
+                queued += len(x0)
+            if queued > 2_000_000:
+                flush()
+                queued = 0
+        flush()
+        return result[low:high]
+
+    global _COMPUTE
+    _COMPUTE = compute
+    chunks = [(low, min(low + 4000, count)) for low in range(0, count, 4000)]
+    if args.workers > 1:
+        import multiprocessing
+        with multiprocessing.get_context("fork").Pool(args.workers) as pool:
+            parts = pool.map(_compute_chunk, chunks)
+    else:
+        parts = [compute(low, high) for low, high in chunks]
+    for (low, high), part in zip(chunks, parts):
+        result[low:high] = part
+
+    # A delta once found stays, as a switching coupling does, so that the
+    # passes only grow and come to an end.
+    change = float("inf")
+    if args.previous_deltas:
+        before = np.load(args.previous_deltas)
+        if before.shape != result.shape:
+            fail(f"{args.previous_deltas} holds deltas of another design")
+        result[:, :2] = np.maximum(result[:, :2], before[:, :2])
+        result[:, 2:] = np.minimum(result[:, 2:], before[:, 2:])
+        change = float(np.abs(before - result).max())
+    np.save(args.deltas_out, result)
+
+    switching_ff = np.bincount(model["net_a"], weights=model["value"] * switching, minlength=count) \
+        + np.bincount(model["net_b"], weights=model["value"] * switching, minlength=count)
+    with open(args.table, "w") as out:
+        out.write("\t".join(["net", "kind", "driver_cell", "total_ff", "coupling_ff", "switching_ff", "hold_kohm"]
+                            + [f"{side}_ps" for side in SIDES]) + "\n")
+        for i in range(count):
+            if bus[i] or kind[i] in ("none", "undriven"):
+                continue
+            out.write(f"{names[i]}\t{kind[i]}\t{data['cells'][i] or '-'}\t{total[i]:.4f}\t{data['coupling'][i]:.4f}\t"
+                      f"{switching_ff[i]:.4f}\t{hold[i]:.4f}\t" + "\t".join(f"{x:.3f}" for x in result[i]) + "\n")
+
+    if args.base_sdf:
+        driver_net = {}
+        for i, name in enumerate(names):
+            row = nets.get(name)
+            if row is not None and row[0] != "-":
+                driver_net[plain(row[0])] = i
+        arcs = read_base_sdf(args.base_sdf, driver_net)
+        with open(args.sdf_out, "w") as out:
+            out.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "frb_top")\n (DIVIDER /)\n (TIMESCALE 1ps)\n'
+                      ' (CELL\n  (CELLTYPE "frb_top")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n')
+            for net, source, sink, min_r, max_r, min_f, max_f in arcs:
+                late_r, late_f, early_r, early_f = result[net]
+                out.write(f"    (INTERCONNECT {source} {sink} ({min_r + early_r / args.early_derate:.4f}::"
+                          f"{max_r + late_r:.4f}) ({min_f + early_f / args.early_derate:.4f}::{max_f + late_f:.4f}))\n")
+            out.write("   )\n  )\n )\n)\n")
+
+    victims = (np.abs(result) > 0.05).any(axis=1)
+    summary = {
+        "couplings": int(len(model["value"])),
+        "switching": int(switching.sum()),
+        "changed": changed,
+        "delta_change_ps": change if math.isfinite(change) else None,
+        "victims": int(victims.sum()),
+        "worst": {side: float(result[:, k].max() if side.startswith("late") else result[:, k].min())
+                  for k, side in enumerate(SIDES)},
+        "kinds": kinds,
+    }
+    with open(args.summary, "w") as out:
+        json.dump(summary, out, indent=1)
+    print(f"crosstalk: {summary['switching']} of {summary['couplings']} couplings switching, {changed} changed, "
+          f"{summary['victims']} victims over 0.05 ps, largest late {max(summary['worst']['late_rise'], summary['worst']['late_fall']):.1f} ps, "
+          f"early {min(summary['worst']['early_rise'], summary['worst']['early_fall']):.1f} ps, "
+          f"moved {change:.2f} ps from the pass before")
 
 
 # ---------------------------------------------------------------------------
@@ -694,6 +1096,10 @@ def glitch_step(args):
         fail(f"{args.liberty[0]} gives no nominal voltage")
     args.vdd = float(voltage.group(1))
 
+    masks, _ = window_masks(model, rows, args.period)
+    if args.union:
+        masks |= np.load(args.union)
+    active = unpack_masks(masks, int(math.ceil(args.period)))
     quiet = np.zeros(len(names), dtype=bool)
     slope = np.zeros(len(names))
     fastest = min(min(row[2][6], row[2][7]) for row in rows if row and row[1] in ("data", "clock", "port")
@@ -755,7 +1161,8 @@ def glitch_step(args):
             cell, _, pin = receiver.rpartition("/")
             ground += pin_caps.get((cell, pin), pin_caps.get((cell, pin.split("[")[0]), 0.0))
         total = ground + sum(c for _, _, c in by_net[i])
-        peak = 0.0
+        peaks = []
+        partners = []
         widest = 0.0
         switching = 0.0
         for node, other, capacitance in by_net[i]:
@@ -765,10 +1172,13 @@ def glitch_step(args):
             ramp = 0.8 * args.vdd / slope[other] / 0.8
             reach = distance.get(model["node_names"][node], wire_far)
             tau = (hold + reach) * total
-            peak += capacitance / total * args.vdd * (tau / ramp) * (1.0 - math.exp(-ramp / tau))
+            peaks.append(capacitance / total * args.vdd * (tau / ramp) * (1.0 - math.exp(-ramp / tau)))
+            partners.append(other)
             widest = max(widest, ramp)
         width = widest + 2.0 * (hold + wire_far) * total
-        peak *= args.factor
+        # Pulses add only where their aggressors' windows overlap.
+        every = sum(peaks) * args.factor
+        peak = float((np.array(peaks) @ active[partners]).max()) * args.factor if peaks else 0.0
         judged += 1
         worst = None
         for kind, cell, pin in judged_pins:
@@ -786,7 +1196,7 @@ def glitch_step(args):
             continue
         margin = worst[0] - peak
         lines.append((margin, name, peak, worst[0], width, worst[1], f"{worst[2]}/{worst[3] or '-'}",
-                      driver_cell, hold, switching, total))
+                      driver_cell, hold, switching, total, every))
         if margin < 0:
             violations.append((name, driver, driver_cell))
     if missing:
@@ -796,14 +1206,15 @@ def glitch_step(args):
         out.write(f"Glitch bound at {args.corner}, VDD {args.vdd} V: {judged} nets judged, "
                   f"{len(violations)} over their threshold\n\n")
         out.write(f"{'margin_mV':>9} {'peak_mV':>8} {'limit_mV':>8} {'width_ps':>8} {'hold_kohm':>9} "
-                  f"{'switch_fF':>9} {'total_fF':>9}  {'receiver':<36} net (driver)\n")
-        for margin, name, peak, limit, width, kind, receiver, cell, hold, switching, total in lines[:args.rows]:
+                  f"{'switch_fF':>9} {'total_fF':>9} {'every_mV':>8}  {'receiver':<36} net (driver)\n")
+        for margin, name, peak, limit, width, kind, receiver, cell, hold, switching, total, every in lines[:args.rows]:
             out.write(f"{1000 * margin:9.1f} {1000 * peak:8.1f} {1000 * limit:8.1f} {width:8.1f} {hold:9.3f} "
-                      f"{switching:9.2f} {total:9.2f}  {receiver:<36} {name} ({cell})\n")
+                      f"{switching:9.2f} {total:9.2f} {1000 * every:8.1f}  {receiver:<36} {name} ({cell})\n")
+    every_over = sum(1 for line in lines if line[3] < line[11])
     with open(args.violations, "w") as out:
         for name, driver, driver_cell in violations:
             out.write(f"{name}\t{driver}\t{driver_cell}\n")
-    summary = {"judged": judged, "violations": len(violations),
+    summary = {"judged": judged, "violations": len(violations), "violations_every_aggressor": every_over,
                "worst_margin_mv": 1000 * lines[0][0] if lines else None,
                "worst_net": lines[0][1] if lines else None}
     with open(args.summary, "w") as out:
@@ -841,6 +1252,7 @@ def judge_step(args):
     import fnmatch
     pending = read_pending(args.pending)
     lines = ["Crosstalk analysis of the final layout", ""]
+    lines.append("Slack in ps per victim, beside couplings as ground and the uniform factors 4.0/-1.0 and 2/0.")
     lines.append(f"{'session':<10} {'analysis':<10} {'setup_ps':>9} {'setup_tns':>10} {'ends':>5} "
                  f"{'hold_ps':>8} {'hold_tns':>10} {'ends':>5}")
     failures = []
@@ -861,13 +1273,16 @@ def judge_step(args):
                     rows[fields[0]] = [float(value) for value in fields[1:]]
                 except (ValueError, IndexError):
                     fail(f"{result}: unparsed line '{line.strip()}'")
-        for tag in ("plain", "windowed", "blanket"):
+        for tag in ("plain", "per_victim"):
             if tag not in rows:
                 fail(f"{result} has no {tag} row")
+        for tag in ("plain", "per_victim", "uniform_4", "uniform_2"):
+            if tag not in rows:
+                continue
             setup, setup_tns, setup_ends, hold, hold_tns, hold_ends = rows[tag]
             lines.append(f"{session:<10} {tag:<10} {setup:9.1f} {setup_tns:10.1f} {int(setup_ends):5d} "
                          f"{hold:8.1f} {hold_tns:10.1f} {int(hold_ends):5d}")
-        setup, _, _, hold, _, _ = rows["windowed"]
+        setup, _, _, hold, _, _ = rows["per_victim"]
         if session.endswith("_SS") and setup < 0:
             failures.append((f"{session}:setup", f"{session} setup {setup:.1f} ps"))
         if hold < 0:
@@ -1002,170 +1417,383 @@ def net_record(model, i, stages, port_driver, edge, pin_caps):
     }
 
 
+def report_paths(report, drivers):
+    """Nets driven along every data path of a timing report, with the edge
+    each one makes there."""
+    found = []
+    in_data = False
+    with open(report) as handle:
+        for line in handle:
+            if line.startswith("Startpoint:"):
+                in_data = True
+            elif "data arrival time" in line:
+                in_data = False
+            elif in_data:
+                match = re.search(r"([\^v]) (\S+) \(([A-Za-z0-9_]+)\)\s*$", line)
+                if match and match.group(2) in drivers:
+                    found.append((drivers[match.group(2)], "rise" if match.group(1) == "^" else "fall"))
+    if not found:
+        fail(f"{report} names no driver of a net")
+    return found
+
+
+def read_delta_table(path):
+    rows = {}
+    with open(path) as handle:
+        head = handle.readline().rstrip("\n").split("\t")
+        need = ["net", "kind", "driver_cell", "total_ff", "coupling_ff", "switching_ff", "hold_kohm"] \
+            + [f"{side}_ps" for side in SIDES]
+        if head != need:
+            fail(f"{path} has the columns {head}")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                rows[plain(fields[0])] = (fields[1], fields[2], [float(value) for value in fields[3:]])
+            except (ValueError, IndexError):
+                fail(f"{path}: unparsed line '{line.strip()}'")
+    return rows
+
+
+def clock_levels(model, windows):
+    """Tree level of every clock net, from the net of the clk port."""
+    output_of = {}
+    loads = {}
+    for i, conn in enumerate(model["conn"]):
+        for line in conn.splitlines():
+            words = line.split()
+            if words[0] == "*I":
+                inst = words[1].rsplit(":", 1)[0]
+                if words[2] == "O":
+                    output_of.setdefault(inst, []).append(i)
+                else:
+                    loads.setdefault(i, []).append(inst)
+    names = model["net_names"]
+    root = names.index("clk") if "clk" in names else None
+    if root is None:
+        fail("the extraction has no net clk")
+    level = {root: 0}
+    queue = [root]
+    while queue:
+        net = queue.pop(0)
+        for inst in loads.get(net, []):
+            for child in output_of.get(inst, []):
+                row = windows[child]
+                if child not in level and row is not None and row[1] == "clock":
+                    level[child] = level[net] + 1
+                    queue.append(child)
+    return level
+
+
+def window_intervals(active_row, reference, period, low, high):
+    """Runs of a mask, relative to a reference time, within [low, high]."""
+    bins = len(active_row)
+    offsets = np.arange(math.floor(low), math.ceil(high) + 1)
+    inside = active_row[np.floor(reference + offsets).astype(np.int64) % bins]
+    runs = []
+    start = None
+    for offset, value in zip(offsets, inside):
+        if value and start is None:
+            start = offset
+        if not value and start is not None:
+            runs.append([float(start), float(offset - 1)])
+            start = None
+    if start is not None:
+        runs.append([float(start), float(offsets[-1])])
+    return runs
+
+
+CASE_SEED = 17
+
+
 def cases_step(args):
     model = load_model(args.model)
     names = model["net_names"]
     index = {name: i for i, name in enumerate(names)}
     os.makedirs(args.out, exist_ok=True)
+    for stale in os.listdir(args.out):
+        if stale.endswith(".json"):
+            os.remove(os.path.join(args.out, stale))
+    bins = int(math.ceil(args.period))
     sessions = {}
     for session in ("func_SS", "func_FF"):
         folder = os.path.join(args.dir, session)
+        windows = read_windows(os.path.join(folder, "windows.tsv"), model)
         sessions[session] = {
             "folder": folder,
-            "windows": read_windows(os.path.join(folder, "windows.tsv"), model),
+            "windows": windows,
             "nets": read_nets(os.path.join(folder, "nets.tsv")),
+            "deltas": read_delta_table(os.path.join(folder, "deltas.tsv")),
             "plain": read_stages(os.path.join(folder, "stages_plain.tsv")),
             "final": read_stages(os.path.join(folder, "stages.tsv")),
+            "uniform": {tag: read_stages(os.path.join(folder, f"stages_uniform_{tag}.tsv")) for tag in ("4", "2")},
+            "active": unpack_masks(np.load(os.path.join(folder, "union.npy")), bins),
             "switching": np.load(os.path.join(folder, "switching.npy")),
         }
-
-    def driver_ok(name, session):
-        row = sessions[session]["nets"].get(name)
-        return row is not None and SIMPLE_DRIVER.match(row[1]) is not None
-
-    def delta(name, session, side):
-        plain_row = sessions[session]["plain"].get(name)
-        final_row = sessions[session]["final"].get(name)
-        if not plain_row or not final_row:
-            return None
-        column = (0, 1) if side == "max" else (2, 3)
-        before = plain_row[column[1]] - plain_row[column[0]]
-        after = final_row[column[1]] - final_row[column[0]]
-        if not (math.isfinite(before) and math.isfinite(after)):
-            return None
-        return after, after - before
-
     cells = set()
     for session in sessions.values():
         for row in session["nets"].values():
             cells |= {receiver.rpartition("/")[0] for receiver in ([] if row[3] == "-" else row[3].split(","))}
     _, pin_caps = holding_resistance(args.liberty, cells)
-
-    picks = []
-    drivers_ss = {plain(row[0]): name for name, row in sessions["func_SS"]["nets"].items()}
-    drivers_ff = {plain(row[0]): name for name, row in sessions["func_FF"]["nets"].items()}
-
-    # Worst setup delta on the worst setup path.
-    best = None
-    for name in path_nets(os.path.join(sessions["func_SS"]["folder"], "setup_path_windowed.rpt"), drivers_ss):
-        figures = delta(name, "func_SS", "max")
-        if figures and driver_ok(name, "func_SS") and (best is None or figures[1] > best[1][1]):
-            best = (name, figures)
-    if best:
-        picks.append(("setup_worst_delta", "delay", "SS", "setup", "func_SS", best[0], best[1], args.late_factor))
-
-    # Long net: the buffered data net with the most coupling. On this block
-    # these are the crossbar's, the broadcast's and the gather's wires, whose
-    # drivers are the layout's repeaters and carry no unit in their names.
     coupling = np.zeros(len(names))
     np.add.at(coupling, model["net_a"], model["value"])
     np.add.at(coupling, model["net_b"], model["value"])
-    best = None
-    for name, row in sessions["func_SS"]["nets"].items():
-        window = sessions["func_SS"]["windows"][index[name]] if name in index else None
-        if not window or window[1] != "data" or not driver_ok(name, "func_SS"):
-            continue
-        if best is None or coupling[index[name]] > coupling[index[best]]:
-            best = name
-    if best:
-        picks.append(("long_net", "delay", "SS", "setup", "func_SS", best, delta(best, "func_SS", "max"),
-                      args.late_factor))
 
-    # Clock net with the largest late delta.
-    best = None
-    for name, row in sessions["func_SS"]["nets"].items():
-        window = sessions["func_SS"]["windows"][index[name]] if name in index else None
-        if not window or window[1] != "clock" or not driver_ok(name, "func_SS"):
-            continue
-        figures = delta(name, "func_SS", "max")
-        if figures and (best is None or figures[1] > best[1][1]):
-            best = (name, figures)
-    if best:
-        picks.append(("clock_net", "delay", "SS", "setup", "func_SS", best[0], best[1], args.late_factor))
+    def simulable(name, session):
+        row = sessions[session]["nets"].get(name)
+        return row is not None and row[0] != "-" and not MEMORY.match(row[1]) and "/" in row[0]
 
-    # Short net on the worst hold path at FF.
-    best = None
-    for name in path_nets(os.path.join(sessions["func_FF"]["folder"], "hold_path_windowed.rpt"), drivers_ff):
-        figures = delta(name, "func_FF", "min")
-        if figures and driver_ok(name, "func_FF") and (best is None or figures[1] < best[1][1]):
-            best = (name, figures)
-    if best:
-        picks.append(("hold_short_net", "delay", "FF", "hold", "func_FF", best[0], best[1], args.early_factor))
+    def delta_of(name, session, side):
+        row = sessions[session]["deltas"].get(name)
+        return row[2][4 + SIDES.index(side)] if row else 0.0
 
-    # Worst glitch at SS.
-    with open(os.path.join(sessions["func_SS"]["folder"], "glitch.txt")) as handle:
-        for line in handle:
+    def uniform_of(name, session, check, tag):
+        before = sessions[session]["plain"].get(name)
+        after = sessions[session]["uniform"][tag].get(name)
+        if not before or not after:
+            return None
+        column = (0, 1) if check == "setup" else (2, 3)
+        value = (after[column[1]] - after[column[0]]) - (before[column[1]] - before[column[0]])
+        return round(value, 3) if math.isfinite(value) else None
+
+    # Input pins of every instance, for the drivers' switching input.
+    inputs_of = {}
+    for conn in model["conn"]:
+        for line in conn.splitlines():
             words = line.split()
-            if len(words) >= 10 and re.match(r"-?[0-9.]+$", words[0]):
-                name = words[8]
-                if driver_ok(name, "func_SS"):
-                    picks.append(("worst_glitch", "glitch", "SS", "glitch", "func_SS", name,
-                                  (float(words[1]) / 1000.0, None), None))
-                    break
+            if words[0] == "*I" and words[2] == "I":
+                inst, _, pin = words[1].rpartition(":")
+                inputs_of.setdefault(inst, []).append(pin)
 
-    if len(picks) < 5:
-        fail(f"only {len(picks)} of the five cases found a net with a plain driver")
+    def driver_input(record, cell):
+        if REGISTER.match(cell) or CLOCK_GATE.match(cell):
+            return "CLK"
+        inst = record["driver_node"].rpartition(":")[0]
+        pins = sorted(inputs_of.get(inst, []))
+        return pins[0] if pins else "A"
+
+    picks = []
+    taken = set()
+
+    def take(rule, kind, check, session, name, edge):
+        key = (name, check, session)
+        if key in taken or name not in index:
+            return False
+        taken.add(key)
+        picks.append((rule, kind, check, session, name, edge))
+        return True
+
+    # 1: the largest late deltas on the 20 worst setup paths at SS.
+    drivers = {plain(row[0]): name for name, row in sessions["func_SS"]["nets"].items()}
+    found = {}
+    for name, edge in report_paths(os.path.join(sessions["func_SS"]["folder"], "setup_paths_per_victim.rpt"), drivers):
+        value = delta_of(name, "func_SS", f"late_{edge}")
+        if simulable(name, "func_SS") and value > found.get(name, (0.0, edge))[0]:
+            found[name] = (value, edge)
+    for name, (value, edge) in sorted(found.items(), key=lambda item: -item[1][0])[:10]:
+        take("setup path delta", "delay", "setup", "func_SS", name, edge)
+
+    # 2: the largest speed-ups on the 20 worst hold paths, at FF and at SS.
+    for session in ("func_FF", "func_SS"):
+        drivers = {plain(row[0]): name for name, row in sessions[session]["nets"].items()}
+        found = {}
+        for name, edge in report_paths(os.path.join(sessions[session]["folder"], "hold_paths_per_victim.rpt"), drivers):
+            value = delta_of(name, session, f"early_{edge}")
+            if simulable(name, session) and value < found.get(name, (0.0, edge))[0]:
+                found[name] = (value, edge)
+        for name, (value, edge) in sorted(found.items(), key=lambda item: item[1][0])[:10]:
+            take(f"hold path speed-up {session[-2:]}", "delay", "hold", session, name, edge)
+
+    # 3: the clock net of each tree level with the largest late delta at SS.
+    levels = clock_levels(model, sessions["func_SS"]["windows"])
+    by_level = {}
+    for net, level in levels.items():
+        name = names[net]
+        if not simulable(name, "func_SS"):
+            continue
+        value = delta_of(name, "func_SS", "late_rise")
+        if value > by_level.get(level, (None, -1.0))[1]:
+            by_level[level] = (name, value)
+    for level in sorted(by_level):
+        take(f"clock level {level}", "delay", "setup", "func_SS", by_level[level][0], "rise")
+
+    # 4: ten switching nets, coupling over half their capacitance, drawn by a
+    # fixed seed in turn from each driver size.
+    generator = np.random.default_rng(CASE_SEED)
+    pools = {}
+    for name, (kind, cell, numbers) in sorted(sessions["func_SS"]["deltas"].items()):
+        total, _, switching_ff = numbers[:3]
+        if kind != "data" or not simulable(name, "func_SS") or total <= 0 or switching_ff <= 0.5 * total:
+            continue
+        size = re.search(r"x([0-9]+p?[0-9]*)", cell)
+        pools.setdefault(size.group(1) if size else "-", []).append(name)
+    drawn = 0
+    order = sorted(pools)
+    while drawn < 10 and any(pools.values()):
+        for size in order:
+            if drawn >= 10 or not pools[size]:
+                continue
+            name = pools[size].pop(int(generator.integers(len(pools[size]))))
+            late_rise = delta_of(name, "func_SS", "late_rise")
+            late_fall = delta_of(name, "func_SS", "late_fall")
+            if take(f"drawn, x{size} driver", "delay", "setup", "func_SS", name,
+                    "rise" if late_rise >= late_fall else "fall"):
+                drawn += 1
+
+    # 5: the five worst glitches at SS and at FF.
+    for session in ("func_SS", "func_FF"):
+        count = 0
+        with open(os.path.join(sessions[session]["folder"], "glitch.txt")) as handle:
+            for line in handle:
+                words = line.split()
+                if count < 5 and len(words) >= 11 and re.match(r"-?[0-9.]+$", words[0]):
+                    if simulable(words[9], session) and take(f"glitch {session[-2:]}", "glitch", "glitch", session,
+                                                            words[9], "rise"):
+                        count += 1
+
+    # 6: release 1.2's five: the worst setup delta on the worst setup path,
+    # the data net with the most coupling, the clock net with the largest
+    # late delta, the short net on the worst hold path at FF, the worst
+    # glitch at SS.
+    drivers = {plain(row[0]): name for name, row in sessions["func_SS"]["nets"].items()}
+    first_path = []
+    for name, edge in report_paths(os.path.join(sessions["func_SS"]["folder"], "setup_path_per_victim.rpt"), drivers):
+        first_path.append((delta_of(name, "func_SS", f"late_{edge}"), name, edge))
+    best = max((item for item in first_path if simulable(item[1], "func_SS")), default=None)
+    if best:
+        take("release 1.2: worst setup delta", "delay", "setup", "func_SS", best[1], best[2])
+    data_nets = [name for name, row in sessions["func_SS"]["deltas"].items() if row[0] == "data" and simulable(name, "func_SS")]
+    if data_nets:
+        take("release 1.2: most coupling", "delay", "setup", "func_SS", max(data_nets, key=lambda n: coupling[index[n]]), "rise")
+    clocks = [name for name, row in sessions["func_SS"]["deltas"].items() if row[0] == "clock" and simulable(name, "func_SS")]
+    if clocks:
+        take("release 1.2: clock net", "delay", "setup", "func_SS", max(clocks, key=lambda n: delta_of(n, "func_SS", "late_rise")), "rise")
+    drivers = {plain(row[0]): name for name, row in sessions["func_FF"]["nets"].items()}
+    hold_first = [(delta_of(name, "func_FF", f"early_{edge}"), name, edge)
+                  for name, edge in report_paths(os.path.join(sessions["func_FF"]["folder"], "hold_path_per_victim.rpt"), drivers)]
+    best = min((item for item in hold_first if simulable(item[1], "func_FF")), default=None)
+    if best:
+        take("release 1.2: hold path net", "delay", "hold", "func_FF", best[1], best[2])
+
+    if len(picks) < 40:
+        fail(f"the rule found only {len(picks)} cases, not 40")
+
     summary = []
-    for label, kind, corner, check, session, name, figures, factor in picks:
+    for number, (rule, kind, check, session, name, edge) in enumerate(picks, 1):
+        label = f"case{number:02d}"
+        data = sessions[session]
         i = index[name]
-        victim_edge = "rise"
-        aggressor_edge = {"setup": "fall", "hold": "rise", "glitch": "rise"}[check]
-        victim = net_record(model, i, sessions[session]["final"], args.port_driver, victim_edge, pin_caps)
-        switching = sessions[session]["switching"]
+        row = data["windows"][i]
+        numbers = row[2]
+        victim_edge = edge
+        if check == "setup":
+            aggressor_edge = "fall" if edge == "rise" else "rise"
+            reference = numbers[1] if edge == "rise" else numbers[3]
+            side = f"late_{edge}"
+        elif check == "hold":
+            aggressor_edge = edge
+            reference = numbers[0] if edge == "rise" else numbers[2]
+            side = f"early_{edge}"
+        else:
+            aggressor_edge = "rise"
+            reference = None
+            side = None
+        slew = numbers[4] if edge == "rise" else numbers[5]
+        victim = net_record(model, i, data["final"], args.port_driver, victim_edge, pin_caps)
+        if victim is None:
+            continue
+        nets_row = data["nets"][name]
+        victim["driver"]["cell"] = nets_row[1]
+        victim["driver"]["output"] = nets_row[2]
+        victim["driver"]["input"] = driver_input(victim, nets_row[1])
         partners = {}
         for j in np.nonzero((model["net_a"] == i) | (model["net_b"] == i))[0]:
             other = model["net_b"][j] if model["net_a"][j] == i else model["net_a"][j]
             own = model["index_a"][j] if model["net_a"][j] == i else model["index_b"][j]
             far = model["index_b"][j] if model["net_a"][j] == i else model["index_a"][j]
-            if check != "glitch" and not switching[j]:
+            other_row = data["windows"][other]
+            if not model["bus"][other] and (other_row is None or other_row[1] not in ("data", "clock", "port")):
                 continue
-            partners.setdefault(other, []).append((model["node_names"][own], model["node_names"][far],
-                                                   float(model["value"][j])))
+            partners.setdefault(other, []).append((model["node_names"][own], model["node_names"][far], float(model["value"][j])))
+        if reference is None:
+            # A glitch case is aligned at the time of the model's largest sum.
+            peaks = np.zeros(bins)
+            for other, links in partners.items():
+                peaks += sum(c for _, _, c in links) * data["active"][other]
+            reference = float(np.argmax(peaks))
         ranked = sorted(partners.items(), key=lambda item: -sum(c for _, _, c in item[1]))
-        aggressors, couplings = [], []
-        ramps = {}
-        windows = sessions[session]["windows"]
-        fastest = min(min(row[2][6], row[2][7]) for row in windows
-                      if row and row[1] in ("data", "clock", "port") and min(row[2][6], row[2][7]) > 0)
+        fastest = min(min(r[2][6], r[2][7]) for r in data["windows"] if r and r[1] in ("data", "clock", "port")
+                      and min(r[2][6], r[2][7]) > 0)
+        aggressors, couplings, ramps = [], [], []
         for other, links in ranked:
+            other_row = data["windows"][other]
+            transition = fastest if model["bus"][other] or other_row is None else \
+                (other_row[2][6] if aggressor_edge == "rise" else other_row[2][7])
+            transition = transition if transition > 0 else fastest
+            ramp = transition / 0.8
+            if check == "glitch":
+                low, high = -60.0, 60.0
+            else:
+                low, high = -0.625 * slew - ramp / 2, 0.625 * slew + ramp / 2
+            windows = window_intervals(data["active"][other], reference, args.period, low, high)
+            if not windows:
+                continue
             record = None
-            if len(aggressors) < AGGRESSORS_PER_CASE and not model["bus"][other] and driver_ok(names[other], session):
-                record = net_record(model, other, sessions[session]["final"], args.port_driver, aggressor_edge,
-                                    pin_caps)
+            if len(aggressors) < AGGRESSORS_PER_CASE and not model["bus"][other] and simulable(names[other], session):
+                record = net_record(model, other, data["final"], args.port_driver, aggressor_edge, pin_caps)
             if record is not None:
+                other_nets = data["nets"][names[other]]
+                record["driver"]["cell"] = other_nets[1]
+                record["driver"]["output"] = other_nets[2]
+                record["driver"]["input"] = driver_input(record, other_nets[1])
+                record["windows_ps"] = windows
                 aggressors.append(record)
                 for own, far, capacitance in links:
                     couplings.append([own, names[other], far, round(capacitance, 6)])
                 continue
-            # The rest switch as ramps at the partner's fastest transition,
-            # gathered by victim node at the fastest among them.
-            row = windows[other]
-            slew = fastest if model["bus"][other] or row is None else min(row[2][6], row[2][7])
-            if row is not None and row[1] == "constant":
-                continue
             for own, _, capacitance in links:
-                entry = ramps.setdefault(own, [0.0, slew])
-                entry[0] += capacitance
-                entry[1] = min(entry[1], slew)
-        modelled = sum(c for _, _, _, c in couplings) + sum(value for value, _ in ramps.values())
+                ramps.append({"node": own, "ff": round(capacitance, 6), "slew_ps": round(transition, 2),
+                              "edge": aggressor_edge, "windows_ps": windows})
+        modelled = sum(c for _, _, _, c in couplings) + sum(r["ff"] for r in ramps)
         total = float(coupling[i])
+        analysis = {"factor": None, "stage_delay_ps": None}
+        if kind == "delay":
+            value = delta_of(name, session, side)
+            analysis.update({"per_victim_ps": round(value, 3), "delta_delay_ps": round(value, 3),
+                             "uniform_ps": {"4.0/-1.0": uniform_of(name, session, check, "4"),
+                                            "2/0": uniform_of(name, session, check, "2")}})
+            stage = data["plain"].get(name)
+            if stage:
+                column = (0, 1) if check == "setup" else (2, 3)
+                span = stage[column[1]] - stage[column[0]]
+                analysis["stage_delay_ps"] = round(span, 2) if math.isfinite(span) else None
+        else:
+            peak, every = glitch_peak(os.path.join(data["folder"], "glitch.txt"), name)
+            analysis.update({"per_victim_v": peak, "glitch_peak_v": peak, "uniform_v": every})
         case = {
-            "name": label, "kind": kind, "corner": corner, "check": check,
-            "victim": victim, "aggressors": aggressors, "couplings": couplings,
-            "ramps": [{"node": node, "ff": round(value, 6), "slew_ps": round(slew, 2), "edge": aggressor_edge}
-                      for node, (value, slew) in ramps.items()],
-            "other_coupling_ff": round(total - modelled, 6),
-            "analysis": {"stage_delay_ps": round(figures[0], 2) if kind == "delay" else None,
-                         "delta_delay_ps": round(figures[1], 2) if kind == "delay" else None,
-                         "glitch_peak_v": round(figures[0], 4) if kind == "glitch" else None,
-                         "factor": factor},
+            "name": label, "rule": rule, "kind": kind, "corner": session[-2:], "check": check,
+            "alignment": {"kind": "reference" if check == "glitch" else "victim",
+                          "victim_t50_ps": None if check == "glitch" else round(reference, 3),
+                          "reference_ps": round(reference, 3)},
+            "victim": victim, "aggressors": aggressors, "couplings": couplings, "ramps": ramps,
+            "other_coupling_ff": round(total - modelled, 6), "analysis": analysis,
         }
         with open(os.path.join(args.out, f"{label}.json"), "w") as out:
             json.dump(case, out, indent=1)
-        summary.append(f"{label:<18} {name:<40} {victim['driver']['cell']:<22} "
-                       f"{len(aggressors):3d} aggressors, {len(ramps):3d} ramps, "
-                       f"{modelled:6.2f} of {total:6.2f} fF switching")
+        figure = analysis.get("per_victim_ps", analysis.get("per_victim_v"))
+        summary.append(f"{label} {rule:<32} {check:<6} {session:<8} {name:<36} {nets_row[1]:<24} "
+                       f"{len(aggressors):2d} aggressors {len(ramps):3d} ramps {figure}")
+    with open(os.path.join(args.out, "cases.txt"), "w") as out:
+        out.write("\n".join(summary) + "\n")
     print("\n".join(summary))
+
+
+def glitch_peak(path, name):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 11 and words[9] == name:
+                return float(words[1]) / 1000.0, float(words[7]) / 1000.0
+    fail(f"{path} has no row for {name}")
 
 
 # ---------------------------------------------------------------------------
@@ -1197,6 +1825,27 @@ def main():
     step.add_argument("--shield", help="kinds of net whose couplings stay at factor 1")
     step.add_argument("--shield-factors", help="what-if: late,early factors of the shielded couplings that overlap")
 
+    step = steps.add_parser("deltas")
+    step.add_argument("--model", required=True)
+    step.add_argument("--windows", required=True)
+    step.add_argument("--nets", required=True)
+    step.add_argument("--liberty", nargs="+", required=True)
+    step.add_argument("--cache", help="pickle of the nets' holding resistance and capacitance")
+    step.add_argument("--period", type=float, required=True)
+    step.add_argument("--noise-factor", type=float, required=True, help="on every pulse, from the SPICE cases")
+    step.add_argument("--workers", type=int, default=1, help="processes that share the victims")
+    step.add_argument("--early-derate", type=float, required=True, help="the SDC's early net derate")
+    step.add_argument("--union-in", help="window masks of the passes before")
+    step.add_argument("--union-out", required=True)
+    step.add_argument("--state", required=True)
+    step.add_argument("--previous")
+    step.add_argument("--previous-deltas")
+    step.add_argument("--deltas-out", required=True)
+    step.add_argument("--table", required=True)
+    step.add_argument("--base-sdf")
+    step.add_argument("--sdf-out")
+    step.add_argument("--summary", required=True)
+
     step = steps.add_parser("glitch")
     step.add_argument("--model", required=True)
     step.add_argument("--windows", required=True)
@@ -1205,6 +1854,8 @@ def main():
     step.add_argument("--corner", required=True)
     step.add_argument("--liberty", nargs="+", required=True)
     step.add_argument("--port-receiver", required=True, help="threshold row for output ports")
+    step.add_argument("--period", type=float, required=True)
+    step.add_argument("--union", help="window masks of every pass, from the deltas")
     step.add_argument("--bus-slew", type=float, default=0, help="ps; 0 takes the fastest of the block")
     step.add_argument("--factor", type=float, required=True, help="on the bound, from the SPICE cases")
     step.add_argument("--rows", type=int, default=40)
@@ -1224,12 +1875,11 @@ def main():
     step.add_argument("--dir", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--port-driver", required=True)
-    step.add_argument("--late-factor", type=float, required=True)
-    step.add_argument("--early-factor", type=float, required=True)
+    step.add_argument("--period", type=float, required=True)
     step.add_argument("--liberty", nargs="+", required=True, help="for the receivers' pin capacitance")
 
     args = parser.parse_args()
-    {"prepare": prepare, "factors": factors_step, "glitch": glitch_step, "judge": judge_step,
+    {"prepare": prepare, "factors": factors_step, "deltas": deltas_step, "glitch": glitch_step, "judge": judge_step,
      "cases": cases_step}[args.step](args)
 
 

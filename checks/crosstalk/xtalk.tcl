@@ -236,54 +236,242 @@ proc summary {pass} {
 }
 
 # ---------------------------------------------------------------------------
-# Passes
+# Common-path credit
 # ---------------------------------------------------------------------------
-# Pass 0 times every coupling as ground. Each later pass takes the windows of
-# the one before, and the analysis has converged when the set of switching
-# couplings no longer changes.
+# A setup check launches at one edge and captures at the next, and the
+# aggressors around the two edges are different events, so the common
+# clock path's crosstalk is not common: setup keeps only the credit of the
+# plain late and early arrivals. The crosstalk part is what the deltas add
+# to the late arrival at the common pin less what they add to the early
+# one, through the SDC's net derates. Hold, on one edge, keeps the whole
+# credit.
+proc read_deltas {path} {
+  set channel [open $path]
+  set head [split [gets $channel] \t]
+  if {[lrange $head 0 1] ne {net kind} || [lsearch $head late_rise_ps] < 0} { fail "$path has the columns $head" }
+  set late [lsearch $head late_rise_ps]
+  set early [lsearch $head early_rise_ps]
+  set table [dict create]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 1] ni {clock port}} continue
+    dict set table [lindex $fields 0] [list [lindex $fields $late] [lindex $fields $early]]
+  }
+  close $channel
+  return $table
+}
+
+proc arc_crosstalk {net} {
+  if {![dict exists $::clock_deltas $net]} { return 0.0 }
+  lassign [dict get $::clock_deltas $net] late early
+  return [expr {$::late_derate * $late - $early}]
+}
+
+# The largest crosstalk part of any credit, the tree's deepest sum.
+proc credit_bound {} {
+  set bound 0.0
+  set queue [list [list [[$::block findBTerm clk] getNet] 0.0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net above
+    set queue [lrange $queue 1 end]
+    set here [expr {$above + [arc_crosstalk [$net getName]]}]
+    set bound [expr {max($bound, $here)}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+          lappend queue [list [$other getNet] $here]
+        }
+      }
+    }
+  }
+  return $bound
+}
+
+proc path_crosstalk {path_end} {
+  set launch [lreverse [[$path_end path] pins]]
+  set capture [lreverse [[$path_end target_clk_path] pins]]
+  set sum 0.0
+  foreach a $launch b $capture {
+    if {$a eq "" || $b eq "" || $a ne $b} break
+    if {[get_property $a object_type] eq "pin" && [get_property $a direction] eq "input"} {
+      set sum [expr {$sum + [arc_crosstalk [get_full_name [get_nets -of_objects $a]]]}]
+    }
+  }
+  return $sum
+}
+
+proc setup_with_credit {tag} {
+  set bound [credit_bound]
+  set worst [dict create]
+  set counted [dict create]
+  set last [dict create]
+  set top ""
+  set limit 20
+  set whole [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $::corner] max]}]
+  set reach [expr {max($bound, $whole + $bound) + 1.0}]
+  foreach path_end [find_timing_paths -path_delay max -scenes $::corner -group_path_count 1000000 \
+                      -endpoint_path_count $limit -slack_max $reach] {
+    set end [get_full_name [$path_end pin]]
+    set slack [expr {1e12 * [$path_end slack]}]
+    set part [path_crosstalk $path_end]
+    set corrected [expr {$slack - $part}]
+    dict incr counted $end
+    dict set last $end $slack
+    if {![dict exists $worst $end] || $corrected < [dict get $worst $end]} { dict set worst $end $corrected }
+    if {$top eq "" || $corrected < [lindex $top 0]} {
+      set top [list $corrected $slack [expr {1e12 * [$path_end crpr]}] $part $path_end]
+    }
+  }
+  # An endpoint whose paths ran past the limit keeps a bound for the rest.
+  set capped 0
+  dict for {end count} $counted {
+    if {$count >= $limit} {
+      incr capped
+      set rest [expr {[dict get $last $end] - $bound}]
+      if {$rest < [dict get $worst $end]} { dict set worst $end $rest }
+    }
+  }
+  set wns $whole
+  set tns 0.0
+  set ends 0
+  dict for {end slack} $worst {
+    set wns [expr {min($wns, $slack)}]
+    if {$slack < 0} { set tns [expr {$tns + $slack}]; incr ends }
+  }
+  set lines [list "Setup with the crosstalk part of the common-path credit taken out ($tag)" ""]
+  lappend lines [format "%-44s %9.1f ps" "largest crosstalk part of a credit" $bound]
+  lappend lines [format "%-44s %9d" "endpoints within reach" [dict size $worst]]
+  lappend lines [format "%-44s %9d" "endpoints past $limit paths, bounded" $capped]
+  if {$top ne ""} {
+    lassign $top corrected slack credit part path_end
+    lappend lines "" "Worst path, to [get_full_name [$path_end pin]]:"
+    lappend lines [format "  %-42s %9.1f ps" "common-path credit" $credit]
+    lappend lines [format "  %-42s %9.1f ps" "  of which crosstalk" $part]
+    lappend lines [format "  %-42s %9.1f ps" "  of which on-chip variation" [expr {$credit - $part}]]
+    lappend lines [format "  %-42s %9.1f ps" "slack with the whole credit" $slack]
+    lappend lines [format "  %-42s %9.1f ps" "slack with the variation credit only" $corrected]
+    report_checks -path_delay max -scene $::corner -through [$path_end pin] -format full_clock_expanded \
+      -fields {cap slew} -digits 1 > $::work/setup_path_${tag}_credit.rpt
+  }
+  set channel [open $::work/credit_$tag.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  return [list $wns $tns $ends]
+}
+
+# ---------------------------------------------------------------------------
+# Uniform factors, for comparison
+# ---------------------------------------------------------------------------
+# The same layout with one Miller factor on every coupling whose windows
+# overlap, as release 1.2 judged it, on the final windows of the deltas.
+proc uniform {late_factor early_factor tag} {
+  set saved [list $::env(XTALK_LATE_FACTOR) $::env(XTALK_EARLY_FACTOR)]
+  set ::env(XTALK_LATE_FACTOR) $late_factor
+  set ::env(XTALK_EARLY_FACTOR) $early_factor
+  lassign [factors $tag $::work/windows.tsv] late early
+  lassign $saved ::env(XTALK_LATE_FACTOR) ::env(XTALK_EARLY_FACTOR)
+  read_miller $late $early
+  set figures [figures $tag]
+  write_stages $::work/stages_$tag.tsv
+  file delete $late $early
+  return $figures
+}
+
+# ---------------------------------------------------------------------------
+# Plain timing
+# ---------------------------------------------------------------------------
+# Every coupling as ground: the reference of the deltas and the SDF whose
+# wire delays they move.
 lassign [factors plain "" --blanket --plain] late early
-read_miller $late $early
+file rename -force $late $work/plain.spef
+file delete $early
+read_miller $work/plain.spef $work/plain.spef
 set timing(plain) [figures plain]
 write_windows $work/windows_0.tsv
 write_stages $work/stages_plain.tsv
-file delete $late $early
+write_nets $work/nets.tsv
+write_sdf -digits 4 $work/plain.sdf
 
-set passes $::env(XTALK_PASSES)
+
+# ---------------------------------------------------------------------------
+# Deltas per victim
+# ---------------------------------------------------------------------------
+# Each pass works out every victim's deltas from the windows of the pass
+# before and puts them on the nets' arcs. The analysis has converged when
+# the switching set no longer grows and no delta moves by more than the
+# tolerance.
+set liberty {}
+foreach vt $::env(ASAP7_USE_VT) {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+  }
+}
+lappend liberty $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set late_derate $::env(XTALK_LATE_DERATE)
+
 set converged 0
-set previous ""
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set windows $work/windows_[expr {$pass - 1}].tsv
-  set arguments {}
-  if {$previous ne ""} { lappend arguments --previous $previous }
-  lassign [factors $pass $windows {*}$arguments] late early
+set pass_lines {}
+for {set pass 1} {$pass <= $::env(XTALK_PASSES)} {incr pass} {
+  set before [expr {$pass - 1}]
+  set command [list $python $script deltas --model $model --windows $work/windows_$before.tsv \
+    --nets $work/nets.tsv --liberty {*}$liberty --cache $work/electrical.pkl --period $period \
+    --noise-factor $::env(XTALK_NOISE_FACTOR) --early-derate $::env(XTALK_EARLY_DERATE) --workers $::env(XTALK_WORKERS) \
+    --union-out $work/union_$pass.npy --state $work/switching_$pass.npy --deltas-out $work/deltas_$pass.npy \
+    --table $work/deltas_$pass.tsv --base-sdf $work/plain.sdf --sdf-out $work/deltas_$pass.sdf \
+    --summary $work/summary_$pass.json]
+  if {$pass > 1} {
+    lappend command --union-in $work/union_$before.npy --previous $work/switching_$before.npy \
+      --previous-deltas $work/deltas_$before.npy
+  }
+  puts [exec {*}$command 2>@stderr]
   lassign [summary $pass] changed switching
-  lappend pass_lines [format "%4d %12d %10s" $pass $switching [expr {$changed < 0 ? "-" : $changed}]]
-  if {$changed == 0} {
+  set channel [open $work/summary_$pass.json]
+  set text [read $channel]
+  close $channel
+  if {![regexp {"delta_change_ps": (null|[0-9.eE+-]+)} $text -> moved]} { fail "no delta change in summary_$pass.json" }
+  lappend pass_lines [format "%4d %12d %10s %10s" $pass $switching [expr {$changed < 0 ? "-" : $changed}] \
+    [expr {$moved eq "null" ? "-" : [format %.2f $moved]}]]
+  if {$changed == 0 && $moved ne "null" && $moved <= $::env(XTALK_TOLERANCE)} {
     set converged 1
-    file delete $late $early
     break
   }
-  read_miller $late $early
+  read_sdf $work/deltas_$pass.sdf
+  unset_input_delay  -clock clk [all_inputs]
+  unset_output_delay -clock clk [all_outputs]
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   write_windows $work/windows_$pass.tsv
-  set previous $work/switching_$pass.npy
-  set final_late $late
-  set final_early $early
+  set final_pass $pass
 }
-if {!$converged} { fail "the windows still moved after $passes passes" }
-set timing(windowed) [figures windowed]
-write_stages $work/stages.tsv
-set final_pass [expr {$pass - 1}]
+if {!$converged} { fail "the deltas still moved after $::env(XTALK_PASSES) passes" }
+foreach suffix {tsv sdf npy} {
+  file copy -force $work/deltas_$final_pass.$suffix $work/deltas.$suffix
+}
 file copy -force $work/windows_$final_pass.tsv $work/windows.tsv
 file copy -force $work/switching_$pass.npy $work/switching.npy
-file copy -force $final_late $work/late.spef
-file copy -force $final_early $work/early.spef
-foreach file [glob -nocomplain $work/late_*.spef $work/early_*.spef] { file delete $file }
+file copy -force $work/union_$final_pass.npy $work/union.npy
+foreach file [glob -nocomplain $work/deltas_*.sdf] { file delete $file }
 
-# The blanket bound counts every coupling as switching, for comparison.
-lassign [factors blanket "" --blanket] late early
-read_miller $late $early
-set timing(blanket) [figures blanket]
-file delete $late $early
+set timing(per_victim) [figures per_victim]
+write_stages $work/stages.tsv
+report_checks -path_delay max -scene $corner -group_path_count 20 -fields {cap slew} -digits 1 \
+  > $work/setup_paths_per_victim.rpt
+report_checks -path_delay min -scene $corner -group_path_count 20 -fields {cap slew} -digits 1 \
+  > $work/hold_paths_per_victim.rpt
+set clock_deltas [read_deltas $work/deltas.tsv]
+lassign [setup_with_credit per_victim] wns tns ends
+dict set timing(per_victim) full_setup [dict get $timing(per_victim) setup]
+dict set timing(per_victim) setup $wns
+dict set timing(per_victim) setup_tns $tns
+dict set timing(per_victim) setup_ends $ends
+
+set compare [expr {[info exists ::env(XTALK_COMPARE)] && $::env(XTALK_COMPARE)}]
+if {$compare} {
+  sta::remove_delay_slew_annotations
+  set timing(uniform_4) [uniform 4.0 -1.0 uniform_4]
+  set timing(uniform_2) [uniform 2 0 uniform_2]
+}
 
 # ---------------------------------------------------------------------------
 # Report
@@ -293,29 +481,32 @@ lappend lines "Crosstalk timing, mode $mode at $process, on $stage_input"
 lappend lines ""
 lappend lines [format "%-26s %s" "coupled extraction" $::env(XTALK_SPEF)]
 lappend lines [format "%-26s %.1f ps" period $period]
-lappend lines [format "%-26s late %s, early %s on couplings to aggressors whose windows overlap" factors \
-  $::env(XTALK_LATE_FACTOR) $::env(XTALK_EARLY_FACTOR)]
-lappend lines [format "%-26s %s fF, counted as switching" "lumped below" $::env(XTALK_LUMP)]
-lappend lines [format "%-26s %d of at most %d" "passes to converge" $final_pass $passes]
+lappend lines [format "%-26s %s" "noise factor" $::env(XTALK_NOISE_FACTOR)]
+lappend lines [format "%-26s %d of at most %d" "passes to converge" $final_pass $::env(XTALK_PASSES)]
 lappend lines ""
-lappend lines "Switching couplings by pass."
-lappend lines [format "%4s %12s %10s" pass switching changed]
+lappend lines "Switching couplings and deltas by pass."
+lappend lines [format "%4s %12s %10s %10s" pass switching changed moved_ps]
 lappend lines {*}$pass_lines
 lappend lines ""
-lappend lines "Slack in ps."
-lappend lines [format "%-30s %9s %10s %6s %9s %10s %6s" analysis setup_wns setup_tns ends hold_wns hold_tns ends]
-foreach {tag title} {plain "couplings as ground" windowed "switching windows" blanket "every coupling switching"} {
+lappend lines "Slack in ps. Setup per victim takes the crosstalk part out of the common-path credit."
+lappend lines [format "%-34s %9s %10s %6s %9s %10s %6s" analysis setup_wns setup_tns ends hold_wns hold_tns ends]
+set tags {plain "couplings as ground" per_victim "per victim"}
+if {$compare} { lappend tags uniform_4 "uniform factors 4.0 and -1.0" uniform_2 "uniform factors 2 and 0" }
+foreach {tag title} $tags {
   set figures $timing($tag)
-  lappend lines [format "%-30s %9.1f %10.1f %6d %9.1f %10.1f %6d" $title \
+  lappend lines [format "%-34s %9.1f %10.1f %6d %9.1f %10.1f %6d" $title \
     [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures setup_ends] \
     [dict get $figures hold] [dict get $figures hold_tns] [dict get $figures hold_ends]]
 }
+lappend lines [format "%-34s %9.1f" "per victim, whole credit" [dict get $timing(per_victim) full_setup]]
 lappend lines ""
-set setup [dict get $timing(windowed) setup]
-set hold  [dict get $timing(windowed) hold]
-lappend lines [format "result: setup %.1f ps, hold %.1f ps with switching windows" $setup $hold]
-
-write_nets $work/nets.tsv
+set channel [open $work/credit_per_victim.txt]
+lappend lines {*}[split [string trim [read $channel]] \n]
+close $channel
+lappend lines ""
+set setup [dict get $timing(per_victim) setup]
+set hold  [dict get $timing(per_victim) hold]
+lappend lines [format "result: setup %.1f ps, hold %.1f ps per victim" $setup $hold]
 
 # ---------------------------------------------------------------------------
 # Glitches
@@ -332,12 +523,13 @@ if {$::env(XTALK_GLITCH)} {
   lappend liberty $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
   puts [exec $python $script glitch --model $model --windows $work/windows.tsv --nets $work/nets.tsv \
     --thresholds $::env(XTALK_THRESHOLDS) --corner $process --liberty {*}$liberty \
-    --port-receiver $::env(XTALK_PORT_RECEIVER) --factor $::env(XTALK_GLITCH_FACTOR) --out $work/glitch.txt --summary $work/glitch.json \
+    --port-receiver $::env(XTALK_PORT_RECEIVER) --factor $::env(XTALK_GLITCH_FACTOR) --period $period \
+    --union $work/union.npy --out $work/glitch.txt --summary $work/glitch.json \
     --violations $work/glitch_nets.tsv 2>@stderr]
 }
 set channel [open $work/result.tsv w]
 puts $channel [join {analysis setup setup_tns setup_ends hold hold_tns hold_ends} \t]
-foreach tag {plain windowed blanket} {
+foreach tag [dict keys $tags] {
   set figures $timing($tag)
   puts $channel [join [list $tag [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures setup_ends] \
     [dict get $figures hold] [dict get $figures hold_tns] [dict get $figures hold_ends]] \t]
