@@ -294,7 +294,7 @@ proc path_crosstalk {path_end} {
   set sum 0.0
   foreach a $launch b $capture {
     if {$a eq "" || $b eq "" || $a ne $b} break
-    if {[get_property $a object_type] eq "pin" && [get_property $a direction] eq "input"} {
+    if {![get_property $a is_port] && [get_property $a direction] eq "input"} {
       set sum [expr {$sum + [arc_crosstalk [get_full_name [get_nets -of_objects $a]]]}]
     }
   }
