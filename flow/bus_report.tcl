@@ -481,18 +481,19 @@ foreach entry $rows {
 # ---------------------------------------------------------------------------
 # Crosstalk
 # ---------------------------------------------------------------------------
-# Every segment again on the crosstalk analysis's late and early files of the
-# functional mode, one session's a corner, at its calibrated factors.
+# Every segment again on the crosstalk analysis's plain parasitics and
+# deltas of the functional mode, one session's a corner. Setup keeps the
+# whole common-path credit here.
 source flow/crosstalk_parasitics.tcl
 foreach corner $::env(CORNERS) {
-  foreach side {late early} {
-    set file $::env(BUS_CROSSTALK_DIR)/func_$::env(CORNER_PROCESS_$corner)/$side.spef
+  foreach name {plain.spef deltas.sdf} {
+    set file $::env(BUS_CROSSTALK_DIR)/func_$::env(CORNER_PROCESS_$corner)/$name
     if {![file exists $file] || [file mtime $file] < [file mtime $stage_input]} {
       error "bus report: $file is missing or older than $stage_input"
     }
   }
 }
-read_crosstalk $::env(BUS_CROSSTALK_DIR) func $::env(SDC_FILE)
+read_crosstalk $::env(BUS_CROSSTALK_DIR) func $::env(SDC_FILE) deltas.sdf
 puts $out "\n=== crosstalk, functional mode, analysis of $::env(BUS_CROSSTALK_DIR)"
 puts $out [format "%-70s %9s %9s %9s %9s" segment setup_SS setup_xt hold_SSxt hold_FFxt]
 foreach bus [dict keys $buses] {

@@ -102,8 +102,9 @@ export ECO_HOLD_SLACK_MARGIN = 6
 # close (specification, crosstalk).
 export SHIFT_SDC_FILE         = constraints/frb_shift.sdc
 export ECO_ROUNDS             = 2
-export ECO_LATE_FACTOR        = 2
-export ECO_EARLY_FACTOR       = 0
+export ECO_VICTIM_DELTA       = 25
+export ECO_XTALK_TOLERANCE    = 2
+export CROSSTALK_BUFFER       = BUFx4_ASAP7_75t_L
 export COUPLING_THRESHOLD     = 0.001
 export ECO_SETUP_SLACK_MARGIN = 5
 export PIN_GUARD_LAYER       = M5

@@ -45,13 +45,15 @@ write_reports $folder/tree
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
+# The coupling-aware aim serves setup only: hold is repaired on the plain
+# wires here and on the crosstalk analysis in the ECO.
 if {$::env(REPAIR_CROSSTALK_AIM)} {
   source $::env(AIM_HOOK)
   crosstalk_aim_on
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 if {$::env(REPAIR_CROSSTALK_AIM)} { crosstalk_aim_off }
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -29,6 +29,7 @@ if {$repair} {
   remove_fillers
   global_route -start_incremental
   size_glitch_drivers $folder/crosstalk
+  size_victim_drivers $folder/crosstalk $::env(ECO_VICTIM_DELTA)
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
   repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)

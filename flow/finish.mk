@@ -64,7 +64,7 @@ $(ECO_DIR)/frb.odb: $(STAMP_DIR)/eco.sha256
 	for round in $(ECO_ROUND_LIST); do \
 	  folder=$(ECO_DIR)/round$$round; mkdir -p $$folder; \
 	  $(MAKE) --no-print-directory crosstalk-sessions XTALK_DB=$$input XTALK_DIR=$$folder/crosstalk \
-	    XTALK_LATE_FACTOR=$(ECO_LATE_FACTOR) XTALK_EARLY_FACTOR=$(ECO_EARLY_FACTOR) || exit 1; \
+	    XTALK_COMPARE=0 XTALK_TOLERANCE=$(ECO_XTALK_TOLERANCE) || exit 1; \
 	  for step in eco_check eco; do \
 	    ECO_INPUT=$$input ECO_FOLDER=$$folder $(LAYOUT_RUN) flow/$$step.tcl > $$folder/$$step.log 2>&1 \
 	      || { tail -30 $$folder/$$step.log; exit 1; }; \

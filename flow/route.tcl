@@ -97,20 +97,25 @@ puts "route: overflow $overflow tracks after global route"
 estimate_parasitics -global_routing
 write_reports $folder/global
 write_summary $folder/global global $overflow
-# With the coupling-aware aim the repair sees switching neighbours too, and
-# the plain figures above stay as they were.
-if {$::env(REPAIR_CROSSTALK_AIM)} {
+# With the coupling-aware aim the setup repair sees switching neighbours
+# too, and the plain figures above stay as they were. Hold is repaired on
+# the plain wires, and on the crosstalk analysis in the ECO.
+set aim $::env(REPAIR_CROSSTALK_AIM)
+if {$aim} {
   source $::env(AIM_HOOK)
   crosstalk_aim_on
 }
 set setup_slack [sta::worst_slack_cmd max]
+if {$aim} { crosstalk_aim_off }
 set hold_slack  [sta::worst_slack_cmd min]
 puts "route: after global route setup [format %.1f [expr {1e12 * $setup_slack}]] ps, hold [format %.1f [expr {1e12 * $hold_slack}]] ps"
 set repaired [expr {$setup_slack < 0 || $hold_slack < 0}]
 if {$repaired} {
   with_output_to_variable text {
     global_route -start_incremental
+    if {$aim} { crosstalk_aim_on }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    if {$aim} { crosstalk_aim_off }
     repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
     detailed_placement
     global_route -end_incremental
@@ -119,7 +124,6 @@ if {$repaired} {
   set overflow [expr {max($overflow, [incremental_overflow $text])}]
   set overflow [expr {max($overflow, [incremental_overflow [keep_clocks_low]])}]
 }
-if {$::env(REPAIR_CROSSTALK_AIM)} { crosstalk_aim_off }
 if {$repaired} {
   estimate_parasitics -global_routing
   write_summary $folder/repair repair $overflow
