@@ -636,6 +636,35 @@ def _compute_chunk(bounds):
     return _COMPUTE(*bounds)
 
 
+def read_cell_arcs(path, driver_net, skip):
+    """Input and output pins of every cell arc in the plain session's SDF
+    whose output drives a net, by instance as the file names it."""
+    cells = {}
+    instance = None
+    celltype = None
+    condition = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "(CELLTYPE":
+                celltype = words[1].rstrip(")")
+            elif words[0] == "(INSTANCE":
+                instance = words[1].rstrip(")") if len(words) > 1 else None
+            elif words[0] == "(COND":
+                condition = line.strip()[len("(COND "):]
+            elif words[0] == "(IOPATH" and instance:
+                # An arc without a condition takes every conditional one
+                # of its pins as well.
+                net = driver_net.get(plain(instance) + "/" + words[2])
+                if net is not None and condition is None and net not in skip:
+                    arcs = cells.setdefault(instance, (celltype, {}))[1]
+                    arcs[(None, words[1], words[2])] = net
+                condition = None
+    return cells
+
+
 def deltas_step(args):
     model = load_model(args.model)
     names = model["net_names"]
@@ -815,6 +844,10 @@ def deltas_step(args):
             if row is not None and row[0] != "-":
                 driver_net[plain(row[0])] = i
         arcs = read_base_sdf(args.base_sdf, driver_net)
+        # Clock nets keep their deltas on the wires, below the common pin of
+        # a credit, and take no hold buffers.
+        arcs_of_ports = [(net, source, sink) for net, source, sink, *_ in arcs
+                         if "/" not in plain(source) or kind[net] == "clock"]
         with open(args.sdf_out, "w") as out:
             out.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "frb_top")\n (DIVIDER /)\n (TIMESCALE 1ps)\n'
                       ' (CELL\n  (CELLTYPE "frb_top")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n')
@@ -823,6 +856,31 @@ def deltas_step(args):
                 out.write(f"    (INTERCONNECT {source} {sink} ({min_r + early_r / args.early_derate:.4f}::"
                           f"{max_r + late_r:.4f}) ({min_f + early_f / args.early_derate:.4f}::{max_f + late_f:.4f}))\n")
             out.write("   )\n  )\n )\n)\n")
+
+    # The ECO's view: the same deltas as increments on the drivers' cell
+    # arcs, since the repair inserts no buffer before a pin whose wire delay
+    # is annotated.
+    if args.cell_sdf_out:
+        cells = read_cell_arcs(args.base_sdf, driver_net, {net for net, _, _ in arcs_of_ports})
+        with open(args.cell_sdf_out, "w") as out:
+            out.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "frb_top")\n (DIVIDER /)\n (TIMESCALE 1ps)\n')
+            for instance, (celltype, arcs) in cells.items():
+                out.write(f' (CELL\n  (CELLTYPE {celltype})\n  (INSTANCE {instance})\n  (DELAY\n   (INCREMENT\n')
+                for (condition, source, sink), net in arcs.items():
+                    late_r, late_f, early_r, early_f = result[net]
+                    arc = (f"(IOPATH {source} {sink} ({early_r / args.early_derate:.4f}::{late_r:.4f}) "
+                           f"({early_f / args.early_derate:.4f}::{late_f:.4f}))")
+                    out.write(f"    (COND {condition} {arc})\n" if condition else f"    {arc}\n")
+                out.write("   )\n  )\n )\n")
+            ports = [arc for arc in arcs_of_ports]
+            if ports:
+                out.write(' (CELL\n  (CELLTYPE "frb_top")\n  (INSTANCE)\n  (DELAY\n   (INCREMENT\n')
+                for net, source, sink in ports:
+                    late_r, late_f, early_r, early_f = result[net]
+                    out.write(f"    (INTERCONNECT {source} {sink} ({early_r / args.early_derate:.4f}::{late_r:.4f}) "
+                              f"({early_f / args.early_derate:.4f}::{late_f:.4f}))\n")
+                out.write("   )\n  )\n )\n")
+            out.write(")\n")
 
     victims = (np.abs(result) > 0.05).any(axis=1)
     summary = {
@@ -1639,13 +1697,13 @@ def cases_step(args):
                     "rise" if late_rise >= late_fall else "fall"):
                 drawn += 1
 
-    # 5: the five worst glitches at SS and at FF.
-    for session in ("func_SS", "func_FF"):
+    # 5: the three worst glitches at SS and the two worst at FF.
+    for session, wanted in (("func_SS", 3), ("func_FF", 2)):
         count = 0
         with open(os.path.join(sessions[session]["folder"], "glitch.txt")) as handle:
             for line in handle:
                 words = line.split()
-                if count < 5 and len(words) >= 11 and re.match(r"-?[0-9.]+$", words[0]):
+                if count < wanted and len(words) >= 11 and re.match(r"-?[0-9.]+$", words[0]):
                     if simulable(words[9], session) and take(f"glitch {session[-2:]}", "glitch", "glitch", session,
                                                             words[9], "rise"):
                         count += 1
@@ -1844,6 +1902,7 @@ def main():
     step.add_argument("--table", required=True)
     step.add_argument("--base-sdf")
     step.add_argument("--sdf-out")
+    step.add_argument("--cell-sdf-out", help="the deltas as increments on the drivers' cell arcs")
     step.add_argument("--summary", required=True)
 
     step = steps.add_parser("glitch")

@@ -419,6 +419,7 @@ for {set pass 1} {$pass <= $::env(XTALK_PASSES)} {incr pass} {
     --noise-factor $::env(XTALK_NOISE_FACTOR) --early-derate $::env(XTALK_EARLY_DERATE) --workers $::env(XTALK_WORKERS) \
     --union-out $work/union_$pass.npy --state $work/switching_$pass.npy --deltas-out $work/deltas_$pass.npy \
     --table $work/deltas_$pass.tsv --base-sdf $work/plain.sdf --sdf-out $work/deltas_$pass.sdf \
+    --cell-sdf-out $work/cells_$pass.sdf \
     --summary $work/summary_$pass.json]
   if {$pass > 1} {
     lappend command --union-in $work/union_$before.npy --previous $work/switching_$before.npy \
@@ -448,6 +449,8 @@ if {!$converged} { fail "the deltas still moved after $::env(XTALK_PASSES) passe
 foreach suffix {tsv sdf npy} {
   file copy -force $work/deltas_$final_pass.$suffix $work/deltas.$suffix
 }
+file copy -force $work/cells_$final_pass.sdf $work/cell_deltas.sdf
+foreach file [glob -nocomplain $work/cells_*.sdf] { file delete $file }
 file copy -force $work/windows_$final_pass.tsv $work/windows.tsv
 file copy -force $work/switching_$pass.npy $work/switching.npy
 file copy -force $work/union_$final_pass.npy $work/union.npy
