@@ -93,6 +93,9 @@ XTALK_LIBERTY_SS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIM
                      $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# The cases run at the end of the build, on twelve cores of their own.
+XTALK_SPICE_JOBS ?= 12
+XTALK_SPICE_CPUS ?= 3,4,5,6,7,8,9,10,11,12,13,14
 XTALK_PERIOD := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/frb_func.sdc)
 
 crosstalk-calibration:
@@ -100,7 +103,8 @@ crosstalk-calibration:
 	$(XTALK_PYTHON) checks/crosstalk/xtalk.py cases --model $(XTALK_MODEL) --dir $(XTALK_DIR) \
 	  --out $(XTALK_DIR)/cases --port-driver $(XTALK_PORT_DRIVER) --liberty $(XTALK_LIBERTY_SS) \
 	  --period $(XTALK_PERIOD)
-	$(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) \
+	$(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) SPICE_JOBS=$(XTALK_SPICE_JOBS) \
+	  SPICE_CPUS=$(XTALK_SPICE_CPUS) \
 	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))'
 
 # ---------------------------------------------------------------------------

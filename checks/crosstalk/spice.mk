@@ -8,11 +8,13 @@ SPICE_PYTHON    ?= python3
 SPICE_WORK      ?= $(abspath $(BUILD)/spice)
 SPICE_JOBS      ?= 4
 SPICE_FLAGS     ?=
+SPICE_CPUS      ?=
+SPICE_PENDING   ?= checks/crosstalk/pending
 
 export PDK_ROOT
 
 .PHONY: noise-thresholds check-noise-thresholds check-noise-thresholds-fails
-.PHONY: spice-calibration spice-cases spice-cases-fails
+.PHONY: spice-calibration spice-cases spice-cases-compare spice-cases-fails
 
 # ---------------------------------------------------------------------------
 # Glitch thresholds
@@ -70,14 +72,33 @@ spice-calibration:
 spice-cases:
 	mkdir -p $(CROSSTALK_DIR)/spice
 	$(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(CROSSTALK_DIR)/cases --out $(CROSSTALK_DIR)/spice \
-	  --work $(SPICE_WORK)/cases --jobs $(SPICE_JOBS) $(SPICE_FLAGS)
+	  --work $(SPICE_WORK)/cases --jobs $(SPICE_JOBS) $(if $(SPICE_CPUS),--cpus $(SPICE_CPUS)) $(SPICE_FLAGS)
 
-# A case file cut short must stop the run.
+# Judges the stored results against the case files without SPICE.
+spice-cases-compare:
+	$(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(CROSSTALK_DIR)/cases --out $(CROSSTALK_DIR)/spice \
+	  --compare-only $(if $(wildcard $(SPICE_PENDING)),--pending $(SPICE_PENDING))
+
+# A case file cut short must stop the run, and a stored SPICE delta above
+# the analysis's per-victim delta must fail the comparison by name.
+SPICE_FAILS_DIR := $(CROSSTALK_DIR)/spice_fails
+
 spice-cases-fails:
-	mkdir -p $(CROSSTALK_DIR)/spice_fails/cases
+	mkdir -p $(SPICE_FAILS_DIR)/cases
 	printf '{"name": "cut", "kind": "delay", "corner": "SS", "check": "setup", "victim": {' \
-	  > $(CROSSTALK_DIR)/spice_fails/cases/cut.json
-	status=0; $(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(CROSSTALK_DIR)/spice_fails/cases \
-	  --out $(CROSSTALK_DIR)/spice_fails/out --work $(SPICE_WORK)/cases_fails > $(CROSSTALK_DIR)/spice_fails/run.log 2>&1 \
-	  || status=$$?; cat $(CROSSTALK_DIR)/spice_fails/run.log; test $$status -eq 1
-	grep -q '^FAIL .*cut.json' $(CROSSTALK_DIR)/spice_fails/run.log
+	  > $(SPICE_FAILS_DIR)/cases/cut.json
+	status=0; $(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(SPICE_FAILS_DIR)/cases \
+	  --out $(SPICE_FAILS_DIR)/out --work $(SPICE_WORK)/cases_fails > $(SPICE_FAILS_DIR)/run.log 2>&1 \
+	  || status=$$?; cat $(SPICE_FAILS_DIR)/run.log; test $$status -eq 1
+	grep -q '^FAIL .*cut.json' $(SPICE_FAILS_DIR)/run.log
+	mkdir -p $(SPICE_FAILS_DIR)/stored/cases $(SPICE_FAILS_DIR)/stored/out
+	printf '%s\n' '{"name": "late_miss", "kind": "delay", "corner": "SS", "check": "setup",' \
+	  ' "victim": {"net": "n1", "driver": {"cell": "INVx1_ASAP7_75t_L"}},' \
+	  ' "analysis": {"per_victim_ps": 10.0, "delta_delay_ps": 10.0, "uniform_ps": {"4.0/-1.0": 12.0, "2/0": 6.0}}}' \
+	  > $(SPICE_FAILS_DIR)/stored/cases/late_miss.json
+	printf '%s\n' '{"name": "late_miss", "kind": "delay", "check": "setup", "corner": "SS", "spice_delta_ps": 14.0}' \
+	  > $(SPICE_FAILS_DIR)/stored/out/late_miss.json
+	status=0; $(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(SPICE_FAILS_DIR)/stored/cases \
+	  --out $(SPICE_FAILS_DIR)/stored/out --compare-only > $(SPICE_FAILS_DIR)/stored.log 2>&1 \
+	  || status=$$?; cat $(SPICE_FAILS_DIR)/stored.log; test $$status -eq 1
+	grep -q '^BOUND late_miss: ' $(SPICE_FAILS_DIR)/stored.log

@@ -4,26 +4,31 @@
 # ===========================================================================
 """Simulates crosstalk case files and sets SPICE beside the analysis.
 
-Usage: spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR [--require-bound]
-                      [--work build/spice] [--jobs 4]
+Usage: spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR [--require-bound] [--pending FILE]
+                      [--work build/spice] [--jobs 4] [--cpus 8,9,10]
+       spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR --compare-only [--pending FILE]
        spice_cases.py --calibrate [--work ...]
 
-A delay case sweeps the start of the aggressor ramps against the victim ramp
-and keeps the worst stage delay (largest for setup, smallest for hold). The
-effective Miller factor is the k at which the victim, with every coupling
-grounded as k times its capacitance and the aggressors removed, has the worst
-delay found in the sweep. A glitch case holds the victim and switches every
-aggressor together. The exit status is 1 when a run fails, a measurement is
-missing or a case file is not understood, and with --require-bound also when
-the analysis gives a smaller delta or glitch than SPICE.
+A delay case takes the worst change of stage delay over the victim's
+receivers, largest for setup and smallest for hold, and a glitch case the
+largest excursion. An aggressor switches only where its driver output
+crosses 50 % inside one of its windows. The exit status is 1 when a run
+fails, a measurement is missing or a case file is not understood, and with
+--require-bound or --compare-only also when the analysis does not cover
+SPICE on a case that no pending row names.
 """
 
 import argparse
 import gzip
+import itertools
 import json
+import os
+import queue
 import re
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
+from dataclasses import dataclass, field
 from pathlib import Path
 
 import numpy as np
@@ -31,21 +36,34 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import noise_thresholds as kit_spice  # noqa: E402
 
-# Receiver pins outside OUTPUT_PINS are taken as inputs and tied low. The
-# driver sense comes from the cell name, so a case with another driver is
-# refused rather than guessed.
+# Receiver pins outside OUTPUT_PINS are taken as inputs and tied low.
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
-INVERTING = ("INV", "NAND", "NOR", "AOI", "OAI", "XNOR")
-NON_INVERTING = ("BUF", "HB", "AND", "OR", "CKBUF")
 
-START_PS = 250.0
+# Offset sweeps, in ps
+EARLIEST_PS = 50.0
 RAMP_LAG_PS = 25.0
-OFFSETS_PS = np.arange(-150.0, 151.0, 5.0)
-REFINE_PS = np.arange(-4.0, 5.0, 1.0)
+OFFSETS_PS = np.arange(-150.0, 151.0, 10.0)
+GLITCH_OFFSETS_PS = np.arange(-40.0, 41.0, 10.0)
+OFFSET_LIMIT_PS = 150.0
+EXTEND_PS = 50.0
+EXTEND_ROUNDS = 2
+REFINE_PS = (-8.0, -6.0, -4.0, -2.0, -1.0, 1.0, 2.0, 4.0, 6.0, 8.0)
+WINDOW_SLACK_PS = 1e-6
+
+# Clock sequence of register and clock-gate drivers, in ps
+PRESET_AT_PS = 20.0
+PRESET_HOLD_PS = 80.0
+DATA_RAMP_PS = 10.0
+DATA_SETUP_PS = 100.0
+
 # Grounded factors to search, by check. Below 0 a node's capacitance can
 # turn negative, which only a speed-up needs; at -1 such decks stopped on
 # too small a time step.
 FACTORS = {"setup": np.arange(0.0, 5.01, 0.25), "hold": np.arange(-0.75, 2.01, 0.25)}
+
+LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
+LIBERTY_VT = {"L": "LVT", "SL": "SLVT"}
 LIBERTY = "/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz"
 
 
@@ -60,26 +78,77 @@ def node_name(prefix, name):
     return prefix + re.sub(r"[^A-Za-z0-9]", "_", str(name)).lower()
 
 
-def load_case(path):
+def read_windows(owner, record):
+    """None where the record has no windows (always allowed), else a list of (lo, hi)."""
+    if "windows_ps" not in record:
+        return None
+    windows = record["windows_ps"]
+    try:
+        pairs = [(float(lo), float(hi)) for lo, hi in windows]
+    except (TypeError, ValueError) as error:
+        raise CaseError(f"{owner}: windows_ps {windows} is not a list of [lo, hi]") from error
+    if any(lo > hi for lo, hi in pairs):
+        raise CaseError(f"{owner}: windows_ps {windows} has an interval with lo above hi")
+    return pairs
+
+
+def load_case(path, full=True):
+    """Case file as a dict; `full` False checks only what judging needs."""
     try:
         case = json.loads(Path(path).read_text())
-        for key in ("name", "kind", "corner", "check", "victim", "aggressors", "couplings", "analysis"):
+        keys = ("name", "kind", "corner", "check", "victim", "analysis")
+        if full:
+            keys += ("aggressors", "couplings")
+        for key in keys:
             if key not in case:
                 raise CaseError(f"{path}: no '{key}'")
         if case["kind"] not in ("delay", "glitch") or case["corner"] not in kit_spice.CORNERS:
             raise CaseError(f"{path}: kind {case['kind']} or corner {case['corner']} not understood")
-        if case["check"] not in ("setup", "hold", "glitch"):
-            raise CaseError(f"{path}: check {case['check']} not understood")
+        if case["check"] not in ("setup", "hold", "glitch") or (case["kind"] == "glitch") != (case["check"] == "glitch"):
+            raise CaseError(f"{path}: check {case['check']} does not go with kind {case['kind']}")
+        model_figure(case)
+        if not full:
+            return case
         for net in [case["victim"]] + case["aggressors"]:
             for key in ("driver", "driver_node", "rc", "receivers"):
                 if key not in net:
                     raise CaseError(f"{path}: net {net.get('net')} has no '{key}'")
+            for key in ("cell", "input", "output", "input_slew_ps"):
+                if key not in net["driver"]:
+                    raise CaseError(f"{path}: driver of {net.get('net')} has no '{key}'")
         for coupling in case["couplings"]:
             if len(coupling) != 4:
                 raise CaseError(f"{path}: coupling {coupling} is not [victim_node, net, node, fF]")
+        for record in case["aggressors"] + case.get("ramps", []):
+            record["windows"] = read_windows(f"{path}: {record.get('net', record.get('node'))}", record)
+        alignment = case.get("alignment") or {"kind": "victim" if case["kind"] == "delay" else "reference"}
+        if alignment.get("kind") not in ("victim", "reference"):
+            raise CaseError(f"{path}: alignment kind {alignment.get('kind')} not understood")
+        case["alignment"] = alignment
         return case
-    except (json.JSONDecodeError, TypeError, KeyError) as error:
+    except (json.JSONDecodeError, TypeError, KeyError, AttributeError) as error:
         raise CaseError(f"{path}: {error}") from error
+
+
+def model_figure(case):
+    """The analysis's per-victim figure, which must agree with the judged one where both are given."""
+    analysis = case["analysis"]
+    if case["kind"] == "delay":
+        own, judged, unit = analysis.get("per_victim_ps"), analysis.get("delta_delay_ps"), "ps"
+    else:
+        own, judged, unit = analysis.get("per_victim_v"), analysis.get("glitch_peak_v"), "V"
+    if own is not None and judged is not None and abs(float(own) - float(judged)) > 1e-3:
+        raise CaseError(f"{case['name']}: per-victim figure {own} {unit} differs from the judged {judged} {unit}")
+    figure = own if own is not None else judged
+    return None if figure is None else float(figure)
+
+
+def uniform_figures(case):
+    analysis = case["analysis"]
+    uniform = analysis.get("uniform_ps" if case["kind"] == "delay" else "uniform_v")
+    if isinstance(uniform, dict):
+        return uniform.get("4.0/-1.0"), uniform.get("2/0")
+    return uniform, None
 
 
 def flavour(cell):
@@ -89,34 +158,372 @@ def flavour(cell):
     return match.group(1)
 
 
-def inverting(cell):
-    base = cell.split("_ASAP7")[0].upper()
-    if base.startswith(INVERTING):
-        return True
-    if base.startswith(NON_INVERTING):
-        return False
-    raise CaseError(f"sense of {cell} is not known; use a buffer, inverter or simple gate")
+# ===========================================================================
+# Liberty functions
+# ===========================================================================
+def parse_function(text):
+    """Liberty Boolean expression as a tree of tuples."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'()*&+|^]", text)
+    if "".join(tokens) != re.sub(r"\s", "", text):
+        raise CaseError(f"function '{text}' not understood")
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def either():
+        node = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, exclusive())
+        return node
+
+    def exclusive():
+        node = product()
+        while peek() == "^":
+            take()
+            node = ("xor", node, product())
+        return node
+
+    def product():
+        node = unary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, unary())
+        return node
+
+    def unary():
+        if peek() == "!":
+            take()
+            return ("not", unary())
+        node = primary()
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "(":
+            node = either()
+            if peek() != ")":
+                raise CaseError(f"function '{text}' has an open bracket")
+            take()
+            return node
+        if token in ("0", "1"):
+            return ("const", token == "1")
+        if token and re.match(r"[A-Za-z_]", token):
+            return ("var", token)
+        raise CaseError(f"function '{text}' not understood at '{token}'")
+
+    tree = either()
+    if peek() is not None:
+        raise CaseError(f"function '{text}' not understood at '{peek()}'")
+    return tree
+
+
+def evaluate(tree, values):
+    kind = tree[0]
+    if kind == "const":
+        return tree[1]
+    if kind == "var":
+        return bool(values[tree[1]])
+    if kind == "not":
+        return not evaluate(tree[1], values)
+    left, right = evaluate(tree[1], values), evaluate(tree[2], values)
+    return {"and": left and right, "or": left or right, "xor": left != right}[kind]
+
+
+def variables(tree):
+    if tree[0] == "var":
+        return {tree[1]}
+    if tree[0] == "const":
+        return set()
+    return set().union(*(variables(branch) for branch in tree[1:]))
+
+
+def braced(text, start):
+    """Text of the group whose opening brace is the first one after `start`."""
+    depth = 0
+    for match in re.finditer(r"[{}]", text[start:]):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return text[start:start + match.end()]
+    raise CaseError("a Liberty group is not closed")
+
+
+@dataclass
+class LibertyCell:
+    name: str
+    pins: dict = field(default_factory=dict)
+    register: dict = None
+    clock_gate: str = None
+
+
+class Liberty:
+    """Cell functions from the kit's timing libraries, read where they lie."""
+
+    def __init__(self):
+        self.texts = {}
+        self.cells = {}
+
+    def text(self, path):
+        if path not in self.texts:
+            opener = gzip.open if path.suffix == ".gz" else open
+            with opener(path, "rt") as handle:
+                self.texts[path] = handle.read()
+        return self.texts[path]
+
+    def cell(self, name, corner):
+        key = (name, corner)
+        if key in self.cells:
+            return self.cells[key]
+        vt = LIBERTY_VT[flavour(name)]
+        for group in LIBERTY_GROUPS:
+            paths = sorted(LIBERTY_DIR.glob(f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*"))
+            if not paths:
+                raise CaseError(f"no {group} {vt} {corner} library in {LIBERTY_DIR}")
+            text = self.text(paths[0])
+            start = text.find(f"cell ({name})")
+            if start >= 0:
+                self.cells[key] = self.parse(name, braced(text, start))
+                return self.cells[key]
+        raise CaseError(f"{name} is in none of the {vt} {corner} libraries")
+
+    @staticmethod
+    def parse(name, body):
+        cell = LibertyCell(name)
+        for match in re.finditer(r"\bpin \((\w+)\)", body):
+            block = braced(body, match.start())
+            pin = {"direction": None, "function": None}
+            for attribute in ("direction", "clock_gate_enable_pin", "clock_gate_test_pin",
+                              "clock_gate_clock_pin", "clock_gate_out_pin"):
+                found = re.search(rf"\b{attribute} : (\w+);", block)
+                if found:
+                    pin[attribute] = found.group(1)
+            found = re.search(r'\b(?:state_)?function : "([^"]*)";', block)
+            if found:
+                pin["function"] = found.group(1)
+            cell.pins[match.group(1)] = pin
+        found = re.search(r"\bff \((\w+),\s*(\w+)\)", body)
+        if found:
+            block = braced(body, found.start())
+            register = {"state": found.group(1), "inverse": found.group(2)}
+            for attribute in ("clocked_on", "next_state", "clear", "preset"):
+                value = re.search(rf'\b{attribute} : "([^"]*)";', block)
+                register[attribute] = value.group(1) if value else None
+            cell.register = register
+        found = re.search(r"\bclock_gating_integrated_cell : (\w+);", body)
+        if found:
+            cell.clock_gate = found.group(1)
+        return cell
+
+
+# ===========================================================================
+# Driver sensitisation
+# ===========================================================================
+@dataclass
+class Drive:
+    """How a driver cell is made to give the case's output edge."""
+    cell: str
+    kind: str
+    input: str
+    output: str
+    input_rising: bool
+    slew_ps: float
+    static: dict
+    clock_start: float = 0.0
+    clock_events: list = field(default_factory=list)
+    data_old: dict = field(default_factory=dict)
+    data_new: dict = field(default_factory=dict)
+
+    def ramp(self):
+        return self.slew_ps / 0.8
+
+    def preset_end(self):
+        return PRESET_AT_PS + len(self.clock_events) * (self.ramp() + PRESET_HOLD_PS)
+
+    def settle_ps(self):
+        """Earliest start of the main edge."""
+        if self.kind == "logic":
+            return 0.0
+        return self.preset_end() + DATA_RAMP_PS + DATA_SETUP_PS
+
+    def sources(self, start, switching, vdd):
+        """PWL text for each driven input pin; the rest are tied to `static`."""
+        ramp = self.ramp()
+        first, last = (0.0, vdd) if self.input_rising else (vdd, 0.0)
+        if self.kind == "logic":
+            if switching and start < 5.0:
+                raise CaseError(f"{self.cell}: input ramp at {start:.0f} ps starts before the deck settles")
+            points = [(0.0, first)] + ([(start, first), (start + ramp, last)] if switching else [])
+            return {self.input: pwl_text(points)}
+        level = self.clock_start * vdd
+        points, moment = [(0.0, level)], PRESET_AT_PS
+        for target in self.clock_events:
+            points += [(moment, level), (moment + ramp, target * vdd)]
+            level, moment = target * vdd, moment + ramp + PRESET_HOLD_PS
+        if switching:
+            if start < self.settle_ps() - 1e-6:
+                raise CaseError(f"{self.cell}: main edge at {start:.0f} ps comes before its preset sequence ends")
+            points += [(start, first), (start + ramp, last)]
+        waves = {self.input: pwl_text(points)}
+        change = self.preset_end()
+        for pin, old in self.data_old.items():
+            new = self.data_new[pin] if switching else old
+            waves[pin] = pwl_text([(0.0, old * vdd), (change, old * vdd), (change + DATA_RAMP_PS, new * vdd)])
+        return waves
+
+
+def pwl_text(points):
+    if len(points) == 1:
+        return f"DC {points[0][1]:.6g}"
+    return "PWL(" + " ".join(f"{t:.3f}p {v:.6g}" for t, v in points) + ")"
+
+
+def inputs_of(cell):
+    return sorted(pin for pin, data in cell.pins.items() if data["direction"] == "input")
+
+
+def sensitise(liberty, net, edge, corner):
+    """Drive for one net's driver: side values from the Liberty function, sense from the function."""
+    driver = net["driver"]
+    name, pin, output = driver["cell"], driver["input"], driver["output"]
+    cell = liberty.cell(name, corner)
+    if output not in cell.pins or cell.pins[output]["direction"] != "output":
+        raise CaseError(f"{name} has no output pin {output}")
+    inputs = inputs_of(cell)
+    if pin not in inputs:
+        raise CaseError(f"{name} has no input pin {pin}")
+    given = {key: int(bool(value)) for key, value in (driver.get("side_inputs") or {}).items()}
+    unknown = set(given) - set(inputs)
+    if unknown:
+        raise CaseError(f"{name}: side inputs {sorted(unknown)} are not inputs of the cell")
+    rising = edge == "rise"
+    slew = float(driver["input_slew_ps"])
+    function = cell.pins[output]["function"]
+    if function is None:
+        raise CaseError(f"{name}: pin {output} has no function in the library")
+    tree = parse_function(function)
+
+    # Combinational cell
+    if cell.register is None and cell.clock_gate is None:
+        if not variables(tree) <= set(inputs):
+            raise CaseError(f"{name}: function '{function}' of {output} names pins that are not inputs")
+        others = [other for other in inputs if other != pin]
+        free = [other for other in others if other not in given]
+        for values in itertools.product((0, 1), repeat=len(free)):
+            side = dict(given, **dict(zip(free, values)))
+            low, high = evaluate(tree, dict(side, **{pin: 0})), evaluate(tree, dict(side, **{pin: 1}))
+            if low != high:
+                inverting = not high
+                return Drive(name, "logic", pin, output, rising != inverting, slew, side)
+        raise CaseError(f"{name}: no side-input values make {output} follow {pin} in '{function}'")
+
+    # Clock gate: enable high, test enable low, the clock ramps
+    if cell.clock_gate is not None:
+        if not cell.clock_gate.startswith("latch_posedge"):
+            raise CaseError(f"{name}: clock gate type {cell.clock_gate} is not handled")
+        clock = [p for p in inputs if cell.pins[p].get("clock_gate_clock_pin") == "true"]
+        if clock != [pin]:
+            raise CaseError(f"{name}: the case drives {pin}, the clock pin is {clock}")
+        static = {}
+        for other in inputs:
+            if cell.pins[other].get("clock_gate_enable_pin") == "true":
+                static[other] = 1
+            elif cell.pins[other].get("clock_gate_test_pin") == "true":
+                static[other] = 0
+        static.update(given)
+        if set(static) != set(inputs) - {pin}:
+            raise CaseError(f"{name}: inputs {sorted(set(inputs) - {pin} - set(static))} have no level")
+        states = sorted(variables(tree) - {pin})
+        low = evaluate(tree, dict({state: 1 for state in states}, **{pin: 0}))
+        high = evaluate(tree, dict({state: 1 for state in states}, **{pin: 1}))
+        if low == high:
+            raise CaseError(f"{name}: {output} does not follow {pin} with the gate open")
+        input_rising = rising != (not high)
+        # The latch is open while the clock is low, so the gate is opened
+        # there first; a falling edge needs the clock raised beforehand.
+        events = [] if input_rising else [1]
+        return Drive(name, "clock_gate", pin, output, input_rising, slew, static, 0.0, events)
+
+    # Register: a preset clock edge stores the old level, the main edge the new one
+    register = cell.register
+    clock_tree = parse_function(register["clocked_on"])
+    if variables(clock_tree) != {pin}:
+        raise CaseError(f"{name}: the case drives {pin}, the register is clocked on '{register['clocked_on']}'")
+    active_rising = evaluate(clock_tree, {pin: 1})
+    next_tree = parse_function(register["next_state"])
+    guards = [parse_function(register[key]) for key in ("clear", "preset") if register[key]]
+    data = [other for other in inputs if other != pin]
+    fixed = dict(given)
+    if "SE" in data:
+        fixed.setdefault("SE", 0)
+    free = [other for other in data if other not in fixed]
+    new_level, old_level = int(rising), int(not rising)
+    olds, news = [], []
+    for values in itertools.product((0, 1), repeat=len(free)):
+        levels = dict(fixed, **dict(zip(free, values)))
+        if any(evaluate(guard, levels) for guard in guards):
+            continue
+        state = evaluate(next_tree, levels)
+        out = evaluate(tree, {register["state"]: state, register["inverse"]: not state})
+        (news if out == new_level else olds).append(levels)
+    if not news or not olds:
+        raise CaseError(f"{name}: no data values give both levels at {output}")
+    new = news[0]
+    old = min(olds, key=lambda levels: sum(levels[p] != new[p] for p in data))
+    static = {p: new[p] for p in data if old[p] == new[p]}
+    changing = [p for p in data if old[p] != new[p]]
+    start = 0.0 if active_rising else 1.0
+    return Drive(name, "register", pin, output, active_rising, slew, static, start, [1 - start, start],
+                 {p: old[p] for p in changing}, {p: new[p] for p in changing})
 
 
 # ===========================================================================
 # Netlist of one case
 # ===========================================================================
 class Circuit:
-    """Case netlist with the aggressors switching, quiet, or grounded as k times C."""
+    """Case netlist with each aggressor switching at its own time, quiet, or grounded as k times C."""
 
-    def __init__(self, case, kits):
+    def __init__(self, case, kits, liberty, work):
         self.case = case
         self.kits = kits
         self.corner = kit_spice.CORNERS[case["corner"]]
-        self.cells = {"L": set(), "SL": set()}
-        for net in [case["victim"]] + case["aggressors"]:
-            self.cells[flavour(net["driver"]["cell"])].add(net["driver"]["cell"])
+        victim = case["victim"]
+        victim_edge = victim["driver"].get("edge", victim.get("edge"))
+        if victim_edge not in ("rise", "fall"):
+            raise CaseError(f"{case['name']}: victim edge {victim_edge} not understood")
+        self.victim_rising = victim_edge == "rise"
+        self.victim_drive = sensitise(liberty, victim, victim_edge, case["corner"])
+        self.aggressor_drives = []
+        for aggressor in case["aggressors"]:
+            if aggressor.get("edge") not in ("rise", "fall"):
+                raise CaseError(f"{case['name']}: aggressor {aggressor.get('net')} has no edge")
+            self.aggressor_drives.append(sensitise(liberty, aggressor, aggressor["edge"], case["corner"]))
+        for ramp in case.get("ramps", []):
+            if ramp.get("edge") not in ("rise", "fall"):
+                raise CaseError(f"{case['name']}: ramp at {ramp.get('node')} has no edge")
+        self.names = {aggressor["net"]: f"a{index}" for index, aggressor in enumerate(case["aggressors"])}
+        for _, net, _, _ in case["couplings"]:
+            if net not in self.names:
+                raise CaseError(f"{case['name']}: coupling to {net}, which is not an aggressor")
+
+        self.start = max(drive.settle_ps() for drive in [self.victim_drive] + self.aggressor_drives) + EARLIEST_PS
+        self.widest_ramp = max([float(ramp["slew_ps"]) / 0.8 for ramp in case.get("ramps", [])] + [0.0])
+
+        cells = {"L": set(), "SL": set()}
+        for net in [victim] + case["aggressors"]:
+            cells[flavour(net["driver"]["cell"])].add(net["driver"]["cell"])
             for receiver in net["receivers"]:
                 if receiver.get("cell"):
-                    self.cells[flavour(receiver["cell"])].add(receiver["cell"])
-
-    def libraries(self, work):
-        return [kit_spice.library_file(work, self.kits[name], cells) for name, cells in self.cells.items() if cells]
+                    cells[flavour(receiver["cell"])].add(receiver["cell"])
+        self.libraries = [kit_spice.library_file(work, kits[name], names) for name, names in cells.items() if names]
 
     def instance(self, label, cell, connections):
         pins = self.kits[flavour(cell)].pins(cell)
@@ -132,14 +539,22 @@ class Circuit:
                 raise CaseError(f"{label}: pin {pin} of {cell} has no connection")
         return f"x{label} {' '.join(words)} {cell}"
 
-    def net_lines(self, prefix, net, source):
-        """RC network, driver and receivers of one net; `source` is the driver input waveform."""
-        driver = net["driver"]
-        lines = [f"vin_{prefix} {prefix}in 0 {source}"]
-        connections = {driver["input"]: f"{prefix}in", driver["output"]: node_name(prefix, net["driver_node"])}
-        for pin, level in driver.get("side_inputs", {}).items():
+    def net_lines(self, prefix, net, drive, start, switching):
+        """RC network, driver and receivers of one net."""
+        vdd = self.corner.vdd
+        lines = []
+        connections = {drive.output: node_name(prefix, net["driver_node"])}
+        for pin, wave in drive.sources(start, switching, vdd).items():
+            node = f"{prefix}in" if pin == drive.input else f"{prefix}_{pin.lower()}"
+            lines.append(f"v{prefix}_{pin.lower()} {node} 0 {wave}")
+            connections[pin] = node
+        for pin, level in drive.static.items():
             connections[pin] = "vdd" if level else "0"
-        lines.append(self.instance(f"{prefix}drv", driver["cell"], connections))
+        for pin in self.kits[flavour(drive.cell)].pins(drive.cell):
+            if pin not in connections and pin not in ("VDD", "VSS"):
+                connections[pin] = f"{prefix}drv_{pin.lower()}"
+                lines.append(f"c{prefix}drv_{pin.lower()} {prefix}drv_{pin.lower()} 0 0.2f")
+        lines.append(self.instance(f"{prefix}drv", drive.cell, connections))
         for index, (a, b, ohm) in enumerate(net["rc"]["res"]):
             lines.append(f"r{prefix}{index} {node_name(prefix, a)} {node_name(prefix, b)} {max(float(ohm), 1e-3)}")
         for index, (a, farad) in enumerate(net["rc"]["cap"]):
@@ -151,73 +566,78 @@ class Circuit:
                 continue
             cell = receiver["cell"]
             pins = self.kits[flavour(cell)].pins(cell)
-            connections = {}
+            receiver_connections = {}
             for pin in pins:
                 if pin == receiver["pin"]:
-                    connections[pin] = node
+                    receiver_connections[pin] = node
                 elif pin in OUTPUT_PINS:
-                    connections[pin] = f"{prefix}r{index}_{pin.lower()}"
+                    receiver_connections[pin] = f"{prefix}r{index}_{pin.lower()}"
                     lines.append(f"c{prefix}r{index}_{pin.lower()} {prefix}r{index}_{pin.lower()} 0 0.2f")
                 else:
-                    connections[pin] = "0"
-            lines.append(self.instance(f"{prefix}rcv{index}", cell, connections))
+                    receiver_connections[pin] = "0"
+            lines.append(self.instance(f"{prefix}rcv{index}", cell, receiver_connections))
         return lines
 
-    def input_wave(self, net, output_edge, start_ps, slew_ps, switching):
-        """Ramp at the driver input that gives `output_edge` at its output, or its held start level."""
-        rising_output = output_edge == "rise"
-        rising_input = rising_output != inverting(net["driver"]["cell"])
-        vdd = self.corner.vdd
-        first, last = (0.0, vdd) if rising_input else (vdd, 0.0)
-        if not switching:
-            return f"DC {first}"
-        ramp = slew_ps / 0.8
-        return f"PWL(0 {first} {start_ps:.3f}p {first} {start_ps + ramp:.3f}p {last})"
+    def earliest_start(self, offset):
+        """Victim ramp start that lets every ramp of a deck at `offset` begin after the presets.
 
-    def deck(self, work, victim_switching, aggressor_offset, factor=None):
-        """aggressor_offset None keeps the aggressors quiet; factor grounds the couplings instead."""
+        Quiet time before the ramps costs as much as any other time
+        at the largest step, so each deck starts no earlier than this.
+        """
+        floor = [self.victim_drive.settle_ps() + EARLIEST_PS]
+        floor += [drive.settle_ps() + EARLIEST_PS - offset for drive in self.aggressor_drives]
+        floor.append(EARLIEST_PS + self.widest_ramp / 2 - offset - RAMP_LAG_PS)
+        return max(floor)
+
+    def deck(self, victim_switching, aggressor_starts=None, ramp_middles=None, factor=None, end_ps=None,
+             victim_start=None):
+        """Starts of the aggressor input ramps and middles of the ramps in ps, None where held quiet.
+
+        With `factor` the aggressors are left out and every coupling goes
+        to ground as factor times its capacitance.
+        """
         case = self.case
         victim = case["victim"]
-        lines = [kit_spice.deck_header(f"* crosstalk case {case['name']}", self.corner, *self.libraries(work))]
+        count = len(case["aggressors"])
+        ramps = case.get("ramps", [])
+        aggressor_starts = aggressor_starts or [None] * count
+        ramp_middles = ramp_middles or [None] * len(ramps)
+        lines = [kit_spice.deck_header(f"* crosstalk case {case['name']}", self.corner, *self.libraries)]
         lines.append(f"vsupply vdd 0 {self.corner.vdd}")
-        slew = float(victim["driver"]["input_slew_ps"])
-        lines += self.net_lines("v", victim, self.input_wave(victim, victim["driver"]["edge"], START_PS, slew,
-                                                               victim_switching))
+        victim_start = self.start if victim_start is None else victim_start
+        lines += self.net_lines("v", victim, self.victim_drive, victim_start, victim_switching)
         if factor is None:
-            for index, aggressor in enumerate(case["aggressors"]):
-                prefix = f"a{index}"
-                switching = aggressor_offset is not None
-                start = START_PS + (aggressor_offset or 0.0)
-                wave = self.input_wave(aggressor, aggressor["edge"], start,
-                                       float(aggressor["driver"]["input_slew_ps"]), switching)
-                lines += self.net_lines(prefix, aggressor, wave)
-        names = {aggressor["net"]: f"a{index}" for index, aggressor in enumerate(case["aggressors"])}
+            for index, (aggressor, drive) in enumerate(zip(case["aggressors"], self.aggressor_drives)):
+                start = aggressor_starts[index]
+                lines += self.net_lines(f"a{index}", aggressor, drive, self.start if start is None else start,
+                                        start is not None)
         for index, (victim_node, net, node, farad) in enumerate(case["couplings"]):
-            if net not in names:
-                raise CaseError(f"{case['name']}: coupling to {net}, which is not an aggressor")
             a = node_name("v", victim_node)
             if factor is None:
-                lines.append(f"cx{index} {a} {node_name(names[net], node)} {float(farad)}f")
+                lines.append(f"cx{index} {a} {node_name(self.names[net], node)} {float(farad)}f")
             elif factor != 0:
                 lines.append(f"cx{index} {a} 0 {factor * float(farad)}f")
-        # Couplings to aggressors that are not drawn as cells (the GPU's bus
+        # Couplings to aggressors that are not drawn as cells (the bus
         # wires, and nets whose drivers the deck does not model) switch as
-        # ideal full-swing ramps, their middle RAMP_LAG_PS behind the cell
-        # aggressors' input ramps, which stands for a driver's delay.
+        # ideal full-swing ramps. Ramps with the same edge, slew and time
+        # share one source, which keeps cases with a thousand ramps small.
         vdd = self.corner.vdd
-        for index, ramp in enumerate(case.get("ramps", [])):
+        sources = {}
+        for index, ramp in enumerate(ramps):
             a = node_name("v", ramp["node"])
             farad = float(ramp["ff"])
             if factor is None:
                 first, last = (0.0, vdd) if ramp["edge"] == "rise" else (vdd, 0.0)
-                if aggressor_offset is None:
+                middle = ramp_middles[index]
+                if middle is None:
                     wave = f"DC {first}"
                 else:
                     full = float(ramp["slew_ps"]) / 0.8
-                    begin = START_PS + aggressor_offset + RAMP_LAG_PS - full / 2
-                    wave = f"PWL(0 {first} {begin:.3f}p {first} {begin + full:.3f}p {last})"
-                lines.append(f"vramp{index} ramp{index} 0 {wave}")
-                lines.append(f"cramp{index} {a} ramp{index} {farad}f")
+                    wave = pwl_text([(0.0, first), (middle - full / 2, first), (middle + full / 2, last)])
+                if wave not in sources:
+                    sources[wave] = f"ramp{len(sources)}"
+                    lines.append(f"v{sources[wave]} {sources[wave]} 0 {wave}")
+                lines.append(f"cramp{index} {a} {sources[wave]} {farad}f")
             elif factor != 0:
                 lines.append(f"cramp{index} {a} 0 {factor * farad}f")
         other = float(case.get("other_coupling_ff", 0.0))
@@ -225,16 +645,17 @@ class Circuit:
             nodes = [a for a, _ in victim["rc"]["cap"]] or [victim["driver_node"]]
             for index, node in enumerate(nodes):
                 lines.append(f"cother{index} {node_name('v', node)} 0 {other / len(nodes)}f")
-        saves = ["vin"] + [node_name("v", r["node"]) for r in victim["receivers"]]
-        saves += [f"a{index}in" for index in range(len(case["aggressors"]))]
-        lines.append(".save " + " ".join(f"v({s})" for s in saves))
-        lines.append(f".tran 0.5p {self.end_ps():.0f}p 0 2p")
+        saves = ["vin", node_name("v", victim["driver_node"])] + [node_name("v", r["node"]) for r in victim["receivers"]]
+        for index, aggressor in enumerate(case["aggressors"]):
+            saves += [f"a{index}in", node_name(f"a{index}", aggressor["driver_node"])]
+        lines.append(".save " + " ".join(f"v({s})" for s in dict.fromkeys(saves)))
+        lines.append(f".tran 0.5p {end_ps or self.end_ps():.0f}p 0 2p")
         lines.append(".end")
         return "\n".join(lines) + "\n"
 
-    def end_ps(self):
+    def end_ps(self, victim_start=None):
         stage = float(self.case["analysis"].get("stage_delay_ps") or 100.0)
-        return START_PS + 200.0 + 4.0 * max(stage, 50.0)
+        return (self.start if victim_start is None else victim_start) + 200.0 + 4.0 * max(stage, 50.0)
 
 
 # ===========================================================================
@@ -249,38 +670,51 @@ def crossings(time_ps, wave, level, rising):
             for i in index]
 
 
+def input_crossing(circuit, vectors):
+    """The victim's main input edge at 50 %, after any preset clock edges."""
+    time_ps = vectors["time"] * 1e12
+    found = [t for t in crossings(time_ps, vectors["vin"], circuit.corner.vdd / 2, circuit.victim_drive.input_rising)
+             if t >= circuit.victim_drive.settle_ps() - 1.0]
+    if not found:
+        raise CaseError(f"{circuit.case['name']}: the victim input never crosses 50 %")
+    return found[0]
+
+
 def stage_delays(circuit, vectors, last):
     """Driver input 50 % to each receiver pin 50 %; `last` takes the final crossing of a noisy edge."""
     case = circuit.case
-    vdd = circuit.corner.vdd
     time_ps = vectors["time"] * 1e12
-    victim = case["victim"]
-    output_rising = victim["driver"]["edge"] == "rise"
-    input_rising = output_rising != inverting(victim["driver"]["cell"])
-    start = crossings(time_ps, vectors["vin"], vdd / 2, input_rising)
-    if not start:
-        raise CaseError(f"{case['name']}: the victim input never crosses 50 %")
+    start = input_crossing(circuit, vectors)
     delays = {}
-    for receiver in victim["receivers"]:
+    for receiver in case["victim"]["receivers"]:
         node = node_name("v", receiver["node"])
-        found = [t for t in crossings(time_ps, vectors[node], vdd / 2, output_rising) if t > start[0]]
+        found = [t for t in crossings(time_ps, vectors[node], circuit.corner.vdd / 2, circuit.victim_rising)
+                 if t > start]
         if not found:
             raise CaseError(f"{case['name']}: receiver node {receiver['node']} never crosses 50 %")
-        delays[receiver["node"]] = (found[-1] if last else found[0]) - start[0]
+        delays[receiver["node"]] = (found[-1] if last else found[0]) - start
     return delays
 
 
-def glitch_measure(circuit, vectors):
+def output_time(circuit, vectors, prefix, net, rising, after):
+    time_ps = vectors["time"] * 1e12
+    node = node_name(prefix, net["driver_node"])
+    found = [t for t in crossings(time_ps, vectors[node], circuit.corner.vdd / 2, rising) if t > after]
+    if not found:
+        raise CaseError(f"{circuit.case['name']}: driver output of {net.get('net')} never crosses 50 %")
+    return found[0]
+
+
+def glitch_measure(circuit, vectors, from_ps):
     """Peak away from the held level and full width at half that peak, per receiver node."""
     vdd = circuit.corner.vdd
     time_ps = vectors["time"] * 1e12
-    held_high = circuit.case["victim"]["driver"]["edge"] == "fall"
+    held_high = not circuit.victim_rising
     results = {}
-    window = time_ps >= START_PS - 20
+    window = time_ps >= from_ps
     for receiver in circuit.case["victim"]["receivers"]:
         wave = vectors[node_name("v", receiver["node"])]
-        base = vdd if held_high else 0.0
-        excursion = (base - wave) if held_high else (wave - base)
+        excursion = (vdd - wave) if held_high else wave
         excursion = np.where(window, excursion, 0.0)
         peak = float(excursion.max())
         above = np.where(excursion >= peak / 2)[0]
@@ -290,50 +724,230 @@ def glitch_measure(circuit, vectors):
 
 
 # ===========================================================================
+# Window gating
+# ===========================================================================
+def allowed(windows, relative):
+    return windows is None or any(lo - WINDOW_SLACK_PS <= relative <= hi + WINDOW_SLACK_PS for lo, hi in windows)
+
+
+class Gating:
+    """Which aggressors and ramps switch at an offset, from their windows.
+
+    `lead` holds, per aggressor and ramp, its transition time relative to
+    the alignment point at offset 0, so that at offset o it lies at
+    lead + o.
+    """
+
+    def __init__(self, windows, lead):
+        self.windows = windows
+        self.lead = lead
+
+    def mask(self, offset):
+        return [allowed(windows, lead + offset) for windows, lead in zip(self.windows, self.lead)]
+
+    def extra_offsets(self, grid):
+        """Middles of windows that no grid offset falls in, within the grid's span."""
+        extra = []
+        for windows, lead in zip(self.windows, self.lead):
+            for lo, hi in windows or []:
+                low, high = lo - lead, hi - lead
+                if high < min(grid) or low > max(grid):
+                    continue
+                if not any(low - WINDOW_SLACK_PS <= g <= high + WINDOW_SLACK_PS for g in grid):
+                    extra.append(float(np.clip((low + high) / 2, min(grid), max(grid))))
+        return extra
+
+    def edges_near(self, centre, reach):
+        edges = []
+        for windows, lead in zip(self.windows, self.lead):
+            for lo, hi in windows or []:
+                edges += [edge - lead for edge in (lo, hi) if abs(edge - lead - centre) <= reach]
+        return edges
+
+    def span(self):
+        """Offsets covered by finite windows, within the offset limit."""
+        bounds = [edge - lead for windows, lead in zip(self.windows, self.lead) for pair in windows or [] for edge in pair]
+        if not bounds:
+            return None
+        return max(min(bounds), -OFFSET_LIMIT_PS), min(max(bounds), OFFSET_LIMIT_PS)
+
+
+def unique_offsets(offsets, done=()):
+    seen = {round(float(o), 3) for o in done}
+    kept = []
+    for offset in sorted(float(o) for o in offsets):
+        key = round(offset, 3)
+        if key not in seen:
+            seen.add(key)
+            kept.append(key)
+    return kept
+
+
+# ===========================================================================
 # Case runs
 # ===========================================================================
-def run_delay_case(circuit, work, jobs):
+class Runner:
+    """ngspice runs shared by every case, at most `jobs` processes at once.
+
+    ngspice keeps a second thread as busy as its first, so with `cpus`
+    each run is pinned to one of them; the calling thread takes the CPU
+    and the ngspice child inherits it.
+    """
+
+    def __init__(self, jobs, cpus=None):
+        self.jobs = jobs
+        self.slots = queue.Queue()
+        for index in range(jobs):
+            self.slots.put(cpus[index % len(cpus)] if cpus else None)
+
+    def one(self, job):
+        cpu = self.slots.get()
+        try:
+            if cpu is not None:
+                os.sched_setaffinity(0, {cpu})
+            return kit_spice.run_ngspice(*job)
+        finally:
+            self.slots.put(cpu)
+
+    def all(self, jobs):
+        with ThreadPoolExecutor(max_workers=self.jobs) as pool:
+            return list(pool.map(self.one, jobs))
+
+
+def aggressor_leads(circuit, runner, folder):
+    """Delay from each aggressor's input ramp start to its driver output 50 %, victim held."""
+    case = circuit.case
+    count = len(case["aggressors"])
+    vectors = runner.one((folder / "timing", circuit.deck(False, [circuit.start] * count)))
+    delays = []
+    for index, aggressor in enumerate(case["aggressors"]):
+        delays.append(output_time(circuit, vectors, f"a{index}", aggressor, aggressor["edge"] == "rise",
+                                  circuit.start) - circuit.start)
+    return delays
+
+
+def case_windows(case):
+    """Windows of the aggressors, then of the ramps, relative to the case's alignment point."""
+    alignment = case["alignment"]
+    shift = 0.0
+    if case["kind"] == "delay" and alignment["kind"] == "reference":
+        if alignment.get("victim_t50_ps") is None:
+            raise CaseError(f"{case['name']}: a delay case aligned to a reference needs victim_t50_ps")
+        shift = float(alignment.get("reference_ps") or 0.0) - float(alignment["victim_t50_ps"])
+    records = case["aggressors"] + case.get("ramps", [])
+    return [None if r["windows"] is None else [(lo + shift, hi + shift) for lo, hi in r["windows"]] for r in records]
+
+
+def run_delay_case(circuit, runner, work):
     case = circuit.case
     folder = Path(work) / "cases" / case["name"]
     setup = case["check"] == "setup"
     pick = max if setup else min
+    count = len(case["aggressors"])
+    ramps = case.get("ramps", [])
+    windows = case_windows(case)
 
-    quiet = stage_delays(circuit, kit_spice.run_ngspice(folder / "quiet", circuit.deck(work, True, None)), setup)
-    worst_node = pick(quiet, key=quiet.get)
+    # Quiet victim and aggressor timing
+    quiet_vectors = runner.one((folder / "quiet", circuit.deck(True)))
+    quiet = stage_delays(circuit, quiet_vectors, setup)
+    victim_start = input_crossing(circuit, quiet_vectors)
+    victim_t50 = output_time(circuit, quiet_vectors, "v", case["victim"], circuit.victim_rising, victim_start)
+    delays = aggressor_leads(circuit, runner, folder) if count else []
+    runs = 2 if count else 1
+    lead = [circuit.start + d - victim_t50 for d in delays]
+    lead += [circuit.start + RAMP_LAG_PS - victim_t50] * len(ramps)
+    gating = Gating(windows, lead)
+    centre = -5.0 * round(float(np.median(lead[:count] or lead or [0.0])) / 5.0)
+    slowest = max(delays + [RAMP_LAG_PS])
 
     def sweep(offsets, tag):
-        runs = [(folder / f"{tag}_{offset:+.0f}", circuit.deck(work, True, float(offset))) for offset in offsets]
-        results = kit_spice.run_all(runs, jobs)
-        return [(float(offset), stage_delays(circuit, vectors, setup)) for offset, vectors in zip(offsets, results)]
+        jobs, masks = [], []
+        for offset in offsets:
+            mask = gating.mask(offset)
+            if not any(mask):
+                continue
+            begin = circuit.earliest_start(offset)
+            starts = [begin + offset if on else None for on in mask[:count]]
+            middles = [begin + offset + RAMP_LAG_PS if on else None for on in mask[count:]]
+            end = max(circuit.end_ps(begin), begin + offset + slowest + 200.0)
+            deck = circuit.deck(True, starts, middles, end_ps=end, victim_start=begin)
+            jobs.append((folder / f"{tag}_{offset:+.3f}", deck))
+            masks.append((offset, mask))
+        results = runner.all(jobs)
+        out = []
+        for (offset, mask), vectors in zip(masks, results):
+            delays_now = stage_delays(circuit, vectors, setup)
+            deltas = {node: delays_now[node] - quiet[node] for node in delays_now}
+            out.append((offset, mask, delays_now, deltas))
+        return out
 
-    coarse = sweep(OFFSETS_PS, "offset")
-    best_offset, best = pick(coarse, key=lambda item: pick(item[1].values()))
-    fine = sweep(best_offset + REFINE_PS, "refine")
-    best_offset, best = pick(coarse + fine, key=lambda item: pick(item[1].values()))
-    worst_node = pick(best, key=best.get)
-    worst = best[worst_node]
+    def worst(items):
+        return pick(items, key=lambda item: pick(item[3].values()))
 
-    runs = [(folder / f"factor_{factor:+.2f}", circuit.deck(work, True, None, factor=float(factor)))
-            for factor in FACTORS[case["check"]]]
-    grounded = [stage_delays(circuit, vectors, setup)[worst_node] for vectors in kit_spice.run_all(runs, jobs)]
-    factor = effective_factor(FACTORS[case["check"]], grounded, worst)
+    grid = list(centre + OFFSETS_PS)
+    tried = unique_offsets(grid + gating.extra_offsets(grid))
+    swept = sweep(tried, "offset")
 
-    analysis = case["analysis"]
-    spice_delta = worst - quiet[worst_node]
-    analysis_delta = analysis.get("delta_delay_ps")
-    ratio = (abs(analysis_delta) / abs(spice_delta)) if analysis_delta is not None and abs(spice_delta) > 1e-6 else None
-    return {
+    # A worst case at either end of the grid widens it
+    for _ in range(EXTEND_ROUNDS):
+        if not swept:
+            break
+        best = worst(swept)[0]
+        done = [item[0] for item in swept]
+        if best == max(done) and best >= max(grid) - 1e-6:
+            more = [max(grid) + step for step in np.arange(5.0, EXTEND_PS + 0.1, 5.0)]
+        elif best == min(done) and best <= min(grid) + 1e-6:
+            more = [min(grid) - step for step in np.arange(5.0, EXTEND_PS + 0.1, 5.0)]
+        else:
+            break
+        grid += more
+        more = unique_offsets(more, tried)
+        tried += more
+        swept += sweep(more, "offset")
+
+    if swept:
+        best = worst(swept)[0]
+        near = [best + step for step in REFINE_PS] + gating.edges_near(best, 10.0)
+        near = [o for o in near if min(grid) - 5.0 <= o <= max(grid) + 5.0]
+        fine = unique_offsets(near, tried)
+        tried += fine
+        swept += sweep(fine, "refine")
+        offset, mask, worst_delays, deltas = worst(swept)
+        worst_node = pick(deltas, key=deltas.get)
+        spice_delta = deltas[worst_node]
+    else:
+        offset, mask, worst_delays, worst_node, spice_delta = None, [], dict(quiet), None, 0.0
+    pruned = len(tried) - len(swept)
+    runs += len(swept)
+
+    result = {
         "name": case["name"], "kind": "delay", "check": case["check"], "corner": case["corner"],
-        "receiver": worst_node, "quiet_delay_ps": round(quiet[worst_node], 3), "worst_delay_ps": round(worst, 3),
-        "worst_offset_ps": best_offset, "spice_delta_ps": round(spice_delta, 3),
-        "analysis_delta_ps": analysis_delta, "analysis_stage_delay_ps": analysis.get("stage_delay_ps"),
-        "ratio": None if ratio is None else round(ratio, 3),
-        "effective_factor": None if factor is None else round(factor, 3),
-        "analysis_factor": analysis.get("factor"),
-        "grounded_delay_ps": {f"{k:+.2f}": round(d, 3) for k, d in zip(FACTORS[case["check"]], grounded)},
+        "net": case["victim"].get("net"), "driver_cell": circuit.victim_drive.cell,
+        "driver_kind": circuit.victim_drive.kind, "driver_input": circuit.victim_drive.input,
+        "side_inputs": circuit.victim_drive.static,
+        "receiver": worst_node, "spice_delta_ps": round(spice_delta, 3),
+        "quiet_delay_ps": None if worst_node is None else round(quiet[worst_node], 3),
+        "worst_delay_ps": None if worst_node is None else round(worst_delays[worst_node], 3),
+        "worst_offset_ps": offset, "victim_t50_ps": round(victim_t50 - victim_start, 3),
+        "aggressor_delays_ps": [round(d, 3) for d in delays], "offset_centre_ps": centre,
+        "switching_at_worst": [name for name, on in zip([a["net"] for a in case["aggressors"]], mask[:count]) if on],
+        "ramps_at_worst": sum(mask[count:]) if mask else 0,
+        "runs": runs, "pruned_offsets": pruned,
         "quiet_delays_ps": {k: round(v, 3) for k, v in quiet.items()},
-        "worst_delays_ps": {k: round(v, 3) for k, v in best.items()},
+        "worst_delays_ps": {k: round(v, 3) for k, v in worst_delays.items()},
     }
+
+    # Effective factor, only where the case file states the analysis's factor
+    factor = case["analysis"].get("factor")
+    if isinstance(factor, (int, float)) and worst_node is not None:
+        grid = FACTORS[case["check"]]
+        jobs = [(folder / f"factor_{k:+.2f}", circuit.deck(True, factor=float(k))) for k in grid]
+        grounded = [stage_delays(circuit, vectors, setup)[worst_node] for vectors in runner.all(jobs)]
+        effective = effective_factor(grid, grounded, worst_delays[worst_node])
+        result["runs"] += len(jobs)
+        result["effective_factor"] = None if effective is None else round(effective, 3)
+        result["grounded_delay_ps"] = {f"{k:+.2f}": round(d, 3) for k, d in zip(grid, grounded)}
+    return result
 
 
 def effective_factor(factors, delays, target):
@@ -346,66 +960,177 @@ def effective_factor(factors, delays, target):
     return None
 
 
-def run_glitch_case(circuit, work, jobs):
+def run_glitch_case(circuit, runner, work):
     case = circuit.case
     folder = Path(work) / "cases" / case["name"]
-    runs = [(folder / "glitch", circuit.deck(work, False, 0.0)), (folder / "quiet", circuit.deck(work, False, None))]
-    glitch, quiet = kit_spice.run_all(runs, jobs)
-    measured = glitch_measure(circuit, glitch)
-    baseline = glitch_measure(circuit, quiet)
+    count = len(case["aggressors"])
+    ramps = case.get("ramps", [])
+    gating = Gating(case_windows(case), [0.0] * (count + len(ramps)))
+
+    # Every aggressor's transition lands on the reference plus the offset,
+    # so each input ramp starts its own driver delay earlier.
+    delays = aggressor_leads(circuit, runner, folder)
+    measure_from = circuit.start - 20.0
+    end = circuit.start + max(delays + [0.0]) + 300.0
+    quiet = glitch_measure(circuit, runner.one((folder / "quiet", circuit.deck(False, end_ps=end))), measure_from)
+    runs = 2
+
+    def sweep(offsets, tag):
+        jobs, masks = [], []
+        for offset in offsets:
+            mask = gating.mask(offset)
+            if not any(mask):
+                continue
+            leads = [d for d, on in zip(delays, mask[:count]) if on] + [circuit.widest_ramp / 2, 0.0]
+            reference = circuit.start + max(leads) - offset
+            starts = [reference + offset - d if on else None for d, on in zip(delays, mask[:count])]
+            middles = [reference + offset if on else None for on in mask[count:]]
+            deck = circuit.deck(False, starts, middles, end_ps=reference + offset + 300.0)
+            jobs.append((folder / f"{tag}_{offset:+.3f}", deck))
+            masks.append((offset, mask))
+        results = runner.all(jobs)
+        return [(offset, mask, glitch_measure(circuit, vectors, measure_from))
+                for (offset, mask), vectors in zip(masks, results)]
+
+    grid = list(GLITCH_OFFSETS_PS)
+    span = gating.span()
+    if span:
+        grid += list(np.arange(10.0 * np.floor(span[0] / 10.0), span[1] + 0.1, 10.0))
+    grid = [o for o in grid if -OFFSET_LIMIT_PS <= o <= OFFSET_LIMIT_PS]
+    coarse_offsets = unique_offsets(grid + gating.extra_offsets(grid))
+    swept = sweep(coarse_offsets, "offset")
+    pruned = len(coarse_offsets) - len(swept)
+    if swept:
+        best = max(swept, key=lambda item: max(p for p, _ in item[2].values()))
+        near = [best[0] + step for step in REFINE_PS] + gating.edges_near(best[0], 10.0)
+        near = [o for o in near if -OFFSET_LIMIT_PS <= o <= OFFSET_LIMIT_PS]
+        fine_offsets = unique_offsets(near, coarse_offsets)
+        fine = sweep(fine_offsets, "refine")
+        pruned += len(fine_offsets) - len(fine)
+        swept += fine
+        offset, mask, measured = max(swept, key=lambda item: max(p for p, _ in item[2].values()))
+    else:
+        offset, mask, measured = None, [], quiet
+    runs += len(swept)
     worst_node = max(measured, key=lambda node: measured[node][0])
     peak, width = measured[worst_node]
-    bound = case["analysis"].get("glitch_peak_v")
     return {
         "name": case["name"], "kind": "glitch", "check": case["check"], "corner": case["corner"],
+        "net": case["victim"].get("net"), "driver_cell": circuit.victim_drive.cell,
+        "driver_kind": circuit.victim_drive.kind, "driver_input": circuit.victim_drive.input,
+        "side_inputs": circuit.victim_drive.static,
         "receiver": worst_node, "spice_peak_v": round(peak, 5), "spice_width_ps": round(width, 2),
-        "quiet_peak_v": round(baseline[worst_node][0], 5), "analysis_peak_v": bound,
-        "ratio": None if bound is None or peak <= 1e-6 else round(bound / peak, 3),
+        "quiet_peak_v": round(quiet[worst_node][0], 5), "worst_offset_ps": offset,
+        "aggressor_delays_ps": [round(d, 3) for d in delays],
+        "switching_at_worst": [name for name, on in zip([a["net"] for a in case["aggressors"]], mask[:count]) if on],
+        "ramps_at_worst": sum(mask[count:]) if mask else 0,
+        "runs": runs, "pruned_offsets": pruned,
         "peaks_v": {node: [round(p, 5), round(w, 2)] for node, (p, w) in measured.items()},
     }
 
 
-def bound_misses(result):
-    """Text for each place where the analysis is below SPICE."""
-    if result["kind"] == "delay":
-        analysis = result["analysis_delta_ps"]
-        if analysis is None:
-            return [f"{result['name']}: the case file gives no delta_delay_ps"]
-        misses = []
-        if abs(analysis) < abs(result["spice_delta_ps"]):
-            misses.append(f"{result['name']}: analysis delta {analysis:.2f} ps is below SPICE {result['spice_delta_ps']:.2f} ps")
-        # The factor that the analysis puts on these couplings must cover the
-        # one that SPICE implies for them: above it for setup, below for hold.
-        factor, used = result.get("effective_factor"), result.get("analysis_factor")
-        if used is None:
-            misses.append(f"{result['name']}: the case file gives no factor")
-        elif factor is None:
-            misses.append(f"{result['name']}: the effective factor lies off the grid")
-        elif (result["check"] == "setup" and factor > used) or (result["check"] == "hold" and factor < used):
-            misses.append(f"{result['name']}: SPICE implies a factor of {factor:.2f}, the analysis uses {used:.2f}")
-        return misses
-    analysis = result["analysis_peak_v"]
-    if analysis is None:
-        return [f"{result['name']}: the case file gives no glitch_peak_v"]
-    if analysis < result["spice_peak_v"]:
-        return [f"{result['name']}: analysis glitch {analysis:.4f} V is below SPICE {result['spice_peak_v']:.4f} V"]
-    return []
+# ===========================================================================
+# Judging and summary
+# ===========================================================================
+def spice_figure(result):
+    return result["spice_delta_ps"] if result["kind"] == "delay" else result["spice_peak_v"]
 
 
-def summary_table(results):
-    header = ["case", "kind", "check", "corner", "receiver", "quiet_ps", "worst_ps", "spice_delta",
-              "analysis_delta", "ratio", "factor", "spice_peak_v", "analysis_peak_v", "width_ps", "seconds"]
+def bound_misses(case, result):
+    """Text for each place where the analysis does not cover SPICE."""
+    name = case["name"]
+    for key in ("kind", "check", "corner"):
+        if result.get(key) != case[key]:
+            return [f"{name}: the stored result has {key} {result.get(key)}, the case file {case[key]}"]
+    model = model_figure(case)
+    spice = spice_figure(result)
+    if model is None:
+        return [f"{name}: the case file gives no figure of the analysis"]
+    misses = []
+    if case["check"] == "setup" and model < spice:
+        misses.append(f"{name}: analysis delta {model:.2f} ps is below SPICE {spice:.2f} ps")
+    elif case["check"] == "hold" and model > spice:
+        misses.append(f"{name}: analysis speed-up {model:.2f} ps is short of SPICE {spice:.2f} ps")
+    elif case["check"] == "glitch" and model < spice:
+        misses.append(f"{name}: analysis glitch {model:.4f} V is below SPICE {spice:.4f} V")
+
+    # A case file that states a uniform factor must cover the factor that
+    # SPICE implies for its couplings: above it for setup, below for hold.
+    used = case["analysis"].get("factor")
+    if case["kind"] == "delay" and isinstance(used, (int, float)):
+        factor = result.get("effective_factor")
+        if factor is None:
+            misses.append(f"{name}: the effective factor lies off the grid or was not found")
+        elif (case["check"] == "setup" and factor > used) or (case["check"] == "hold" and factor < used):
+            misses.append(f"{name}: SPICE implies a factor of {factor:.2f}, the analysis uses {used:.2f}")
+    return misses
+
+
+def read_pending(path):
+    pending = {}
+    if path:
+        for row in Path(path).read_text().splitlines():
+            if row.startswith("case:"):
+                key, _, reason = row.partition(" ")
+                pending[key[len("case:"):]] = reason.strip()
+    return pending
+
+
+def judge(pairs, pending):
+    """Coverage per case, the lines to print and the exit status."""
+    lines, covered, status, missed = [], {}, 0, set()
+    for case, result in pairs:
+        misses = bound_misses(case, result)
+        if not misses:
+            covered[case["name"]] = "yes"
+        elif case["name"] in pending:
+            covered[case["name"]] = "pending"
+            missed.add(case["name"])
+            lines += [f"PENDING {line} ({pending[case['name']]})" for line in misses]
+        else:
+            covered[case["name"]] = "no"
+            lines += [f"BOUND {line}" for line in misses]
+            status = 1
+    for name in sorted(set(pending) - missed):
+        lines.append(f"BOUND the pending row case:{name} covers no miss")
+        status = 1
+    return covered, lines, status
+
+
+def summary_table(pairs, covered):
+    def text(value, form):
+        return "-" if value is None else form.format(float(value))
+
+    header = ["case", "check", "corner", "net", "driver", "unit", "spice", "per_victim", "uniform_4.0/-1.0",
+              "uniform_2/0", "covered"]
     rows = []
-    for r in results:
-        def text(key, form="{:.2f}"):
-            value = r.get(key)
-            return "-" if value is None else form.format(value)
-        rows.append([r["name"], r["kind"], r["check"], r["corner"], str(r["receiver"]), text("quiet_delay_ps"),
-                     text("worst_delay_ps"), text("spice_delta_ps"), text("analysis_delta_ps"), text("ratio"),
-                     text("effective_factor"), text("spice_peak_v", "{:.4f}"), text("analysis_peak_v", "{:.4f}"),
-                     text("spice_width_ps", "{:.1f}"), text("seconds", "{:.0f}")])
+    worst = {}
+    for case, result in pairs:
+        delay = case["kind"] == "delay"
+        form = "{:.2f}" if delay else "{:.4f}"
+        spice, model = spice_figure(result), model_figure(case)
+        late, plain = uniform_figures(case)
+        rows.append([case["name"], case["check"], case["corner"], str(case["victim"].get("net")),
+                     case["victim"]["driver"]["cell"], "ps" if delay else "V", text(spice, form),
+                     text(model, form), text(late, form), text(plain, form), covered.get(case["name"], "-")])
+        if model is not None:
+            ratio = spice / model if model != 0 else (float("inf") if spice != 0 else 0.0)
+            if case["check"] not in worst or ratio > worst[case["check"]][0]:
+                worst[case["check"]] = (ratio, case["name"])
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
-    lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+    right = {"spice", "per_victim", "uniform_4.0/-1.0", "uniform_2/0"}
+    lines = []
+    for row in [header] + rows:
+        cells = [cell.rjust(width) if name in right else cell.ljust(width)
+                 for cell, width, name in zip(row, widths, header)]
+        lines.append("  ".join(cells).rstrip())
+    counts = {state: sum(1 for value in covered.values() if value == state) for state in ("yes", "no", "pending")}
+    lines.append("")
+    lines.append(f"cases {len(pairs)}, covered {counts['yes']}, pending {counts['pending']}, not covered {counts['no']}")
+    for check in ("setup", "hold", "glitch"):
+        if check in worst:
+            ratio, name = worst[check]
+            lines.append(f"largest SPICE/model {check:6} {ratio:6.3f}  ({name})")
     return "\n".join(lines) + "\n"
 
 
@@ -461,14 +1186,83 @@ def calibrate(work):
 # ===========================================================================
 # Main
 # ===========================================================================
+def case_paths(items):
+    paths = []
+    for item in items:
+        path = Path(item)
+        paths += sorted(path.glob("*.json")) if path.is_dir() else [path]
+    return paths
+
+
+def compare_only(paths, out):
+    pairs, errors = [], []
+    for path in paths:
+        try:
+            case = load_case(path, full=False)
+            if "cell" not in case["victim"].get("driver", {}):
+                raise CaseError("the victim has no driver cell")
+            stored = out / f"{case['name']}.json"
+            if not stored.is_file():
+                raise CaseError(f"no stored result {stored}")
+            result = json.loads(stored.read_text())
+            spice_figure(result)
+            pairs.append((case, result))
+        except (CaseError, OSError, ValueError, KeyError, TypeError) as error:
+            errors.append(f"{path}: {error}")
+    return pairs, errors
+
+
+def simulate(paths, out, work, jobs, cpus):
+    kits, liberty = {}, Liberty()
+    circuits, errors = [], []
+    for path in paths:
+        try:
+            case = load_case(path)
+            for net in [case["victim"]] + case["aggressors"]:
+                for cell in [net["driver"]["cell"]] + [r["cell"] for r in net["receivers"] if r.get("cell")]:
+                    name = flavour(cell)
+                    kits[name] = kits.get(name) or kit_spice.KitNetlist(name)
+            circuits.append((path, Circuit(case, kits, liberty, work)))
+        except (CaseError, KeyError, ValueError, OSError) as error:
+            errors.append(f"{path}: {error}")
+
+    runner = Runner(jobs, cpus)
+
+    def one(item):
+        path, circuit = item
+        began = time.time()
+        try:
+            run = run_delay_case if circuit.case["kind"] == "delay" else run_glitch_case
+            result = run(circuit, runner, work)
+        except (CaseError, RuntimeError, KeyError, ValueError, OSError) as error:
+            return circuit.case, None, f"{path}: {error}"
+        result["seconds"] = round(time.time() - began, 1)
+        (out / f"{result['name']}.json").write_text(json.dumps(result, indent=1) + "\n")
+        print(f"done {result['name']}: {result['runs']} runs, {result['seconds']:.0f} s", flush=True)
+        return circuit.case, result, None
+
+    # Cases run side by side so that one case's serial steps leave no
+    # ngspice slot idle; the Runner keeps the process count at `jobs`.
+    pairs = []
+    with ThreadPoolExecutor(max_workers=max(jobs, 1)) as pool:
+        for case, result, error in pool.map(one, circuits):
+            if error:
+                errors.append(error)
+            else:
+                pairs.append((case, result))
+    return pairs, errors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--out")
     parser.add_argument("--require-bound", action="store_true")
+    parser.add_argument("--compare-only", action="store_true", help="judge stored results in --out, no SPICE")
     parser.add_argument("--pending", help="rows case:NAME REASON of misses that stand as pending")
     parser.add_argument("--work", default=str(kit_spice.DEFAULT_WORK))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cpus", help="CPU numbers to pin the ngspice runs to, as 8,9,10")
     parser.add_argument("--calibrate", action="store_true")
     args = parser.parse_args()
 
@@ -477,66 +1271,41 @@ def main():
     if not args.cases or not args.out:
         parser.error("case files and --out are needed")
 
-    paths = []
-    for item in args.cases:
-        path = Path(item)
-        paths += sorted(path.glob("*.json")) if path.is_dir() else [path]
+    paths = case_paths(args.cases)
     if not paths:
         print(f"FAIL no case files in {' '.join(args.cases)}")
         return 1
-
-    kits = {}
+    began = time.time()
     out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    results, errors = [], []
-    for path in paths:
-        began = time.time()
-        try:
-            case = load_case(path)
-            for net in [case["victim"]] + case["aggressors"]:
-                for cell in [net["driver"]["cell"]] + [r["cell"] for r in net["receivers"] if r.get("cell")]:
-                    kits.setdefault(flavour(cell), None)
-            for name in kits:
-                kits[name] = kits[name] or kit_spice.KitNetlist(name)
-            circuit = Circuit(case, kits)
-            run = run_delay_case if case["kind"] == "delay" else run_glitch_case
-            result = run(circuit, Path(args.work).resolve(), args.jobs)
-        except (CaseError, RuntimeError, KeyError, ValueError, OSError) as error:
-            errors.append(f"{path}: {error}")
-            continue
-        result["seconds"] = round(time.time() - began, 1)
-        (out / f"{result['name']}.json").write_text(json.dumps(result, indent=1) + "\n")
-        results.append(result)
+    if args.compare_only:
+        if not out.is_dir():
+            print(f"FAIL no result folder {out}")
+            return 1
+        pairs, errors = compare_only(paths, out)
+    else:
+        out.mkdir(parents=True, exist_ok=True)
+        cpus = [int(cpu) for cpu in args.cpus.split(",")] if args.cpus else None
+        pairs, errors = simulate(paths, out, Path(args.work).resolve(), args.jobs, cpus)
 
-    table = summary_table(results) if results else "no case simulated\n"
-    (out / "summary.txt").write_text(table)
-    print(table, end="")
     status = 0
+    try:
+        pending = read_pending(args.pending)
+        covered, lines, judged = judge(pairs, pending) if (args.require_bound or args.compare_only) else ({}, [], 0)
+        table = summary_table(pairs, covered) if pairs else "no case judged\n"
+    except CaseError as error:
+        errors.append(str(error))
+        covered, lines, judged, table = {}, [], 1, "no table\n"
+    if not args.compare_only:
+        (out / "summary.txt").write_text(table)
+    print(table, end="")
     for line in errors:
         print(f"FAIL {line}")
         status = 1
-    if args.require_bound:
-        # A case under a pending row (case:NAME and a reason) is reported as
-        # pending; a row that covers no miss is an error.
-        pending = {}
-        if args.pending:
-            for row in Path(args.pending).read_text().splitlines():
-                if row.startswith("case:"):
-                    key, _, reason = row.partition(" ")
-                    pending[key[len("case:"):]] = reason.strip()
-        missed = set()
-        for result in results:
-            for line in bound_misses(result):
-                if result["name"] in pending:
-                    print(f"PENDING {line} ({pending[result['name']]})")
-                    missed.add(result["name"])
-                else:
-                    print(f"BOUND {line}")
-                    status = 1
-        for name in sorted(set(pending) - missed):
-            print(f"BOUND the pending row case:{name} covers no miss")
-            status = 1
-    print(f"{len(results)} cases simulated, {len(errors)} failed")
+    for line in lines:
+        print(line)
+    status = status or judged
+    word = "judged" if args.compare_only else "simulated"
+    print(f"{len(pairs)} cases {word}, {len(errors)} failed, {time.time() - began:.0f} s")
     return status
 
 
