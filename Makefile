@@ -172,3 +172,4 @@ clean:
 -include tools/crosstalk.mk
 include checks/crosstalk/crosstalk.mk
 include checks/crosstalk/spice.mk
+include checks/crosstalk/clock.mk

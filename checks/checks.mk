@@ -13,7 +13,7 @@ CHECK_THREADS ?= 2
 .PHONY: check-clock-tree-fails check-scan-shift-fails check-reset-x-fails check-ir-drop-fails
 
 checks: check-reserved-tracks check-vt-mix check-pins check-utilization check-clock-tree \
-        check-scan-shift check-reset-x check-reset-x-synth check-ir-drop crosstalk crosstalk-calibration
+        check-scan-shift check-reset-x check-reset-x-synth check-ir-drop crosstalk clock-levels crosstalk-calibration
 checks-fails: check-reserved-tracks-fails check-vt-mix-fails check-pins-fails check-utilization-fails \
               check-clock-tree-fails check-scan-shift-fails check-reset-x-fails check-ir-drop-fails \
               crosstalk-fails
