@@ -29,6 +29,18 @@ proc read_crosstalk {folder mode sdc {deltas cell_deltas.sdf}} {
   set_propagated_clock [all_clocks]
 }
 
+# The same sessions' plain parasitics alone, as sign-off times the layout.
+proc read_plain {folder mode sdc} {
+  sta::remove_delay_slew_annotations
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $folder/${mode}_$::env(CORNER_PROCESS_$corner)/plain.spef
+  }
+  unset_input_delay  -clock clk [all_inputs]
+  unset_output_delay -clock clk [all_outputs]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # ---------------------------------------------------------------------------
 # Glitch repair
 # ---------------------------------------------------------------------------

@@ -37,6 +37,12 @@ if {$repair} {
   # Scan shift has hold paths of its own, through the scan inputs.
   read_crosstalk $folder/crosstalk shift $::env(SHIFT_SDC_FILE)
   repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+
+  # Setup misses on the crosstalk view, so the hold repair above does not
+  # guard the plain setup that sign-off judges: it is mended on the plain
+  # parasitics, keeping the hold buffers.
+  read_plain $folder/crosstalk func $::env(SDC_FILE)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffer_removal
   read_crosstalk $folder/crosstalk func $::env(SDC_FILE)
   detailed_placement
   global_route -end_incremental
