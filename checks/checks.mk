@@ -12,8 +12,11 @@ CHECK_THREADS ?= 2
 .PHONY: check-reserved-tracks-fails check-vt-mix-fails check-pins-fails check-utilization-fails
 .PHONY: check-clock-tree-fails check-scan-shift-fails check-reset-x-fails check-ir-drop-fails
 
+# The crosstalk analysis's SPICE calibration (make crosstalk-calibration)
+# runs on its own after make, on the same layout: its cases take about half
+# an hour on twelve cores.
 checks: check-reserved-tracks check-vt-mix check-pins check-utilization check-clock-tree \
-        check-scan-shift check-reset-x check-reset-x-synth check-ir-drop crosstalk clock-levels crosstalk-calibration
+        check-scan-shift check-reset-x check-reset-x-synth check-ir-drop crosstalk clock-levels
 checks-fails: check-reserved-tracks-fails check-vt-mix-fails check-pins-fails check-utilization-fails \
               check-clock-tree-fails check-scan-shift-fails check-reset-x-fails check-ir-drop-fails \
               crosstalk-fails

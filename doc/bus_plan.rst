@@ -23,8 +23,8 @@ The factor-2 slack is the setup slack at SS with the couplings to the GPU's bus 
 Wire lengths are those of the drawn wires.
 Positions are placed centres in um, x from the die's west edge and y from its south edge, on the die of 217.296 x 135.810 um.
 
-The crosstalk slacks are those of the project's crosstalk analysis at its calibrated factors, 4.0 late and -1.0 early, in the functional mode on the same database (Pukekohe-FRB Specification, section 17).
-They are open, because no check of the analysis closes at these factors and each stands as pending (Pukekohe-FRB Specification, section 17.5).
+The crosstalk slacks are those of release 1.2's crosstalk analysis at its uniform factors, 4.0 late and -1.0 early, in the functional mode on the same database.
+Release 1.3 replaces the factors with a delta worked out for each victim (Pukekohe-FRB Specification, section 17), which on its development build (Run 27) reads -116.3 ps of setup at SS and -25.3 ps of hold at FF for the whole block, and the bus report gives it by segment with the whole common-path credit.
 
 The table gives the main figures of each bus.
 
@@ -40,7 +40,7 @@ Primitive path    163 bits            none                          39,949      
 
 Each slack is the worst over the paths that start at one of the bus's register groups and end at the registers, macro pins or ports that the group drives along the bus.
 The block as a whole has +36.7 ps of setup slack at SS in the flow's extraction and +29.8 ps at factor 2, both on the path from the ``chunk_ready`` port into the enable of the skid buffer's clock gate (``u_gather.u_skid_gate1.u_icg``), which starts at a port and is counted in none of these buses.
-In the crosstalk analysis at the calibrated factors the block reads -299.9 ps of setup at SS, and -156.9 ps of hold at SS and -72.2 ps at FF.
+In the crosstalk analysis at those factors the block reads -299.9 ps of setup at SS, and -156.9 ps of hold at SS and -72.2 ps at FF.
 
 1.2 Segments
 ------------
@@ -320,8 +320,9 @@ The coupling check fails unless setup at SS closes at factor 2 and in the bound.
 The worst setup path at factor 2 runs from the ``chunk_ready`` port into the enable of the skid buffer's clock gate (``u_gather.u_skid_gate1.u_icg``), through six nets that couple to the bus wires, the largest with 5.6 fF (``net2607``, the output of the port's input buffer, 70.2% of its wire capacitance).
 Hold is reported by the check and not judged, because the block's own extraction, which sign-off times, stands for factor 0.
 
-The ECO stage judges and repairs the layout on the parasitics of the crosstalk analysis at the starting factors, 2 late and 0 early, which hold the bus wires at the same bound as the check (Pukekohe-FRB Specification, section 17.4).
-It repairs setup to a margin of 5 ps, which leaves room for the couplings of the nets that it reroutes, and hold to a margin of 6 ps, in two rounds.
+In release 1.2 the ECO stage judged and repaired the layout on the parasitics of the crosstalk analysis at the starting factors, 2 late and 0 early, which held the bus wires at the same bound as the check.
+It repaired setup to a margin of 5 ps, which leaves room for the couplings of the nets that it reroutes, and hold to a margin of 6 ps, in two rounds.
+Release 1.3 repairs on the per-victim analysis instead (Pukekohe-FRB Specification, section 17.4).
 Before its first round, Run 24 read -34.1 ps of setup at SS at 581 endpoints, -56.4 ps of hold at SS and -25.6 ps at FF on these parasitics, with 307 nets over their glitch threshold.
 The two rounds inserted 20,792 hold buffers and sized up 94 drivers of glitching nets.
 After the ECO the check reads +7.7 ps of setup at SS in the bound and +29.8 ps at factor 2.
@@ -343,7 +344,7 @@ The bound leaves the following unanalysed.
 - Couplings under the extraction's threshold of 0.001 fF, which count once at each factor.
 
 The project's crosstalk analysis covers the block's own couplings with switching windows, and glitches on quiet nets, with the bus wires taken as switching anywhere in the cycle (Pukekohe-FRB Specification, section 17).
-Its checks at the calibrated factors stand as pending.
+Its checks that do not close stand as pending (Pukekohe-FRB Specification, section 17.5).
 
 7. Latency
 ==========
@@ -351,7 +352,7 @@ Its checks at the calibrated factors stand as pending.
 The pipeline of the Pukekohe-FRB Specification, section 3.2, takes a chunk at edge 12, one cycle inside the limit of 13, with one station on the crossbar (edge 7) and one on the gather (edge 10).
 The spare cycle was kept for one more station on either bus, should the routed layout need it.
 In Run 24 each segment of the three buses meets setup at SS with at least +175.4 ps, and with at least +164.3 ps at factor 2, so the spare cycle is not used and remains free.
-In the crosstalk analysis at the calibrated factors three segments of the buses miss setup, by up to 261.8 ps, which is within the whole block's pending miss of 299.9 ps (section 1.1).
+In the crosstalk analysis at the uniform factors of release 1.2 three segments of the buses miss setup, by up to 261.8 ps, which is within that release's whole-block miss of 299.9 ps (section 1.1).
 
 8. Method and limits
 ====================
@@ -364,7 +365,7 @@ It reads the parasitics that the ECO stage extracted from the same database and 
 It then reads the factor-2 parasitics that the coupling check wrote from the same database, at both corners for late and early paths, reads the constraints again, and times setup at SS once more for each segment with wire on M7.
 The capture clocks read factor 2 as well, which is why these slacks can be kinder than the bound (section 6.2).
 The target builds neither parasitics file, so the coupling check must have run on the same database first.
-Last it reads the late and early parasitics that the crosstalk analysis wrote for the functional mode at SS and at FF, at the analysis's calibrated factors, reads the constraints again, and times setup at SS and hold at SS and FF once more for every segment.
+Last it reads the plain parasitics and the per-victim deltas that the crosstalk analysis wrote for the functional mode at SS and at FF, reads the constraints again, and times setup at SS and hold at SS and FF once more for every segment, with the whole common-path credit.
 The target does not build these files either, so ``make crosstalk`` must have run on the same database first.
 The report stops with an error when a group, a net's wire, a timing path or a report column is missing, when a line of the router's length report cannot be read, when either of the first two parasitics files is missing or older than the database, or when a parasitics file of the crosstalk analysis is older than the database.
 

@@ -16,6 +16,7 @@ Findings R1 to R10 come from the first review and S1 to S3 from the second.
 Entry A1 records a change of the architecture that was made after the reviews, during the design, with the failing case that it prevents.
 Entry T1 records a fault in the timing model of the memories that release 1.0 was signed off with, found after that release, and the runs that closed it.
 Entry X1 records what release 1.1 left unanalysed, crosstalk among the block's own nets, and what release 1.2 found and closed.
+Entries X2 to X5 record the faults of release 1.2's crosstalk analysis and repair, in the common-path credit, the uniform factors, the hold buffers and the glitch bound, and what release 1.3 changed.
 
 Severity is high when the block would produce wrong lists or miss a locked target, medium when a target or a budget is at risk, and low when behaviour at the ports was left unstated.
 The last column gives the state of each fix and names the testbench runs of the Pukekohe-FRB Specification, section 15.1, or the check that covers it.
@@ -153,6 +154,45 @@ The table lists every finding with its fix and its state.
      - Analysed, and open at the calibrated factors.
        Release 1.2 (Run 24) passes sign-off, and at the starting factors 2 and 0 its hold closes in both modes at SS and FF (+5.5 ps at worst) while setup at SS misses by 63.4 ps on the clock tree's own delta.
        The SPICE cases raised the factors to 4.0 and -1.0, at which setup misses by 299.9 ps and hold by up to 156.9 ps, and 43 to 80 nets exceed their glitch thresholds; each class stands as pending with the attempts that failed to close it (Pukekohe-FRB Specification, section 17.5; record Runs 16 to 23: Crosstalk Analysis and Closure).
+   * - X2
+     - Setup checks kept the whole common-path credit, crosstalk included.
+       The worst setup path of Run 16 was credited 51.1 ps of common clock path, but a setup check launches on one edge and captures on the next, and the aggressors around the two edges are different events, so the crosstalk on the common path is not common.
+       On release 1.2's layout the worst path per victim was credited 38.7 ps, of which 43.5 ps was crosstalk (Run 25).
+     - High
+     - Setup keeps only the on-chip-variation part of the credit: the crosstalk part, 1.05 times the late deltas less the early deltas on the common clock path's net arcs, is taken out path by path, and each functional report at SS shows the worst path's credit split.
+       Hold, on one edge, keeps the whole credit (Pukekohe-FRB Specification, section 17.1).
+     - Built, and setup at SS open.
+       On release 1.3's layout (Run 27) the worst path with its credit split, into a write-data pin of lane 4's SRAM, is credited 36.2 ps, of which 23.2 ps is crosstalk, and setup at SS reads -116.3 ps per victim and -98.7 ps with the whole credit.
+       The miss stands as pending, carried by the clock tree's own deltas and the data deltas of weak drivers (Pukekohe-FRB Specification, section 17.5; record Runs 25 to 27: Crosstalk per Victim).
+   * - X3
+     - One Miller factor for every switching coupling was too large for some victims and too small for others.
+       At 4.0 and -1.0 ``net1519`` read +112.3 ps of delta against SPICE's +53.5 ps, ``net2607`` of Run 22 asked for a factor beyond 5, and the short hold net ``net10`` needed its capacitance to fall below zero to reach SPICE's speed-up.
+     - High
+     - Each victim and edge gets its own late and early delta from its driver's holding resistance, its wire, its capacitance and each aggressor's transition inside its window, put on the net's wire arcs so that speed-ups are not clipped (Pukekohe-FRB Specification, section 17.1).
+       The SPICE calibration takes its cases from the layout by a fixed rule and keeps each aggressor inside its window (section 17.2).
+     - Built.
+       On the four cases of release 1.2's layout simulated first (Run 25) the per-victim deltas cover SPICE at 1.3 to 1.8 times its delta, and the glitch bound by 4%, where the uniform factors missed the hold case.
+       The cases of release 1.3's own layout are given in the record of Runs 25 to 27: Crosstalk per Victim.
+   * - X4
+     - Release 1.2 (Run 24) carried 20,792 hold buffers, 26% of its cells, which raised utilization from 62% to 68%.
+       The ECO inserted them against the crosstalk analysis at the factors 2 and 0.
+     - Medium
+     - The coupling-aware setting serves setup repair only, and hold is repaired on the plain wires before the ECO.
+       The ECO repairs hold on the per-victim deltas in both modes at its 6 ps margin, and first strengthens the drivers of data nets with more than 25 ps of late delta (Pukekohe-FRB Specification, section 17.4).
+     - Built, with a cost that stays.
+       Release 1.3's layout (Run 27) carries 21,296 hold buffers, 7,553 of them for scan shift, at 67% utilization, and places 77,700 cells against 79,126 in release 1.2.
+       They serve short register-to-register paths, mostly scan-chain connections into SI pins and the crossbar and memory address paths, whose victims are weak SDFHx1 outputs (12.2 kOhm of holding resistance at SS) on nets that are mostly coupling.
+       On case21 the model's speed-up is 1.8 times SPICE's, so the count is an upper bound for the analysis as calibrated.
+       Hold closes at SS in both modes, and at FF 9 write-data pins of the lane SRAMs miss by up to 25.3 ps behind a weak hold buffer on the broadcast's wire, which stands as pending.
+   * - X5
+     - At the raised bound 43 nets at SS and 80 at FF exceeded their glitch thresholds in Run 24.
+       The worst were clock-gate enables driven by ``AND4x2`` and ``AO21x2`` cells, which have no stronger size, and the bound added every aggressor at once, whatever the windows.
+     - High
+     - Pulses add only where their aggressors' windows overlap one another (Pukekohe-FRB Specification, section 17.3).
+       The ECO sizes each glitching net's driver up one step, or places a BUFx4 behind a driver that has no stronger size (section 17.4).
+     - Built, and open on three nets.
+       On Run 27 glitch bounds exceed their thresholds on 1 net at SS and 3 at FF (1 and 8 with every aggressor at once), against 43 and 80 in Run 24.
+       The worst, ``net2449`` into an ICGx8DC enable, misses by 16.7 mV at SS and 62.1 mV at FF with its driver at BUFx6f, and the others are a lane SRAM's write-data net and a scan input at FF; they stand as pending.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

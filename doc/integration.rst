@@ -269,7 +269,7 @@ The switching of the GPU's buses is bounded statically with Miller factors (Rese
 A minimum-width wire is laid over the full height of every reserved track, each on a net of its own, and the block's couplings to these wires are timed at 0, 1 and 2 times their value, while its own couplings stay as extracted.
 Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
 The Miller bound times late paths at factor 2 and early paths at factor 0.
-The ECO stage repairs the block on the crosstalk analysis at the factors 2 and 0 (section 9), which holds the bus wires at this bound, with a setup margin of 5 ps and a hold margin of 6 ps.
+The ECO stage repairs the block on the crosstalk analysis of section 9, in which each bus wire is an aggressor switching anywhere in the cycle, with a setup margin of 5 ps and a hold margin of 6 ps.
 The table gives the worst slacks of Run 24 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
 
 ============  ==========  ===========  ====================================  ===============  ==============
@@ -298,30 +298,32 @@ The following figures rest on estimates.
 - The Liberty models hold no power.
 
 Crosstalk among the block's own nets is analysed by the project's crosstalk analysis (Pukekohe-FRB Specification, section 17), which runs on the final layout after sign-off.
-It takes the switching window of every net, times the delta delay of setup and hold in the functional mode and in scan shift at SS and at FF, and bounds glitches at the receivers of registers, clock gates, memories and ports.
-Its factors were calibrated on five SPICE cases and raised from 2 late and 0 early to 4.0 and -1.0 (Pukekohe-FRB Specification, section 17.2).
-The table gives its worst slacks on the layout of Run 24.
+It takes the switching window of every net, works out a late and an early delta for each victim from its driver, its wire and its aggressors' transitions inside their windows, and times setup and hold in the functional mode and in scan shift at SS and at FF.
+Setup keeps only the on-chip-variation part of the common-path credit.
+Glitches are bounded at the receivers of registers, clock gates, memories and ports.
+The table gives its worst slacks on the layout of Run 27, the development build of release 1.3, beside the uniform factors that release 1.2 used.
 
-==========  ======  ==================  ================
-Session     Check   Calibrated factors  Starting factors
-                    (4.0, -1.0)         (2, 0)
-==========  ======  ==================  ================
-func SS     setup   -299.9 ps           -63.4 ps
-func SS     hold    -156.9 ps           +7.0 ps
-func FF     hold    -72.2 ps            +5.5 ps
-shift SS    hold    -129.0 ps           +21.4 ps
-shift FF    hold    -51.9 ps            +6.1 ps
-==========  ======  ==================  ================
+==========  ======  ================  ================  ================
+Session     Check   Per victim        Uniform factors   Uniform factors
+                                      4.0, -1.0         2, 0
+==========  ======  ================  ================  ================
+func SS     setup   -116.3 ps         -318.6 ps         -122.4 ps
+func SS     hold    +11.6 ps          -148.3 ps         -11.4 ps
+func FF     hold    -25.3 ps          -50.7 ps          -0.8 ps
+shift SS    hold    +24.8 ps          -58.8 ps          +19.5 ps
+shift FF    hold    -25.3 ps          -33.0 ps          +4.6 ps
+==========  ======  ================  ================  ================
 
-At the calibrated factors glitch bounds exceed their thresholds on 43 nets at SS and 80 at FF in the functional mode.
-No check of the analysis closes at the calibrated factors, and each stands as pending (Pukekohe-FRB Specification, section 17.5).
+Setup at SS misses on the clock tree's own deltas and the data deltas of weak drivers, and hold at FF on 9 write-data pins of the lane SRAMs.
+Glitch bounds exceed their thresholds on 1 net at SS and 3 at FF.
+Each miss stands as pending (Pukekohe-FRB Specification, section 17.5).
 The analysis rests on the following estimates (Pukekohe-FRB Specification, section 17.6).
 
 - Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
 - Switching windows take no credit for logical correlation.
-- The factors come from five cases on one layout, and one of them lies beyond any factor searched.
-- The glitch bound is a one-pole model raised by 1.1.
-- Memory inputs and output ports take estimated glitch thresholds.
+- Each victim is one pole charged through its driver's holding resistance, and the SPICE cases that check it take receivers as pin capacitance.
+- The glitch bound is raised by 1.1.
+- Memory inputs and output ports take estimated glitch thresholds, and nets driven by memories or ports have no SPICE case.
 - Crosstalk through the memories and through the power grid is not analysed.
 
 The following were not analysed.

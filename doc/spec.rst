@@ -723,9 +723,9 @@ It still adds a little capacitance to clock wires on the layers below that cross
 The switching of the GPU's buses is bounded statically with Miller factors (make target ``reserved-coupling``).
 The routed block is extracted with a minimum-width wire over the full height of every reserved track, each on a net of its own, and its couplings to those wires are timed at 0, 1 and 2 times their value, the block's own couplings as extracted.
 Setup at SS must close at factor 2 and in the bound that reads late paths at factor 2 and early paths at factor 0.
-The ECO stage repairs on that bound with a setup margin of 5 ps.
 On Run 10 setup at SS is +9.6 ps at factor 2 and +5.1 ps in the bound, and hold at FF +6.4 ps in the bound (Reserved-Track Coupling record).
-Section 17 analyses crosstalk with switching windows, the buses' wires among the aggressors, and glitches on quiet nets.
+Section 17 works out each net's crosstalk delta from its neighbours' switching windows, with the buses' wires among the aggressors switching anywhere in the cycle, and bounds glitches on quiet nets.
+The ECO stage repairs on that analysis, with a setup margin of 5 ps.
 
 11. Power grid
 ==============
@@ -772,6 +772,9 @@ The macros' clocks are gated by access.
 The test enable of every clock gate is ``scan_en``, so every gated clock runs during shift.
 
 Skew and insertion delay are measured by the project after clock tree synthesis and after routing, and are recorded with each run.
+
+``make clock-levels`` walks the tree from ``clk`` on the analysed layout and reports each level's nets, drivers, wire by layer and width, capacitance, share of coupling, holding resistance, slew and the per-victim crosstalk deltas of the functional sessions, with the late less early sum from the port to the sinks.
+The tree's own deltas, which setup no longer gets back through the common-path credit, are one of the two causes of the crosstalk setup miss at SS (section 17.5).
 
 13. Scan
 ========
@@ -906,8 +909,10 @@ Reset and scan simulations         section 15.4                                 
 Memory corner factors              those of the kit's cells, section 9.1          constraints
 Crosstalk                          setup at SS, hold at SS and FF in both modes   final layout
                                    and glitches closed, section 17
-Crosstalk factors                  no smaller than SPICE's on five cases,         final layout
-                                   section 17.2
+Crosstalk calibration              deltas and glitch bounds no smaller than       final layout
+                                   SPICE's on every case of section 17.2
+Clock tree by level                per-level report under the crosstalk           final layout
+                                   analysis, section 12
 Noise thresholds                   the table reproduced from the kit's netlists   thresholds table
 =================================  =============================================  ===========================
 
@@ -948,7 +953,7 @@ Sign-off's DRC samples 62 of the die's 308 windows in one run, and the record of
 17. Crosstalk
 =============
 
-Sign-off times every coupling capacitance as grounded, so the project's own analysis (``make crosstalk``) bounds what switching neighbours do to delay and to quiet nets.
+Sign-off times every coupling capacitance as grounded, so the project's own analysis (``make crosstalk``) works out what switching neighbours do to the delay of each net and to quiet nets.
 It runs on the final layout, after sign-off, and fails on any miss that does not stand as pending with its reason in ``checks/crosstalk/pending``.
 
 17.1 Method
@@ -960,134 +965,186 @@ A minimum-width wire is laid over the full height of every reserved M7 track, on
 
 Each session times one mode at one corner with every constraint of sign-off: its uncertainties, the 5% OCV derates, the memories' corner factors of section 9.1 and the port budgets.
 Setup is judged at SS, and hold at SS and at FF, in the functional mode and in scan shift (four sessions).
+Pass 0 times every coupling as ground and writes the windows.
+Each later pass works out a late and an early delta for every victim net and edge from the windows of the passes before it, puts them on the net's wire arcs and times the block again.
+
+The windows follow the rules of the table.
 
 =======================  =====================================================================================
 Term                     Rule
 =======================  =====================================================================================
 Window of a net          for each edge, from the earliest arrival at its driver less the largest transition
-                         on the net to the latest arrival at any of its pins plus that transition, taken
-                         modulo the period, as whole picoseconds rounded outwards
+                         on the net to the latest arrival at any of its pins plus that transition, widened
+                         by a guard band of 5 ps on each side, taken modulo the period in bins of 1 ps
+Windows of an aggressor  the union of its windows over every pass so far
 Clock nets               windows of the propagated tree's rising and falling edges
 Input ports              windows from their SDC delays, as the timer propagates them
 Bus wires                switching anywhere in the cycle
 Constant nets            quiet in the mode (``scan_en`` and its tree, ties)
 Net without a window     the check fails
-Late paths               a coupling to an aggressor whose window overlaps the victim's counts at the late
-                         factor, every other one at 1
-Early paths              the same couplings count at the early factor; a node whose capacitance would fall
-                         below 0 is held at 0
-Small couplings          none lumped by the analysis (threshold 0 fF); the extractor grounds those under
-                         0.001 fF
 Logical correlation      no credit
 =======================  =====================================================================================
 
-Each coupling becomes a ground capacitance at both its nodes, times its factor, in a late and an early parasitics file, which the timer reads for late and early paths.
-Windows move with the new delays, so the passes repeat on the new windows.
-A coupling once found switching stays so, which makes the set only grow, and the analysis has converged when a pass adds none.
-At most 12 passes are allowed, and a session that has not converged fails.
-The same passes with every coupling switching give the blanket bound, reported beside the result for comparison.
+The victim is one pole.
+Its driver's holding resistance (section 17.3), plus the wire's resistance from the driver to the coupled node, charges the net's whole capacitance of ground, couplings and receiver pins.
+An aggressor is a full-swing ramp over its fastest transition T, and its coupling Cc gives the victim a pulse whose peak, as a fraction of the supply, is
 
-17.2 Factors
-------------
+    A = Cc / C x (tau / T) x (1 - exp(-T / tau))
 
-The analysis started from the factors 2 late and 0 early.
-Five coupled cases are taken from the layout into SPICE (ngspice with the kit's BSIM-CMG models and cell netlists, at the corner of the case) by ``make crosstalk-calibration``: the worst setup delta on the worst setup path, the buffered data net with the most coupling, the clock net with the largest late delta, a short net on the worst hold path at FF, and the worst glitch.
-A case holds the victim's driver as the kit's cell, its extracted RC, its receivers' pin capacitance, its eight largest switching aggressors whose drivers are buffers or inverters as the kit's cells with their own RC, and every other switching coupling as an ideal full-swing ramp at that aggressor's fastest transition.
-All aggressors are swept together in 5 ps steps, then 1 ps, for the worst delay.
-The effective factor is the one at which the victim, with those couplings grounded at that factor and the aggressors removed, has the same delay.
-The check fails where the analysis's delta delay, glitch bound or factor falls short of SPICE's.
+times a noise factor of 1.0.
+The pulses add.
+Each is placed anywhere inside its aggressor's window, as long as its ramp overlaps the victim's edge.
+The victim's edge has the slowest transition S at the net's pins.
+After its 50% point the edge follows the lower of a ramp from 0 to 100% in 1.25 S and an exponential with a time constant of S / 2.2, and before it the ramp.
 
-On the layout of Run 22 (record Runs 16 to 23: Crosstalk Analysis and Closure) the cases gave:
+========================  ==========================================================================
+Delta                     Rule
+========================  ==========================================================================
+Late                      the latest 50% crossing over every placement of the peaks, each pulse
+                          decaying with the holding plus the farthest wire resistance times C
+Early                     the earliest crossing, each pulse rising with the holding resistance times C
+Small victim              where the pulses together cannot move the edge by 0.5 ps, the bound
+                          1.25 S x sum(A)
+Victim pushed back        timed by the pulse's decay where the pulses carry it back across half the
+                          supply
+Aggressor off the edge    a ramp wholly before or after the victim's edge makes a glitch, which the
+                          glitch bound of section 17.3 judges
+========================  ==========================================================================
 
-==================  ==========  =============  ================  =========
-Case                Quiet (ps)  SPICE delta    Analysis delta    Effective
-                                (ps)           at 2 and 0 (ps)   factor
-==================  ==========  =============  ================  =========
-Clock net           68.1        +17.5          +13.0             3.06
-Long net            95.6        +85.6          +30.5             3.80
-Worst setup delta   43.2        +137.1         +16.1             over 5
-Short net, hold     16.6        -0.9           -1.6              -0.08
-==================  ==========  =============  ================  =========
+The deltas go on each net's wire arcs through an SDF over the plain parasitics, so a speed-up is no longer clipped where a net's capacitance would reach zero.
+The SDC's net derates scale those arcs, so late deltas take the late derate of 1.05, and early deltas are divided by the early derate of 0.95 to apply whole.
+A switching coupling and a delta, once found, stay in the later passes.
+The passes repeat until that set stops growing and no delta moves by more than 0.5 ps.
+A session fails after 20 passes without converging, on a net without a window and on any file that it cannot parse.
 
-The worst glitch peaked at 0.389 V in SPICE against a bound of 0.381 V.
-Factor 2 does not bound a victim that moves slowly while its aggressors switch in a few picoseconds, and on the worst setup case the aggressors pushed a BUFx2's net, 80% of whose capacitance is coupling, back across half the supply.
-The late factor was raised to 4.0 and the glitch bound by a factor of 1.1.
-The same check on the release layout (Run 24) gave the table below, whose short hold net asked for an early factor below -0.5, and the early factor was lowered to -1.0.
-The grid of grounded factors runs from 0 to 5 for setup and from -0.75 to 2 for hold, since decks at -1 stopped on too small a time step.
+Setup keeps only the on-chip-variation part of the common-path credit.
+A setup check launches on one edge and captures on the next, and the aggressors that switch around the two edges are different events, so crosstalk on the common clock path is not common.
+The crosstalk part of a credit is 1.05 times the late deltas less the early deltas on the net arcs of the common clock path, and it is taken out path by path.
+The timer lists up to 20 paths an endpoint for every endpoint within reach of the largest such part, and an endpoint with more paths than that takes the largest part as a bound.
+Hold checks launch and capture on one edge and keep the whole credit.
+Each setup report of a functional session at SS splits the worst path's credit into its crosstalk and variation parts, with the slack under each.
 
-==================  =========================  ==========  =============  ================  =========
-Case                Victim (driver)            Quiet (ps)  SPICE delta    Analysis delta    Effective
-                                                           (ps)           at 4.0, -1.0      factor
-==================  =========================  ==========  =============  ================  =========
-Clock net           clknet_1_0__f_clk (BUFx4)  61.1        +28.7          +37.3             3.38
-Long net            net444 (BUFx5)             95.7        +85.0          +91.0             3.78
-Worst setup delta   net1519 (INVx2)            75.2        +53.5          +112.3            2.77
-Short net, hold     net10 (INVx2)              27.2        -19.7          -17.0             -0.73
-==================  =========================  ==========  =============  ================  =========
+Each session also times the same layout on its final windows at one factor on every overlapping coupling, 4.0 late and -1.0 early and then 2 and 0, for comparison with release 1.2, in one pass.
 
-The worst glitch (``net2449``, BUFx4 into a clock gate's enable) peaked at 0.423 V in SPICE against a bound of 0.427 V.
-Every case of Run 24 is covered but the short hold net: its factor of -0.73 is, but its speed-up is not, because 7.0 of its 7.2 fF are coupling and the analysis cannot take a net's wire capacitance below zero, which it already reaches there.
-That case stands as pending, as does the worst setup case of Run 22, whose factor lay beyond the grid.
+17.2 Calibration
+----------------
+
+The per-victim deltas are checked in SPICE (ngspice with the kit's BSIM-CMG models and cell netlists, at the corner of the case) by ``make crosstalk-calibration``.
+Release 1.2 took one late and one early factor for every coupling from five cases, and raised them from 2 and 0 to 4.0 and -1.0.
+That rule read 112.3 ps of delta on ``net1519`` where SPICE found 53.5 ps, asked for a factor beyond 5 on another net, and could not speed up a short hold net whose capacitance was almost all coupling, since its capacitance could not go below zero (records Runs 16 to 23: Crosstalk Analysis and Closure and Run 24: Release 1.2).
+
+The cases are taken from the analysed layout by the rule of the table.
+Nets driven by memories or ports are left out, since they have no netlist.
+
+==================================  ==========  =================================================================
+Class                               Cases       Rule
+==================================  ==========  =================================================================
+Setup deltas                        10          the largest late deltas on the 20 worst setup paths at SS
+Hold speed-ups, FF                  10          the largest early deltas on the 20 worst hold paths at FF
+Hold speed-ups, SS                  10          the same at SS
+Clock nets                          1 a level   the worst clock net of each level of the tree
+Strongly coupled data nets          10          switching data nets with coupling over half their capacitance,
+                                                drawn with seed 17 in turn from each driver size
+Glitches                            3 and 2     the worst at SS and at FF
+Release 1.2's cases                 up to 5     its worst setup delta, its data net with the most coupling, its
+                                                clock net with the largest late delta, its net on the worst
+                                                hold path at FF and its worst glitch, where not taken already
+==================================  ==========  =================================================================
+
+A case holds the victim's driver as the kit's cell, its extracted RC, its receivers' pin capacitance, its eight largest switching aggressors with their drivers as the kit's cells and their own RC, and every other switching coupling as an ideal full-swing ramp at that aggressor's fastest transition.
+A combinational driver is sensitised from its Liberty function, a register is clocked from a stored state and a clock gate through its clock pin.
+The aggressors are moved together by one common offset, in steps of 10 ps and then finer around the worst, and each switches at an offset only where its transition falls inside its window.
+A case is covered when the analysis's late delta is no smaller than SPICE's, its early delta no larger than SPICE's, and its glitch peak no smaller than SPICE's.
+A case that is not covered fails unless a pending row names it.
+
+The first cases taken from release 1.2's layout (Run 25) read as the table gives, with offsets stepped at 5 ps (delays in ps, glitch peaks in V).
+
+======  ==============  ================  ==========  ==========  ============  ==========
+Case    Class           Victim's driver   SPICE       Per victim  Uniform       Uniform
+                                                                  4.0, -1.0     2, 0
+======  ==============  ================  ==========  ==========  ============  ==========
+case01  setup           SDFHx1            +42.96      +73.33      +82.92        +28.17
+case03  setup           AND4x2            +39.59      +53.25      +79.28        +39.84
+case21  hold at SS      SDFHx1            -55.76      -99.04      -55.18        -37.14
+case47  glitch at SS    BUFx4             0.3953      0.4117      --            --
+======  ==============  ================  ==========  ==========  ============  ==========
+
+The per-victim analysis covers all four, with 1.3 to 1.8 times SPICE's delta, while the uniform factors miss the hold case and, at 2 and 0, the SDFHx1 setup case.
+The cases of release 1.3's own layout, run on their own after ``make``, are recorded in the record of its release run.
 
 17.3 Glitches
 -------------
 
-Every net that feeds a register's data, scan, enable, reset or clock pin, a clock gate's enable or clock, a memory input or an output port is taken as quiet, and every coupling to a net that switches in the mode as switching, all at once and whatever the windows.
-Each aggressor is a full-swing ramp over its fastest transition at its driver.
-The victim is one pole: its driver's holding resistance, plus the wire's resistance from the driver to the coupled node, charging its whole capacitance of wire, couplings and receiver pins.
+Every net that feeds a register's data, scan, enable, reset or clock pin, a clock gate's enable or clock, a memory input or an output port is judged as quiet, and every coupling to a net that switches in the mode as an aggressor.
+Each aggressor gives the pulse of section 17.1, the victim being held by its driver.
 The holding resistance is the larger of the driver's delay slope over load divided by ln 2 and its transition slope divided by ln 9, at the smallest input slew, over every arc of the pin; a switching transistor is weaker than one that only holds, so it errs high.
 Tie cells, which have no tables, take the unit inverter's.
-Under a ramp of length t the pole peaks at Cc/C x VDD x (tau/t)(1 - exp(-t/tau)), which is never above Devgan's bound or the charge-sharing bound, and the aggressors' peaks add.
+The pulse's peak is never above Devgan's bound or the charge-sharing bound.
+Pulses add only where their aggressors' windows overlap one another, so the bound is the largest sum over the 1 ps bins, raised by a factor of 1.1.
 The glitch's width is taken as the ramp's length plus twice the time constant.
+Each report also gives release 1.2's figure, every aggressor at once, in its ``every_mV`` column.
 
 The thresholds are simulated on the kit's netlists by ``checks/crosstalk/noise_thresholds.py`` into ``noise_thresholds.csv``, for every register, scan register and clock gate of the LVT library that the design uses, at SS and FF, for both polarities and for triangular glitches of 10 to 160 ps at the base.
 The cell is held in its most sensitive state, and the threshold is the smallest peak at which the node driven by the pin's first stage, or the output, crosses half the supply.
 A pin undisturbed up to the rail is given the supply.
 Memory inputs and output ports have no netlist here and take the lowest threshold of the kit's receivers at each width, an estimate.
 The table's lowest values are those of clock gates' clock pins, 0.55 to 0.57 of the supply for 160 ps glitches at SS (0.350 V for ICGx8DC).
-A net over its lowest receiver's threshold at the glitch's width is a violation, and the ECO sizes its driver up.
+A net over its lowest receiver's threshold at the glitch's width is a violation.
 
 17.4 Repair
 -----------
 
-The flow's repairs after the clock tree and on global routes time switching neighbours through the layout tool's own coupling-aware setting (tools/).
-The ECO stage runs the analysis on the routed layout in both modes, at the factors 2 and 0, and repairs on its parasitics: the drivers of glitching nets, setup, hold in the functional mode and hold in scan shift, all with the ECO's margins of 5 ps of setup and 6 ps of hold.
-It runs twice, the second time on the first one's routed layout, because the rerouted nets couple anew.
-The repair is not run at the raised factors, at which hold would take roughly twice the buffers of the first round (17,853 on Run 24) and setup cannot close.
-On Run 24 the two rounds inserted 20,792 hold buffers and sized up 94 drivers of glitching nets, and in the second round 32 such drivers had no stronger size.
+The flow's repairs after the clock tree and on global routes time switching neighbours through the layout tool's own coupling-aware setting (tools/) for setup only.
+Hold is repaired there on the plain wires, so the flow no longer inserts hold buffers against a blanket factor before the ECO.
+
+The ECO stage runs the four per-victim sessions on the routed database, to a tolerance of 2 ps, and repairs on their plain parasitics.
+The deltas come to the repair as increments on the drivers' cell arcs, and those of clock and port nets on their wires, because the repair inserts no buffer before a pin whose wire delay is annotated.
+Each data net whose late delta at SS exceeds 25 ps, and each net over its glitch threshold, has its driver sized up one step, or a BUFx4 placed behind it where the library has no stronger size.
+Setup is repaired on that view to the ECO's margin of 5 ps, and hold to its margin of 6 ps in the functional mode and in scan shift.
+Setup already misses in the crosstalk view, so the hold repair does not guard the plain setup that sign-off judges, and setup is repaired once more on the plain parasitics alone, keeping the hold buffers.
+The ECO runs twice, the second time on the first one's routed layout, because the rerouted nets couple anew.
+
+On Run 27 the two rounds inserted 21,296 hold buffers, 7,553 of them in scan shift, strengthened 2,311 victims' drivers and 45 glitching drivers, and raised utilization from 61% to 67% (record Runs 25 to 27: Crosstalk per Victim).
+Most of the hold buffers sit on short register-to-register paths, scan-chain connections into SI pins and the crossbar and memory address paths, whose victims are weak SDFHx1 outputs with a holding resistance of 12.2 kOhm at SS on nets that are mostly coupling.
 
 17.5 Results
 ------------
 
-The release layout (Run 24, record Run 24: Release 1.2) reads as the table gives, in ps, beside the same layout at the starting factors and the blanket bound at factor 2 and 0 (every coupling switching).
+The layout of Run 27, the development build of release 1.3 (record Runs 25 to 27: Crosstalk per Victim), reads as the table gives, in ps, beside the same layout on the same windows at the uniform factors of release 1.2.
 
-==========  ==============  ==================  ===================  ==================
-Session     Check           Calibrated factors  Starting factors     Blanket, factors
-                            (4.0, -1.0)         (2, 0)               2 and 0
-==========  ==============  ==================  ===================  ==================
-func SS     setup           -299.9              -63.4                -75.0
-func SS     hold            -156.9              +7.0                 -4.5
-func FF     hold            -72.2               +5.5                 -0.3
-shift SS    hold            -129.0              +21.4                -4.5
-shift FF    hold            -51.9               +6.1                 -0.3
-==========  ==============  ==================  ===================  ==================
+==========  ======  ===========  ===========  ================  ===========
+Session     Check   As ground    Per victim   Uniform 4.0,      Uniform
+                                              -1.0              2, 0
+==========  ======  ===========  ===========  ================  ===========
+func SS     setup   +4.6         -116.3       -318.6            -122.4
+func SS     hold    +31.3        +11.6        -148.3            -11.4
+func FF     hold    +11.0        -25.3        -50.7             -0.8
+shift SS    hold    +31.3        +24.8        -58.8             +19.5
+shift FF    hold    +11.0        -25.3        -33.0             +4.6
+==========  ======  ===========  ===========  ================  ===========
 
-Every coupling as ground, the same layout has +33.2 ps of setup at SS and +11.7 ps of hold at FF in the analysis's own extraction.
-Glitch bounds, raised by 1.1, exceed their thresholds on 43 nets at SS and 80 at FF in the functional mode (worst by 138.3 mV at FF), and on 43 and 80 in scan shift; 28 to 40 of them remain without the raise.
-The worst are enables of clock gates driven by ``AND4x2`` and ``AO21x2`` cells, which have no stronger size in the library.
+The sessions converged in 8 to 10 passes.
+With the whole common-path credit setup at SS reads -98.7 ps.
+On the worst path with its credit split, into a write-data pin of lane 4's SRAM, 23.2 ps of the 36.2 ps credit is crosstalk and 13.0 ps variation.
+Setup at SS stays open by the clock tree's own deltas and the data deltas of weak drivers.
+The tree's leaf level alone carries 4,280 ps of late delta in sum at SS, up to 15.4 ps a net, and the late less early sum from the port to the sinks reaches 75.4 ps at SS and 40.1 ps at FF (``make clock-levels``).
+Hold closes at SS in both modes.
+At FF it misses on 9 write-data pins of the SRAMs of lanes 0 and 1, in both modes, where a hold buffer of the ECO (BUFx2) drives the descriptor broadcast's long wire to the macro and the net's early delta reaches -67.9 ps.
+The ECO strengthens drivers for late deltas only, so it leaves these speed-ups to the hold repair.
+Glitch bounds exceed their thresholds on 1 net at SS and 3 at FF (1 and 8 with every aggressor at once).
+The worst is ``net2449``, now driven by a BUFx6f into a clock gate's enable, by 16.7 mV at SS and 62.1 mV at FF, and the other two at FF are a lane SRAM's write-data net (BUFx3) and a scan input (INVx8).
 
-No check of the analysis closes at the calibrated factors, and each stands as pending (``checks/crosstalk/pending``).
-At the starting factors the ECO closes hold in both modes, and setup at SS misses by the clock tree's own delta, which no repair of data paths moves: with the clock nets' couplings held at factor 1 the data paths' class met setup with +25.4 ps (Run 21's ECO view).
-The layout tool's own blanket setting read -45.0 ps of setup at SS on release 1.1's layout, against -105.7 ps for the analysis's blanket bound on the same layout.
+The misses stand as pending in ``checks/crosstalk/pending``, each with its best figure and what limits it.
 
 17.6 Estimates
 --------------
 
-The analysis rests on these estimates, each of which the record of Runs 16 to 23 discusses.
+The analysis rests on these estimates, which the records of Runs 16 to 23 and Runs 25 to 27 discuss.
 
 - Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
-- Windows come from the timer's arrivals and transitions under the analysis's own parasitics; they do not narrow within a cycle by logical correlation.
-- The factors are taken from five cases on one layout, whose aggressors are aligned together at their fastest transitions; one case exceeds any factor searched.
-- The glitch bound is a one-pole model raised by 1.1, checked against one SPICE case, and its thresholds judge a disturbed first stage, which does not always corrupt state.
-- Memory inputs and output ports take an estimated threshold, and the memories have no netlist.
+- Windows come from the timer's arrivals and transitions under the analysis's own deltas; they do not narrow within a cycle by logical correlation.
+- The victim is one pole charged through its driver's holding resistance, which errs high for a switching driver, and the edge's shape is a ramp bounded by an exponential.
+- The cases take receivers as pin capacitance and aggressors beyond the eight largest as ideal ramps, moved together by one offset.
+- The glitch bound is raised by 1.1, and its thresholds judge a disturbed first stage, which does not always corrupt state.
+- Memory inputs and output ports take an estimated threshold, and nets driven by memories or ports have no SPICE case.
 - Crosstalk through the memories' own wires and through the power grid is not analysed.

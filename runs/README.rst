@@ -40,6 +40,9 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 22    trial        crosstalk         --          --        --         0         0         40823  --
 23    trial        crosstalk         --          --        --         0         0         40823  --
 24    0df5bb6      release, PASS     +41.2       0.0       +11.0      0         0         40823  11405
+25    trial        crosstalk         --          --        --         0         0         40823  --
+26    trial        crosstalk         --          --        --         0         0         40823  --
+27    a4a1442      sign-off, PASS    +10.3       0.0       +10.7      1         0         40823  11264
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -52,6 +55,8 @@ Runs 11, 13 and 14 ran only sign-off's timing group, so they have no DRC count o
 Run 10 on the new factors, which is no run of the flow, missed by 80.6 ps (record Runs 11 to 14).
 Runs 16 to 23 were timed by the crosstalk analysis alone, and their figures are in their record; Run 16 is Run 15's layout rebuilt, and Runs 17 to 23 were trials on copies of the working tree, Run 21's taken to the routed layout only.
 Run 24's cells are the synthesized netlist's; the layout places 79,126, of which 20,792 are the crosstalk ECO's hold buffers.
+Run 25 is Run 24's layout timed by the per-victim crosstalk analysis, and Run 26 four clock trees built from one placement and timed by it before any ECO; their figures are in their record.
+Run 27 is the development build of release 1.3 from the working tree of commit a4a1442; its overflow of 1 is the incremental global route's after the repair on global routes, and the layout places 77,700 cells, of which 21,296 are the crosstalk ECO's hold buffers.
 
 Records
 =======
@@ -71,3 +76,4 @@ The records below describe the runs that decided something.
 - Run 15, Release 1.1: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the memories' corner factors, the read clocks moved up the tree and the scan pins clear of ``clk``, and its DRC draws.
 - Runs 16 to 23, Crosstalk Analysis and Closure: the crosstalk analysis on Run 15's layout, the classes that carry it, the attempts on the clock tree, the coupling-aware repairs and the ECO under the analysis, and the SPICE cases that raised its factors.
 - Run 24, Release 1.2: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the crosstalk analysis and its pending classes, and its DRC draws.
+- Runs 25 to 27, Crosstalk per Victim: the crosstalk delta per victim and the setup credit without its crosstalk part, release 1.2's layout under them, four clock trees, the development build of release 1.3 with the ECO on the new analysis, and its SPICE cases.
