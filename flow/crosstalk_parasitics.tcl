@@ -29,11 +29,15 @@ proc read_crosstalk {folder mode sdc {deltas cell_deltas.sdf}} {
   set_propagated_clock [all_clocks]
 }
 
-# The same sessions' plain parasitics alone, as sign-off times the layout.
+# The same sessions' parasitics without the deltas, with the couplings to
+# the GPU's bus wires at the reserved-track bound, as sign-off and the
+# reserved-coupling check time the layout.
 proc read_plain {folder mode sdc} {
   sta::remove_delay_slew_annotations
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $folder/${mode}_$::env(CORNER_PROCESS_$corner)/plain.spef
+    set session $folder/${mode}_$::env(CORNER_PROCESS_$corner)
+    read_spef -corner $corner -max $session/bound_late.spef
+    read_spef -corner $corner -min $session/bound_early.spef
   }
   unset_input_delay  -clock clk [all_inputs]
   unset_output_delay -clock clk [all_outputs]

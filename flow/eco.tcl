@@ -39,8 +39,9 @@ if {$repair} {
   repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
 
   # Setup misses on the crosstalk view, so the hold repair above does not
-  # guard the plain setup that sign-off judges: it is mended on the plain
-  # parasitics, keeping the hold buffers.
+  # guard the setup that sign-off and the reserved-track bound judge: it is
+  # mended without the deltas, with the bus wires at the bound, keeping the
+  # hold buffers.
   read_plain $folder/crosstalk func $::env(SDC_FILE)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffer_removal
   read_crosstalk $folder/crosstalk func $::env(SDC_FILE)

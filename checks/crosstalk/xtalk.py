@@ -434,6 +434,8 @@ def factors_step(args):
     switching = overlap | small
     if args.plain:
         switching[:] = False
+    if args.bus_only:
+        switching &= model["bus"][model["net_a"]] | model["bus"][model["net_b"]]
     # Couplings of nets of the kinds named stay at factor 1: the ECO's view,
     # and what-if figures for the run record.
     if args.shield:
@@ -1880,6 +1882,7 @@ def main():
     step.add_argument("--summary", required=True)
     step.add_argument("--blanket", action="store_true", help="every coupling switching")
     step.add_argument("--plain", action="store_true", help="every coupling as ground")
+    step.add_argument("--bus-only", action="store_true", help="only couplings to the bus wires switch")
     step.add_argument("--shield", help="kinds of net whose couplings stay at factor 1")
     step.add_argument("--shield-factors", help="what-if: late,early factors of the shielded couplings that overlap")
 

@@ -388,6 +388,16 @@ file rename -force $late $work/plain.spef
 file delete $early
 read_miller $work/plain.spef $work/plain.spef
 set timing(plain) [figures plain]
+
+# The reserved-track bound for the ECO: couplings to the bus wires at 2 on
+# late paths and 0 on early ones, the block's own as ground.
+set saved [list $::env(XTALK_LATE_FACTOR) $::env(XTALK_EARLY_FACTOR)]
+set ::env(XTALK_LATE_FACTOR) 2
+set ::env(XTALK_EARLY_FACTOR) 0
+lassign [factors bound "" --blanket --bus-only] late early
+lassign $saved ::env(XTALK_LATE_FACTOR) ::env(XTALK_EARLY_FACTOR)
+file rename -force $late $work/bound_late.spef
+file rename -force $early $work/bound_early.spef
 write_windows $work/windows_0.tsv
 write_stages $work/stages_plain.tsv
 write_nets $work/nets.tsv
