@@ -23,8 +23,8 @@ The factor-2 slack is the setup slack at SS with the couplings to the GPU's bus 
 Wire lengths are those of the drawn wires.
 Positions are placed centres in um, x from the die's west edge and y from its south edge, on the die of 217.296 x 135.810 um.
 
-The crosstalk slacks are those of release 1.2's crosstalk analysis at its uniform factors, 4.0 late and -1.0 early, in the functional mode on the same database.
-Release 1.3 replaces the factors with a delta worked out for each victim (Pukekohe-FRB Specification, section 17), which on its development build (Run 27) reads -116.3 ps of setup at SS and -25.3 ps of hold at FF for the whole block, and the bus report gives it by segment with the whole common-path credit.
+The crosstalk slacks of sections 1.1 to 5 are those of release 1.2's crosstalk analysis at its uniform factors, 4.0 late and -1.0 early, in the functional mode on the same database.
+Release 1.3 replaces the factors with a delta worked out for each victim (Pukekohe-FRB Specification, section 17), and section 1.3 gives each bus's and segment's slack with it on the layout of Run 28, the release run of release 1.3.
 
 The table gives the main figures of each bus.
 
@@ -50,6 +50,32 @@ A segment holds the nets of the combinational logic from one register group to t
 Nets that lead only to scan inputs or to control logic outside the bus, such as the busy and pop terms, are left out.
 A register output net that also feeds the next flip-flop of a scan chain is counted with its whole wire.
 A segment is timed at factor 2 when it has wire on M7.
+
+1.3 Crosstalk per victim, release 1.3
+-------------------------------------
+
+The bus report of Run 28 gives each segment's slack on the flow's extraction, at factor 2 on the reserved tracks, and with the per-victim deltas of the crosstalk analysis in the functional mode (ps).
+The crosstalk columns keep the whole common-path credit, as the bus report times them; the analysis's own setup figure, with the crosstalk part of the credit taken out, is 52.2 ps lower than the whole-credit figure for the block as a whole (-106.6 ps against -52.2 ps).
+
+=============================================  =========  ========  =======  =======  =========  =========  =========
+Segment                                        Setup SS   Factor 2  Hold SS  Hold FF  Crosstalk  Crosstalk  Crosstalk
+                                                                                      setup SS   hold SS    hold FF
+=============================================  =========  ========  =======  =======  =========  =========  =========
+crossbar, issue register to station            +367.7     +358.8    +68.5    +30.2    +268.2     +37.9      +17.5
+crossbar, station to banks                     +206.2     +196.0    +44.1    +19.1    +99.1      +31.2      +11.6
+broadcast, descriptor register to SRAMs        +205.2     +148.8    +136.5   +47.8    -20.6      +55.3      -14.4
+gather, queue heads to station                 +150.6     +136.4    +87.9    +42.8    +39.7      +41.5      +18.4
+gather, station to skid buffer and output      +517.6     +504.0    +79.2    +32.3    +439.0     +46.0      +17.8
+gather, skid buffer to output register         +660.7     --        +59.8    +24.8    +625.9     +41.0      +14.5
+gather, output register to chunk port          +225.6     +209.3    +67.4    +32.8    +138.4     +31.1      +18.6
+primitive path, ring tester to expander        +48.6      +49.5     +86.9    +43.0    -19.1      +47.2      +18.0
+=============================================  =========  ========  =======  =======  =========  =========  =========
+
+By bus, the worst with crosstalk is +99.1 ps of setup at SS on the crossbar, -20.6 ps on the broadcast, +39.7 ps on the gather and -19.1 ps on the primitive path; hold at FF is +11.6, -14.4, +14.5 and +18.0 ps.
+The skid buffer's segment has no wire on M7 and is not timed at factor 2.
+The broadcast's hold at FF is the miss of the lane SRAMs' write-data pins that the specification's section 17.5 gives, where hold buffers of the ECO drive the broadcast's long wires on M6 and M7.
+Its setup miss, and the primitive path's, fall within the block's per-victim miss, which is pending (Pukekohe-FRB Specification, section 17.5).
+The broadcast's wire is the one that the per-victim deltas load most: its setup loses 225.8 ps to crosstalk, against 35 to 111 ps on the other segments, and it carries 3,960 um of M7, the most of any segment.
 
 2. Lane-to-bank crossbar
 ========================

@@ -162,8 +162,9 @@ The table lists every finding with its fix and its state.
      - Setup keeps only the on-chip-variation part of the credit: the crosstalk part, 1.05 times the late deltas less the early deltas on the common clock path's net arcs, is taken out path by path, and each functional report at SS shows the worst path's credit split.
        Hold, on one edge, keeps the whole credit (Pukekohe-FRB Specification, section 17.1).
      - Built, and setup at SS open.
-       On release 1.3's layout (Run 27) the worst path with its credit split, into a write-data pin of lane 4's SRAM, is credited 36.2 ps, of which 23.2 ps is crosstalk, and setup at SS reads -116.3 ps per victim and -98.7 ps with the whole credit.
-       The miss stands as pending, carried by the clock tree's own deltas and the data deltas of weak drivers (Pukekohe-FRB Specification, section 17.5; record Runs 25 to 27: Crosstalk per Victim).
+       On release 1.3's layout (Run 28) the worst path enumerated, into the enable of a clock gate of bank 4's store, is credited 34.5 ps, of which 22.4 ps is crosstalk, and reads -67.2 ps with the variation credit only and -44.8 ps with the whole credit.
+       Setup at SS reads -106.6 ps per victim, a bound over 1,240 endpoints with more than 20 paths, and -52.2 ps with the whole credit.
+       The miss stands as pending, carried by the clock tree's own deltas and the data deltas of weak drivers (Pukekohe-FRB Specification, section 17.5; record Run 28: Release 1.3).
    * - X3
      - One Miller factor for every switching coupling was too large for some victims and too small for others.
        At 4.0 and -1.0 ``net1519`` read +112.3 ps of delta against SPICE's +53.5 ps, ``net2607`` of Run 22 asked for a factor beyond 5, and the short hold net ``net10`` needed its capacitance to fall below zero to reach SPICE's speed-up.
@@ -172,7 +173,7 @@ The table lists every finding with its fix and its state.
        The SPICE calibration takes its cases from the layout by a fixed rule and keeps each aggressor inside its window (section 17.2).
      - Built.
        On the four cases of release 1.2's layout simulated first (Run 25) the per-victim deltas cover SPICE at 1.3 to 1.8 times its delta, and the glitch bound by 4%, where the uniform factors missed the hold case.
-       The cases of release 1.3's own layout are given in the record of Runs 25 to 27: Crosstalk per Victim.
+       On release 1.3's layout (Run 28) 52 cases were drawn by the rule: the model covers 49 of the 51 that simulated, falls short on a setup net (1.16 times) and on ``net2449``'s glitch at FF (1.11 times), which stand as pending, and one case timed out in the simulator (record Run 28: Release 1.3).
    * - X4
      - Release 1.2 (Run 24) carried 20,792 hold buffers, 26% of its cells, which raised utilization from 62% to 68%.
        The ECO inserted them against the crosstalk analysis at the factors 2 and 0.
@@ -180,19 +181,20 @@ The table lists every finding with its fix and its state.
      - The coupling-aware setting serves setup repair only, and hold is repaired on the plain wires before the ECO.
        The ECO repairs hold on the per-victim deltas in both modes at its 6 ps margin, and first strengthens the drivers of data nets with more than 25 ps of late delta (Pukekohe-FRB Specification, section 17.4).
      - Built, with a cost that stays.
-       Release 1.3's layout (Run 27) carries 21,296 hold buffers, 7,553 of them for scan shift, at 67% utilization, and places 77,700 cells against 79,126 in release 1.2.
+       Release 1.3's layout (Run 28) carries 21,293 hold buffers, 7,549 of them for scan shift, at 67% utilization, and places 77,698 cells against 79,126 in release 1.2.
        They serve short register-to-register paths, mostly scan-chain connections into SI pins and the crossbar and memory address paths, whose victims are weak SDFHx1 outputs (12.2 kOhm of holding resistance at SS) on nets that are mostly coupling.
        On case21 the model's speed-up is 1.8 times SPICE's, so the count is an upper bound for the analysis as calibrated.
-       Hold closes at SS in both modes, and at FF 9 write-data pins of the lane SRAMs miss by up to 25.3 ps behind a weak hold buffer on the broadcast's wire, which stands as pending.
+       Hold closes at SS in both modes, and at FF 9 write-data pins of the lane SRAMs miss by up to 14.4 ps behind a weak hold buffer on the broadcast's wire, which stands as pending.
+       Against the count, the tree study of Run 26 (tree C, short strong leaves) halved hold at SS before the ECO (-48.1 ps against -91.7 ps), but was not built into the release (record Runs 25 to 27: Crosstalk per Victim).
    * - X5
      - At the raised bound 43 nets at SS and 80 at FF exceeded their glitch thresholds in Run 24.
        The worst were clock-gate enables driven by ``AND4x2`` and ``AO21x2`` cells, which have no stronger size, and the bound added every aggressor at once, whatever the windows.
      - High
      - Pulses add only where their aggressors' windows overlap one another (Pukekohe-FRB Specification, section 17.3).
        The ECO sizes each glitching net's driver up one step, or places a BUFx4 behind a driver that has no stronger size (section 17.4).
-     - Built, and open on three nets.
-       On Run 27 glitch bounds exceed their thresholds on 1 net at SS and 3 at FF (1 and 8 with every aggressor at once), against 43 and 80 in Run 24.
-       The worst, ``net2449`` into an ICGx8DC enable, misses by 16.7 mV at SS and 62.1 mV at FF with its driver at BUFx6f, and the others are a lane SRAM's write-data net and a scan input at FF; they stand as pending.
+     - Built, and open on four nets.
+       On Run 28 glitch bounds exceed their thresholds on 1 net at SS and 4 at FF, against 43 and 80 in Run 24.
+       The worst, ``net2449`` into an ICGx8DC enable, misses by 16.5 mV at SS and 61.7 mV at FF with its driver at BUFx6f, and the others at FF are a lane SRAM's write-data net, a scan input and a clock gate's enable behind one of the ECO's buffers; they stand as pending.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

@@ -10,7 +10,8 @@ Pukekohe-FRB Integration Notes
 =========
 
 ``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
-The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named.
+The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Run 28, the release run of release 1.3, whose views are handed off with it.
+Run 28's outline, pins and pin order are those of Run 24 (its pin-order check and the views' read-back passed against the committed pin order).
 Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make views`` from its routed database and final DEF.
 The memories are timed with corner factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), and the read clocks of the lane SRAMs and the state macros are taken from one buffer level higher in the clock tree (section 3.3).
 
@@ -107,28 +108,28 @@ A chain end that falls within that stretch has its pin moved out of it, as ``sca
 ``clk`` is a 0.024 x 0.084 um M5 pin on the south edge, centred at x = 108.636 um, between ``rst_n`` (107.628 um) and ``scan_en`` (109.644 um), and the scan pins keep clear of it (section 2.4).
 The abstract declares ``clk`` with ``USE CLOCK``, and its capacitance in the SS model is 8.52 fF.
 It drives one clock tree, whose leaves are 13,549 register and 35 macro clock pins.
-The worst slew at a register clock pin is 40.5 ps at TT, and the memory clock pins of section 3.3 see at most 25.0 ps there.
+The worst slew at a register clock pin is 40.8 ps at TT in Run 28 (40.5 ps in Run 24), and the memory clock pins of section 3.3 see at most 25.0 ps there.
 
 3.2 Insertion delay and skew
 ----------------------------
 
-The table gives sign-off's clock figures, those of the project's clock-tree check and the clock-tree arcs of the Liberty models, for the rising edge.
+The table gives sign-off's clock figures, those of the project's clock-tree check and the clock-tree arcs of the Liberty models, for the rising edge, in Run 28.
 
 =============================================  ==================  =========  ==================  ======================
 Figure                                         SS                  TT         FF                  Source
 =============================================  ==================  =========  ==================  ======================
-Mean clock arrival at the registers            248.8 ps            182.6 ps   145.1 ps            sign-off, clocks check
-Port skew over 537 port registers              21.7 ps             15.8 ps    13.2 ps             sign-off, clocks check
-Late arrival at 13,584 clock pins              214.4 to 304.2 ps   not run    123.5 to 179.9 ps   clock-tree check
-Global skew over the same pins                 89.8 ps             not run    56.4 ps             clock-tree check
-Clock-tree arc, minimum, 20 ps input slew      172.7 ps            128.1 ps   102.1 ps            Liberty models
-Clock-tree arc, maximum, 20 ps input slew      270.1 ps            197.8 ps   159.9 ps            Liberty models
+Mean clock arrival at the registers            248.5 ps            182.5 ps   145.1 ps            sign-off, clocks check
+Port skew over 537 port registers              23.7 ps             17.4 ps    14.5 ps             sign-off, clocks check
+Late arrival at 13,584 clock pins              214.7 to 303.9 ps   not run    123.8 to 180.9 ps   clock-tree check
+Global skew over the same pins                 89.2 ps             not run    57.2 ps             clock-tree check
+Clock-tree arc, minimum, 20 ps input slew      172.4 ps            127.8 ps   101.9 ps            Liberty models
+Clock-tree arc, maximum, 20 ps input slew      269.1 ps            198.2 ps   160.1 ps            Liberty models
 =============================================  ==================  =========  ==================  ======================
 
 The mean arrival is the reference of every port budget (section 4).
-Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.6 ps at SS on the worst setup path.
+Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.6 ps at SS on Run 24's worst setup path.
 Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
-Sign-off also records a clock skew of 50.1 ps, and its report does not name the corner.
+Sign-off also records a clock skew of 48.7 ps, and its report does not name the corner.
 
 The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
 The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
@@ -269,17 +270,17 @@ The switching of the GPU's buses is bounded statically with Miller factors (Rese
 A minimum-width wire is laid over the full height of every reserved track, each on a net of its own, and the block's couplings to these wires are timed at 0, 1 and 2 times their value, while its own couplings stay as extracted.
 Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
 The Miller bound times late paths at factor 2 and early paths at factor 0.
-The ECO stage repairs the block on the crosstalk analysis of section 9, in which each bus wire is an aggressor switching anywhere in the cycle, with a setup margin of 5 ps and a hold margin of 6 ps.
-The table gives the worst slacks of Run 24 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
+The ECO stage repairs the block on the crosstalk analysis of section 9, in which each bus wire is an aggressor switching anywhere in the cycle, with a setup margin of 5 ps and a hold margin of 6 ps, and mends setup once more with the block's couplings to the bus wires at this bound.
+The table gives the worst slacks of Run 28 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
 
 ============  ==========  ===========  ====================================  ===============  ==============
 Case          Late paths  Early paths  Bus bit against the block's net       Setup WNS at SS  Hold WNS at FF
 ============  ==========  ===========  ====================================  ===============  ==============
-block alone   --          --           no bus wire                           +36.7 ps         +11.7 ps
-factor 0      0           0            switching with it                     +40.2 ps         +11.8 ps
-factor 1      1           1            quiet                                 +33.7 ps         +11.7 ps
-factor 2      2           2            switching against it                  +29.8 ps         +11.6 ps
-Miller bound  2           0            against it on late paths, with it on  +7.7 ps          +11.3 ps
+block alone   --          --           no bus wire                           +9.7 ps          +10.9 ps
+factor 0      0           0            switching with it                     +10.3 ps         +11.0 ps
+factor 1      1           1            quiet                                 +9.3 ps          +11.0 ps
+factor 2      2           2            switching against it                  +8.2 ps          +11.0 ps
+Miller bound  2           0            against it on late paths, with it on  +6.4 ps          +10.7 ps
                                        early paths
 ============  ==========  ===========  ====================================  ===============  ==============
 
@@ -301,21 +302,21 @@ Crosstalk among the block's own nets is analysed by the project's crosstalk anal
 It takes the switching window of every net, works out a late and an early delta for each victim from its driver, its wire and its aggressors' transitions inside their windows, and times setup and hold in the functional mode and in scan shift at SS and at FF.
 Setup keeps only the on-chip-variation part of the common-path credit.
 Glitches are bounded at the receivers of registers, clock gates, memories and ports.
-The table gives its worst slacks on the layout of Run 27, the development build of release 1.3, beside the uniform factors that release 1.2 used.
+The table gives its worst slacks on the layout of Run 28, the release run of release 1.3, beside the uniform factors that release 1.2 used.
 
 ==========  ======  ================  ================  ================
 Session     Check   Per victim        Uniform factors   Uniform factors
                                       4.0, -1.0         2, 0
 ==========  ======  ================  ================  ================
-func SS     setup   -116.3 ps         -318.6 ps         -122.4 ps
-func SS     hold    +11.6 ps          -148.3 ps         -11.4 ps
-func FF     hold    -25.3 ps          -50.7 ps          -0.8 ps
-shift SS    hold    +24.8 ps          -58.8 ps          +19.5 ps
-shift FF    hold    -25.3 ps          -33.0 ps          +4.6 ps
+func SS     setup   -106.6 ps         -301.7 ps         -77.0 ps
+func SS     hold    +15.0 ps          -148.2 ps         -11.0 ps
+func FF     hold    -14.4 ps          -50.2 ps          -0.8 ps
+shift SS    hold    +24.8 ps          -60.3 ps          +19.6 ps
+shift FF    hold    -14.4 ps          -33.0 ps          +4.6 ps
 ==========  ======  ================  ================  ================
 
 Setup at SS misses on the clock tree's own deltas and the data deltas of weak drivers, and hold at FF on 9 write-data pins of the lane SRAMs.
-Glitch bounds exceed their thresholds on 1 net at SS and 3 at FF.
+Glitch bounds exceed their thresholds on 1 net at SS and 4 at FF.
 Each miss stands as pending (Pukekohe-FRB Specification, section 17.5).
 The analysis rests on the following estimates (Pukekohe-FRB Specification, section 17.6).
 

@@ -1070,7 +1070,10 @@ case47  glitch at SS    BUFx4             0.3953      0.4117      --            
 ======  ==============  ================  ==========  ==========  ============  ==========
 
 The per-victim analysis covers all four, with 1.3 to 1.8 times SPICE's delta, while the uniform factors miss the hold case and, at 2 and 0, the SDFHx1 setup case.
-The cases of release 1.3's own layout, run on their own after ``make``, are recorded in the record of its release run.
+On release 1.3's layout (Run 28) the rule drew 52 cases, and 51 simulated; one, on an ``AO332x1`` driver, passed the simulator's time-out of 600 s (record Run 28: Release 1.3).
+The per-victim model covered 49 of them, at up to 3.3 times SPICE's delta on setup and 2.3 times its speed-up on hold.
+It fell short on a setup net driven by a BUFx3 (case05, 8.47 ps in SPICE against 7.28 ps) and on ``net2449``'s glitch at FF (case50, 0.5405 V against 0.4867 V), which stand as pending with both figures.
+The uniform factors 4.0 and -1.0 covered 25 of the 26 setup cases, at up to 17.8 times SPICE, and missed 11 of the 20 hold cases, every one at FF among them; 2 and 0 missed 9 setup and 14 hold cases.
 
 17.3 Glitches
 -------------
@@ -1101,45 +1104,46 @@ The ECO stage runs the four per-victim sessions on the routed database, to a tol
 The deltas come to the repair as increments on the drivers' cell arcs, and those of clock and port nets on their wires, because the repair inserts no buffer before a pin whose wire delay is annotated.
 Each data net whose late delta at SS exceeds 25 ps, and each net over its glitch threshold, has its driver sized up one step, or a BUFx4 placed behind it where the library has no stronger size.
 Setup is repaired on that view to the ECO's margin of 5 ps, and hold to its margin of 6 ps in the functional mode and in scan shift.
-Setup already misses in the crosstalk view, so the hold repair does not guard the plain setup that sign-off judges, and setup is repaired once more on the plain parasitics alone, keeping the hold buffers.
+Setup already misses in the crosstalk view, so the hold repair does not guard the plain setup that sign-off judges, and setup is repaired once more without the deltas, keeping the hold buffers.
+That repair reads the couplings to the GPU's bus wires at the reserved-track bound, 2 on late paths and 0 on early ones, since the reserved-coupling check judges setup there; on the plain parasitics alone it left the first release attempt of release 1.3 (commit 971a014, the scripts of Run 27) 8.3 ps short of setup at factor 2 on a path from ``chunk_ready`` into the gather's skid buffer.
 The ECO runs twice, the second time on the first one's routed layout, because the rerouted nets couple anew.
 
-On Run 27 the two rounds inserted 21,296 hold buffers, 7,553 of them in scan shift, strengthened 2,311 victims' drivers and 45 glitching drivers, and raised utilization from 61% to 67% (record Runs 25 to 27: Crosstalk per Victim).
+On Run 28, the release run of release 1.3, the two rounds inserted 21,293 hold buffers, 7,549 of them in scan shift, strengthened 2,304 victims' drivers (2,060 sized up, 244 buffered) and 45 glitching drivers, and raised utilization from 61% to 67% (record Run 28: Release 1.3).
 Most of the hold buffers sit on short register-to-register paths, scan-chain connections into SI pins and the crossbar and memory address paths, whose victims are weak SDFHx1 outputs with a holding resistance of 12.2 kOhm at SS on nets that are mostly coupling.
 
 17.5 Results
 ------------
 
-The layout of Run 27, the development build of release 1.3 (record Runs 25 to 27: Crosstalk per Victim), reads as the table gives, in ps, beside the same layout on the same windows at the uniform factors of release 1.2.
+The layout of Run 28, the release run of release 1.3 (record Run 28: Release 1.3), reads as the table gives, in ps, beside the same layout on the same windows at the uniform factors of release 1.2.
 
 ==========  ======  ===========  ===========  ================  ===========
 Session     Check   As ground    Per victim   Uniform 4.0,      Uniform
                                               -1.0              2, 0
 ==========  ======  ===========  ===========  ================  ===========
-func SS     setup   +4.6         -116.3       -318.6            -122.4
-func SS     hold    +31.3        +11.6        -148.3            -11.4
-func FF     hold    +11.0        -25.3        -50.7             -0.8
-shift SS    hold    +31.3        +24.8        -58.8             +19.5
-shift FF    hold    +11.0        -25.3        -33.0             +4.6
+func SS     setup   +9.3         -106.6       -301.7            -77.0
+func SS     hold    +31.3        +15.0        -148.2            -11.0
+func FF     hold    +11.0        -14.4        -50.2             -0.8
+shift SS    hold    +31.3        +24.8        -60.3             +19.6
+shift FF    hold    +11.0        -14.4        -33.0             +4.6
 ==========  ======  ===========  ===========  ================  ===========
 
 The sessions converged in 8 to 10 passes.
-With the whole common-path credit setup at SS reads -98.7 ps.
-On the worst path with its credit split, into a write-data pin of lane 4's SRAM, 23.2 ps of the 36.2 ps credit is crosstalk and 13.0 ps variation.
+Setup at SS misses at 1,508 endpoints, and its worst figure is a bound: 1,240 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (76.7 ps), and each of them takes its twentieth path's slack less that part.
+The worst path enumerated, into the enable of a clock gate of bank 4's store, reads -67.2 ps, and of its 34.5 ps credit 22.4 ps is crosstalk and 12.0 ps variation; with the whole credit setup at SS reads -52.2 ps.
 Setup at SS stays open by the clock tree's own deltas and the data deltas of weak drivers.
-The tree's leaf level alone carries 4,280 ps of late delta in sum at SS, up to 15.4 ps a net, and the late less early sum from the port to the sinks reaches 75.4 ps at SS and 40.1 ps at FF (``make clock-levels``).
+The tree's leaf level alone carries 4,260 ps of late delta in sum at SS, up to 15.4 ps a net, and the late less early sum from the port to the sinks reaches 74.4 ps at SS and 40.0 ps at FF (``make clock-levels``).
 Hold closes at SS in both modes.
-At FF it misses on 9 write-data pins of the SRAMs of lanes 0 and 1, in both modes, where a hold buffer of the ECO (BUFx2) drives the descriptor broadcast's long wire to the macro and the net's early delta reaches -67.9 ps.
-The ECO strengthens drivers for late deltas only, so it leaves these speed-ups to the hold repair.
-Glitch bounds exceed their thresholds on 1 net at SS and 3 at FF (1 and 8 with every aggressor at once).
-The worst is ``net2449``, now driven by a BUFx6f into a clock gate's enable, by 16.7 mV at SS and 62.1 mV at FF, and the other two at FF are a lane SRAM's write-data net (BUFx3) and a scan input (INVx8).
+At FF it misses on 9 write-data pins of the SRAMs of lanes 0 and 1, in both modes, by up to 14.4 ps, where a hold buffer of the ECO (BUFx2) drives up to 47 fF of the descriptor broadcast's wire to the macro and the wire's speed-up reaches 60 ps.
+The ECO strengthens drivers for late deltas only, so it leaves these speed-ups to the hold repair, and each of its rounds reroutes the broadcast's nets: before the second round 18 write-data pins missed by up to 51.0 ps, and the second round closed them while its new wires left these nine short.
+Glitch bounds exceed their thresholds on 1 net at SS and 4 at FF.
+The worst is ``net2449``, driven by a BUFx6f into a clock gate's enable, by 16.5 mV at SS and 61.7 mV at FF; the other three at FF are a lane SRAM's write-data net (BUFx3, 19.8 mV), a scan input (INVx8, 18.9 mV) and a clock gate's enable behind one of the ECO's buffers (2.5 mV).
 
 The misses stand as pending in ``checks/crosstalk/pending``, each with its best figure and what limits it.
 
 17.6 Estimates
 --------------
 
-The analysis rests on these estimates, which the records of Runs 16 to 23 and Runs 25 to 27 discuss.
+The analysis rests on these estimates, which the records of Runs 16 to 23, Runs 25 to 27 and Run 28 discuss.
 
 - Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
 - Windows come from the timer's arrivals and transitions under the analysis's own deltas; they do not narrow within a cycle by logical correlation.

@@ -204,6 +204,10 @@ The layout failed sign-off's setup at SS by 32.8 ps, on paths from the ``chunk_r
 The ECO now repairs setup once more after hold, on the plain parasitics alone and without removing buffers, and the build above is the second ECO of Run 27.
 Round 1's layout then read -0.2 ps of plain setup at SS after its reroute, on one endpoint, and round 2 repaired it again.
 
+That mend read the plain parasitics alone, without the GPU's bus wires.
+The first release attempt of release 1.3, a clean checkout of commit 971a014 with Run 27's scripts, then failed the project's reserved-coupling check: setup at SS read -8.3 ps at factor 2 on the bus wires, from ``chunk_ready`` into ``u_gather.skid_data0[140]``.
+Commit ea95f50 makes the mend read the analysis's sessions with the couplings to the bus wires at the reserved-track bound, 2 on late paths and 0 on early ones, as the check times them, and Run 28, the release run, is built with it (record Run 28: Release 1.3).
+
 Crosstalk check
 ---------------
 
