@@ -86,16 +86,24 @@ crosstalk-sessions:
 # ---------------------------------------------------------------------------
 # Calibration in SPICE
 # ---------------------------------------------------------------------------
-# Five coupled cases of the analysed layout are simulated with the kit's
-# netlists, and each must find the analysis's delta, glitch and factor no
-# smaller than SPICE's.
+# Coupled cases drawn from the analysed layout by the rule of the
+# specification's crosstalk section are simulated with the kit's netlists,
+# and each must find the analysis's delta and glitch no smaller than SPICE's
+# unless a pending row names it.
 XTALK_LIBERTY_SS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
                      $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# The cases run at the end of the build, on twelve cores of their own.
-XTALK_SPICE_JOBS ?= 12
-XTALK_SPICE_CPUS ?= 3,4,5,6,7,8,9,10,11,12,13,14
+# The cases run on XTALK_SPICE_JOBS cores of their own, one ngspice run
+# pinned to each of XTALK_SPICE_CPUS, because an unpinned run keeps a second
+# thread busy. One run fails after XTALK_SPICE_RUN_TIMEOUT seconds, and the
+# simulation of all cases after XTALK_SPICE_BUDGET seconds, so a time-out of
+# either kind fails the calibration. Release 1.3's 52 cases took 34 minutes
+# on five cores of a shared machine, and their slowest run 25 s.
+XTALK_SPICE_JOBS        ?= 6
+XTALK_SPICE_CPUS        ?= $(shell seq -s, 1 $(XTALK_SPICE_JOBS))
+XTALK_SPICE_BUDGET      ?= 5400
+XTALK_SPICE_RUN_TIMEOUT ?= 300
 XTALK_PERIOD := $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' constraints/frb_func.sdc)
 
 crosstalk-calibration:
@@ -103,9 +111,11 @@ crosstalk-calibration:
 	$(XTALK_PYTHON) checks/crosstalk/xtalk.py cases --model $(XTALK_MODEL) --dir $(XTALK_DIR) \
 	  --out $(XTALK_DIR)/cases --port-driver $(XTALK_PORT_DRIVER) --liberty $(XTALK_LIBERTY_SS) \
 	  --period $(XTALK_PERIOD)
-	$(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) SPICE_JOBS=$(XTALK_SPICE_JOBS) \
-	  SPICE_CPUS=$(XTALK_SPICE_CPUS) \
-	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))'
+	status=0; timeout $(XTALK_SPICE_BUDGET) $(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) \
+	  SPICE_JOBS=$(XTALK_SPICE_JOBS) SPICE_CPUS=$(XTALK_SPICE_CPUS) SPICE_RUN_TIMEOUT=$(XTALK_SPICE_RUN_TIMEOUT) \
+	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))' || status=$$?; \
+	test $$status -ne 124 || echo "crosstalk: the SPICE cases ran past their budget of $(XTALK_SPICE_BUDGET) s"; \
+	test $$status -eq 0
 
 # ---------------------------------------------------------------------------
 # Fail cases

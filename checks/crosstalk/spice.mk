@@ -9,6 +9,7 @@ SPICE_WORK      ?= $(abspath $(BUILD)/spice)
 SPICE_JOBS      ?= 4
 SPICE_FLAGS     ?=
 SPICE_CPUS      ?=
+SPICE_RUN_TIMEOUT ?=
 SPICE_PENDING   ?= checks/crosstalk/pending
 
 export PDK_ROOT
@@ -72,7 +73,8 @@ spice-calibration:
 spice-cases:
 	mkdir -p $(CROSSTALK_DIR)/spice
 	$(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(CROSSTALK_DIR)/cases --out $(CROSSTALK_DIR)/spice \
-	  --work $(SPICE_WORK)/cases --jobs $(SPICE_JOBS) $(if $(SPICE_CPUS),--cpus $(SPICE_CPUS)) $(SPICE_FLAGS)
+	  --work $(SPICE_WORK)/cases --jobs $(SPICE_JOBS) $(if $(SPICE_CPUS),--cpus $(SPICE_CPUS)) \
+	  $(if $(SPICE_RUN_TIMEOUT),--run-timeout $(SPICE_RUN_TIMEOUT)) $(SPICE_FLAGS)
 
 # Judges the stored results against the case files without SPICE.
 spice-cases-compare:

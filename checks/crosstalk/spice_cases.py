@@ -5,7 +5,7 @@
 """Simulates crosstalk case files and sets SPICE beside the analysis.
 
 Usage: spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR [--require-bound] [--pending FILE]
-                      [--work build/spice] [--jobs 4] [--cpus 8,9,10]
+                      [--work build/spice] [--jobs 4] [--cpus 8,9,10] [--run-timeout 600]
        spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR --compare-only [--pending FILE]
        spice_cases.py --calibrate [--work ...]
 
@@ -60,6 +60,12 @@ DATA_SETUP_PS = 100.0
 # turn negative, which only a speed-up needs; at -1 such decks stopped on
 # too small a time step.
 FACTORS = {"setup": np.arange(0.0, 5.01, 0.25), "hold": np.arange(-0.75, 2.01, 0.25)}
+
+# The current tolerance is raised from 1 pA to 100 pA. At 1 pA a settled
+# deck could fall to steps of 1 fs and stay there (case37 of release 1.3,
+# over 15 minutes against 1 s), and the figures of that release's other
+# cases moved by at most 0.13 ps.
+SOLVER_OPTIONS = ".options abstol=1e-10"
 
 LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
@@ -602,7 +608,7 @@ class Circuit:
         ramps = case.get("ramps", [])
         aggressor_starts = aggressor_starts or [None] * count
         ramp_middles = ramp_middles or [None] * len(ramps)
-        lines = [kit_spice.deck_header(f"* crosstalk case {case['name']}", self.corner, *self.libraries)]
+        lines = [kit_spice.deck_header(f"* crosstalk case {case['name']}", self.corner, *self.libraries) + SOLVER_OPTIONS]
         lines.append(f"vsupply vdd 0 {self.corner.vdd}")
         victim_start = self.start if victim_start is None else victim_start
         lines += self.net_lines("v", victim, self.victim_drive, victim_start, victim_switching)
@@ -1263,9 +1269,12 @@ def main():
     parser.add_argument("--work", default=str(kit_spice.DEFAULT_WORK))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cpus", help="CPU numbers to pin the ngspice runs to, as 8,9,10")
+    parser.add_argument("--run-timeout", type=float, help="seconds after which one ngspice run fails")
     parser.add_argument("--calibrate", action="store_true")
     args = parser.parse_args()
 
+    if args.run_timeout:
+        kit_spice.RUN_TIMEOUT_S = args.run_timeout
     if args.calibrate:
         return calibrate(str(Path(args.work).resolve()))
     if not args.cases or not args.out:

@@ -555,30 +555,112 @@ def electrical(args, model, nets):
         + np.bincount(model["net_b"], weights=model["value"], minlength=len(names))
     far = np.zeros(len(names))
     np.maximum.at(far, net_of_node, model["node_reach"])
-    data = {"hold": hold, "total": ground + coupling + pins, "coupling": coupling, "far": far, "cells": cell_of}
+    share, beyond, first_below, last_below = wire_share(model, pin_caps)
+    data = {"hold": hold, "total": ground + coupling + pins, "coupling": coupling, "far": far, "share": share,
+            "beyond": beyond, "first_below": first_below, "last_below": last_below, "cells": cell_of}
     if args.cache:
         with open(args.cache, "wb") as out:
             pickle.dump(data, out, protocol=pickle.HIGHEST_PROTOCOL)
     return data
 
 
-def late_crossings(x0, amplitude, decay, slew):
+def wire_share(model, pin_caps):
+    """Resistance in kOhm from each node to its net's capacitance as a whole,
+    the capacitance in fF at and beyond the node, and the span of the net's
+    nodes in depth-first order that lie beyond it.
+
+    Charge that a coupling puts on a node flows towards the driver through
+    the wire, and each resistor on the way carries the part of it that the
+    capacitance on its driver side takes, so the node rises above the rest
+    of the net by the sum of those resistors, each weighted by that part.
+    """
+    count = len(model["node_names"])
+    caps = model["node_ground"] + np.bincount(model["index_a"], weights=model["value"], minlength=count) \
+        + np.bincount(model["index_b"], weights=model["value"], minlength=count)
+    start = model["node_start"]
+    share = np.zeros(count)
+    beyond = np.zeros(count)
+    first_below = np.zeros(count, dtype=np.int64)
+    last_below = np.full(count, -1, dtype=np.int64)
+    for net in range(len(model["net_names"])):
+        first, last = start[net], start[net + 1]
+        driver = model["driver_node"][net]
+        if not model["res"][net] or driver < 0:
+            continue
+        local = {model["node_names"][n]: n for n in range(first, last)}
+        load = {}
+        for line in model["conn"][net].splitlines():
+            words = line.split()
+            if len(words) >= 5 and words[0] == "*I" and words[2] == "I" and words[3] == "*D":
+                pin = words[1].rpartition(":")[2]
+                load[words[1]] = pin_caps.get((words[4], pin), pin_caps.get((words[4], pin.split("[")[0]), 0.0))
+        graph = {}
+        for line in model["res"][net].splitlines():
+            words = line.split()
+            ohms = float(words[3]) / 1000.0
+            graph.setdefault(words[1], []).append((words[2], ohms))
+            graph.setdefault(words[2], []).append((words[1], ohms))
+        root = model["node_names"][driver]
+        parent = {root: (None, 0.0)}
+        order = []
+        stack = [root]
+        while stack:
+            node = stack.pop()
+            order.append(node)
+            for other, ohms in graph.get(node, ()):
+                if other not in parent:
+                    parent[other] = (node, ohms)
+                    stack.append(other)
+        size = dict.fromkeys(order, 1)
+        for node in reversed(order[1:]):
+            size[parent[node][0]] += size[node]
+        position = {node: k for k, node in enumerate(order)}
+        below = {node: (caps[local[node]] if node in local else 0.0) + load.get(node, 0.0) for node in order}
+        for node in reversed(order[1:]):
+            below[parent[node][0]] += below[node]
+        whole = below[root]
+        if whole <= 0:
+            continue
+        weighted = {root: 0.0}
+        for node in order[1:]:
+            up, ohms = parent[node]
+            weighted[node] = weighted[up] + ohms * (1.0 - below[node] / whole)
+        for name, n in local.items():
+            share[n] = weighted.get(name, max(weighted.values()))
+            beyond[n] = below.get(name, caps[n])
+            if name in position:
+                first_below[n] = position[name]
+                last_below[n] = position[name] + size[name] - 1
+    return share, beyond, first_below, last_below
+
+
+def late_crossings(x0, amplitude, decay, slew, excess=None, excess_decay=None):
     """Latest 50 % crossing of a rising edge with a falling pulse of the given
-    peak at x0, decaying on `decay` after it; -inf where the edge is already
-    past the pulse."""
+    peak at x0, decaying on `decay` after it, and an excess of the far wire
+    on top decaying on `excess_decay`; -inf where the edge is already past
+    the pulse."""
     a = 1.25 * slew
     tw = slew / 2.2
+    if excess is None:
+        excess = np.zeros_like(x0)
+        excess_decay = np.ones_like(x0)
+    excess_decay = np.maximum(excess_decay, 1e-3)
     level = np.minimum(x0 / a, 0.5 - 0.5 * np.exp(-x0 / tw))
-    hit = (amplitude > 0) & (level <= amplitude)
+    hit = (amplitude + excess > 0) & (level <= amplitude + excess)
+
+    def pulse(z):
+        return amplitude * np.exp(-z / decay) + excess * np.exp(-z / excess_decay)
+
+    def fall(z):
+        return amplitude / decay * np.exp(-z / decay) + excess / excess_decay * np.exp(-z / excess_decay)
+
     z_ramp = np.zeros_like(x0)
     z_exp = np.zeros_like(x0)
     for _ in range(30):
-        f = (x0 + z_ramp) / a - amplitude * np.exp(-z_ramp / decay)
-        slope = 1.0 / a + amplitude / decay * np.exp(-z_ramp / decay)
-        z_ramp = np.maximum(z_ramp - np.minimum(f, 0.0) / slope, z_ramp)
-        g = 0.5 - 0.5 * np.exp(-(x0 + z_exp) / tw) - amplitude * np.exp(-z_exp / decay)
-        slope = 0.5 / tw * np.exp(-(x0 + z_exp) / tw) + amplitude / decay * np.exp(-z_exp / decay)
-        z_exp = np.maximum(z_exp - np.minimum(g, 0.0) / slope, z_exp)
+        f = (x0 + z_ramp) / a - pulse(z_ramp)
+        z_ramp = np.maximum(z_ramp - np.minimum(f, 0.0) / (1.0 / a + fall(z_ramp)), z_ramp)
+        g = 0.5 - 0.5 * np.exp(-(x0 + z_exp) / tw) - pulse(z_exp)
+        z_exp = np.maximum(z_exp - np.minimum(g, 0.0) / (0.5 / tw * np.exp(-(x0 + z_exp) / tw) + fall(z_exp)), z_exp)
     return np.where(hit, x0 + np.maximum(z_ramp, z_exp), -np.inf)
 
 
@@ -724,6 +806,49 @@ def deltas_step(args):
 
     amplitude = {"rise": peak(ramp_rise), "fall": peak(ramp_fall)}
     ramps = {"rise": ramp_rise, "fall": ramp_fall}
+    # A branch of the wire whose couplings are denser than the net's as a
+    # whole rises above the rest while the aggressors' ramps last, by its
+    # extra current through the node's share of the wire, and the excess
+    # dies away within about one ramp. The branch beyond each coupled node is
+    # tried, and late deltas take the largest excess. Early deltas keep the
+    # one pole.
+    current = {"rise": args.noise_factor * value / ramp_rise, "fall": args.noise_factor * value / ramp_fall}
+    place = data["first_below"][node]
+    share, beyond, first_below, last_below = data["share"], data["beyond"], data["first_below"], data["last_below"]
+
+    def branch_excess(v, first, last, inside, ramp, aggressor_edge):
+        """Largest excess over the branches, at every offset, with the longest
+        ramp inside that branch."""
+        nodes = node[first:last]
+        order = np.argsort(place[first:last], kind="stable")
+        weights = current[aggressor_edge][first:last][order][:, None] * inside[order]
+        sums = np.vstack([np.zeros((1, inside.shape[1])), np.cumsum(weights, axis=0)])
+        spots = place[first:last][order]
+        candidates = np.unique(nodes[share[nodes] > 0])
+        if not len(candidates):
+            return np.zeros(inside.shape[1]), np.zeros(inside.shape[1])
+        low = np.searchsorted(spots, first_below[candidates], side="left")
+        high = np.searchsorted(spots, last_below[candidates], side="right")
+        part = sums[high] - sums[low]
+        fraction = (beyond[candidates] / total[v])[:, None]
+        drive = np.maximum(part - fraction * sums[-1][None, :], 0.0)
+        # Branches whose excess stays under 0.01 % of the supply are dropped.
+        keep = (drive * share[candidates][:, None]).max(axis=1) > 1e-4
+        if not keep.any():
+            return np.zeros(inside.shape[1]), np.zeros(inside.shape[1])
+        candidates, low, high, drive = candidates[keep], low[keep], high[keep], drive[keep]
+        ramps_sorted = ramp[order]
+        inside_sorted = inside[order]
+        longest = np.zeros((len(candidates), inside.shape[1]))
+        for k in range(len(candidates)):
+            if high[k] > low[k]:
+                longest[k] = np.where(inside_sorted[low[k]:high[k]], ramps_sorted[low[k]:high[k], None], 0.0).max(axis=0)
+        tau = np.maximum(share[candidates] * beyond[candidates], 1e-6)[:, None]
+        lift = drive * share[candidates][:, None] * (1.0 - np.exp(-longest / tau))
+        best = lift.argmax(axis=0)
+        columns = np.arange(inside.shape[1])
+        return lift[best, columns], longest[best, columns]
+
     bounds = np.searchsorted(victim, np.arange(count + 1))
 
     result = np.zeros((count, 4))
@@ -737,10 +862,10 @@ def deltas_step(args):
         for column, (side, _, _, _) in enumerate(plan):
             if not pending[side]:
                 continue
-            parts = [np.concatenate([piece[k] for piece in pending[side]]) for k in range(6)]
-            owner, x0, amp, slow, fast, edge = parts
+            parts = [np.concatenate([piece[k] for piece in pending[side]]) for k in range(8)]
+            owner, x0, amp, slow, fast, edge, extra, extra_decay = parts
             if side.startswith("late"):
-                cross = late_crossings(x0, amp, slow, edge)
+                cross = late_crossings(x0, amp, slow, edge, extra, extra_decay)
                 best = np.full(count, -np.inf)
                 np.maximum.at(best, owner.astype(np.int64), cross)
                 result[:, column] = np.maximum(result[:, column], np.where(np.isfinite(best), best, 0.0))
@@ -765,9 +890,11 @@ def deltas_step(args):
                 if not edge > 0 or not math.isfinite(reference[v]):
                     fail(f"net {names[v]} has no {side.split('_')[1]} transition or arrival")
                 amp = amplitude[aggressor_edge][first:last]
+                late = side.startswith("late")
                 # Below half a picosecond a victim takes the bound of every pulse
                 # at once on its edge's ramp, which the crossing never exceeds.
-                bound = 1.25 * edge * float(amp.sum())
+                reach_bound = float((current[aggressor_edge][first:last] * share[node[first:last]]).sum()) if late else 0.0
+                bound = 1.25 * edge * (float(amp.sum()) + reach_bound)
                 if bound < 0.5:
                     column = SIDES.index(side)
                     result[v, column] = bound if side.startswith("late") else -bound
@@ -778,14 +905,19 @@ def deltas_step(args):
                 columns = np.floor(reference[v] + offsets).astype(np.int64) % bins
                 inside = active[partners[:, None], columns[None, :]] & (offsets[None, :] <= 0.625 * edge + ramp[:, None])
                 total_peak = amp @ inside
+                if late:
+                    extra_peak, extra_decay = branch_excess(v, first, last, inside, ramp, aggressor_edge)
+                else:
+                    extra_peak = extra_decay = np.zeros(len(offsets))
                 # A later peak of the same height moves a late crossing later, and
                 # an earlier one an early crossing earlier, so each run of equal
                 # height keeps one peak time.
                 ends = np.ones(len(offsets), dtype=bool)
-                if side.startswith("late"):
+                if late:
                     level = np.minimum(offsets / (1.25 * edge), 0.5 - 0.5 * np.exp(-offsets / (edge / 2.2)))
-                    useful = (total_peak > 0) & (level <= total_peak)
-                    ends[:-1] = (total_peak[1:] != total_peak[:-1]) | ~useful[1:]
+                    useful = (total_peak + extra_peak > 0) & (level <= total_peak + extra_peak)
+                    ends[:-1] = (total_peak[1:] != total_peak[:-1]) | (extra_peak[1:] != extra_peak[:-1]) \
+                        | (extra_decay[1:] != extra_decay[:-1]) | ~useful[1:]
                 else:
                     useful = total_peak > 0
                     ends[1:] = (total_peak[1:] != total_peak[:-1]) | ~useful[:-1]
@@ -795,7 +927,8 @@ def deltas_step(args):
                 x0 = offsets[useful].astype(float)
                 fastest_ramp = np.where(inside[:, useful], ramp[:, None], np.inf).min(axis=0)
                 pieces = (np.full(len(x0), v, dtype=float), x0, total_peak[useful], np.full(len(x0), decay),
-                          np.stack([fastest_ramp, np.full(len(x0), rise_time)], axis=1), np.full(len(x0), edge))
+                          np.stack([fastest_ramp, np.full(len(x0), rise_time)], axis=1), np.full(len(x0), edge),
+                          extra_peak[useful], extra_decay[useful])
                 pending[side].append(pieces)
                 queued += len(x0)
             if queued > 2_000_000:
