@@ -9,14 +9,14 @@ STAMP_DIR   := $(FLOW_BUILD)/.stamp
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place floorplan place early bench signoff clean FORCE
+.PHONY: all synth equiv equiv-place equiv-cts floorplan place early bench signoff clean FORCE
 .PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-constraints ci-crosstalk
 
 # The default target rebuilds every result from the committed files: the
 # layout to GDS, the whole sign-off run and the project's checks, the
 # placed netlist's equivalence, the coupling timing, the bus report and the
 # hand-off views.
-all: signoff equiv-place reserved-coupling bus-report views
+all: signoff equiv-place equiv-cts reserved-coupling bus-report views
 
 # ---------------------------------------------------------------------------
 # Design
@@ -87,11 +87,16 @@ equiv_synth_SETTINGS = $(TOP) $(EQUIV_VERSION)
 equiv_place_INPUTS   = $(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_INPUTS)
 equiv_place_SETTINGS = $(TOP) $(EQUIV_VERSION) scan
 
+equiv_cts_INPUTS     = $(FLOW_BUILD)/5_cts/frb.v $(RTL_FILES) $(EQUIV_INPUTS)
+equiv_cts_SETTINGS   = $(TOP) $(EQUIV_VERSION) scan
+
 equiv: $(EQUIV_DIR)/synth.pass
 equiv-place: $(EQUIV_DIR)/place.pass
+equiv-cts: $(EQUIV_DIR)/cts.pass
 
 $(STAMP_DIR)/equiv_synth.sha256: $(SYNTH_NETLIST)
 $(STAMP_DIR)/equiv_place.sha256: $(PLACED_NETLIST)
+$(STAMP_DIR)/equiv_cts.sha256: $(FLOW_BUILD)/5_cts/frb.v
 
 $(EQUIV_DIR)/synth.pass: $(STAMP_DIR)/equiv_synth.sha256
 	rm -f $@
@@ -102,6 +107,13 @@ $(EQUIV_DIR)/synth.pass: $(STAMP_DIR)/equiv_synth.sha256
 $(EQUIV_DIR)/place.pass: $(STAMP_DIR)/equiv_place.sha256
 	rm -f $@
 	$(EQUIV_RUN) --scan --stages $(SYNTH_DIR)/stages $(PLACED_NETLIST) $(EQUIV_DIR)/place $(TOP) $(RTL_FILES)
+	touch $@
+
+# The chains are ordered again by clock behind the tree, so the netlist of
+# that stage is proved too, with scan_en at 0.
+$(EQUIV_DIR)/cts.pass: $(STAMP_DIR)/equiv_cts.sha256
+	rm -f $@
+	$(EQUIV_RUN) --scan --stages $(SYNTH_DIR)/stages $(FLOW_BUILD)/5_cts/frb.v $(EQUIV_DIR)/cts $(TOP) $(RTL_FILES)
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -169,6 +181,7 @@ clean:
 -include flow/bus.mk
 -include flow/coupling.mk
 -include flow/views.mk
+-include flow/hold.mk
 -include tools/crosstalk.mk
 include checks/crosstalk/crosstalk.mk
 include checks/crosstalk/spice.mk

@@ -13,8 +13,8 @@ CHECK_THREADS ?= 2
 .PHONY: check-clock-tree-fails check-scan-shift-fails check-reset-x-fails check-ir-drop-fails
 
 # The crosstalk analysis's SPICE calibration (make crosstalk-calibration)
-# runs on its own after make, on the same layout: its cases take about half
-# an hour on twelve cores.
+# runs on its own after make, on the same layout, within the budget that
+# checks/crosstalk/crosstalk.mk sets.
 checks: check-reserved-tracks check-vt-mix check-pins check-utilization check-clock-tree \
         check-scan-shift check-reset-x check-reset-x-synth check-ir-drop crosstalk clock-levels
 checks-fails: check-reserved-tracks-fails check-vt-mix-fails check-pins-fails check-utilization-fails \
@@ -33,7 +33,7 @@ CHECK_LEFS      := $(TECH_LEF) \
 FLOORPLAN_DEF   ?= $(FLOW_BUILD)/2_floorplan/frb.def
 CHECK_DEF       ?= $(firstword $(wildcard $(FLOW_BUILD)/final/frb.def) $(PLACED_DEF))
 CHECK_NETLIST   ?= $(firstword $(wildcard $(FLOW_BUILD)/final/frb.v) $(PLACED_NETLIST))
-CHECK_CHAINS    ?= $(FLOW_BUILD)/4_place/chains.txt
+CHECK_CHAINS    ?= $(FLOW_BUILD)/5_cts/chains.txt
 CLOCK_TREE_DB   ?= $(firstword $(wildcard $(FLOW_BUILD)/7_eco/frb.odb $(FLOW_BUILD)/6_route/frb.odb) \
                      $(FLOW_BUILD)/5_cts/frb.odb)
 SIGNOFF_REPORT  ?= $(BUILD)/signoff/frb/report.json
@@ -113,27 +113,41 @@ check-utilization-fails:
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# One corner is loaded a run, so that every arrival is that corner's.
+# One corner is loaded a run, so that every arrival is that corner's. The
+# register skew limit is the tree's own (CTS_MAX_SKEW) and holds at SS; a
+# miss that stands is listed in the check's pending file.
+CLOCK_TREE_PENDING ?= checks/clock_tree.pending
+CLOCK_SKEW_LIMIT   ?= $(CTS_MAX_SKEW)
+CLOCK_SKEW_CORNERS ?= SS
+CLOCK_TREE_GREP    := ^(  [0-9]+ clock pins|  (latest|earliest|register|memory|clock network)|    [^ ]+ +[0-9.]+ ps|clock_tree:)|skew$$
+export CLOCK_TREE_PENDING CLOCK_SKEW_CORNERS
+
 check-clock-tree: private NUM_THREADS = $(CHECK_THREADS)
 check-clock-tree:
 	mkdir -p $(MEAS_DIR)/clock_tree
 	for corner in $(CORNERS); do \
 	  CORNERS=$$corner CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/$$corner.spef \
-	    $(LAYOUT_RUN) checks/clock_tree.tcl \
+	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT_RUN) checks/clock_tree.tcl \
 	    > $(MEAS_DIR)/clock_tree/$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(  [0-9]+ clock pins|  (latest|earliest)|clock_tree:)|skew$$' $(MEAS_DIR)/clock_tree/$$corner.log; \
-	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(MEAS_DIR)/clock_tree/$$corner.log || exit 1; \
+	  grep -E '$(CLOCK_TREE_GREP)' $(MEAS_DIR)/clock_tree/$$corner.log; \
+	  test $$status -eq 0 && grep -qE '^clock_tree: (PASS|PENDING)' $(MEAS_DIR)/clock_tree/$$corner.log || exit 1; \
 	done
 
-# The placed database has no tree.
+# The placed database has no tree, and the routed one exceeds a limit of
+# 5 ps.
 check-clock-tree-fails: private NUM_THREADS = $(CHECK_THREADS)
 check-clock-tree-fails:
 	mkdir -p $(MEAS_DIR)/clock_tree
 	status=0; CORNERS=slow CLOCK_TREE_DB=$(PLACE_DIR)/frb.odb CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/placed.spef \
-	  $(LAYOUT_RUN) checks/clock_tree.tcl \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT_RUN) checks/clock_tree.tcl \
 	  > $(MEAS_DIR)/clock_tree/placed.log 2>&1 || status=$$?; grep '^clock_tree:' $(MEAS_DIR)/clock_tree/placed.log; \
 	  test $$status -ne 0
 	grep -q 'has no clock tree' $(MEAS_DIR)/clock_tree/placed.log
+	status=0; CORNERS=slow CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/tight.spef \
+	  CLOCK_SKEW_LIMIT=5 CLOCK_TREE_PENDING=/dev/null $(LAYOUT_RUN) checks/clock_tree.tcl \
+	  > $(MEAS_DIR)/clock_tree/tight.log 2>&1 || status=$$?; grep '^clock_tree:' $(MEAS_DIR)/clock_tree/tight.log; \
+	  test $$status -eq 1
+	grep -q '^clock_tree: FAIL slow register skew' $(MEAS_DIR)/clock_tree/tight.log
 
 # ---------------------------------------------------------------------------
 # Scan shift

@@ -52,30 +52,80 @@ if {[llength $sinks] == 0} { fail "no register clock pin" }
 # ---------------------------------------------------------------------------
 # Arrivals
 # ---------------------------------------------------------------------------
-set late_max  -1e30
-set late_min   1e30
-set early_min  1e30
-set unclocked  0
-foreach pin $sinks {
-  set late  [get_property $pin arrival_max_rise]
+# Register skew is the spread of the registers' late arrivals. The memories
+# are clocked early on purpose (clock_hoist.tcl), so they stay out of it and
+# are listed on their own with the path that starts at each.
+proc late_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20} {
-    incr unclocked
-    continue
+    return ""
   }
-  if {$late > $late_max} { set late_max $late; set late_pin [get_full_name $pin] }
-  if {$late < $late_min} { set late_min $late; set early_pin [get_full_name $pin] }
+  return [list $late $early]
+}
+
+set registers {}
+set unclocked 0
+set early_min 1e30
+foreach pin $sinks {
+  set times [late_arrival $pin]
+  if {$times eq ""} { incr unclocked; continue }
+  lassign $times late early
   if {$early < $early_min} { set early_min $early }
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend registers [list $late [get_full_name $pin]]
 }
 if {$unclocked} { fail "$unclocked of [llength $sinks] clock pins have no clock arrival" }
+if {[llength $registers] == 0} { fail "no register clock pin has an arrival" }
+set registers [lsort -real -index 0 $registers]
+lassign [lindex $registers 0] register_min early_pin
+lassign [lindex $registers end] register_max late_pin
+set register_sum 0
+foreach item $registers { set register_sum [expr {$register_sum + [lindex $item 0]}] }
+set register_mean [expr {$register_sum / [llength $registers]}]
 
-puts "  [llength $sinks] clock pins ([expr {[llength $sinks] - $macro_pins}] registers, $macro_pins macro pins), parasitics $parasitics"
-puts "  latest arrival  [format %.1f $late_max] ps at $late_pin"
-puts "  earliest late   [format %.1f $late_min] ps at $early_pin"
-puts "  earliest early  [format %.1f $early_min] ps"
+puts "  [llength $sinks] clock pins ([llength $registers] registers, $macro_pins macro pins), parasitics $parasitics"
+puts "  latest register   [format %.1f $register_max] ps at $late_pin"
+puts "  earliest register [format %.1f $register_min] ps at $early_pin"
+puts "  register mean     [format %.1f $register_mean] ps"
+puts "  earliest early    [format %.1f $early_min] ps"
+
+# Memory clock pins, each with the worst setup path that starts at its
+# memory, which the early clock serves.
+puts "  memory clock pins (arrival, ahead of the register mean, worst path from the memory):"
+foreach pin $sinks {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fake* [get_property $cell ref_name]]} continue
+  lassign [late_arrival $pin] late
+  set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} { fail "no path starts at [get_full_name $cell]" }
+  set path [lindex $paths 0]
+  puts [format "    %-52s %6.1f ps %6.1f ps  slack %6.1f ps to %s" [get_full_name $pin] $late \
+          [expr {$register_mean - $late}] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-set spread [expr {$late_max - $late_min}]
-puts "clock_tree: PASS $corner insertion [format %.1f $late_min] to [format %.1f $late_max] ps,\
- global skew [format %.1f $spread] ps over [llength $sinks] clock pins"
+# Clock network power at this corner
+with_output_to_variable power_text { report_power -digits 4 }
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+  fail "no clock group in the power report"
+}
+puts "  clock network power [format %.2f [expr {1e3 * $total}]] mW"
+
+set spread [expr {$register_max - $register_min}]
+set limit $::env(CLOCK_SKEW_LIMIT)
+set process $::env(CORNER_PROCESS_$corner)
+set verdict PASS
+if {$process in $::env(CLOCK_SKEW_CORNERS) && $spread > $limit} {
+  set verdict FAIL
+  set channel [open $::env(CLOCK_TREE_PENDING)]
+  while {[gets $channel line] >= 0} {
+    if {[lindex [split $line] 0] eq "$process:register_skew"} { set verdict PENDING }
+  }
+  close $channel
+}
+puts "clock_tree: $verdict $corner register skew [format %.1f $spread] ps (limit $limit ps at\
+ $::env(CLOCK_SKEW_CORNERS)), registers [format %.1f $register_min] to [format %.1f $register_max] ps,\
+ [llength $registers] registers and $macro_pins memory clock pins"
+if {$verdict eq "FAIL"} { exit 1 }

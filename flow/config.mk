@@ -76,11 +76,16 @@ export CORNER_PROCESS_fast   = FF
 export CLOCK_WIRE_LAYER      = M5
 export MIN_CLOCK_LAYER       = M2
 export MAX_CLOCK_LAYER       = M6
-export CTS_ROOT_BUFFER       = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_MAX_SLEW          = 60
+# Short, strong leaves: no clock buffer under BUFx8, 16 sinks within 25 um
+# and a 40 ps slew. The tree is built to half the register skew limit, since
+# routing and repair add about as much again.
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SLEW          = 40
 export CTS_MAX_SKEW          = 30
-export CTS_CLUSTER_SIZE      = 24
+export CTS_BUILD_SKEW        = 15
+export CTS_CLUSTER_SIZE      = 16
+export CTS_CLUSTER_DIAMETER  = 25
 export CTS_NDR               = root_only
 # The lane SRAMs' and the state macros' read clock gates hang this many tree
 # levels higher than the tree builder put them, and drive their memory pin
@@ -93,18 +98,23 @@ export MACRO_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
 export REPAIR_CROSSTALK_AIM  = 1
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 5
+export HOLD_CELLS            = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_SHARED_CELL      = BUFx2_ASAP7_75t_L
 export ECO_HOLD_SLACK_MARGIN = 6
-# The ECO repairs on the crosstalk analysis's parasitics in both modes, in
-# two rounds, with couplings kept from 0.001 fF up and setup repaired with
-# room for the nets it reroutes. It times overlapping couplings at the
-# Miller factors 2 and 0, not at the calibrated 4.0 and -1.0 that judge the
-# layout, at which hold would take over twice the buffers and setup cannot
-# close (specification, crosstalk).
+# The ECO repairs on the per-victim crosstalk analysis's parasitics in both
+# modes, with couplings kept from 0.001 fF up and setup repaired with room
+# for the nets it reroutes. Each round's rerouted nets couple anew, and the
+# misses of one round move to other bits in the next, so it runs three
+# rounds, each on the layout of the one before.
 export SHIFT_SDC_FILE         = constraints/frb_shift.sdc
-export ECO_ROUNDS             = 2
+export ECO_ROUNDS             = 3
 export ECO_VICTIM_DELTA       = 25
 export ECO_XTALK_TOLERANCE    = 2
 export CROSSTALK_BUFFER       = BUFx4_ASAP7_75t_L
+# A glitching net with a load farther than this from its driver (um) gets a
+# copy of its driver or a buffer at its judged receivers, and is left out
+# of sizing where its driver has no stronger size (flow/glitch_repair.tcl).
+export GLITCH_REPAIR_REACH    = 10
 export COUPLING_THRESHOLD     = 0.001
 export ECO_SETUP_SLACK_MARGIN = 5
 export PIN_GUARD_LAYER       = M5

@@ -19,8 +19,9 @@ clock_tree_synthesis \
   -root_buf        $::env(CTS_ROOT_BUFFER) \
   -buf_list        $::env(CTS_BUFFERS) \
   -max_slew        $::env(CTS_MAX_SLEW) \
-  -max_skew        $::env(CTS_MAX_SKEW) \
+  -max_skew        $::env(CTS_BUILD_SKEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr       $::env(CTS_NDR)
 save_stage $folder 1_tree
 
@@ -28,6 +29,12 @@ save_stage $folder 1_tree
 source flow/clock_hoist.tcl
 hoist_macro_clock_gates $::env(MACRO_CLOCK_GATES) $::env(MACRO_CLOCK_HOIST) \
   $::env(MACRO_CLOCK_GATE_CELL)
+
+# ---------------------------------------------------------------------------
+# Scan chains by clock
+# ---------------------------------------------------------------------------
+source flow/scan_restitch.tcl
+save_stage $folder 2_scan_restitch
 
 # ---------------------------------------------------------------------------
 # Constraints behind the tree
@@ -53,7 +60,8 @@ if {$::env(REPAIR_CROSSTALK_AIM)} {
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 if {$::env(REPAIR_CROSSTALK_AIM)} { crosstalk_aim_off }
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+source flow/hold_repair.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -62,6 +70,7 @@ estimate_parasitics -placement
 # Outputs and figures
 # ---------------------------------------------------------------------------
 save_stage $folder frb
+write_verilog $folder/frb.v
 write_sdc $folder/frb.sdc
 write_reports $folder
 write_summary $folder cts

@@ -8,7 +8,9 @@ source flow/load_corners.tcl
 source flow/summary.tcl
 source flow/bus_wires.tcl
 source flow/crosstalk_parasitics.tcl
+source flow/glitch_repair.tcl
 source flow/pin_guards.tcl
+source flow/hold_repair.tcl
 set folder $::env(ECO_FOLDER)
 
 set channel [open $folder/repair.txt]
@@ -21,22 +23,24 @@ close $channel
 # The crosstalk analysis's parasitics are read at each corner. Fillers come
 # out so that new cells find room, the global router routes the changed
 # nets in its incremental mode, and the detailed router reroutes only
-# those. The setup margin covers the couplings of the rerouted nets, which
-# the analysis has not seen.
+# those. Long glitching nets get a driver of their own at their judged
+# receivers, and sizing takes the rest. The setup margin covers the
+# couplings of the rerouted nets, which the analysis has not seen.
 set router_drc -
 if {$repair} {
   read_crosstalk $folder/crosstalk func $::env(SDC_FILE)
   remove_fillers
   global_route -start_incremental
-  size_glitch_drivers $folder/crosstalk
+  size_glitch_drivers [glitch_sizing_lists $folder/crosstalk $folder/glitch]
   size_victim_drivers $folder/crosstalk $::env(ECO_VICTIM_DELTA)
+  set glitch_cells [repair_glitch_nets $folder/crosstalk]
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
-  repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+  repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
 
   # Scan shift has hold paths of its own, through the scan inputs.
   read_crosstalk $folder/crosstalk shift $::env(SHIFT_SDC_FILE)
-  repair_timing -hold  -hold_margin  $::env(ECO_HOLD_SLACK_MARGIN)
+  repair_hold $::env(ECO_HOLD_SLACK_MARGIN)
 
   # Setup misses on the crosstalk view, so the hold repair above does not
   # guard the setup that sign-off and the reserved-track bound judge: it is
@@ -44,6 +48,7 @@ if {$repair} {
   # hold buffers.
   read_plain $folder/crosstalk func $::env(SDC_FILE)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffer_removal
+  unset_dont_touch $glitch_cells
   read_crosstalk $folder/crosstalk func $::env(SDC_FILE)
   detailed_placement
   global_route -end_incremental

@@ -7,7 +7,8 @@ ROUTE_DIR      := $(FLOW_BUILD)/6_route
 ECO_DIR        := $(FLOW_BUILD)/7_eco
 FINAL_DIR      := $(FLOW_BUILD)/final
 ROUTE_THREADS  ?= 8
-FINISH_COMMON  := $(LAYOUT_COMMON) flow/finish.mk flow/load_corners.tcl flow/summary.tcl flow/pin_guards.tcl
+FINISH_COMMON  := $(LAYOUT_COMMON) flow/finish.mk flow/load_corners.tcl flow/summary.tcl flow/pin_guards.tcl \
+                  flow/hold_repair.tcl
 KLAYOUT_RUN    ?= klayout -zz -r
 
 .PHONY: cts route eco final summaries
@@ -15,7 +16,7 @@ KLAYOUT_RUN    ?= klayout -zz -r
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-cts_INPUTS   = $(PLACE_DIR)/frb.odb $(SDC_FILES) flow/cts.tcl flow/clock_hoist.tcl $(FINISH_COMMON)
+cts_INPUTS   = $(PLACE_DIR)/frb.odb $(SDC_FILES) flow/cts.tcl flow/clock_hoist.tcl flow/scan_restitch.tcl $(FINISH_COMMON)
 cts_SETTINGS = $(LAYOUT_VERSION) $(NUM_THREADS)
 
 cts: $(CTS_DIR)/frb.odb
@@ -24,6 +25,8 @@ $(STAMP_DIR)/cts.sha256: $(PLACE_DIR)/frb.odb
 
 $(CTS_DIR)/frb.odb: $(STAMP_DIR)/cts.sha256
 	$(call layout_stage,cts,$(CTS_DIR))
+
+$(CTS_DIR)/frb.v $(CTS_DIR)/chains.txt: $(CTS_DIR)/frb.odb
 
 # ---------------------------------------------------------------------------
 # Global and detailed route
@@ -45,7 +48,7 @@ $(ROUTE_DIR)/frb.odb: $(STAMP_DIR)/route.sha256
 # ECO
 # ---------------------------------------------------------------------------
 eco_INPUTS   = $(ROUTE_DIR)/frb.odb $(SDC_FILES) flow/eco_check.tcl flow/eco.tcl flow/bus_wires.tcl \
-               flow/crosstalk_parasitics.tcl $(XTALK_INPUTS) $(EXTRACT_HOOK) $(FINISH_COMMON)
+               flow/crosstalk_parasitics.tcl flow/glitch_repair.tcl $(XTALK_INPUTS) $(EXTRACT_HOOK) $(FINISH_COMMON)
 eco_SETTINGS = $(LAYOUT_VERSION)
 
 eco: $(ECO_DIR)/frb.odb
@@ -136,3 +139,27 @@ doc-picture: $(FINAL_DEF) flow/floorplan_picture.py
 	test -s $(FINAL_DIR)/frb_layout.png
 	cp $(FINAL_DIR)/frb_layout.png doc/frb_layout.png
 
+
+# ---------------------------------------------------------------------------
+# DRC draws
+# ---------------------------------------------------------------------------
+# Sign-off's DRC checks 62 of the die's 22 by 14 windows a run, drawn by a
+# seed. The draws go on from make's own sign-off run until three in a row
+# add no window; windows.txt lists those never checked.
+DRC_DRAWS_DIR      ?= $(BUILD)/signoff/drc-draws
+DRC_DRAWS_PARALLEL ?= 2
+DRC_DRAWS_JOBS     ?= 4
+DRC_DRAWS_GRID      = --die-width 217.296 --die-height 135.810 --columns 22 --rows 14
+
+.PHONY: drc-draws drc-draws-fails
+drc-draws:
+	python3 flow/drc_draws.py --config $(SIGNOFF_CONFIG) --out $(DRC_DRAWS_DIR) --base $(BUILD)/signoff/frb \
+	  --parallel $(DRC_DRAWS_PARALLEL) --jobs $(DRC_DRAWS_JOBS) $(DRC_DRAWS_GRID)
+
+# A configuration that does not exist gives a draw without a report.
+drc-draws-fails:
+	mkdir -p $(BUILD)/drc_draws_fails
+	status=0; python3 flow/drc_draws.py --config $(BUILD)/drc_draws_fails/none.toml --out $(BUILD)/drc_draws_fails \
+	  --parallel 1 --max-draws 1 $(DRC_DRAWS_GRID) > $(BUILD)/drc_draws_fails/run.log 2>&1 || status=$$?; \
+	  cat $(BUILD)/drc_draws_fails/run.log; test $$status -ne 0
+	grep -q 'did not pass: no report' $(BUILD)/drc_draws_fails/run.log

@@ -100,6 +100,7 @@ write_summary $folder/global global $overflow
 # With the coupling-aware aim the setup repair sees switching neighbours
 # too, and the plain figures above stay as they were. Hold is repaired on
 # the plain wires, and on the crosstalk analysis in the ECO.
+source flow/hold_repair.tcl
 set aim $::env(REPAIR_CROSSTALK_AIM)
 if {$aim} {
   source $::env(AIM_HOOK)
@@ -116,7 +117,7 @@ if {$repaired} {
     if {$aim} { crosstalk_aim_on }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     if {$aim} { crosstalk_aim_off }
-    repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+    repair_hold $::env(HOLD_SLACK_MARGIN)
     detailed_placement
     global_route -end_incremental
   }

@@ -10,8 +10,8 @@ VIEWS_PINS         := doc/frb_pins.csv
 VIEWS_PYTHON       := /usr/bin/python3
 VIEWS_TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# The stitcher's record of the chains, from the same run as the database
-VIEWS_CHAINS       ?= $(dir $(VIEWS_DB))../4_place/chains.txt
+# The chains as ordered behind the clock tree, from the same run as the database
+VIEWS_CHAINS       ?= $(dir $(VIEWS_DB))../5_cts/chains.txt
 
 # Models and extraction corners
 VIEWS_TIMING       := func:SS func:TT func:FF shift:SS shift:FF

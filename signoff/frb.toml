@@ -47,7 +47,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+reason = "flip-flops are swapped to scan flops after the floorplan, stitched by location after global placement and ordered again by clock behind the tree"
 
 # ---------------------------------------------------------------------------
 # Power
