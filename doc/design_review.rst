@@ -17,6 +17,7 @@ Entry A1 records a change of the architecture that was made after the reviews, d
 Entry T1 records a fault in the timing model of the memories that release 1.0 was signed off with, found after that release, and the runs that closed it.
 Entry X1 records what release 1.1 left unanalysed, crosstalk among the block's own nets, and what release 1.2 found and closed.
 Entries X2 to X5 record the faults of release 1.2's crosstalk analysis and repair, in the common-path credit, the uniform factors, the hold buffers and the glitch bound, and what release 1.3 changed.
+Entries H1 to H4 record the causes of release 1.3's hold buffers, in the scan order, the clock skew and the hold cells, and its loose ends, and what release 1.4 changed.
 
 Severity is high when the block would produce wrong lists or miss a locked target, medium when a target or a budget is at risk, and low when behaviour at the ports was left unstated.
 The last column gives the state of each fix and names the testbench runs of the Pukekohe-FRB Specification, section 15.1, or the check that covers it.
@@ -195,6 +196,46 @@ The table lists every finding with its fix and its state.
      - Built, and open on four nets.
        On Run 28 glitch bounds exceed their thresholds on 1 net at SS and 4 at FF, against 43 and 80 in Run 24.
        The worst, ``net2449`` into an ICGx8DC enable, misses by 16.5 mV at SS and 61.7 mV at FF with its driver at BUFx6f, and the others at FF are a lane SRAM's write-data net, a scan input and a clock gate's enable behind one of the ECO's buffers; they stand as pending.
+   * - H1
+     - The chains were stitched by location after global placement, before the clock tree existed, so consecutive flops often hung under different clock gates and leaf buffers.
+       On release 1.3's layout (Run 28) 16,264 of the ECO's 21,293 hold buffers served QN-to-SI links, more than one a link, and 9,777 of the 9,825 links between clock gates carried hold buffers, against 96 of the 3,145 links within one leaf net.
+       The links' nominal skew at FF averages 0.0 ps, but the clock derates on the unshared tree give them up to 37 ps of hold skew (record Run 29: Release 1.4 Development).
+     - Medium
+     - The chains are ordered again by clock once the tree is built: flops of one leaf net consecutive, leaves of one gate consecutive, and groups joined through strips of the die, with the ports moved to the chain ends (Pukekohe-FRB Specification, section 13).
+       The chains stay 8, balanced within one flop, on south-edge pins clear of ``clk``, and the tree stage's netlist is proved equal to the RTL with ``scan_en`` at 0.
+     - Built, and closed (Run 29, the development build of release 1.4).
+       12,216 of the 13,541 links join flops of one leaf, and the whole layout holds 4,926 hold cells, against the 23,933 of Run 28 that ended at scan inputs alone (record Run 29: Release 1.4 Development).
+       Covered by the scan shift simulation (8 chains shift clean), sign-off's bench and gate-level runs, and ``make equiv-cts``.
+   * - H2
+     - Tree A's register skew on release 1.3's routed layout was 54.2 ps at SS and 35.8 ps at FF, against the flow's own ``CTS_MAX_SKEW`` of 30 ps, and its global skew with the memories 87.7 ps at SS (Run 26).
+       Tree C, with short strong leaves, halved hold at SS before the ECO in Run 26 but was not built, and the clock tree check held the skew to no limit.
+     - Medium
+     - Tree C is built into the flow with the builder's skew aim at 15 ps, and ``checks/clock_tree.tcl`` fails when the register skew at SS passes 30 ps, with the memories' early clocks listed apart with the paths that start at them (Pukekohe-FRB Specification, section 12.1).
+       The check was seen to fail on the routed layout against a limit of 5 ps, and on a placed layout without a tree.
+     - Built, and closed (Run 29).
+       The register skew reads 24.5 ps at SS and 19.1 ps at FF on the final layout, and tree A rebuilt on the same placement reads 55.1 and 35.4 ps.
+       Its stronger leaves cost clock power, 4.6 mW against 3.1 mW on the workload run at TT.
+   * - H3
+     - Hold repair chained LVT BUFx2 to BUFx4 cells and placed them at the driver's end.
+       At FF on release 1.3's layout ``wd_in[28]`` of lane 0's SRAM missed hold by 14.4 ps per victim, where a BUFx2 hold buffer drove 46.7 fF of the descriptor broadcast's wire with 140 ps of slew and a speed-up of 59.9 ps.
+       The kit's delay cells ``HB1xp67`` to ``HB4xp67`` were barred by the ``*xp*`` pattern of the cells not to use.
+     - Medium
+     - Hold repair alone may use the delay cells, on nets with one pin, and each new hold cell whose chain ends at one pin is moved beside that pin; a cell that the repair sizes down to a delay cell gets its own cell back.
+       No repair pads an end that already meets its margin of 5 ps (flow) or 6 ps (ECO), and hold is repaired only after the scan order and the tree (Pukekohe-FRB Specification, section 12.3).
+     - Built, and closed (Run 29).
+       Hold at FF per victim reads +3.4 ps in both modes, against -14.4 ps on nine write-data pins in Run 28.
+       The layout holds 4,926 hold cells, 1,277 of the flow's and 3,649 of the ECO's, against 31,039, and utilization ends at 60.3% against 67.4%.
+       On the way, a delay cell on a port buffer left setup 141 ps short in the ECO's view, and delay cells on nets into several memory pins broke the slew limit and glitched; both are closed by the rules above (record Run 29).
+   * - H4
+     - Release 1.3 left four ends loose.
+       ``make crosstalk-calibration`` ended in failure because case37 timed out in ngspice; the model fell short of SPICE on case05 (8.47 ps against 7.28 ps) with its cause unanalysed; the glitch class's third attempt, cloning or restructuring, was not tried; and the DRC draws stopped with 86 windows never checked.
+     - Medium
+     - Case37's solver stall is cured by a current tolerance of 100 pA, and the calibration runs with a stated budget and core count, a time-out still a failure.
+       Case05's cause is a far branch of the wire that rises above its net, which the late deltas now add (Pukekohe-FRB Specification, section 17.1).
+       The ECO gives a long glitching net a driver of its own at its receivers (section 17.4), and the DRC draws run until three in a row add no window (``make drc-draws``).
+     - Built.
+       On release 1.3's layout the calibration ran all 52 cases in 2,062 s on 5 cores and ended with exit 0, case05 covered at 12.18 ps, and no glitch exceeds its threshold on Run 29, with the weakness of the specification's section 17.6 on the buffers' inputs (record Run 29).
+       The calibration and the DRC draws on release 1.4's own layout are recorded with its release run.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

@@ -10,8 +10,8 @@ Pukekohe-FRB Integration Notes
 =========
 
 ``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
-The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Run 28, the release run of release 1.3, whose views are handed off with it.
-Run 28's outline, pins and pin order are those of Run 24 (its pin-order check and the views' read-back passed against the committed pin order).
+The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3, the scan chains of section 6, the power of section 7.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Run 29, the development build of release 1.4, whose scripts its release run (Run 30) repeats.
+The outline and pins are those of Run 24 but for the scan pins, which stand at their chains' ends (section 2.4), and the views' read-back passed against the committed pin order.
 Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make views`` from its routed database and final DEF.
 The memories are timed with corner factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), and the read clocks of the lane SRAMs and the state macros are taken from one buffer level higher in the clock tree (section 3.3).
 
@@ -90,14 +90,14 @@ chunk             ``chunk_ready``, ``chunk_valid``,               162    east   
 clock and reset   ``clk``, ``rst_n``                              2      south  M5      ``rst_n`` at x = 107.628 um, ``clk`` at
                                                                                         108.636 um
 test              ``scan_en``, ``scan_in[7:0]``,                  17     south  M5      ``scan_en`` at 109.644 um, each chain's
-                  ``scan_out[7:0]``                                                     pins near its ends (section 6),
-                                                                                        x = 23.052 to 204.636 um
+                  ``scan_out[7:0]``                                                     pins at its end flops (section 6),
+                                                                                        x = 22.524 to 211.212 um
 ================  ==============================================  =====  =====  ======  ==========================================
 
 The pins of the west and east columns alternate between M4 and M6.
 ``rst_n`` and ``scan_en`` stand 1.008 um either side of ``clk``, and no other pin is nearer to it than 1 um.
-Every scan pin stands at least 2 um from ``clk``, so that no switching scan output runs beside the GPU's clock wire.
-A chain end that falls within that stretch has its pin moved out of it, as ``scan_out[2]`` is, to 105.660 um, 2.976 um west of ``clk``.
+Every scan pin stands at least 2 um from ``clk``, so that no switching scan output runs beside the GPU's clock wire, and 1 um or more from the next scan pin.
+A chain end that falls within that stretch has its pin moved out of it; in release 1.4 the nearest are ``scan_out[3]`` at 104.316 um and ``scan_in[4]`` at 120.204 um.
 
 3. Clock
 ========
@@ -108,38 +108,36 @@ A chain end that falls within that stretch has its pin moved out of it, as ``sca
 ``clk`` is a 0.024 x 0.084 um M5 pin on the south edge, centred at x = 108.636 um, between ``rst_n`` (107.628 um) and ``scan_en`` (109.644 um), and the scan pins keep clear of it (section 2.4).
 The abstract declares ``clk`` with ``USE CLOCK``, and its capacitance in the SS model is 8.52 fF.
 It drives one clock tree, whose leaves are 13,549 register and 35 macro clock pins.
-The worst slew at a register clock pin is 40.8 ps at TT in Run 28 (40.5 ps in Run 24), and the memory clock pins of section 3.3 see at most 25.0 ps there.
+The worst slew at a register clock pin is 23.3 ps at TT in Run 29, the development build of release 1.4 (40.8 ps in Run 28 with release 1.3's tree), and the memory clock pins of section 3.3 see at most 25.0 ps there (Run 24).
 
 3.2 Insertion delay and skew
 ----------------------------
 
-The table gives sign-off's clock figures, those of the project's clock-tree check and the clock-tree arcs of the Liberty models, for the rising edge, in Run 28.
+The table gives sign-off's clock figures, those of the project's clock-tree check and the clock-tree arcs of the Liberty models, for the rising edge, in Run 29.
 
 =============================================  ==================  =========  ==================  ======================
 Figure                                         SS                  TT         FF                  Source
 =============================================  ==================  =========  ==================  ======================
-Mean clock arrival at the registers            248.5 ps            182.5 ps   145.1 ps            sign-off, clocks check
-Port skew over 537 port registers              23.7 ps             17.4 ps    14.5 ps             sign-off, clocks check
-Late arrival at 13,584 clock pins              214.7 to 303.9 ps   not run    123.8 to 180.9 ps   clock-tree check
-Global skew over the same pins                 89.2 ps             not run    57.2 ps             clock-tree check
-Clock-tree arc, minimum, 20 ps input slew      172.4 ps            127.8 ps   101.9 ps            Liberty models
-Clock-tree arc, maximum, 20 ps input slew      269.1 ps            198.2 ps   160.1 ps            Liberty models
+Mean clock arrival at the registers            245.2 ps            183.2 ps   148.6 ps            sign-off, clocks check
+Port skew over the port registers, worst       9.0 ps                                             sign-off, clocks check
+Late arrival at 13,549 register clock pins     255.7 to 280.2 ps   not run    153.0 to 172.1 ps   clock-tree check
+Register skew                                  24.5 ps             not run    19.1 ps             clock-tree check
+Late arrival at 35 memory clock pins           213.2 to 281.5 ps   not run    128.2 to 173.8 ps   clock-tree check
 =============================================  ==================  =========  ==================  ======================
 
 The mean arrival is the reference of every port budget (section 4).
 Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.6 ps at SS on Run 24's worst setup path.
 Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
-Sign-off also records a clock skew of 48.7 ps, and its report does not name the corner.
+Sign-off also records a clock skew of 20.8 ps (48.7 ps in Run 28), and its report does not name the corner.
 
 The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
 The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
 Balanced to the pin, the block captures late by its insertion delay.
-The views' test top, whose clock has no tree, shows this at ``scan_in[0]`` in shift mode, with a hold slack of -6.8 ps at FF (+6.6 ps at SS).
-At ``prim_valid`` it reads +52.2 ps at SS and +22.5 ps at FF, because the models' hold constraint at that pin (21 to 85 ps at SS) is well under the insertion delay.
+The views' test top, whose clock has no tree, shows this in the read-back of ``make views`` with the clock propagated: on Run 29's views ``scan_in[0]`` reads a hold slack of -29.4 ps at FF and -24.7 ps at SS in shift mode, and ``prim_valid`` -2.1 ps at FF and +20.6 ps at SS in the functional mode.
+The same top with an ideal clock reads +110.0 ps and more at both pins.
 
-The clock-tree check has read its extraction into the timer since its fix, so its arrivals include the tree's wires.
-Its global skew is the spread of the late arrivals over the register and macro clock pins.
-The earliest of these pins, at SS and at FF, is the clock of lane 4's SRAM, which is early by design, so the global skew includes the useful skew of section 3.3.
+The clock-tree check reads its extraction into the timer, so its arrivals include the tree's wires.
+Its register skew is the spread of the late arrivals over the register clock pins alone, held to 30 ps at SS; the memory clock pins, some early by design (section 3.3), are listed apart, each with the worst path that starts at its memory.
 The check times the flow's own extraction with the late derate of the constraints, so its figures do not match sign-off's one for one, and the port budgets count from sign-off's mean arrival.
 
 3.3 Memory read clocks
@@ -196,19 +194,21 @@ The project's reset check found no unknown control output in the 202 cycles afte
 The 8 chains shift on the rising edge of ``clk`` while ``scan_en`` is high, in shift mode at 200 MHz.
 ``scan_en`` is also the test enable of all 210 clock gates, so every gated clock runs during shift.
 The kit's scan flip-flop has only an inverting output, and each flop inverts the data that it passes on, and the inverters between flops add to the count.
-The table gives each chain from the chain file of the views, with its pins' x positions on the south edge.
+The chains are ordered by clock once the tree is built: the flops of one leaf clock net follow each other, and the leaves of one clock gate, so that 12,216 of the 13,541 links join flops of one leaf (Pukekohe-FRB Specification, section 13).
+Each chain's pins stand on the south edge at its end flops, so a chain's ``scan_in`` may lie east of its ``scan_out``.
+The table gives each chain from the chain file of the views of Run 29, with its pins' x positions on the south edge.
 
 =====  =============  ==============  =====  ==========  ==================
 Chain  ``scan_in``    ``scan_out``    Flops  Inversions  At ``scan_out``
 =====  =============  ==============  =====  ==========  ==================
-0      23.052 um      26.700 um       1693   1871        inverted
-1      44.940 um      76.668 um       1694   1738        true
-2      81.324 um      105.660 um      1693   1715        inverted
-3      117.084 um     120.780 um      1694   1694        true
-4      134.700 um     142.236 um      1694   1694        true
-5      160.284 um     170.892 um      1693   1693        inverted
-6      170.940 um     182.076 um      1694   1694        true
-7      195.564 um     204.636 um      1694   1694        true
+0      22.524 um      26.892 um       1693   1853        inverted
+1      25.884 um      55.692 um       1694   1708        true
+2      56.700 um      123.180 um      1693   1729        inverted
+3      124.380 um     104.316 um      1694   1694        true
+4      120.204 um     138.684 um      1694   1694        true
+5      139.692 um     162.444 um      1693   1693        inverted
+6      163.452 um     189.708 um      1694   1696        true
+7      188.364 um     211.212 um      1694   1694        true
 =====  =============  ==============  =====  ==========  ==================
 
 A bit at ``scan_in`` appears at ``scan_out`` after as many shift edges as the chain has flops, inverted where the count of inversions is odd.
@@ -240,16 +240,17 @@ Sign-off's drop holds each strap at the supply over its whole length, which the 
 7.2 Power and drop
 ------------------
 
-The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check.
+The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check, on Run 29.
+The clock network draws 1.6 mW more than release 1.3's, for its stronger leaves, and the logic 0.8 mW less, for the hold buffers that went.
 
 ======================================  ====================================================
 Figure                                  Value
 ======================================  ====================================================
-Power, workload run, TT                 160.3 mW
+Power, workload run, TT                 161.2 mW
 Macros                                  145.4 mW, of which 75.0 mW stated and the rest from
                                         their Liberty
-Standard cells                          14.9 mW (clock 3.1 mW, registers 5.3 mW, logic
-                                        6.5 mW)
+Standard cells                          15.8 mW (clock 4.6 mW, registers 5.4 mW, logic
+                                        5.7 mW)
 Leakage, within the figures above       2.8 mW
 Static drop, ``VDD``                    0.59% (4.15 mV), at the state macro of bank 3
 Static drop, ``VSS``                    0.86% (5.99 mV), at the state macro of bank 4
@@ -271,16 +272,16 @@ A minimum-width wire is laid over the full height of every reserved track, each 
 Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
 The Miller bound times late paths at factor 2 and early paths at factor 0.
 The ECO stage repairs the block on the crosstalk analysis of section 9, in which each bus wire is an aggressor switching anywhere in the cycle, with a setup margin of 5 ps and a hold margin of 6 ps, and mends setup once more with the block's couplings to the bus wires at this bound.
-The table gives the worst slacks of Run 28 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
+The table gives the worst slacks of Run 29 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
 
 ============  ==========  ===========  ====================================  ===============  ==============
 Case          Late paths  Early paths  Bus bit against the block's net       Setup WNS at SS  Hold WNS at FF
 ============  ==========  ===========  ====================================  ===============  ==============
-block alone   --          --           no bus wire                           +9.7 ps          +10.9 ps
-factor 0      0           0            switching with it                     +10.3 ps         +11.0 ps
-factor 1      1           1            quiet                                 +9.3 ps          +11.0 ps
-factor 2      2           2            switching against it                  +8.2 ps          +11.0 ps
-Miller bound  2           0            against it on late paths, with it on  +6.4 ps          +10.7 ps
+block alone   --          --           no bus wire                           +30.6 ps         +12.2 ps
+factor 0      0           0            switching with it                     +31.2 ps         +12.2 ps
+factor 1      1           1            quiet                                 +30.4 ps         +12.2 ps
+factor 2      2           2            switching against it                  +28.3 ps         +12.2 ps
+Miller bound  2           0            against it on late paths, with it on  +24.3 ps         +11.3 ps
                                        early paths
 ============  ==========  ===========  ====================================  ===============  ==============
 
@@ -302,27 +303,27 @@ Crosstalk among the block's own nets is analysed by the project's crosstalk anal
 It takes the switching window of every net, works out a late and an early delta for each victim from its driver, its wire and its aggressors' transitions inside their windows, and times setup and hold in the functional mode and in scan shift at SS and at FF.
 Setup keeps only the on-chip-variation part of the common-path credit.
 Glitches are bounded at the receivers of registers, clock gates, memories and ports.
-The table gives its worst slacks on the layout of Run 28, the release run of release 1.3, beside the uniform factors that release 1.2 used.
+The table gives its worst slacks on the layout of Run 29, the development build of release 1.4, beside the uniform factors that release 1.2 used.
 
 ==========  ======  ================  ================  ================
 Session     Check   Per victim        Uniform factors   Uniform factors
                                       4.0, -1.0         2, 0
 ==========  ======  ================  ================  ================
-func SS     setup   -106.6 ps         -301.7 ps         -77.0 ps
-func SS     hold    +15.0 ps          -148.2 ps         -11.0 ps
-func FF     hold    -14.4 ps          -50.2 ps          -0.8 ps
-shift SS    hold    +24.8 ps          -60.3 ps          +19.6 ps
-shift FF    hold    -14.4 ps          -33.0 ps          +4.6 ps
+func SS     setup   -85.4 ps          -271.6 ps         -82.5 ps
+func SS     hold    +20.9 ps          -124.2 ps         -7.5 ps
+func FF     hold    +3.4 ps           -59.4 ps          -3.6 ps
+shift SS    hold    +21.1 ps          -32.5 ps          +20.7 ps
+shift FF    hold    +3.4 ps           -31.0 ps          +2.2 ps
 ==========  ======  ================  ================  ================
 
-Setup at SS misses on the clock tree's own deltas and the data deltas of weak drivers, and hold at FF on 9 write-data pins of the lane SRAMs.
-Glitch bounds exceed their thresholds on 1 net at SS and 4 at FF.
-Each miss stands as pending (Pukekohe-FRB Specification, section 17.5).
+Setup at SS misses on the late deltas of the clock tree and of weak drivers' data nets, and stands as pending (Pukekohe-FRB Specification, section 17.5).
+Hold closes at SS and FF in both modes, and no glitch bound exceeds its threshold.
 The analysis rests on the following estimates (Pukekohe-FRB Specification, section 17.6).
 
 - Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
 - Switching windows take no credit for logical correlation.
-- Each victim is one pole charged through its driver's holding resistance, and the SPICE cases that check it take receivers as pin capacitance.
+- Each victim is one pole charged through its driver's holding resistance, with a far branch's rise added to late deltas, and the SPICE cases that check it take receivers as pin capacitance.
+- Glitches are judged at the inputs of registers, clock gates, memories and ports; a long wire that the ECO ended at a buffer near its receiver is not judged at that buffer's input.
 - The glitch bound is raised by 1.1.
 - Memory inputs and output ports take estimated glitch thresholds, and nets driven by memories or ports have no SPICE case.
 - Crosstalk through the memories and through the power grid is not analysed.
@@ -330,8 +331,7 @@ The analysis rests on the following estimates (Pukekohe-FRB Specification, secti
 The following were not analysed.
 
 - Timing windows of the GPU's buses, whose wires the Miller bound of section 8 and the crosstalk analysis both take as switching anywhere in the cycle.
-- DRC samples 62 of the die's 308 windows a run.
-  On Run 24's layout the sign-off run and four further draws all passed and together covered 160 windows, so 148 were never checked.
+- DRC samples 62 of the die's 308 windows a run; the draws on release 1.4's layout are recorded in Run 30.
 - The macros are black boxes in DRC and LVS.
 - The kit has no LVS deck, and LVS traced the metal to the cells' pins without extracting devices.
 - The kit has no antenna rules, and the antenna check does not apply.

@@ -753,7 +753,22 @@ Sign-off's static drop on the routed layout of Run 08 is 0.59% on VDD and 0.86% 
 12. Clock tree and clock gating
 ===============================
 
-One clock tree is built from the ``clk`` pin on the south edge, for a skew of at most 30 ps and a slew of at most 60 ps, with its wires routed on M2 to M6.
+12.1 Tree
+---------
+
+One clock tree is built from the ``clk`` pin on the south edge, with its wires routed on M2 to M6.
+Its leaves are short and strong: no clock buffer is smaller than BUFx8, a leaf drives at most 16 sinks within 25 um, the slew aim is 40 ps and the root is a BUFx16f.
+The register skew, the spread of the registers' late clock arrivals at SS on the extracted layout, must be 30 ps or less, the tree's own ``CTS_MAX_SKEW``.
+The tree builder is asked for 15 ps, half of that, because routing and repair add about as much again.
+``make check-clock-tree`` measures the register skew at SS and FF on the final layout, lists each memory's clock pin with its arrival, how far it runs ahead of the registers' mean and the worst path that starts at the memory, and reports the clock network's power at the corner.
+It fails above the limit at SS unless a row of ``checks/clock_tree.pending`` names the miss.
+
+Tree A, the tree builder's own with leaves down to BUFx4, clusters of 24 sinks and a 60 ps slew, carried releases 1.0 to 1.3.
+On release 1.3's routed layout its register skew reads 54.2 ps at SS and 35.8 ps at FF, and the tree study of Run 26 found its leaf level the largest share of the clock's crosstalk.
+The present tree is tree C of that study built to the lower skew aim.
+On the final layout of Run 29, the development build of release 1.4, it reads 24.5 ps at SS and 19.1 ps at FF, and record Run 29: Release 1.4 Development compares it with tree A on one placement.
+Its stronger leaves draw more clock power, 4.6 mW against 3.1 mW on the workload run at TT, which the fewer hold buffers do not make up.
+
 The macros' clock pins are leaves of the register tree, not of a separate macro tree.
 Each macro hangs on its own clock gate, which the tree builder takes for a leaf sink and follows with a buffer, so a macro is clocked one gate and one buffer after the registers beside it.
 For the two read ports whose data starts the longest paths, the lane SRAM (into the slot arithmetic) and the state macro's read port (into the update), that delay is turned into useful skew.
@@ -761,9 +776,16 @@ After the tree is built, the layout flow moves each of these clock gates' clock 
 The tail macros, the state macros' write ports and every register keep the places that the tree builder gave them.
 The paths into the moved read ports (address and enables) lose the same time, and their hold checks gain it.
 The gate drives the macro's pin and its wire alone.
-With ``ICGx4_ASAP7_75t_L`` in release 1.1 those clock pins saw 62 to 66 ps of slew at SS, above the tree's own target of 60 ps (Run 15); ``ICGx8DC_ASAP7_75t_L`` halves its drive resistance, and they see 33.2 to 36.4 ps at SS and 21.8 to 25.0 ps at TT (Run 24, the flow's extraction).
+With ``ICGx4_ASAP7_75t_L`` in release 1.1 those clock pins saw 62 to 66 ps of slew at SS, above the tree's own target of 60 ps at the time (Run 15); ``ICGx8DC_ASAP7_75t_L`` halves its drive resistance, and they see 33.2 to 36.4 ps at SS and 21.8 to 25.0 ps at TT (Run 24, the flow's extraction).
 Sign-off does not judge these memory pins; it holds the registers' clock pins to 60 ps at TT.
+The memories' early clocks stay out of the register skew, and the clock tree check lists them on their own.
 The flow's own choice among the ways of taking this skew is recorded in Runs 11 to 14: Memory Corner Factors.
+
+``make clock-levels`` walks the tree from ``clk`` on the analysed layout and reports each level's nets, drivers, wire by layer and width, capacitance, share of coupling, holding resistance, slew and the per-victim crosstalk deltas of the functional sessions, with the late less early sum from the port to the sinks.
+The tree's own deltas, which setup no longer gets back through the common-path credit, are one of the two causes of the crosstalk setup miss at SS (section 17.5).
+
+12.2 Clock gating
+-----------------
 
 Every register group of 8 or more flip-flops that loads under an enable is gated through ``frb_clock_gate``, the wrapper around the kit's ``ICGx2_ASAP7_75t_L``.
 This covers the pipeline stations, the queues, the descriptor and ring registers and the bank forwarding registers, 210 clock gates in all (Run 03 Placement at 937.5 ps).
@@ -771,10 +793,20 @@ Smaller groups use plain enables.
 The macros' clocks are gated by access.
 The test enable of every clock gate is ``scan_en``, so every gated clock runs during shift.
 
-Skew and insertion delay are measured by the project after clock tree synthesis and after routing, and are recorded with each run.
+12.3 Hold budget
+----------------
 
-``make clock-levels`` walks the tree from ``clk`` on the analysed layout and reports each level's nets, drivers, wire by layer and width, capacitance, share of coupling, holding resistance, slew and the per-victim crosstalk deltas of the functional sessions, with the late less early sum from the port to the sinks.
-The tree's own deltas, which setup no longer gets back through the common-path credit, are one of the two causes of the crosstalk setup miss at SS (section 17.5).
+Hold is repaired in three places: after the clock tree on placement estimates, after global routing where the routes miss, and in each round of the ECO on the per-victim crosstalk view in both modes.
+The flow's repairs aim at 5 ps of hold slack and the ECO's at 6 ps, and neither pads an end that already meets its margin.
+The repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the flow's list of cells not to use otherwise bars with every fractional drive, so one cell does the work of a chain of two or three buffers.
+A delay cell has the drive of a fractional buffer, so it is kept to nets with one pin.
+A hold cell that the repair puts on a net with several pins becomes a BUFx2, and a cell that the repair sized down to a delay cell (a port buffer or a repeater) gets its own cell back, and the repair runs again with those held.
+Each new hold cell whose chain ends at one pin is then moved beside that pin, so that a long wire stays driven by its own driver and the capture pin sees a short stub.
+There is no higher threshold voltage than LVT in the design's libraries, so no higher-threshold buffer serves hold.
+
+The budget is at most 6,000 hold cells in the final netlist, the flow's and the ECO's together, counted by ``make hold-classes`` (record Run 29: Release 1.4 Development).
+Release 1.3 held 31,039, three quarters of them on scan links between flops under different clock gates, where the clock derates on the unshared tree give a scan link up to 37 ps of hold skew at FF however small its nominal skew.
+Run 29 holds 4,926, of which 703 come from the repair after the tree, 574 from the repair on global routes and 3,649 from the ECO's three rounds (3,473, 98 and 78).
 
 13. Scan
 ========
@@ -783,9 +815,13 @@ Every flip-flop becomes a scan flip-flop after the floorplan stage, using the ki
 These have only an inverting output, so each flop inverts the chain data that it passes on, and the scan shift simulation predicts ``scan_out`` with that inversion.
 The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused, and the layout flow connects both to the chains.
 
-The flip-flops are stitched into 8 chains by location after the first global placement.
-The chains are balanced to within one flip-flop, 6 chains of 1,693 flops and 2 of 1,694 for the 13,546 flops of Run 03 Placement at 937.5 ps.
-Each chain has its ``scan_in`` and ``scan_out`` pins on the south edge, moved next to the chain's ends.
+The flip-flops are stitched into 8 chains by location after the first global placement, so that placement sees the chains, and are ordered again by clock once the tree is built.
+In that order the flops of one leaf clock net follow each other, the leaves of one clock gate follow each other, and the groups follow one another through 8 strips of the die from west to east, each climbed on its west half and come down on its east half.
+A scan link between flops of one leaf has almost no skew, where a link between clock gates carries the clock derates of the tree below the gates.
+On Run 29, 12,216 of the 13,541 links join flops of one leaf, 1,096 leaves of one gate and 229 gates or ungated leaves, and the flop-to-flop distance along the chains grows from 26,289 um in the placement's order to 45,349 um (record Run 29: Release 1.4 Development).
+The chains are balanced to within one flip-flop, 6 chains of 1,693 flops and 2 of 1,694 for the 13,549 flops.
+Each chain's ``scan_in`` and ``scan_out`` pins stand on the south edge at its end flops, at least 2 um from ``clk`` and 1 um from each other, with the port buffers at the flops.
+``chains.txt`` of the clock tree stage lists the chains for the scan shift simulation and the hand-off views, and the tree stage's netlist is proved equal to the RTL with ``scan_en`` at 0.
 ``scan_en`` has its own buffer tree with a fanout of at most 24.
 Both modes hold ``scan_en`` constant by case analysis, so the timing covers the paths that it enables but not its own change between capture and shift, and the test controller must let it settle before the next edge of ``clk``, which is a listed weakness.
 
@@ -897,10 +933,14 @@ Macros and channels                rows of section 10.2, channels of 12 um or   
 Pin sides and layers               table of section 10.4, 1 um or more from       placed design
                                    ``clk`` along the south edge
 Routing layers                     signals on M2 to M7                            flow settings
-Scan chains                        8 chains balanced within one flop              placed design
+Scan chains                        8 chains balanced within one flop              placed design, clock
+                                                                                  tree stage
 Vt mix                             SLVT at most 32% of cells, flops and clock     final netlist
                                    buffers LVT
-Skew and insertion delay           recorded, closed by timing                     clock tree, routed design
+Register skew                      30 ps or less at SS, the memories' early       routed design
+                                   clocks listed apart, section 12.1
+Hold cells                         classed by end pins, mode and clocks,          final layout
+                                   budget of section 12.3
 Reserved M7 tracks                 no signal wire and no block shape              routed design
 Clock nets                         below M7                                       routed design
 IR drop                            3% or less on each rail                        placement estimate,
@@ -914,6 +954,8 @@ Crosstalk calibration              deltas and glitch bounds no smaller than     
 Clock tree by level                per-level report under the crosstalk           final layout
                                    analysis, section 12
 Noise thresholds                   the table reproduced from the kit's netlists   thresholds table
+DRC windows                        sign-off's draws until three in a row add no   final layout
+                                   window
 =================================  =============================================  ===========================
 
 A check that cannot run, through a missing tool, file or report section, an unread line or a time-out, fails.
@@ -993,6 +1035,12 @@ An aggressor is a full-swing ramp over its fastest transition T, and its couplin
 
 times a noise factor of 1.0.
 The pulses add.
+
+A branch of the wire can rise above the rest of the net.
+Charge that a coupling puts on a node flows to the driver through the wire, and each resistor on the way carries the share of it that the capacitance on its driver's side takes, so the node stands above the net by the sum of those resistances, each weighted by that share.
+Where a branch holds more coupling per unit of capacitance than the net as a whole, its excess current through that resistance gives the late delta an extra pulse at the branch's receivers, capped by charge sharing within the branch and decaying within the aggressor's ramp, and the largest such excess is added on top of the net's pulse.
+Early deltas and the glitch bound keep the one-pole figure.
+The branch term came from case05 of release 1.3's calibration, a BUFx3 net whose far receiver sits behind 645 ohm of wire on a branch that holds 2.29 fF of the net's 26.0 fF and 0.96 fF of coupling to a bus wire (record Run 29: Release 1.4 Development).
 Each is placed anywhere inside its aggressor's window, as long as its ramp overlaps the victim's edge.
 The victim's edge has the slowest transition S at the net's pins.
 After its 50% point the edge follows the lower of a ramp from 0 to 100% in 1.25 S and an exponential with a time constant of S / 2.2, and before it the ramp.
@@ -1106,49 +1154,51 @@ Each data net whose late delta at SS exceeds 25 ps, and each net over its glitch
 Setup is repaired on that view to the ECO's margin of 5 ps, and hold to its margin of 6 ps in the functional mode and in scan shift.
 Setup already misses in the crosstalk view, so the hold repair does not guard the plain setup that sign-off judges, and setup is repaired once more without the deltas, keeping the hold buffers.
 That repair reads the couplings to the GPU's bus wires at the reserved-track bound, 2 on late paths and 0 on early ones, since the reserved-coupling check judges setup there; on the plain parasitics alone it left the first release attempt of release 1.3 (commit 971a014, the scripts of Run 27) 8.3 ps short of setup at factor 2 on a path from ``chunk_ready`` into the gather's skid buffer.
-The ECO runs twice, the second time on the first one's routed layout, because the rerouted nets couple anew.
 
-On Run 28, the release run of release 1.3, the two rounds inserted 21,293 hold buffers, 7,549 of them in scan shift, strengthened 2,304 victims' drivers (2,060 sized up, 244 buffered) and 45 glitching drivers, and raised utilization from 61% to 67% (record Run 28: Release 1.3).
-Most of the hold buffers sit on short register-to-register paths, scan-chain connections into SI pins and the crossbar and memory address paths, whose victims are weak SDFHx1 outputs with a holding resistance of 12.2 kOhm at SS on nets that are mostly coupling.
+Each round then gives every glitching net with a load more than 10 um from its driver a driver of its own at its judged receivers: a copy of a buffer or inverter placed there, the original moved there where it would keep no load, or a BUFx4 at the receivers.
+These cells are held while the round's timing repairs run.
+Hold cells follow the rules of section 12.3.
+The ECO runs three rounds, each on the routed layout of the one before, because each round's rerouting moves some misses to other bits.
+
+On Run 29, the development build of release 1.4, the three rounds inserted 3,473, 98 and 78 hold cells, strengthened 1,713, 881 and 520 victims' drivers and gave 53 and then 1 glitching nets a driver at their receivers (record Run 29: Release 1.4 Development).
+Release 1.3's two rounds had inserted 21,293 hold buffers, three quarters of them on scan links between flops under different clock gates (record Run 28: Release 1.3).
 
 17.5 Results
 ------------
 
-The layout of Run 28, the release run of release 1.3 (record Run 28: Release 1.3), reads as the table gives, in ps, beside the same layout on the same windows at the uniform factors of release 1.2.
+The layout of Run 29, the development build of release 1.4 with the scripts of the release, reads as the table gives, in ps, beside the same layout on the same windows at the uniform factors of release 1.2.
 
 ==========  ======  ===========  ===========  ================  ===========
 Session     Check   As ground    Per victim   Uniform 4.0,      Uniform
                                               -1.0              2, 0
 ==========  ======  ===========  ===========  ================  ===========
-func SS     setup   +9.3         -106.6       -301.7            -77.0
-func SS     hold    +31.3        +15.0        -148.2            -11.0
-func FF     hold    +11.0        -14.4        -50.2             -0.8
-shift SS    hold    +31.3        +24.8        -60.3             +19.6
-shift FF    hold    +11.0        -14.4        -33.0             +4.6
+func SS     setup   +30.4        -85.4        -271.6            -82.5
+func SS     hold    +34.7        +20.9        -124.2            -7.5
+func FF     hold    +12.2        +3.4         -59.4             -3.6
+shift SS    hold    +34.7        +21.1        -32.5             +20.7
+shift FF    hold    +12.2        +3.4         -31.0             +2.2
 ==========  ======  ===========  ===========  ================  ===========
 
-The sessions converged in 8 to 10 passes.
-Setup at SS misses at 1,508 endpoints, and its worst figure is a bound: 1,240 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (76.7 ps), and each of them takes its twentieth path's slack less that part.
-The worst path enumerated, into the enable of a clock gate of bank 4's store, reads -67.2 ps, and of its 34.5 ps credit 22.4 ps is crosstalk and 12.0 ps variation; with the whole credit setup at SS reads -52.2 ps.
-Setup at SS stays open by the clock tree's own deltas and the data deltas of weak drivers.
-The tree's leaf level alone carries 4,260 ps of late delta in sum at SS, up to 15.4 ps a net, and the late less early sum from the port to the sinks reaches 74.4 ps at SS and 40.0 ps at FF (``make clock-levels``).
-Hold closes at SS in both modes.
-At FF it misses on 9 write-data pins of the SRAMs of lanes 0 and 1, in both modes, by up to 14.4 ps, where a hold buffer of the ECO (BUFx2) drives up to 47 fF of the descriptor broadcast's wire to the macro and the wire's speed-up reaches 60 ps.
-The ECO strengthens drivers for late deltas only, so it leaves these speed-ups to the hold repair, and each of its rounds reroutes the broadcast's nets: before the second round 18 write-data pins missed by up to 51.0 ps, and the second round closed them while its new wires left these nine short.
-Glitch bounds exceed their thresholds on 1 net at SS and 4 at FF.
-The worst is ``net2449``, driven by a BUFx6f into a clock gate's enable, by 16.5 mV at SS and 61.7 mV at FF; the other three at FF are a lane SRAM's write-data net (BUFx3, 19.8 mV), a scan input (INVx8, 18.9 mV) and a clock gate's enable behind one of the ECO's buffers (2.5 mV).
+Setup at SS misses at 1,102 endpoints, and its worst figure is a bound: 1,105 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (60.2 ps), and each of them takes its twentieth path's slack less that part.
+The worst path enumerated, into a register of the packer, reads -55.3 ps, and of its 28.5 ps credit 16.5 ps is crosstalk and 11.9 ps variation; with the whole credit setup at SS reads -38.8 ps.
+Setup at SS stays open on the late deltas of the clock tree and of weak drivers' data nets, which the branch term of section 17.1 raised.
+On that model release 1.3's layout reads -175.8 ps per victim and -155.5 ps with the whole credit, against -106.6 and -52.2 ps on the one-pole model (record Run 29).
+Hold closes at SS and at FF in both modes, the least slack +3.4 ps at FF.
+No net exceeds its glitch threshold, the least margin 1.5 mV at FF and 41.3 mV at SS.
+The long wires of the nets that the ECO gave a driver at their receivers now end at buffer inputs, which the bound does not judge (section 17.6).
 
-The misses stand as pending in ``checks/crosstalk/pending``, each with its best figure and what limits it.
+The setup miss stands as pending in ``checks/crosstalk/pending``, with its best figure and what limits it.
 
 17.6 Estimates
 --------------
 
-The analysis rests on these estimates, which the records of Runs 16 to 23, Runs 25 to 27 and Run 28 discuss.
+The analysis rests on these estimates, which the records of Runs 16 to 23, Runs 25 to 27, Run 28 and Run 29 discuss.
 
 - Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
 - Windows come from the timer's arrivals and transitions under the analysis's own deltas; they do not narrow within a cycle by logical correlation.
-- The victim is one pole charged through its driver's holding resistance, which errs high for a switching driver, and the edge's shape is a ramp bounded by an exponential.
+- The victim is one pole charged through its driver's holding resistance, which errs high for a switching driver, with the far branch's rise of section 17.1 on late deltas only, and the edge's shape is a ramp bounded by an exponential.
 - The cases take receivers as pin capacitance and aggressors beyond the eight largest as ideal ramps, moved together by one offset.
 - The glitch bound is raised by 1.1, and its thresholds judge a disturbed first stage, which does not always corrupt state.
 - Memory inputs and output ports take an estimated threshold, and nets driven by memories or ports have no SPICE case.
+- Glitches are judged at the inputs of registers, clock gates, memories and ports only. Where the ECO gave a long glitching net a driver at its receivers, the long wire now ends at that buffer's input, which is not judged; on release 1.3's layout two such wires stayed above a threshold of the buffer's input found by the same method (record Run 29), and what a pulse through the buffer does at its receiver was not simulated.
 - Crosstalk through the memories' own wires and through the power grid is not analysed.
