@@ -24,7 +24,7 @@ HOLD_CHAINS  ?= $(firstword $(wildcard $(HOLD_FLOW)/5_cts/chains.txt) $(HOLD_FLO
 
 HOLD_STAGES := --before $(HOLD_FLOW)/6_route/frb.def \
                $(foreach round,$(HOLD_ROUNDS),--round $(HOLD_FLOW)/7_eco/round$(round)/frb.def)
-HOLD_COMMAND = make -f flow/hold.mk hold-classes HOLD_FLOW=$(HOLD_FLOW) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT)
+HOLD_COMMAND = make -f flow/hold.mk hold-classes ECO_ROUNDS=$(ECO_ROUNDS) HOLD_FLOW=$(HOLD_FLOW) HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT)
 
 .PHONY: hold-classes hold-classes-fails
 
@@ -40,8 +40,12 @@ hold_session = CORNERS=fast TIMING_CORNER=FF HOLD_PINS=$(HOLD_TIMING)/pins.tsv \
   || { tail -20 $(HOLD_TIMING)/$$table.log; exit 1; }; \
   grep '^hold_timing:' $(HOLD_TIMING)/$$table.log
 
+# ECO_ROUNDS comes from flow/config.mk, so a build of another round count
+# must be given its own on the command line (ECO_ROUNDS=2 for release 1.3).
 hold-classes: private NUM_THREADS = $(HOLD_THREADS)
 hold-classes:
+	rounds=$$(ls -d $(HOLD_FLOW)/7_eco/round[0-9]* 2>/dev/null | wc -l); test "$$rounds" = "$(ECO_ROUNDS)" \
+	  || { echo "hold.mk: ERROR $(HOLD_FLOW)/7_eco holds $$rounds rounds, ECO_ROUNDS is '$(ECO_ROUNDS)'"; exit 1; }
 	mkdir -p $(HOLD_TIMING)
 	$(HOLD_PYTHON) flow/hold_classes.py $(HOLD_FLOW)/final/frb.v $(HOLD_STAGES) --pins $(HOLD_TIMING)/pins.tsv
 	for mode in func shift; do \
@@ -66,10 +70,13 @@ hold-classes:
 # Failing runs
 # ---------------------------------------------------------------------------
 # The netlist loses its hold buffers' names, a timing table holds a line of
-# two fields, the netlist is missing, and a timing session lacks its SPEF.
+# two fields, the netlist is missing, a timing session lacks its SPEF, the
+# build has another round count than ECO_ROUNDS, and round 1's input layout
+# lacks every end pin. The last case reads the tables of hold-classes.
 hold-classes-fails: private NUM_THREADS = $(HOLD_THREADS)
 hold-classes-fails:
-	mkdir -p $(HOLD_OUT)/fails/timing
+	test -f $(HOLD_TIMING)/eco1_func_selected.tsv || { echo "hold.mk: ERROR no tables in $(HOLD_TIMING), run hold-classes first"; exit 1; }
+	mkdir -p $(HOLD_OUT)/fails/timing $(HOLD_OUT)/fails/absent
 	sed -e 's/ hold\([0-9]*\) / buffer\1 /' $(HOLD_FLOW)/final/frb.v > $(HOLD_OUT)/fails/no_holds.v
 	status=0; $(HOLD_PYTHON) flow/hold_classes.py $(HOLD_OUT)/fails/no_holds.v \
 	  > $(HOLD_OUT)/fails/no_holds.log 2>&1 || status=$$?; cat $(HOLD_OUT)/fails/no_holds.log; test $$status -ne 0
@@ -89,3 +96,15 @@ hold-classes-fails:
 	  HOLD_TABLE=$(HOLD_OUT)/fails/timing/table.tsv $(LAYOUT_RUN) flow/hold_timing.tcl \
 	  > $(HOLD_OUT)/fails/session.log 2>&1 || status=$$?; grep '^hold_timing:' $(HOLD_OUT)/fails/session.log; test $$status -ne 0
 	grep -q 'hold_timing: ERROR no file' $(HOLD_OUT)/fails/session.log
+	status=0; $(MAKE) --no-print-directory -f flow/hold.mk hold-classes ECO_ROUNDS=$$(($(ECO_ROUNDS) + 1)) HOLD_FLOW=$(HOLD_FLOW) \
+	  HOLD_SPEF=$(HOLD_SPEF) HOLD_OUT=$(HOLD_OUT)/fails/rounds > $(HOLD_OUT)/fails/rounds.log 2>&1 || status=$$?; \
+	  cat $(HOLD_OUT)/fails/rounds.log; test $$status -ne 0
+	grep -q 'hold.mk: ERROR .* rounds, ECO_ROUNDS is' $(HOLD_OUT)/fails/rounds.log
+	cp $(HOLD_TIMING)/*.tsv $(HOLD_OUT)/fails/absent/
+	awk -F '\t' -v OFS='\t' '$$1 == "end" { $$4 = "absent"; for (field = 5; field <= 11; field++) $$field = "-" } { print }' \
+	  $(HOLD_TIMING)/eco1_func_selected.tsv > $(HOLD_OUT)/fails/absent/eco1_func_selected.tsv
+	status=0; $(HOLD_PYTHON) flow/hold_classes.py $(HOLD_FLOW)/final/frb.v $(HOLD_STAGES) \
+	  --timing $(HOLD_OUT)/fails/absent --chains $(HOLD_CHAINS) \
+	  --tables $(HOLD_OUT)/fails/absent/tables.rst --tsv $(HOLD_OUT)/fails/absent/buffers.tsv \
+	  > $(HOLD_OUT)/fails/absent.log 2>&1 || status=$$?; cat $(HOLD_OUT)/fails/absent.log; test $$status -ne 0
+	grep -q 'is absent before its round' $(HOLD_OUT)/fails/absent.log

@@ -176,33 +176,41 @@ def trace_chains(netlist, names):
     return paths, roots, ends
 
 
-def read_def_holds(path):
+def read_components(path):
     text = read_text(path)
-    if not re.search(r"^COMPONENTS \d+ ;", text, re.M):
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section is None:
         fail(f"{path} has no COMPONENTS section")
-    return set(re.findall(r"^\s*- (hold\d+) ", text, re.M))
+    names = {name.replace("\\", "") for name in re.findall(r"^\s*- (\S+) ", section.group(1), re.M)}
+    if not names:
+        fail(f"{path} holds no component")
+    return names
 
 
+# Round N starts from the routed layout or from round N-1, so each stage's
+# input layout is the DEF before it.
 def stages_of(netlist, names, before, rounds):
     if before is None:
-        return {name: "all" for name in names}, ["all"]
-    earlier = read_def_holds(before)
-    missing = earlier - set(netlist.cells)
+        return {name: "all" for name in names}, ["all"], {}
+    layouts = [read_components(path) for path in [before] + rounds]
+    holds = [{name for name in layout if HOLD.fullmatch(name)} for layout in layouts]
+    missing = holds[0] - set(netlist.cells)
     if missing:
         fail(f"{len(missing)} hold buffers of {before} are not in the netlist, {sorted(missing)[0]} first")
-    round_holds = [read_def_holds(path) for path in rounds]
     stage = {}
     for name in names:
-        if name in earlier:
+        if name in holds[0]:
             stage[name] = "flow"
         elif not rounds:
             stage[name] = "eco1"
         else:
-            found = [index for index, holds in enumerate(round_holds, 1) if name in holds]
+            found = [index for index, round_holds in enumerate(holds[1:], 1) if name in round_holds]
             if not found:
                 fail(f"{name} is in none of the rounds' DEFs")
             stage[name] = f"eco{found[0]}"
-    return stage, ["flow"] + [f"eco{index}" for index in range(1, max(len(rounds), 1) + 1)]
+    stage_list = ["flow"] + [f"eco{index}" for index in range(1, max(len(rounds), 1) + 1)]
+    inputs = {item: layouts[index - 1] for index, item in enumerate(stage_list) if 0 < index <= len(layouts)}
+    return stage, stage_list, inputs
 
 
 # ---------------------------------------------------------------------------
@@ -220,34 +228,57 @@ def pin_line(kind, end):
     return f"{kind}\t{'' if name is None else def_name(name)}\t{pin}\n"
 
 
-# An end at a buffer that an ECO round inserted before its hold repair is
-# absent from that round's input, where the first pins behind it that are
-# not a buffer's stand in for it.
-def behind(netlist, end):
-    name, pin = end
-    if name is None or not netlist.cells[name].startswith("BUF") or netlist.is_hold(name):
-        return []
-    found, stack = [], [name]
+# Round ends
+# A chain's ends in a round's input layout are the first pins that are not
+# hold buffers of that round or later, so an earlier buffer further down the
+# final chain ends it there. An end at a cell that the round inserted ahead
+# of its hold repair (a crosstalk buffer, say) is absent from the input, and
+# the pins behind that cell stand in for it.
+def stand_ins(netlist, name, end, stage_rank, present):
+    own = stage_rank[name]
+    found, stack = [], [end]
     while stack:
-        here = stack.pop()
-        net = netlist.pins[here].get("Y")
+        pin = stack.pop()
+        here = pin[0]
+        if here is None or (here in present and not (netlist.is_hold(here) and stage_rank[here] >= own)):
+            found.append(pin)
+            continue
+        if netlist.is_hold(here) and stage_rank[here] < own:
+            fail(f"{here}, a buffer of an earlier stage than {name}, is absent before its round")
+        if set(netlist.pins[here]) != {"A", "Y"}:
+            fail(f"{here} ({netlist.cells[here]}) on the chain of {name} is absent before its round and no buffer")
+        net = netlist.pins[here]["Y"]
         if net in netlist.outputs:
             found.append((None, net))
-        for load, load_pin in netlist.sinks.get(net, []):
-            if netlist.cells[load].startswith("BUF"):
-                stack.append(load)
-            else:
-                found.append((load, load_pin))
-    return found
+        stack.extend(netlist.sinks.get(net, []))
+    if not found:
+        fail(f"the end {point_text(end)} of {name} has no stand-in before its round")
+    return sorted(set(found), key=str)
 
 
-def write_pins(path, netlist, names, paths):
+# Each final end keeps its own stand-ins beside the round's ends. Where an
+# earlier buffer ends the chain, every final end behind it shares that
+# buffer's slack, and the own stand-ins pick the end that sets it.
+def end_pins(netlist, names, paths, stage, stage_rank, inputs):
+    pins = {}
+    for end, row in paths.items():
+        for index, name in enumerate(row):
+            if stage[name] not in inputs:
+                continue
+            present = inputs[stage[name]]
+            own = stand_ins(netlist, name, end, stage_rank, present)
+            earlier = [later for later in row[index + 1:] if stage_rank[later] < stage_rank[name]]
+            pins[(name, end)] = ([(earlier[0], "A")] if earlier else own, own)
+    return pins
+
+
+def write_pins(path, netlist, names, paths, round_pins):
     clocks, tree = Clocks(netlist), set()
     with open(path, "w") as channel:
-        extra = set()
+        extra = {pin for pins in round_pins.values() for group in pins for pin in group
+                 if not (pin[0] and netlist.is_hold(pin[0]))}
         for end in sorted(paths, key=str):
             channel.write(pin_line("end", end))
-            extra.update(behind(netlist, end))
         for end in sorted(extra - set(paths), key=str):
             channel.write(pin_line("end", end))
         for name in names:
@@ -496,12 +527,15 @@ def main():
     names = sorted((name for name in netlist.cells if netlist.is_hold(name)), key=lambda name: int(name[4:]))
     if not names:
         fail(f"{args.netlist} holds no hold buffer")
-    stage, stage_list = stages_of(netlist, names, args.before, args.round)
+    stage, stage_list, inputs = stages_of(netlist, names, args.before, args.round)
     paths, roots, ends = trace_chains(netlist, names)
+    rank = {item: index for index, item in enumerate(stage_list)}
+    stage_rank = {name: rank[stage[name]] for name in names}
+    round_pins = end_pins(netlist, names, paths, stage, stage_rank, inputs)
     end_classes = {name: end_class({end_kind(netlist, end) for end in ends[name]}) for name in names}
 
     if args.pins:
-        write_pins(args.pins, netlist, names, paths)
+        write_pins(args.pins, netlist, names, paths, round_pins)
     if not args.timing:
         counts = collections.Counter((end_classes[name], stage[name]) for name in names)
         print(f"{len(names)} hold buffers, by the pins that their chains end at")
@@ -516,8 +550,6 @@ def main():
     # -----------------------------------------------------------------------
     # Timing of the final layout and of each ECO round's input
     # -----------------------------------------------------------------------
-    rank = {item: index for index, item in enumerate(stage_list)}
-    stage_rank = {name: rank[stage[name]] for name in names}
     tables = {}
     for view in VIEWS:
         for item in ["final"] + (stage_list[1:] if args.eco_timing == "crosstalk" else []):
@@ -537,13 +569,17 @@ def main():
 
     def round_slack(name, mode, view, end):
         path, table = tables[(stage[name], mode, view)]
-        row = timing_row(table, path, "end", end)
-        if row is not None:
-            return min(row["slack_rise"], row["slack_fall"])
-        stand_ins = behind(netlist, end)
-        if not stand_ins:
-            fail(f"{path}: end {end} of {name} is absent before its round")
-        return min(round_slack(name, mode, view, item) for item in stand_ins)
+        slacks = []
+        for group in round_pins[(name, end)]:
+            worst = math.inf
+            for pin in group:
+                kind = "chain" if pin[0] and netlist.is_hold(pin[0]) else "end"
+                row = timing_row(table, path, kind, pin)
+                if row is None:
+                    fail(f"{path}: end {point_text(pin)} of {name} is absent before its round")
+                worst = min(worst, row["slack_rise"], row["slack_fall"])
+            slacks.append(worst)
+        return slacks
 
     def judge(view, plain):
         asks, deciding, slacks = {}, {}, {}
@@ -555,9 +591,11 @@ def main():
                     row_of = final_row(mode, view)
                     choices = [(adjusted_slack(row_of, end, paths[end], stage_rank, stage_rank[name]), end)
                                for end in ends[name]]
+                    worst[mode] = min(choices, key=lambda item: (item[0], str(item[1])))
                 else:
-                    choices = [(round_slack(name, mode, view, end), end) for end in ends[name]]
-                worst[mode] = min(choices, key=lambda item: (item[0], str(item[1])))
+                    choices = [(*round_slack(name, mode, view, end), end) for end in ends[name]]
+                    slack, _, end = min(choices, key=lambda item: (item[0], item[1], str(item[2])))
+                    worst[mode] = (slack, end)
             slacks[name] = tuple(worst[mode][0] for mode in MODES)
             asks[name] = ask_class([worst[mode][0] for mode in MODES], margin)
             mode = min(MODES, key=lambda item: worst[item][0])
