@@ -235,7 +235,7 @@ The table lists every finding with its fix and its state.
        The ECO gives a long glitching net a driver of its own at its receivers (section 17.4), and the DRC draws run until three in a row add no window (``make drc-draws``).
      - Built.
        On release 1.3's layout the calibration ran all 52 cases in 2,062 s on 5 cores and ended with exit 0, case05 covered at 12.18 ps, and no glitch exceeds its threshold on Run 29, with the weakness of the specification's section 17.6 on the buffers' inputs (record Run 29).
-       The calibration and the DRC draws on release 1.4's own layout are recorded with its release run.
+       On release 1.4's own layout (Run 30) the calibration drew 56 cases, covered 54 of the 55 that simulated and left case53 pending at 1.02 times, and case50 failed in the simulator, so it ends in failure; the DRC draws covered 217 of 308 windows and stopped before three draws in a row added none.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

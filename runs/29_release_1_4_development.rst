@@ -254,16 +254,16 @@ Calibration
 Case05, a setup net of release 1.3's calibration driven by a BUFx3, read 8.47 ps in SPICE against the model's 7.28 ps.
 Each factor was changed alone on its deck, with the full search over offsets, and in a copy of the model for that net.
 
-================================================  ===========  ==========
-Factor changed                                    SPICE (ps)   Model (ps)
-================================================  ===========  ==========
-none                                              8.47         7.08
-aggressor slews halved / doubled                  12.13 / 6.63 7.41 / 6.51
-bus-wire ramps alone doubled                      6.74         6.85
-offsets at 1 ps from -80 to 110 ps                8.47         --
-holding resistance 0.5 / 1.5 / 2 / 3 times        --           6.57 / 7.28 / 7.41 / 7.55
-far branch's couplings moved to the driver pin    5.61         7.04
-================================================  ===========  ==========
+================================================  =============  =========================
+Factor changed                                    SPICE (ps)     Model (ps)
+================================================  =============  =========================
+none                                              8.47           7.08
+aggressor slews halved / doubled                  12.13 / 6.63   7.41 / 6.51
+bus-wire ramps alone doubled                      6.74           6.85
+offsets at 1 ps from -80 to 110 ps                8.47           --
+holding resistance 0.5 / 1.5 / 2 / 3 times        --             6.57 / 7.28 / 7.41 / 7.55
+far branch's couplings moved to the driver pin    5.61           pulse height 0.6% apart
+================================================  =============  =========================
 
 The offset step and the holding resistance do not close the gap; where the couplings sit does.
 The receiver ``*86835:B2`` sits 645 ohm from the driver, where every other receiver is within 471 ohm, on a branch that holds 2.29 fF of the net's 26.0 fF and 0.96 fF of coupling to a bus wire that ramps in 4.6 ps.
@@ -306,17 +306,17 @@ Glitch repair
 
 On Run 28's layout the four nets over their thresholds were long wires whose charge sharing with the bus wires, not their drivers, set the peak.
 
-==============  ===========================================  ==============  ============
-Net             Shape                                        Bus coupling    Ideal driver
-==============  ===========================================  ==============  ============
-``net2449``     BUFx6f to a clock gate's enable, 54 um on    7.5 of 13.9 fF  425.7 mV,
-                M7                                                           limit 425.0
-``net25329``    hold buffer to a lane SRAM's ``wd_in[6]``,   12.2 of 35.3 fF 374 mV
-                129 um
-``net408``      INVx8 to one SI, 73 um on M7                 28%             406 mV
-``_17989_``     AND4x2 through two ECO buffers to a clock    38%             245 mV
-                gate's enable, 36 um on M7
-==============  ===========================================  ==============  ============
+===============  ===========================================  ================  =============
+Net              Shape                                        Bus coupling      Ideal driver
+===============  ===========================================  ================  =============
+``net2449``      BUFx6f to a clock gate's enable, 54 um on    7.5 of 13.9 fF    425.7 mV,
+                 M7                                                             limit 425.0
+``net25329``     hold buffer to a lane SRAM's ``wd_in[6]``,   12.2 of 35.3 fF   374 mV
+                 129 um
+``net408``       INVx8 to one SI, 73 um on M7                 28%               406 mV
+``_17989_``      AND4x2 through two ECO buffers to a clock    38%               245 mV
+                 gate's enable, 36 um on M7
+===============  ===========================================  ================  =============
 
 ``flow/glitch_repair.tcl`` gives each such net with a load more than 10 um from its driver a driver of its own at its judged receivers: a copy of a buffer or inverter, moved there where the original would keep no load, or a BUFx4 at the receivers.
 On a copy of Run 28's final layout, routed again and analysed, all four nets cleared their thresholds in every session, the worst margin afterwards +399.5 mV at SS, and no other net went over.

@@ -45,6 +45,7 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 27    a4a1442      sign-off, PASS    +10.3       0.0       +10.7      1         0         40823  11264
 28    ea95f50      release, PASS     +11.1       0.0       +10.7      1         0         40823  11264
 29    b6314b4      sign-off, PASS    +37.7       0.0       +11.9      0         0         40823  9252
+30    d8efb49      release, PASS     +37.7       0.0       +11.9      0         0         40823  9252
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -61,6 +62,7 @@ Run 25 is Run 24's layout timed by the per-victim crosstalk analysis, and Run 26
 Run 27 is the development build of release 1.3 from the working tree of commit a4a1442; its overflow of 1 is the incremental global route's after the repair on global routes, and the layout places 77,700 cells, of which 21,296 are the crosstalk ECO's hold buffers.
 Run 28's overflow of 1 is likewise the incremental global route's after the repair on global routes, and its layout places 77,698 cells, of which 21,293 are the crosstalk ECO's hold buffers.
 Run 29 is the development build of release 1.4 from the working tree of commit b6314b4, its fourth attempt on Run 28's placement; its sign-off run was a record run, and its layout places 52,083 cells, of which 4,926 are hold cells. Its earlier attempts are in its record.
+Run 30 rebuilt Run 29's layout from a clean checkout of commit d8efb49: its final DEF is the same file.
 
 Records
 =======
@@ -83,3 +85,4 @@ The records below describe the runs that decided something.
 - Runs 25 to 27, Crosstalk per Victim: the crosstalk delta per victim and the setup credit without its crosstalk part, release 1.2's layout under them, four clock trees, the development build of release 1.3 with the ECO on the new analysis, and its SPICE cases.
 - Run 28, Release 1.3: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the per-victim crosstalk analysis, its pending classes, the hold buffers by class, the SPICE calibration on the release layout and its DRC draws.
 - Run 29, Release 1.4 Development: release 1.3's hold buffers classed by cause, the scan order by clock, tree C at a 15 ps aim, delay cells beside the capture pins, the glitch repair at the receivers, the crosstalk model's branch term from case05 and the calibration's budget, in four attempts.
+- Run 30, Release 1.4: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hold cells by class before and after, the SPICE calibration on the release layout and its DRC draws.

@@ -12,7 +12,7 @@ The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard c
 ## Status
 
 Release 1.4 is **signed off, with one class of its crosstalk analysis open**: setup at SS per victim.
-Its scripts were built in Run 29, the development build, whose sign-off run ended in `SIGNOFF PASS frb: 28 passed` (a record run) and whose project checks all passed (record Run 29: Release 1.4 Development in `runs/`); the release run from a clean checkout is recorded as Run 30.
+Run 30, its release run, was made from a clean checkout of commit d8efb49 with `make`, which ended in `SIGNOFF PASS frb: 29 passed` with every project check passed, and `signoff run signoff/frb.toml --release`, which ended in `SIGNOFF PASS frb: 29 passed` (record Run 30: Release 1.4 in `runs/`). Its layout is that of Run 29, the development build with the same scripts, whose figures the documents give (record Run 29: Release 1.4 Development).
 Both modes (`func` and `shift`) pass sign-off at SS, TT and FF, the locked outline goal is judged, and sign-off has nothing pending, so there is no `signoff/pending`.
 Release 1.4 recovers area and power from release 1.3's hold buffers at their causes: the scan chains are ordered by clock behind the tree, the tree has short strong leaves and a register skew of 24.5 ps at SS, and hold is repaired with the kit's delay cells beside the capture pins. The layout holds 4,926 hold cells against 31,039 and ends at 60.3% utilization against 67.4%.
 The project's crosstalk analysis (`make crosstalk`, specification, section 17) now adds a far branch's rise to late deltas, which SPICE showed the one-pole model missing. On it, hold closes at SS and FF in both modes and no net exceeds its glitch threshold; setup at SS misses by 85.4 ps as a bound (55.3 ps on the worst path enumerated), where release 1.3's layout reads 175.8 ps on the same model. The miss stands as pending with its reason in `checks/crosstalk/pending`.
@@ -56,7 +56,7 @@ The table compares each target of the specification, and further aims of the lay
 
 ## Release notes
 
-Release 1.4 is the commit that carries this README, and its release run is Run 30.
+Release 1.4 is commit d8efb49, recorded in Run 30: Release 1.4.
 It contains the signed-off layout and the hand-off views that `make views` writes into `build/views` from it (integration notes, section 10).
 The pin order is committed as `doc/frb_pins.csv`; the scan pins moved to their chains' new ends on the south edge, and every other pin is unchanged.
 The datasheet chapters are the specification, the interface specification, the integration notes, the bus plan and the design review, in `doc/`.
@@ -75,8 +75,9 @@ Since release 1.3 (Run 28, commit ea95f50):
 What stays open or unanalysed (each is written down in the records and the integration notes):
 
 - Crosstalk per victim: setup at SS misses by 85.4 ps as a bound, pending in `checks/crosstalk/pending`.
+- SPICE calibration on the release layout (record Run 30): 56 cases drawn, 55 simulated, 54 covered; case53 (a glitch, 1.02 times the bound) is pending as a `case:` row, and case50 failed in the simulator on a singular matrix and was not rerun, so `make crosstalk-calibration` ends in failure on this layout.
 - Glitches are judged at register, clock-gate, memory and port inputs; the long wires that the ECO now ends at a buffer near the receiver are not judged at that buffer's input, and on release 1.3's layout two such wires were over a threshold found for it (specification, section 17.6).
-- The SPICE calibration and the DRC draws on the release layout are recorded in Run 30.
+- DRC: the sign-off run and 16 draws all passed and covered 217 of the die's 308 windows; the draws stopped before three in a row added no window, and 91 windows, most of them in the macro rows, were never checked (record Run 30).
 - The register skew check and the hold classes judge the flow's extraction; sign-off holds the clock to its own limits.
 - Hold repair has no higher-threshold buffer to use, since the design's libraries stop at LVT.
 - Timing, power and drop through the 20 SRAM macros are estimates. Their timing is the typical view scaled by the spread of the kit's logic cells, and their power is what their Liberty and the stated macro power give.
