@@ -609,9 +609,10 @@ def check_tracks(placed, rule):
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-def check_chains(placed):
+def check_chains(placed, spare_flops_expected):
     components = placed["components"]
-    flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
+    spares = {n for n, c in components.items() if c["master"].startswith("SDF") and n.startswith("spare_")}
+    flops = {n for n, c in components.items() if c["master"].startswith("SDF") and n not in spares}
     unswapped = [n for n, c in components.items() if c["master"].startswith("DFF")]
     if unswapped:
         fail(f"{len(unswapped)} flops are no scan flops, such as {unswapped[0]}")
@@ -673,6 +674,20 @@ def check_chains(placed):
     if lengths and max(lengths) - min(lengths) <= 1 and len(chained) == len(flops):
         note(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops cover all {len(flops)} scan flops")
 
+    # Spare flops stand outside the chains with D, SI and SE on their tie net.
+    if len(spares) != spare_flops_expected:
+        fail(f"{len(spares)} spare flops, against {spare_flops_expected} clusters")
+    loose = []
+    for name in sorted(spares):
+        for pin in ("D", "SI", "SE"):
+            net = net_of.get((name, pin))
+            if net is None or not re.match(r"spare_\d+_tie_low$", net):
+                loose.append(f"{name}/{pin} on {net}")
+    if loose:
+        fail(f"{len(loose)} spare flop pins are not tied, such as {loose[0]}")
+    elif len(spares) == spare_flops_expected:
+        note(f"{len(spares)} spare flops stand outside the chains with D, SI and SE tied")
+
 
 # ---------------------------------------------------------------------------
 # Main
@@ -704,7 +719,7 @@ def main():
     check_macros(placed, masters, settings)
     check_pins(placed)
     check_tracks(placed, read_layer_rule(lefs, "M7"))
-    check_chains(placed)
+    check_chains(placed, int(settings.get("SPARE_COLUMNS", 0)) * int(settings.get("SPARE_ROWS", 0)))
 
     if failures:
         print(f"check_floorplan: {len(failures)} failed")

@@ -56,6 +56,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_USE_CELLS         = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# 60 clusters of 5.724 um, 1% of the cell area, on a 10 x 6 grid whose
+# worst site lies 15.4 um from its point. The mix is derived in the
+# specification, and the suffix gives their Vt.
+export SPARE_COLUMNS     = 10
+export SPARE_ROWS        = 6
+export SPARE_MIX         = INVx1:3 NAND2x1:2 NOR2x1:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 XOR2x1:1 BUFx4:1 SDFHx1:1
+export SPARE_SUFFIX      = ASAP7_75t_L
+export SPARE_MACRO_HALO  = $(MACRO_HALO_X)
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 # Liberty's clock power at one access a cycle plus the specification's figure

@@ -53,7 +53,7 @@ $(PDN_DIR)/frb.odb: $(STAMP_DIR)/pdn.sha256
 # ---------------------------------------------------------------------------
 # Scan swap, placement and chains
 # ---------------------------------------------------------------------------
-place_INPUTS   = $(PDN_DIR)/frb.odb $(SDC_FILES) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+place_INPUTS   = $(PDN_DIR)/frb.odb $(SDC_FILES) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON)
 place_SETTINGS = $(LAYOUT_VERSION) $(NUM_THREADS)
 
 place: $(PLACE_DIR)/frb.odb
@@ -82,8 +82,9 @@ check-floorplan: $(PLACE_DIR)/frb.odb
 	python3 flow/check_floorplan.py flow/config.mk $(FLOORPLAN_DIR)/frb.def $(PLACED_DEF)
 
 # One state macro is turned back to R0, so its pins face its back-to-back
-# neighbour, and in a second copy lane 4's SRAM moves one site west, to
-# 20 nm from lane 3's; the check must fail on both.
+# neighbour, in a second copy lane 4's SRAM moves one site west, to 20 nm
+# from lane 3's, and in a third a spare flop's scan input is left open; the
+# check must fail on all three.
 check-floorplan-fails: $(PLACE_DIR)/frb.odb
 	mkdir -p $(FAILS_DIR)
 	sed -e '0,/\( fakeregfile_128x64 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/s//\1 N ;/' $(PLACED_DEF) > $(FAILS_DIR)/frb.def
@@ -97,6 +98,11 @@ check-floorplan-fails: $(PLACE_DIR)/frb.odb
 	if python3 flow/check_floorplan.py flow/config.mk $(FLOORPLAN_DIR)/frb.def $(FAILS_DIR)/frb_gap.def > $(FAILS_DIR)/check_gap.log; \
 	  then echo "check_floorplan passed a DEF without the back-to-back gap"; exit 1; fi
 	grep 'stand back to back with their M4 obstructions 0.020 um apart' $(FAILS_DIR)/check_gap.log
+	sed -e 's/ ( spare_0_sdfhx1_0 SI )//' $(PLACED_DEF) > $(FAILS_DIR)/frb_spare.def
+	! cmp -s $(PLACED_DEF) $(FAILS_DIR)/frb_spare.def
+	if python3 flow/check_floorplan.py flow/config.mk $(FLOORPLAN_DIR)/frb.def $(FAILS_DIR)/frb_spare.def > $(FAILS_DIR)/check_spare.log; \
+	  then echo "check_floorplan passed a spare flop with an open scan input"; exit 1; fi
+	grep 'spare flop pins are not tied, such as spare_0_sdfhx1_0/SI on None' $(FAILS_DIR)/check_spare.log
 
 # ---------------------------------------------------------------------------
 # Constraints on the placed design

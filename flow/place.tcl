@@ -35,6 +35,11 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+source flow/spares.tcl
 check_placement
 global_connect
 save_stage $folder frb

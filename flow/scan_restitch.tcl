@@ -117,6 +117,7 @@ for {set c 0} {$c < $chains} {incr c} {
 set count [llength $flops]
 set placed 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr placed }
 }
 if {$placed != $count} { puts stderr "scan: the chains hold $count of $placed scan flops"; exit 1 }
