@@ -126,6 +126,8 @@ close $report
 # The flops' SE pins and the clock gates' test enables are cut into groups
 # of at most SCAN_EN_FANOUT by halving the longer side, each group gets a
 # buffer at its centre, and the buffers are grouped again up to the port.
+# The buffers are dont_touch, because the timing repair behind the tree
+# otherwise takes them out as buffers on a path it does not time.
 proc split_group {items limit} {
   if {[llength $items] <= $limit} { return [list $items] }
   set xs [lmap item $items { lindex $item 0 }]
@@ -152,6 +154,7 @@ while {[llength $loads] > $::env(SCAN_EN_FANOUT)} {
   set index 0
   foreach group [split_group $loads $::env(SCAN_EN_FANOUT)] {
     set buffer [odb::dbInst_create $block [find_master BUFx4_ASAP7_75t_L] scan_en_buffer_${level}_$index]
+    $buffer setDoNotTouch 1
     set net [odb::dbNet_create $block scan_en_${level}_$index]
     [$buffer findITerm Y] connect $net
     set sum_x 0
