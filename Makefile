@@ -10,13 +10,13 @@ STAMP_DIR   := $(FLOW_BUILD)/.stamp
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv equiv-place equiv-cts floorplan place early bench signoff clean FORCE
-.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-constraints ci-crosstalk
+.PHONY: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-constraints ci-crosstalk ci-eco
 
 # The default target rebuilds every result from the committed files: the
 # layout to GDS, the whole sign-off run and the project's checks, the
 # placed netlist's equivalence, the coupling timing, the bus report and the
-# hand-off views.
-all: signoff equiv-place equiv-cts reserved-coupling bus-report views
+# hand-off views, and then ECO 1 on that layout with its own sign-off.
+all: signoff equiv-place equiv-cts reserved-coupling bus-report views eco1
 
 # ---------------------------------------------------------------------------
 # Design
@@ -171,6 +171,11 @@ ci-floorplan: check-floorplan check-floorplan-fails
 ci-constraints: check-macro-factors check-macro-factors-fails
 ci-crosstalk: crosstalk-fails check-noise-thresholds-fails spice-cases-fails spice-calibration
 
+# The ECO's function on the patched copy: its lock, design description and
+# bench.
+ci-eco: eco-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
+
 # ---------------------------------------------------------------------------
 # Cleaning
 # ---------------------------------------------------------------------------
@@ -182,6 +187,8 @@ clean:
 -include flow/coupling.mk
 -include flow/views.mk
 -include flow/hold.mk
+-include flow/eco1.mk
+-include eco/eco.mk
 -include tools/crosstalk.mk
 include checks/crosstalk/crosstalk.mk
 include checks/crosstalk/spice.mk
