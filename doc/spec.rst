@@ -657,7 +657,7 @@ The table gives the rows as built (Run 09 Macro Back Gaps).
 Row      Macros    Macro width       Back gaps   Channels    Channel width
 =======  ========  ================  ==========  ==========  ================
 north    11        108.68 um         5           6           17.172 um
-south    11        100.32 um         4           5           22.356 um
+south    9         100.32 um         4           5           22.356 um
 =======  ========  ================  ==========  ==========  ================
 
 Every macro pin edge therefore faces a channel at least 12 um wide, the floor that the floorplan script enforces.
@@ -819,7 +819,7 @@ The flip-flops are stitched into 8 chains by location after the first global pla
 In that order the flops of one leaf clock net follow each other, the leaves of one clock gate follow each other, and the groups follow one another through 8 strips of the die from west to east, each climbed on its west half and come down on its east half.
 A scan link between flops of one leaf has almost no skew, where a link between clock gates carries the clock derates of the tree below the gates.
 On Run 29, 12,216 of the 13,541 links join flops of one leaf, 1,096 leaves of one gate and 229 gates or ungated leaves, and the flop-to-flop distance along the chains grows from 26,289 um in the placement's order to 45,349 um (record Run 29: Release 1.4 Development).
-The chains are balanced to within one flip-flop, 6 chains of 1,693 flops and 2 of 1,694 for the 13,549 flops.
+The chains are balanced to within one flip-flop, 3 chains of 1,693 flops and 5 of 1,694 for the 13,549 flops.
 Each chain's ``scan_in`` and ``scan_out`` pins stand on the south edge at its end flops, at least 2 um from ``clk`` and 1 um from each other, with the port buffers at the flops.
 ``chains.txt`` of the clock tree stage lists the chains for the scan shift simulation and the hand-off views, and the tree stage's netlist is proved equal to the RTL with ``scan_en`` at 0.
 ``scan_en`` has its own buffer tree with a fanout of at most 24.
@@ -1202,3 +1202,133 @@ The analysis rests on these estimates, which the records of Runs 16 to 23, Runs 
 - Memory inputs and output ports take an estimated threshold, and nets driven by memories or ports have no SPICE case.
 - Glitches are judged at the inputs of registers, clock gates, memories and ports only. Where the ECO gave a long glitching net a driver at its receivers, the long wire now ends at that buffer's input, which is not judged; on release 1.3's layout two such wires stayed above a threshold of the buffer's input found by the same method (record Run 29), and what a pulse through the buffer does at its receiver was not simulated.
 - Crosstalk through the memories' own wires and through the power grid is not analysed.
+
+18. Spare cells and ECOs
+========================
+
+18.1 Rule for ECOs
+------------------
+
+A functional change after the base layers are fixed is made as a metal-only ECO on spare cells that the base carries.
+The base's RTL and scripts stay as they are, so that ``make`` rebuilds the base's database exactly.
+The ECO is a script of the flow on that database.
+Its changes to the RTL, the reference model, the testbench and the case generator are a patch in ``eco/``, which ``make`` applies to a copy under ``build/eco/src``, where it also regenerates the cases and synthesizes the patched RTL.
+The ECO has its own sign-off configuration, with the same locked limits, a ``[frozen]`` table whose start is the base's final layout, and goals of its own: no cell added, removed, resized or moved.
+
+18.2 Spare mix
+--------------
+
+The mix is derived from the cones that typical late fixes need, given in the table.
+The design's flip-flop, ``SDFHx1``, has only an inverting output, so a tap of a new register usually needs an inverter to restore its sense.
+
+===============================  ================================================  ===========================================
+Late fix                         Cone                                              Cells
+===============================  ================================================  ===========================================
+Sticky flag                      set on a term, cleared on an event and reset      flop, AOI21, NAND2, INV
+Extra term in an enable          one more input ANDed or ORed into an enable       NAND2 or NOR2, INV
+Mux bit                          one more source for a data bit                    AOI22, INV (select), INV (output sense)
+Counter bit                      one more bit with its carry                       flop, XOR2, NAND2, INV
+===============================  ================================================  ===========================================
+
+A cluster serves any one of these fixes alone, and a fix that needs more takes the rest from the next cluster.
+Inverters are the cells that every cone needs, and the mux bit needs two, so a cluster holds three, one more than the starting mix.
+The BUFx4 serves a long ECO wire or a hold repair on a new path.
+Every other cell is as in the starting mix.
+Spares are LVT and of drive x1, since the kit's xp sizes are barred from the design.
+
+======================  =====  ===============
+Cell                    Count  Width (um)
+======================  =====  ===============
+``INVx1``               3      0.162
+``NAND2x1``             2      0.324
+``NOR2x1``              2      0.324
+``AOI21x1``             1      0.432
+``OAI21x1``             1      0.432
+``AOI22x1``             1      0.540
+``XOR2x1``              1      0.648
+``BUFx4``               1      0.378
+``SDFHx1``              1      1.350
+``TIELOx1``             1      0.162
+======================  =====  ===============
+
+A cluster is 5.724 um of one row, 1.546 um2.
+
+18.3 Cluster grid and area
+--------------------------
+
+No standard-cell site may lie more than 25 um from a cluster.
+On a grid of pitch p by q every point of the core is within half the diagonal, sqrt((p/2)^2 + (q/2)^2), of a grid point.
+Over the core of 212.976 by 133.110 um the fewest points that meet 25 um are 6 by 4, 24 clusters at a worst distance of 24.3 um, which leaves nothing for the points that the macros push aside.
+The area budget of about 1% of the standard-cell area, 9,252 um2 in Run 29, is 92.5 um2, which buys 60 clusters.
+They are laid as 10 columns by 6 rows at a pitch of 21.30 by 22.19 um, so a site lies at most 15.4 um from its grid point while no point moves.
+The 60 clusters take 92.7 um2, 1.00% of Run 29's cell area.
+A point that falls on a macro or its halo moves to the nearest free run, up to about 24 um away, so the distances from the sites are measured on the layout and must stay within 25 um.
+
+18.4 Insertion
+--------------
+
+The clusters are inserted once the placement is legal, after global placement, chain stitching and the placement repair.
+Each takes the free run of sites nearest its grid point, found by a query of the rows, the placed cells, the macros with their halo and the placement blockages, in one row and with the row's orientation, and is placed firm.
+Each input is tied low by the cluster's own ``TIELOx1``, and the outputs stay open.
+The gates, the tie cells and the tie nets are dont_touch, so resizing, buffering and hold repair leave them alone.
+The flop's clock pin joins the ``clk`` port's net before the tree is built, so the tree balances it as an ungated register.
+The flop is not dont_touch, because the tree builder stops on a dont_touch sink.
+Its D, SI and SE are tied, and it stands outside the 8 chains, which the scan order behind the tree leaves out.
+``make spares`` lists every spare by cluster, type and place, with its area and leakage, the flops' clock power, the distance from every standard-cell site to its nearest cluster and the spares left free by type and region.
+
+18.5 ECO method
+---------------
+
+The ECO script reads the base's routed database and describes the patch as spare gates with their connections.
+A connection names a register's inverting output, the logic that drives a register's D behind any buffer or delay cell, a net of the patch, or a pin that the patch cuts in.
+The gates fall into groups by the registers they read and drive, and each gate takes the free spare of its type in the cluster nearest its group's mean register place.
+The script stops with an error, before it rewires anything, when no free spare of a needed type lies within 60 um.
+It then moves the chosen spares' inputs from their tie nets to the patch's nets, connects their outputs, joins the new flop to a shortest chain by metal, destroys the wires of every changed net and routes those nets again, globally in the router's incremental mode and then in detail.
+No cell is added, removed, resized or moved, and setup and hold on the new paths are met with spares alone.
+The new flop joins the chain ahead of the chain flop nearest it, preferably one on its own clock leaf, so the chains stay balanced within one flop, and the script writes the ECO's ``chains.txt``.
+
+18.6 ECO 1: the culled flag
+---------------------------
+
+Bit 43 of the trailer's entry field, reserved and 0 up to release 1.4 and in the release 1.5 base, becomes ``culled``.
+It is set when a primitive accepted in a frame touched no bin, because its box was empty or lay wholly off the screen, and it is cleared when the trailer is taken and at reset.
+The patch adds one register, ``culled``, to the gather on the ungated clock, and one output, ``test_culled``, to the ring tester, formed from the ring tester's output registers:
+
+- ``test_culled = test_valid & ~eof & ~ring[0].valid``
+- ``culled <= rst_n & ~take_trailer & (culled | test_culled)``
+- entry bit 43 of the word loaded into the gather station is ORed with ``trailer_load & culled``, where ``trailer_load = rst_n & take_trailer`` is the next value of the existing ``trailer_accept`` register.
+
+The outer ring is the whole screen and is always valid in a frame, so ``ring[0].valid`` holds exactly when the box is not empty and overlaps the screen.
+Such a box always lists a bin in the finest ring that it meets, since a bin of a coarser ring is skipped only where a finer ring covers it, so the flag is set exactly for the primitives that touch no bin.
+A valid outer range alone may list no bin, when the box lies wholly inside a finer ring's rectangle.
+The ring tester's output registers hold the tested primitive in the cycle after its acceptance, so the flag is set long before the trailer is offered, which waits for every bank's sweep.
+The flag is cleared on the edge that loads the trailer into the gather station, which is the edge at which the trailer leaves the frame control.
+The port stays closed until the trailer beat is taken at the chunk port, so a primitive of the next frame reaches the ring tester only after that and cannot set the flag of the frame before.
+Primitives dropped in the unconfigured state never reach the ring tester, so a trailer of an end of frame without a configuration, and one after a rejected configuration, always reads 0.
+Bit 43 is set only in a trailer beat, because the station takes the trailer only when no bank offers a chunk.
+
+In spare cells the patch is 10 gates and the flop, in three groups, each taken near the registers that it reads.
+The tester group forms ``test_culled`` beside the ring tester and drives the long wire to the gather through its cluster's ``BUFx4``, the flag group holds the register beside the gather's reset and ``trailer_accept``, and the bit group stands at the station register of bit 43.
+
+==========  ===========  ======  =======================================================
+Gate        Cell         Group   Function
+==========  ===========  ======  =======================================================
+ring0eof    ``NAND2x1``  tester  ``ring[0].valid | eof``
+culled_at   ``NOR2x1``   tester  ``test_culled``
+send        ``BUFx4``    tester  ``test_culled`` on the wire to the gather
+keep_n      ``INVx1``    flag    complement of ``test_culled``
+hold_n      ``NOR2x1``   flag    ``rst_n & ~trailer_load``
+clear       ``INVx1``    flag    ``~rst_n | trailer_load``
+next        ``AOI21x1``  flag    next value of ``culled``
+flag_flop   ``SDFHx1``   flag    ``culled`` (its output is the complement)
+load_n      ``INVx1``    bit     complement of ``trailer_load``
+picks_n     ``INVx1``    bit     complement of the station bit's old input
+bit43       ``OAI21x1``  bit     old input ORed with ``trailer_load & culled``
+==========  ===========  ======  =======================================================
+
+The script reports every path into the pins that the patch drives and out of its flop, setup at SS and hold at SS and FF in both modes, and the slew, capacitance and fanout of every changed net, and fails on a miss.
+The flop takes its scan enable from the nearest net of the enable tree with fewer than 24 loads.
+
+The patched testbench adds the run ``culled``, with empty boxes, boxes wholly off each edge of the screen, a frame with neither, a frame ended by a configuration packet and a reset in the middle of a frame.
+It fails on the base's netlist at bit 43 and passes on the ECO's.
+The ECO's sign-off configuration, ``signoff/frb_eco1.toml``, reads the patched copy's design description, so the testbench, gate-level simulation, equivalence, RTL comparison, coverage and mutants judge the changed function, and its ``[frozen]`` table keeps the base layers, pins, pin order, outline and ports of the base's final layout.
