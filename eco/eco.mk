@@ -8,7 +8,8 @@ ECO1_STAMP_DIR := $(ECO1_DIR)/.stamp
 ECO1_PATCH     := eco/eco1.patch
 ECO1_PYTHON    := /usr/bin/python3
 
-.PHONY: eco-source eco-synth eco-function eco-clean
+.PHONY: eco-source eco-synth eco-function eco-mutants eco-mutants-fails eco-bench-base eco-bench-base-fails
+.PHONY: eco-clean
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -66,7 +67,7 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_STAMP_DIR)/eco1_synth.sha256
 # Function checks of the patched copy
 # ---------------------------------------------------------------------------
 # The base's configuration with the copy's design description and netlist.
-ECO1_FUNCTION_CONFIG := $(ECO1_DIR)/function.toml
+ECO1_FUNCTION_CONFIG := $(ECO1_DIR)/frb_eco1_function.toml
 ECO1_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 eco-function: $(ECO1_SRC)/design.json
@@ -74,6 +75,51 @@ eco-function: $(ECO1_SRC)/design.json
 	    -e 's|^synth *= *"[^"]*"|synth = "$(ECO1_SYNTH_NETLIST)"|' $(SIGNOFF_CONFIG) > $(ECO1_FUNCTION_CONFIG)
 	grep -q '^design *= *"$(ECO1_SRC)/design.json"' $(ECO1_FUNCTION_CONFIG)
 	signoff run $(ECO1_FUNCTION_CONFIG) -j $(NUM_THREADS) --only $(ECO1_FUNCTION_CHECKS) --out $(ECO1_DIR)/signoff-function
+
+# ---------------------------------------------------------------------------
+# Mutants of the new logic
+# ---------------------------------------------------------------------------
+# Sign-off draws its mutants over the whole design and may miss the few new
+# gates, so each mutant of the culled logic is run against the bench here.
+ECO1_MUTANT_RUN = $(ECO1_PYTHON) eco/new_logic_mutants.py $(ECO1_SRC)/design.json \
+                    --sim '$(SIM_RUN) --threads $(NUM_THREADS)' --models $(MACRO_MODELS)
+
+eco-mutants: $(ECO1_SRC)/design.json
+	$(ECO1_MUTANT_RUN) --out $(ECO1_DIR)/mutants
+
+# The workload run culls nothing, so the mutants that lose the flag survive it.
+eco-mutants-fails: $(ECO1_SRC)/design.json
+	status=0; $(ECO1_MUTANT_RUN) --only '+test=workload' --out $(ECO1_DIR)/mutants_fails \
+	  > $(ECO1_DIR)/mutants_fails.log 2>&1 || status=$$?; cat $(ECO1_DIR)/mutants_fails.log; test $$status -eq 1
+	grep -q '^new_logic_mutants: FAIL .* survived' $(ECO1_DIR)/mutants_fails.log
+
+# ---------------------------------------------------------------------------
+# Patched bench on the base netlist
+# ---------------------------------------------------------------------------
+# The culled run at gate level must fail on bit 43 of every culled trailer
+# and on nothing else. The simulator's exit code is not read, because the
+# bench reports its own verdict.
+ECO_BASE_NETLIST ?= $(SYNTH_NETLIST)
+ECO1_BENCH_LOG    ?= $(ECO1_DIR)/bench_base/culled.log
+
+define ECO1_GATE_RUN
+mkdir -p $(dir $(ECO1_BENCH_LOG))
+$(SIM_RUN) $(ECO_BASE_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(ECO1_SRC)/tb/frb_tb.sv --top frb_tb \
+  --threads $(NUM_THREADS) +test=culled > $(ECO1_BENCH_LOG) 2>&1 || true
+grep -E '^(run culled|BENCH)' $(ECO1_BENCH_LOG) || true
+endef
+
+eco-bench-base: $(ECO1_SRC)/design.json $(CELL_MODELS) $(ECO_BASE_NETLIST)
+	$(ECO1_GATE_RUN)
+	$(ECO1_PYTHON) eco/bench_base.py $(ECO1_BENCH_LOG) $(ECO1_SRC)/tests/cases/culled.txt
+
+# The patched netlist passes the run, so the check must fail on it.
+eco-bench-base-fails: $(ECO1_SYNTH_NETLIST)
+	status=0; $(MAKE) --no-print-directory eco-bench-base ECO_BASE_NETLIST=$(ECO1_SYNTH_NETLIST) \
+	  ECO1_BENCH_LOG=$(ECO1_DIR)/bench_base_fails/culled.log > $(ECO1_DIR)/bench_base_fails.log 2>&1 || status=$$?; \
+	  cat $(ECO1_DIR)/bench_base_fails.log; test $$status -ne 0
+	grep -q '^BENCH PASS' $(ECO1_DIR)/bench_base_fails/culled.log
+	grep -q '^eco_bench_base: FAIL the bench passes on this netlist' $(ECO1_DIR)/bench_base_fails.log
 
 # ---------------------------------------------------------------------------
 # Cleaning
