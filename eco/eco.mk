@@ -8,7 +8,7 @@ ECO1_STAMP_DIR := $(ECO1_DIR)/.stamp
 ECO1_PATCH     := eco/eco1.patch
 ECO1_PYTHON    := /usr/bin/python3
 
-.PHONY: eco-source eco-synth eco-function eco-mutants eco-mutants-fails eco-bench-base eco-bench-base-fails
+.PHONY: eco-source eco-synth eco-equiv eco-function eco-mutants eco-mutants-fails eco-bench-base eco-bench-base-fails
 .PHONY: eco-clean
 
 # ---------------------------------------------------------------------------
@@ -62,6 +62,18 @@ $(ECO1_SYNTH_NETLIST): private SYNTH_DIR = $(ECO1_SYNTH_DIR)
 $(ECO1_SYNTH_NETLIST): private RTL_FILES = $(ECO1_RTL_FILES)
 $(ECO1_SYNTH_NETLIST): $(ECO1_STAMP_DIR)/eco1_synth.sha256
 	$(SYNTH_RUN)
+
+eco1_equiv_INPUTS   = $(ECO1_SYNTH_NETLIST) $(ECO1_RTL_FILES) $(EQUIV_INPUTS)
+eco1_equiv_SETTINGS = $(TOP) $(EQUIV_VERSION)
+
+eco-equiv: $(ECO1_DIR)/equiv/synth.pass
+
+$(ECO1_STAMP_DIR)/eco1_equiv.sha256: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_DIR)/equiv/synth.pass: $(ECO1_STAMP_DIR)/eco1_equiv.sha256
+	rm -f $@
+	$(EQUIV_RUN) --stages $(ECO1_SYNTH_DIR)/stages $(ECO1_SYNTH_NETLIST) $(ECO1_DIR)/equiv/synth $(TOP) $(ECO1_RTL_FILES)
+	touch $@
 
 # ---------------------------------------------------------------------------
 # Function checks of the patched copy
