@@ -193,4 +193,3 @@ clean:
 include checks/crosstalk/crosstalk.mk
 include checks/crosstalk/spice.mk
 include checks/crosstalk/clock.mk
--include eco/eco.mk

@@ -8,7 +8,7 @@ ECO1_STAMP_DIR := $(ECO1_DIR)/.stamp
 ECO1_PATCH     := eco/eco1.patch
 ECO1_PYTHON    := /usr/bin/python3
 
-.PHONY: eco-source eco-synth eco-equiv eco-function eco-mutants eco-mutants-fails eco-bench-base eco-bench-base-fails
+.PHONY: eco eco-source eco-synth eco-equiv eco-function eco-mutants eco-mutants-fails eco-bench-base eco-bench-base-fails
 .PHONY: eco-clean
 
 # ---------------------------------------------------------------------------
@@ -23,6 +23,10 @@ $(ECO1_STAMP_DIR)/%.sha256: FORCE
 # ---------------------------------------------------------------------------
 # Patched copy
 # ---------------------------------------------------------------------------
+# make eco gives the copy, its cases and its netlist, which is the ECO's
+# files.synth; the layout's ECO stage of the base is make route-eco.
+eco: eco-source eco-synth
+
 # The committed cases are left out of the copy, which gets its own from the
 # patched model.
 ECO1_COPIED := design.json $(sort $(shell find rtl model tb tests -type f -not -path 'tests/cases/*' \

@@ -11,7 +11,7 @@ FINISH_COMMON  := $(LAYOUT_COMMON) flow/finish.mk flow/load_corners.tcl flow/sum
                   flow/hold_repair.tcl
 KLAYOUT_RUN    ?= klayout -zz -r
 
-.PHONY: cts route eco final summaries
+.PHONY: cts route route-eco final summaries
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -51,7 +51,7 @@ eco_INPUTS   = $(ROUTE_DIR)/frb.odb $(SDC_FILES) flow/eco_check.tcl flow/eco.tcl
                flow/crosstalk_parasitics.tcl flow/glitch_repair.tcl $(XTALK_INPUTS) $(EXTRACT_HOOK) $(FINISH_COMMON)
 eco_SETTINGS = $(LAYOUT_VERSION)
 
-eco: $(ECO_DIR)/frb.odb
+route-eco: $(ECO_DIR)/frb.odb
 
 $(STAMP_DIR)/eco.sha256: $(ROUTE_DIR)/frb.odb
 
