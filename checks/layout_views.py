@@ -76,6 +76,7 @@ def statements(path, wanted=None):
             tokens = []
     if tokens:
         raise LayoutError(f"{path} ends inside a statement: {' '.join(tokens[:8])}")
+    raise LayoutError(f"{path} ends without END DESIGN")
 
 
 def points_after(tokens, index):
@@ -86,6 +87,25 @@ def points_after(tokens, index):
         points.append([int(value) if value != "*" else None for value in tokens[index + 1:closing]])
         index = closing + 1
     return points, index
+
+
+def nets(path):
+    """Yields (name, pins, rest) for each net, pins as (component, pin) and rest the tokens after them."""
+    for _, tokens in statements(path, {"NETS"}):
+        if len(tokens) < 2 or tokens[0] != "-":
+            raise LayoutError(f"{path}: unparsed net statement {' '.join(tokens[:6])}")
+        pins = []
+        index = 2
+        while index < len(tokens) and tokens[index] == "(":
+            try:
+                closing = tokens.index(")", index)
+            except ValueError:
+                raise LayoutError(f"{path}: net {tokens[1]} has an open pin list") from None
+            if closing - index < 3:
+                raise LayoutError(f"{path}: net {tokens[1]} has a pin of one word")
+            pins.append((tokens[index + 1].replace("\\", ""), tokens[index + 2]))
+            index = closing + 1
+        yield tokens[1].replace("\\", ""), pins, tokens[index:]
 
 
 class Design:
@@ -226,12 +246,13 @@ class Design:
 # LEF
 # ---------------------------------------------------------------------------
 class Library:
-    """Layers and vias of a technology LEF, and sizes, classes and pins of cell LEFs."""
+    """Layers and vias of a technology LEF, and sites, sizes, classes and pins of cell LEFs."""
 
     def __init__(self, paths):
         self.layers = {}
         self.vias = {}
         self.macros = {}
+        self.sites = {}
         for path in paths:
             self._read(path)
 
@@ -258,13 +279,19 @@ class Library:
                 elif head == "MACRO":
                     kind, name = "macro", words[1]
                     self.macros[name] = {"class": "", "size": None, "pins": {}}
-                elif head in ("VIARULE", "NONDEFAULTRULE", "SITE", "SPACING", "PROPERTYDEFINITIONS"):
+                elif head == "SITE" and len(words) >= 2:
+                    kind, name = "site", words[1]
+                    self.sites.setdefault(name, None)
+                elif head in ("VIARULE", "NONDEFAULTRULE", "SPACING", "PROPERTYDEFINITIONS"):
                     kind, name = "skip", words[1] if len(words) > 1 else head
                 continue
             if head == "END" and len(words) >= 2 and words[1] == name and pin is None:
                 kind, name = None, None
                 continue
-            if kind == "layer":
+            if kind == "site":
+                if head == "SIZE" and len(words) >= 4:
+                    self.sites[name] = (float(words[1]), float(words[3]))
+            elif kind == "layer":
                 layer = self.layers[name]
                 if head == "TYPE":
                     layer["type"] = words[1]
