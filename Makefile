@@ -193,3 +193,4 @@ clean:
 include checks/crosstalk/crosstalk.mk
 include checks/crosstalk/spice.mk
 include checks/crosstalk/clock.mk
+-include flow/spares.mk
