@@ -194,3 +194,4 @@ include checks/crosstalk/crosstalk.mk
 include checks/crosstalk/spice.mk
 include checks/crosstalk/clock.mk
 -include flow/spares.mk
+-include flow/scan_wire.mk
