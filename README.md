@@ -109,6 +109,8 @@ Open tools do the rest: Verilator, OpenROAD (pictures), KLayout (GDS merge, pict
 | `make crosstalk-calibration` | the SPICE cases of the analysed layout, drawn by the specification's rule, against the analysis (runs on its own, within a budget of 90 minutes on 6 cores) |
 | `make hold-classes` | every hold cell of the final layout classed by end pins, asking mode and clocks, with skew histograms at FF |
 | `make drc-draws` | sign-off's DRC on seeded draws of windows until three in a row add none |
+| `make spares` | every spare cell of the final DEF (`SPARES_DEF`) with its state, area and leakage, the spare flops' clock power at TT, each site's distance to its nearest cluster and the free spares by region, in `build/spares`; fails when a site lies over 25 um from a cluster or a cluster lacks a cell of its mix |
+| `make scan-wire` | the routed length of the nets that feed scan inputs, from the final DEF (`SCAN_WIRE_DEF`) |
 | `make check-noise-thresholds` | fails while the noise thresholds differ from a new simulation of the kit's netlists (`make noise-thresholds` writes them, in about 15 minutes) |
 | `make check-macro-factors` | fails while the memories' corner factors differ from those of the kit's Liberty (`make macro-factors` writes them) |
 | `make reserved-coupling` | timing with the GPU buses on the reserved tracks at Miller factors 0, 1 and 2 |
