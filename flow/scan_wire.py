@@ -284,7 +284,7 @@ def measure(arguments):
     lines.append(f"{'total':<10}  {sum(counts[k] for k in counted):>6}  {sum(totals[k] for k in counted):>10.1f}"
                  f"  every net that drives a scan input, with the ports' nets")
     lines.append(f"{'SI nets':<10}  {counts['pure'] + counts['shared']:>6}  {totals['pure'] + totals['shared']:>10.1f}"
-                 f"  routed nets with SI pins alone (release 1.4's figure)")
+                 f"  routed nets with SI pins alone (release 1.4's definition)")
     lines.append("")
     lines.append("Link nets are not in the total.")
     lines.append(f"{len(tied)} nets on SI pins are driven by tie cells (spare flops) and are not counted.")

@@ -727,12 +727,12 @@ def write_report(arguments, design, core, area, mix, clusters, spares, leakage, 
         session = clock["session"]
         lines.append(f"From the timer's power report at TT with a clock period of {session['period']:g} ps, on the")
         lines.append(f"parasitics {session['spef']}, with the timer's default activity.")
-        lines.append("A spare flop's internal power is that of its clock pin, since its data inputs are tied.")
+        lines.append("A free spare flop's internal power is that of its clock pin, since its data inputs are tied.")
         lines.append("The switching power of a clock net is shared out by capacitance: each spare load takes its")
         lines.append("pin capacitance (the upper of rise and fall, as the timer sums it) and an even share of the wire.")
         lines.append("A clock cell whose every load is a spare flop, or is itself such a cell, is counted whole.")
         total = internal + share + buffer_internal
-        rows = [["spare flops, internal power", len(clock["flops"]), f"{internal * 1e6:.3f}"],
+        rows = [["spare flops, free or used, internal power", len(clock["flops"]), f"{internal * 1e6:.3f}"],
                 ["their share of the leaf nets that reach them", len(leaves), f"{leaf_share * 1e6:.3f}"],
                 ["flops and leaf shares", "", f"{(internal + leaf_share) * 1e6:.3f}"],
                 ["share of nets above, for cells that serve spares alone", len(shares) - len(leaves),
