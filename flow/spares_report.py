@@ -559,6 +559,20 @@ def report(arguments):
                    for i in range(cluster_count)]
     grid_results, _ = site_distances(design, library, grid_points, [], dbu)
     grid_worst = worst_site(grid_results, 3, list(range(cluster_count)))
+
+    # Reach of each kind's free spares
+    reach = {}
+    for kind in mix:
+        if kind == TIE_KIND:
+            continue
+        holders = sorted({cell["cluster"] for cell in spares if cell["kind"] == kind and cell["state"] == "free"})
+        if not holders:
+            reach[kind] = None
+            continue
+        kind_results, _ = site_distances(design, library, [clusters[i]["centre"] for i in holders], [], dbu)
+        distances = numpy.concatenate([r[3] for r in kind_results])
+        reach[kind] = (len(holders), float(distances.max()), float(distances.mean()),
+                       int(numpy.count_nonzero(distances > arguments.limit)))
     over_manhattan = int(numpy.count_nonzero(manhattan > arguments.limit))
 
     # Clock power
@@ -597,7 +611,7 @@ def report(arguments):
 
     lines, brief = write_report(arguments, design, core, area, mix, clusters, spares, leakage, results, euclid,
                          manhattan, worst_euclid, worst_manhattan, over, over_manhattan, under_macros,
-                         missing, faults, clock, failures, grid_worst)
+                         missing, faults, clock, failures, grid_worst, reach)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "report.txt").write_text("\n".join(lines) + "\n")
@@ -615,7 +629,7 @@ def report(arguments):
 
 def write_report(arguments, design, core, area, mix, clusters, spares, leakage, results, euclid, manhattan,
                  worst_euclid, worst_manhattan, over, over_manhattan, under_macros, missing, faults, clock,
-                 failures, grid_worst):
+                 failures, grid_worst, reach):
     lines = [f"# written by flow/spares_report.py from {arguments.def_path}", ""]
     gates = [cell for cell in spares if cell["state"] != TIE_KIND]
     free = [cell for cell in gates if cell["state"] == "free"]
@@ -788,6 +802,15 @@ def write_report(arguments, design, core, area, mix, clusters, spares, leakage, 
     rows = [[f"{low:5.1f} to {high:5.1f}", e, f"{100 * e / len(euclid):.2f}", m, f"{100 * m / len(manhattan):.2f}"]
             for low, high, e, m in zip(edges[:-1], edges[1:], euclid_counts, manhattan_counts)]
     table(lines, ["um", "Euclidean", "%", "Manhattan", "%"], rows, [14, 9, 6, 9, 6])
+
+    lines.append("Reach of each kind's free spares, from every site to the nearest cluster that holds one (not judged):")
+    rows = []
+    for kind, figures in reach.items():
+        if figures is None:
+            rows.append([mix[kind][0], 0, "-", "-", "-"])
+        else:
+            rows.append([mix[kind][0], figures[0], f"{figures[1]:.3f}", f"{figures[2]:.3f}", figures[3]])
+    table(lines, ["kind", "clusters", "max (um)", "mean (um)", f"over {arguments.limit:g}"], rows, [20, 8, 8, 9, 7])
 
     # Inventory
     lines.append("Free spares by kind and region")
