@@ -2,14 +2,15 @@
 # spares.mk : report and check of the spare cells
 # ===========================================================================
 
-SPARES_DEF     ?= $(FLOW_BUILD)/final/frb.def
-SPARES_SPEF    ?= $(FLOW_BUILD)/7_eco/frb.spef
-SPARES_NAME    ?= $(notdir $(patsubst %/,%,$(dir $(SPARES_DEF))))
-SPARES_OUT     ?= $(BUILD)/spares/$(SPARES_NAME)
-SPARES_LIMIT   ?= 25
-SPARES_THREADS ?= 2
-SPARES_PYTHON  ?= /usr/bin/python3
-SPARES_FAILS   := $(BUILD)/spares_fails
+SPARES_DEF        ?= $(FLOW_BUILD)/final/frb.def
+SPARES_SPEF       ?= $(FLOW_BUILD)/7_eco/frb.spef
+SPARES_NAME       ?= $(notdir $(patsubst %/,%,$(dir $(SPARES_DEF))))
+SPARES_OUT        ?= $(BUILD)/spares/$(SPARES_NAME)
+SPARES_LIMIT      ?= 25
+SPARES_THREADS    ?= 2
+SPARES_PYTHON     ?= /usr/bin/python3
+SPARES_FAILS      := $(BUILD)/spares_fails
+SPARES_OTHER_SPEF ?= $(FLOW_BUILD)/6_route/frb.spef
 
 SPARES_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -47,9 +48,10 @@ spares: spares-settings
 # ---------------------------------------------------------------------------
 # Failing runs
 # ---------------------------------------------------------------------------
-# Cluster 12 loses every cell and pin, the limit drops to 10 um, and the DEF
-# is cut short. Two spares taken by hand must then be read as used, which
-# the check itself does not judge.
+# Cluster 12 loses every cell and pin, the limit drops to 10 um, the DEF is
+# cut short, and the clock power is taken on the routed stage's SPEF. Two
+# spares taken by hand must then be read as used, which the check itself
+# does not judge.
 spares-fails: spares-settings
 	rm -rf $(SPARES_FAILS)
 	mkdir -p $(SPARES_FAILS)
@@ -66,6 +68,9 @@ spares-fails: spares-settings
 	status=0; $(SPARES_REPORT) $(SPARES_FAILS)/cut.def --limit $(SPARES_LIMIT) --out $(SPARES_FAILS)/cut \
 	  > $(SPARES_FAILS)/cut.log 2>&1 || status=$$?; cat $(SPARES_FAILS)/cut.log; test $$status -eq 2
 	grep -q '^spares: ERROR' $(SPARES_FAILS)/cut.log
+	status=0; $(MAKE) --no-print-directory spares SPARES_SPEF=$(SPARES_OTHER_SPEF) SPARES_OUT=$(SPARES_FAILS)/other_spef \
+	  > $(SPARES_FAILS)/other_spef.log 2>&1 || status=$$?; tail -2 $(SPARES_FAILS)/other_spef.log; test $$status -ne 0
+	grep -q '^spares: ERROR .*drivers are partly annotated' $(SPARES_FAILS)/other_spef.log
 	sed -e '/^NETS [0-9]* ;/a\    - spares_probe ( spare_5_nand2x1_0 Y ) ( spare_5_invx1_0 A ) + USE SIGNAL ;' \
 	  -e 's/( spare_5_invx1_0 A ) //' $(SPARES_DEF) > $(SPARES_FAILS)/taken.def
 	$(SPARES_REPORT) $(SPARES_FAILS)/taken.def --limit $(SPARES_LIMIT) --out $(SPARES_FAILS)/taken \

@@ -41,6 +41,7 @@ read_def $::env(SPARES_DEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPARES_SPEF)
+report_parasitic_annotation > $folder/annotation.txt
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

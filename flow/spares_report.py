@@ -322,6 +322,8 @@ def read_clock_nets(path):
     for name, net in clock_nets.items():
         if net["pin"] is None or net["wire"] is None:
             raise SpareError(f"{path}: clock net {name} has no pin or wire capacitance")
+        if net["loads"] and net["wire"] <= 0:
+            raise SpareError(f"{path}: clock net {name} has no wire capacitance, so its SPEF does not hold it")
     return clock_nets
 
 
@@ -355,6 +357,22 @@ def read_groups(path):
     if "Clock" not in groups or "Total" not in groups:
         raise SpareError(f"{path} has no Clock or Total group")
     return groups
+
+
+def read_annotation(path):
+    """Drivers without parasitics; a partly annotated driver means the SPEF is another layout's."""
+    counts = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers", line.strip())
+            if match:
+                counts[match.group(2)] = int(match.group(1))
+    if len(counts) != 2:
+        raise SpareError(f"{path} gives no count of unannotated drivers")
+    if counts["partially unannotated"]:
+        raise SpareError(f"{counts['partially unannotated']} drivers are partly annotated ({path}), "
+                         f"so the SPEF is not the DEF's")
+    return counts["unannotated"]
 
 
 def read_session(path):
@@ -579,15 +597,16 @@ def report(arguments):
     clock = None
     if arguments.clock:
         folder = Path(arguments.clock)
-        for name in ("clock_nets.txt", "power.json", "power_groups.txt", "session.txt"):
+        for name in ("clock_nets.txt", "power.json", "power_groups.txt", "session.txt", "annotation.txt"):
             if not (folder / name).is_file():
                 raise SpareError(f"no file {folder / name}")
-        clock_nets = read_clock_nets(folder / "clock_nets.txt")
-        power = read_power(folder / "power.json")
         session = read_session(folder / "session.txt")
-        session["groups"] = read_groups(folder / "power_groups.txt")
         if Path(session["def"]).resolve() != Path(arguments.def_path).resolve():
             raise SpareError(f"the timing session read {session['def']}, not {arguments.def_path}")
+        session["unannotated"] = read_annotation(folder / "annotation.txt")
+        session["groups"] = read_groups(folder / "power_groups.txt")
+        clock_nets = read_clock_nets(folder / "clock_nets.txt")
+        power = read_power(folder / "power.json")
         flops = {load["instance"] for net in clock_nets.values() for load in net["loads"]
                  if load["instance"] in spare_names}
         flops_by_mix = {cell["name"] for cell in spares
@@ -740,7 +759,8 @@ def write_report(arguments, design, core, area, mix, clusters, spares, leakage, 
         leaf_share = sum(s["power"] for s in leaves)
         session = clock["session"]
         lines.append(f"From the timer's power report at TT with a clock period of {session['period']:g} ps, on the")
-        lines.append(f"parasitics {session['spef']}, with the timer's default activity.")
+        lines.append(f"parasitics {session['spef']}, with the timer's default activity. The SPEF annotates every")
+        lines.append(f"driver but {session['unannotated']}, each on a pin without a net such as a free spare's output.")
         lines.append("A free spare flop's internal power is that of its clock pin, since its data inputs are tied.")
         lines.append("The switching power of a clock net is shared out by capacitance: each spare load takes its")
         lines.append("pin capacitance (the upper of rise and fall, as the timer sums it) and an even share of the wire.")
