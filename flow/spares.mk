@@ -51,7 +51,7 @@ spares: spares-settings
 # Cluster 12 loses every cell and pin, the limit drops to 10 um, the DEF is
 # cut short, and the clock power is taken on the routed stage's SPEF. Two
 # spares taken by hand must then be read as used, which the check itself
-# does not judge.
+# does not judge. The counts hold for the base DEF, where every spare is free.
 spares-fails: spares-settings
 	rm -rf $(SPARES_FAILS)
 	mkdir -p $(SPARES_FAILS)
