@@ -149,12 +149,13 @@ foreach flop $flops {
 }
 set level 0
 set buffers 0
+set enable_buffers {}
 while {[llength $loads] > $::env(SCAN_EN_FANOUT)} {
   set next {}
   set index 0
   foreach group [split_group $loads $::env(SCAN_EN_FANOUT)] {
     set buffer [odb::dbInst_create $block [find_master BUFx4_ASAP7_75t_L] scan_en_buffer_${level}_$index]
-    $buffer setDoNotTouch 1
+    lappend enable_buffers $buffer
     set net [odb::dbNet_create $block scan_en_${level}_$index]
     [$buffer findITerm Y] connect $net
     set sum_x 0
@@ -182,6 +183,7 @@ foreach item $loads {
   $iterm disconnect
   $iterm connect $enable_net
 }
+foreach buffer $enable_buffers { $buffer setDoNotTouch 1 }
 puts "scan: scan_en drives [llength $loads] buffers at the top of $level levels, $buffers buffers in all"
 
 # ---------------------------------------------------------------------------
