@@ -79,7 +79,7 @@ Bits       Field         Meaning
 
 A box with ``xmax`` below ``xmin`` or ``ymax`` below ``ymin`` is empty.
 A box is clipped to the screen, so a box that lies wholly off the screen touches no bin.
-An empty or off-screen primitive is accepted and counted in the trailer, and writes nothing.
+An empty or off-screen primitive is accepted and counted in the trailer, writes nothing, and sets the trailer's culled bit (section 6.3).
 
 3.3 Configuration packet
 ------------------------
@@ -242,12 +242,20 @@ Bits       Field
 15:0       ID of the last primitive accepted (0 if none)
 31:16      primitives accepted, modulo 65,536
 42:32      slots of the frame (0 when unconfigured)
-43         reserved, 0
+43         culled: a primitive of the frame touched no bin (from ECO 1)
 44         no configuration: the frame had no valid configuration
 45         configuration rejected: the last configuration needed over 1,024 slots
 46         ended by a configuration packet rather than an end-of-frame packet
 63:47      reserved, 0
 =========  ==================================================================
+
+Bit 43 is set when at least one primitive accepted in the frame, while a valid configuration was in force, touched no bin because its box was empty (``xmax`` below ``xmin`` or ``ymax`` below ``ymin``) or lay wholly off the screen.
+Such a primitive is still counted in bits 31 to 16 and may be the last primitive of bits 15 to 0.
+The bit is cleared as the trailer is sent and at reset, so each frame starts at 0, and it is reported in the trailer of the frame that accepted the primitive, whether an end-of-frame or a configuration packet ends the frame.
+Primitives dropped with no valid configuration in force never set it, so a trailer with the "no configuration" bit set reads 0 in bit 43.
+A primitive whose parent repeats in every bin that it touches adds no entry, but it touched bins and is not culled.
+The bit is set only in a trailer word, never in a list chunk.
+Releases up to 1.4 and the release 1.5 base layers without ECO 1 read 0 in bit 43, as a reserved bit.
 
 6.4 Rejected configuration
 --------------------------
