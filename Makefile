@@ -14,9 +14,10 @@ SHELL := /bin/bash
 
 # The default target rebuilds every result from the committed files: the
 # layout to GDS, the whole sign-off run and the project's checks, the
-# placed netlist's equivalence, the coupling timing, the bus report and the
-# hand-off views, and then ECO 1 on that layout with its own sign-off.
-all: signoff equiv-place equiv-cts reserved-coupling bus-report views eco1
+# placed netlist's equivalence, the coupling timing, the bus report, the
+# hand-off views, the spare and scan-wire reports, and then ECO 1 on that
+# layout with its own sign-off.
+all: signoff equiv-place equiv-cts reserved-coupling bus-report views spares scan-wire eco1
 
 # ---------------------------------------------------------------------------
 # Design

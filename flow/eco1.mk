@@ -73,7 +73,13 @@ eco1-coupling: eco1-layout
 	$(MAKE) --no-print-directory reserved-coupling COUPLING_DB=$(ECO1_LAYOUT)/frb.odb \
 	  COUPLING_OUT=$(ECO1_LAYOUT)/reports/reserved_coupling.txt
 
-eco1: eco1-signoff eco1-coupling eco1-views
+# The spares left after the ECO, and the scan wire with the new link.
+.PHONY: eco1-spares
+eco1-spares: eco1-layout
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(ECO1_LAYOUT)/frb.def SPARES_SPEF=$(ECO1_LAYOUT)/frb.spef
+	$(MAKE) --no-print-directory scan-wire SCAN_WIRE_DEF=$(ECO1_LAYOUT)/frb.def
+
+eco1: eco1-signoff eco1-coupling eco1-views eco1-spares
 
 # The project's checks on the ECO's layout, netlist and chains, and on the
 # patched RTL where they read the RTL.
