@@ -4,13 +4,14 @@
 # ===========================================================================
 """Writes the glitch height that disturbs each receiver pin of the kit.
 
-Usage: noise_thresholds.py OUT_CSV [--corners SS TT FF] [--flavours L SL] [--cells DFFHQNx1 ...]
-                           [--work build/spice] [--jobs 4]
+Usage: noise_thresholds.py OUT_CSV [--corners SS TT FF] [--flavours L SL] [--buffer-flavours L SL]
+                           [--cells DFFHQNx1 ...] [--work build/spice] [--jobs 4] [--cpus 8,9,10]
        noise_thresholds.py --compare REFERENCE_CSV NEW_CSV [--tolerance 0.005] [--subset]
 
 Criterion: the cell is held in its most sensitive static state (a data or
 enable pin with its latch transparent, a clock pin with the data opposite to
-the stored state) and a triangular glitch of the given base width and peak is
+the stored state, a buffer or inverter input at the rail that the glitch
+leaves) and a triangular glitch of the given base width and peak is
 applied at the pin from an ideal source. The threshold is the smallest peak,
 found to 5 mV or better, at which a node driven by the first stage of that
 input crosses VDD/2, or the cell output crosses VDD/2. This is conservative,
@@ -22,6 +23,7 @@ import argparse
 import csv
 import hashlib
 import os
+import queue
 import re
 import subprocess
 import sys
@@ -342,8 +344,33 @@ def clock_gate_states(pin, polarity):
     return waves
 
 
+def buffer_states(pin, polarity):
+    return {pin: [(0, 0.0 if polarity == "rise" else 1.0)]}
+
+
+# The glitch repair ends a long wire at a buffer or an inverter placed
+# beside the receivers, and sizing may later swap it for any other size.
+# INVxp33 is left out: the design holds none, and with its input high at SS
+# the solver finds a singular matrix at its PMOS gate in the first
+# operating-point iteration, which this script takes as a failed run.
+BUFFER_CELLS = [f"BUFx{size}" for size in ("2", "3", "4", "4f", "5", "6f", "8", "10", "12", "12f", "16f", "24")] \
+    + [f"INVx{size}" for size in ("p67", "1", "2", "3", "4", "5", "6", "8", "11", "13")] \
+    + [f"HB{size}xp67" for size in (1, 2, 3, 4)]
+BUFFER = re.compile(r"^(BUF|INV|HB)")
+
+
+def buffer_tests(kit):
+    suffix = f"_ASAP7_75t_{kit.flavour}"
+    tests = [(f"{stem}{suffix}", "A", "Y", buffer_states) for stem in BUFFER_CELLS]
+    for cell, pin, output, _ in tests:
+        pins = kit.pins(cell)
+        if pin not in pins or output not in pins:
+            raise KeyError(f"{cell} has no pin {pin} or {output} in {kit.path}")
+    return tests
+
+
 def receiver_tests(kit):
-    """(cell, pin, output pin, states function) for every receiver pin in the kit."""
+    """(cell, pin, output pin, states function) for every register and clock-gate pin in the kit."""
     suffix = f"_ASAP7_75t_{kit.flavour}"
     tests = []
     for size in (1, 2, 3):
@@ -487,9 +514,12 @@ ESTIMATED = [("port", "*"), ("fakeram_256x64", "*"), ("fakeregfile_128x64", "*")
 
 
 def estimate_rows(rows):
-    """Ports and memory inputs take the lowest kit threshold of the same corner, polarity and width."""
+    """Ports and memory inputs take the lowest register or clock-gate threshold of the same corner,
+    polarity and width."""
     lowest = {}
     for row in rows:
+        if BUFFER.match(row[1]):
+            continue
         key = (row[0], row[3], row[4])
         if key not in lowest or float(row[5]) < float(lowest[key][5]):
             lowest[key] = row
@@ -563,9 +593,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out", nargs="?")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], choices=sorted(CORNERS))
-    parser.add_argument("--flavours", nargs="+", default=["L", "SL"], choices=["L", "SL"])
+    parser.add_argument("--flavours", nargs="+", default=["L", "SL"], choices=["L", "SL"],
+                        help="flavours of the registers and clock gates")
+    parser.add_argument("--buffer-flavours", nargs="*", default=[], choices=["L", "SL"],
+                        help="flavours of the buffers and inverters")
     parser.add_argument("--work", default=str(DEFAULT_WORK))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cpus", help="CPU numbers to pin the searches to, as 8,9,10")
     parser.add_argument("--cells", nargs="+", help="cell names without the flavour suffix (all receivers if absent)")
     parser.add_argument("--compare", nargs=2, metavar=("REFERENCE", "NEW"))
     parser.add_argument("--tolerance", type=float, default=STEP_LIMIT_V)
@@ -581,25 +615,43 @@ def main():
     if not args.out:
         parser.error("OUT_CSV is needed unless --compare is given")
 
+    # Registers and clock gates first, then buffers and inverters
     work = Path(args.work).resolve()
     plan = []
-    for flavour in args.flavours:
+    groups = [(flavour, receiver_tests) for flavour in args.flavours]
+    groups += [(flavour, buffer_tests) for flavour in args.buffer_flavours]
+    for flavour, group in groups:
         kit = KitNetlist(flavour)
-        tests = receiver_tests(kit)
+        tests = group(kit)
         if args.cells:
             tests = [test for test in tests if test[0].rsplit("_ASAP7", 1)[0] in args.cells]
-            if not tests:
-                parser.error(f"none of {args.cells} is a receiver cell")
+        if not tests:
+            continue
         library = library_file(work, kit, {cell for cell, _, _, _ in tests})
         for corner_name in args.corners:
             for test in tests:
                 for polarity in ("rise", "fall"):
                     plan.append((kit, CORNERS[corner_name], library, test, polarity))
 
+    # Each search keeps its runs on one CPU of its own. Three runs that
+    # shared three CPUs took up to 7 s each against 0.07 s pinned, because
+    # the simulator keeps a second thread busy.
+    cpus = [int(cpu) for cpu in args.cpus.split(",")] if args.cpus else sorted(os.sched_getaffinity(0))
+    slots = queue.Queue()
+    for index in range(args.jobs):
+        slots.put(cpus[index % len(cpus)])
+
     def one(item):
         kit, corner, library, test, polarity = item
-        return search_thresholds(kit, corner, library, test, polarity, work)
+        cpu = slots.get()
+        try:
+            os.sched_setaffinity(0, {cpu})
+            return search_thresholds(kit, corner, library, test, polarity, work)
+        finally:
+            slots.put(cpu)
 
+    if not plan:
+        parser.error(f"none of {args.cells} is a receiver cell")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(one, plan))
     rows = [row for result, _ in results for row in result]

@@ -20,15 +20,17 @@ export PDK_ROOT
 # ---------------------------------------------------------------------------
 # Glitch thresholds
 # ---------------------------------------------------------------------------
-# The committed table covers every receiver cell in LVT, the flavour of all
-# flops and clock gates in the design, at the setup and hold corners. The
-# check reruns it with the same settings.
+# The committed table covers every register and clock gate in LVT, the
+# flavour of all flops and clock gates in the design, and every buffer and
+# inverter in LVT and SLVT, at the setup and hold corners. The check reruns
+# it with the same settings.
 NOISE_CSV       := checks/crosstalk/noise_thresholds.csv
 NOISE_CORNERS   ?= SS FF
 NOISE_FLAVOURS  ?= L
+NOISE_BUFFER_FLAVOURS ?= L SL
 NOISE_CELLS     ?=
-NOISE_ARGS       = --corners $(NOISE_CORNERS) --flavours $(NOISE_FLAVOURS) --jobs $(SPICE_JOBS) \
-                   $(if $(NOISE_CELLS),--cells $(NOISE_CELLS))
+NOISE_ARGS       = --corners $(NOISE_CORNERS) --flavours $(NOISE_FLAVOURS) --buffer-flavours $(NOISE_BUFFER_FLAVOURS) \
+                   --jobs $(SPICE_JOBS) $(if $(SPICE_CPUS),--cpus $(SPICE_CPUS)) $(if $(NOISE_CELLS),--cells $(NOISE_CELLS))
 NOISE_CHECK_DIR := $(CROSSTALK_DIR)/noise_thresholds
 NOISE_COMPARE_FLAGS ?=
 
