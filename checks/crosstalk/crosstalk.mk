@@ -42,6 +42,7 @@ XTALK_MODEL  = $(XTALK_DIR)/model.pkl
 XTALK_REPORT = $(XTALK_DIR)/crosstalk.txt
 XTALK_FAILS  = $(XTALK_DIR)/fails
 XTALK_PENDING ?= checks/crosstalk/pending
+XTALK_REPAIR_CELLS = $(XTALK_DIR)/repair_cells.tsv
 
 .PHONY: crosstalk crosstalk-sessions crosstalk-calibration crosstalk-fails
 
@@ -49,9 +50,15 @@ XTALK_PENDING ?= checks/crosstalk/pending
 # prerequisite, like the other checks on the routed layout. The sessions
 # run side by side, on a few threads each. The ECO runs the same sessions
 # on the routed database and repairs on their parasitics.
+# On the final layout the glitch bound also judges the inputs of the cells
+# that the ECO's glitch repair placed or moved, as its rounds' logs list
+# them. The ECO's own sessions are given no list, so its repair sees what
+# it saw before.
+crosstalk: XTALK_REPAIR_LOGS ?= $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(FLOW_BUILD)/7_eco/round$(round)/eco.log)
 crosstalk: crosstalk-sessions
 	$(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_DIR) --sessions '$(XTALK_SESSIONS)' \
-	  --report $(XTALK_REPORT) $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))
+	  --report $(XTALK_REPORT) $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING)) \
+	  --repair-cells $(XTALK_REPAIR_CELLS)
 
 crosstalk-sessions: private NUM_THREADS = $(XTALK_THREADS)
 crosstalk-sessions:
@@ -59,6 +66,8 @@ crosstalk-sessions:
 	test -n '$(XTALK_LATE_DERATE)' -a -n '$(XTALK_EARLY_DERATE)' || { echo "crosstalk: no net derates in the SDC"; exit 1; }
 	rm -rf $(XTALK_DIR)
 	mkdir -p $(XTALK_DIR)
+	$(if $(XTALK_REPAIR_LOGS),$(XTALK_PYTHON) checks/crosstalk/xtalk.py repair-cells --logs $(XTALK_REPAIR_LOGS) \
+	  --out $(XTALK_REPAIR_CELLS))
 	XTALK_DB=$(XTALK_DB) XTALK_SPEF=$(XTALK_SPEF) XTALK_COUPLING_THRESHOLD=$(XTALK_COUPLING_THRESHOLD) \
 	  $(LAYOUT_RUN) checks/crosstalk/extract.tcl > $(XTALK_DIR)/extract.log 2>&1 \
 	  || { tail -30 $(XTALK_DIR)/extract.log; exit 1; }
@@ -72,7 +81,7 @@ crosstalk-sessions:
 	    SDC_FILE=constraints/frb_$$mode.sdc NUM_THREADS=$(XTALK_THREADS) XTALK_MODE=$$mode \
 	    XTALK_DB=$(XTALK_DB) XTALK_MODEL=$(XTALK_MODEL) XTALK_SPEF=$(XTALK_SPEF) \
 	    XTALK_WORK=$(XTALK_DIR)/$$session XTALK_PYTHON=$(XTALK_PYTHON) XTALK_LUMP=$(XTALK_LUMP) \
-	    XTALK_PASSES=$(XTALK_PASSES) \
+	    XTALK_PASSES=$(XTALK_PASSES) XTALK_REPAIR_CELLS=$(if $(XTALK_REPAIR_LOGS),$(XTALK_REPAIR_CELLS)) \
 	    $(LAYOUT_RUN) checks/crosstalk/xtalk.tcl \
 	    > $(XTALK_DIR)/$$session.log 2>&1 & \
 	done; \
@@ -124,7 +133,10 @@ crosstalk-calibration:
 # register input and a fast aggressor whose windows overlap, beside a
 # smaller one whose windows do not. The check must count the first and not
 # the second, find the glitch over its threshold, refuse a cut extraction
-# and a net without a window, and fail a session that misses.
+# and a net without a window, and fail a session that misses. The same
+# victim ending at a buffer of the glitch repair must be judged at that
+# buffer's input only where an ECO log lists it, and the list must come
+# from well-formed logs and reach every session's bound.
 XTALK_CASE := checks/crosstalk/fails
 XTALK_CASE_LIBERTY = $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*))) \
                      $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)))
@@ -180,3 +192,45 @@ crosstalk-fails:
 	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
 	  --report $(XTALK_FAILS)/judge/crosstalk.txt
 	grep -q 'func_SS setup -3.0 ps' $(XTALK_FAILS)/judge/crosstalk.txt
+
+# Repair buffer at the receiver
+	sed -e 's/^\*5 u_victim_register$$/*5 glitch_buf7/' -e 's/^\*I \*5:D I \*D DFFHQNx1_ASAP7_75t_L$$/*I *5:A I *D BUFx4_ASAP7_75t_L/' \
+	  -e 's/\*5:D/*5:A/g' -e 's/ 0\.0050$$/ 0.0090/' $(XTALK_CASE)/planted.spef > $(XTALK_FAILS)/buffered.spef
+	grep -q '^\*I \*5:A I \*D BUFx4_ASAP7_75t_L$$' $(XTALK_FAILS)/buffered.spef
+	sed 's#DFFHQNx1_ASAP7_75t_L/D#BUFx4_ASAP7_75t_L/A#' $(XTALK_CASE)/nets.tsv > $(XTALK_FAILS)/buffered_nets.tsv
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py prepare --spef $(XTALK_FAILS)/buffered.spef \
+	  --bus-pattern '^reserved_track_[0-9]+$$' --out $(XTALK_FAILS)/buffered.pkl
+	printf '%s\n' 'glitch repair: victim_in (INVx1_ASAP7_75t_L) reaches 41.5 um: glitch_buf7 inserted at (12.3, 45.6) for 1 loads' \
+	  'glitch repair: far_in (BUFx4_ASAP7_75t_L) reaches 30.2 um: glitch_copy2 copied from u_far_buffer at (3.0, 4.0) for 2 loads, u_far_load moved at (5.5, -6.5) for 1 loads' \
+	  'glitch repair: 2 nets, 3 drivers copied, moved or put at receivers' > $(XTALK_FAILS)/eco.log
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py repair-cells --logs $(XTALK_FAILS)/eco.log --out $(XTALK_FAILS)/repair_cells.tsv
+	grep -q '^glitch_buf7	inserted	victim_in	' $(XTALK_FAILS)/repair_cells.tsv
+	grep -q '^glitch_copy2	copied	far_in	' $(XTALK_FAILS)/repair_cells.tsv
+	grep -q '^u_far_load	moved	far_in	' $(XTALK_FAILS)/repair_cells.tsv
+	for list in none listed; do \
+	  $(XTALK_PYTHON) checks/crosstalk/xtalk.py glitch --model $(XTALK_FAILS)/buffered.pkl \
+	    --windows $(XTALK_CASE)/windows.tsv --nets $(XTALK_FAILS)/buffered_nets.tsv --thresholds $(XTALK_THRESHOLDS) \
+	    --corner SS --liberty $(XTALK_CASE_LIBERTY) --port-receiver $(XTALK_PORT_RECEIVER) --factor 1 --period 937.5 \
+	    $$(test $$list = none || echo --repair-cells $(XTALK_FAILS)/repair_cells.tsv --repair-out $(XTALK_FAILS)/repair_$$list.txt) \
+	    --out $(XTALK_FAILS)/buffered_$$list.txt --summary $(XTALK_FAILS)/buffered_$$list.json \
+	    --violations $(XTALK_FAILS)/buffered_nets_$$list.tsv || exit 1; \
+	done
+	grep -q '"judged": 0,' $(XTALK_FAILS)/buffered_none.json
+	grep -q '"violations": 1,' $(XTALK_FAILS)/buffered_listed.json
+	grep -q '"repair_judged": 2,' $(XTALK_FAILS)/buffered_listed.json
+	grep -q '"repair_over": 1,' $(XTALK_FAILS)/buffered_listed.json
+	grep -q 'no longer in the layout: glitch_copy2$$' $(XTALK_FAILS)/repair_listed.txt
+	grep -q '^victim	' $(XTALK_FAILS)/buffered_nets_listed.tsv
+	grep -q ' glitch_buf7/A  *BUFx4_ASAP7_75t_L  *victim (INVx1_ASAP7_75t_L)$$' $(XTALK_FAILS)/repair_listed.txt
+	sed 's/ inserted at / placed at /' $(XTALK_FAILS)/eco.log > $(XTALK_FAILS)/eco_unparsed.log
+	sed 's/^glitch repair: 2 nets, 3 drivers/glitch repair: 2 nets, 4 drivers/' $(XTALK_FAILS)/eco.log > $(XTALK_FAILS)/eco_count.log
+	for log in unparsed count absent; do \
+	  ! $(XTALK_PYTHON) checks/crosstalk/xtalk.py repair-cells --logs $(XTALK_FAILS)/eco_$$log.log \
+	    --out $(XTALK_FAILS)/repair_$$log.tsv 2> $(XTALK_FAILS)/repair_$$log.log || exit 1; \
+	done
+	grep -q 'unparsed glitch repair actions' $(XTALK_FAILS)/repair_unparsed.log
+	grep -q 'gives 4 cells of the glitch repair, its lines 3' $(XTALK_FAILS)/repair_count.log
+	grep -q 'no ECO log' $(XTALK_FAILS)/repair_absent.log
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
+	  --report $(XTALK_FAILS)/judge/unread.txt --repair-cells $(XTALK_FAILS)/repair_cells.tsv 2> $(XTALK_FAILS)/judge/unread.log
+	grep -q "glitch bound read None cells of the glitch repair, .* lists 3" $(XTALK_FAILS)/judge/unread.log

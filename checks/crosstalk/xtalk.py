@@ -7,6 +7,8 @@
   prepare  SPEF -> model      reads the coupled extraction once
   factors  model windows      writes the late and early SPEFs of one pass
   glitch   model windows      bounds the peak noise of quiet nets
+  repair-cells  ECO logs      lists the cells that the glitch repair placed
+  judge    sessions           gives the verdict
   cases    model windows      picks the coupled cases for SPICE
 """
 
@@ -1272,6 +1274,99 @@ def resistance_from_driver(model, net):
     return distance, driver
 
 
+# ---------------------------------------------------------------------------
+# Cells of the glitch repair
+# ---------------------------------------------------------------------------
+# The ECO's glitch repair ends a long glitching net at a buffer or a copy of
+# its driver beside the judged receivers, or moves the driver there. Its
+# input then carries the long wire, so it is judged with its own threshold.
+# The rounds' logs are the only record of which cells those are, because a
+# moved driver keeps its name.
+REPAIR_LINE = re.compile(r"^glitch repair: (\S+) \((\S+)\) reaches [0-9.]+ um: (.*)$")
+REPAIR_ACTION = r"(\S+) (inserted|moved|copied from \S+) at \(-?[0-9.]+, -?[0-9.]+\) for [0-9]+ loads"
+REPAIR_ACTIONS = re.compile(rf"^{REPAIR_ACTION}(, {REPAIR_ACTION})*$")
+REPAIR_TOTAL = re.compile(r"^glitch repair: ([0-9]+) nets, ([0-9]+) drivers copied, moved or put at receivers$")
+REPAIR_KEPT = "eco: the routed design meets timing and limits, and is kept as it is"
+
+
+def read_repair_logs(paths):
+    """(log, instance, action, glitching net) for every cell that a round placed or moved."""
+    rows = []
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"no ECO log {path}")
+        found, total, kept = [], None, False
+        with open(path, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.rstrip("\n")
+                if line == REPAIR_KEPT:
+                    kept = True
+                if not line.startswith("glitch repair: "):
+                    continue
+                match = REPAIR_TOTAL.match(line)
+                if match:
+                    total = int(match.group(2))
+                    continue
+                match = REPAIR_LINE.match(line)
+                if not match:
+                    continue
+                if match.group(3) == "no judged load":
+                    continue
+                if not REPAIR_ACTIONS.match(match.group(3)):
+                    fail(f"{path}:{number}: unparsed glitch repair actions '{match.group(3)}'")
+                for placed in re.finditer(REPAIR_ACTION, match.group(3)):
+                    found.append((path, placed.group(1), placed.group(2).split()[0], match.group(1)))
+        if total is None and not kept:
+            fail(f"{path} has no glitch repair total")
+        if total is not None and total != len(found):
+            fail(f"{path} gives {total} cells of the glitch repair, its lines {len(found)}")
+        rows += found
+    return rows
+
+
+def repair_cells_step(args):
+    rows = read_repair_logs(args.logs)
+    with open(args.out, "w") as out:
+        out.write("instance\taction\tnet\tlog\n")
+        for path, instance, action, net in rows:
+            out.write(f"{instance}\t{action}\t{net}\t{path}\n")
+    print(f"crosstalk: {len(rows)} cells of the glitch repair in {len(args.logs)} ECO logs")
+
+
+def read_repair_cells(path):
+    if not os.path.isfile(path):
+        fail(f"no list of the glitch repair's cells {path}")
+    with open(path) as handle:
+        head = handle.readline().rstrip("\n").split("\t")
+        if head != ["instance", "action", "net", "log"]:
+            fail(f"{path} has the columns {head}")
+        rows = []
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[0]:
+                fail(f"{path}: unparsed line '{line.strip()}'")
+            rows.append(fields)
+    return rows
+
+
+def repair_inputs(model, instances):
+    """Input pins of the named instances by net, as (cell, pin, instance), and the names not found."""
+    by_net = {}
+    seen = set()
+    wanted = set(instances)
+    for i, conn in enumerate(model["conn"]):
+        for line in conn.splitlines():
+            words = line.split()
+            if words[0] != "*I" or len(words) < 5 or words[2] != "I" or "*D" not in words:
+                continue
+            token, _, pin = words[1].rpartition(":")
+            instance = plain(model["names"].get(token, token))
+            if instance in wanted:
+                seen.add(instance)
+                by_net.setdefault(i, []).append((words[-1], pin, instance))
+    return by_net, sorted(wanted - seen)
+
+
 def glitch_step(args):
     model = load_model(args.model)
     rows = read_windows(args.windows, model)
@@ -1319,7 +1414,14 @@ def glitch_step(args):
         by_net[net_a[j]].append((index_a[j], net_b[j], value[j]))
         by_net[net_b[j]].append((index_b[j], net_a[j], value[j]))
 
+    repair_listed, repair_by_net, absent = 0, {}, []
+    if args.repair_cells:
+        listed = {row[0] for row in read_repair_cells(args.repair_cells)}
+        repair_listed = len(listed)
+        repair_by_net, absent = repair_inputs(model, listed)
+
     lines = []
+    repair_lines = []
     judged = 0
     violations = []
     missing = set()
@@ -1335,6 +1437,8 @@ def glitch_step(args):
                 judged_pins.append((kind, cell, pin))
         for port in ([] if ports == "-" else ports.split(",")):
             judged_pins.append(("output port", args.port_receiver, None))
+        repair_pins = repair_by_net.get(i, [])
+        judged_pins += [("repair cell", cell, pin) for cell, pin, _ in repair_pins]
         if not judged_pins:
             continue
         if driver_cell == "-":
@@ -1392,17 +1496,38 @@ def glitch_step(args):
                       driver_cell, hold, switching, total, every))
         if margin < 0:
             violations.append((name, driver, driver_cell))
+        for cell, pin, instance in repair_pins:
+            limit = threshold_at(thresholds, cell, pin, width)
+            if limit is not None:
+                repair_lines.append((limit - peak, name, peak, limit, width, f"{instance}/{pin}", cell, driver_cell))
     if missing:
         fail(f"no noise threshold at {args.corner} for {', '.join(sorted(missing))}")
     lines.sort()
+    repair_lines.sort()
+    repair_over = sum(1 for line in repair_lines if line[0] < 0)
     with open(args.out, "w") as out:
         out.write(f"Glitch bound at {args.corner}, VDD {args.vdd} V: {judged} nets judged, "
-                  f"{len(violations)} over their threshold\n\n")
+                  f"{len(violations)} over their threshold\n")
+        if args.repair_cells:
+            out.write(f"Inputs of the glitch repair's cells: {len(repair_lines)} judged, {repair_over} over their "
+                      f"threshold; {repair_listed} cells listed, {len(absent)} no longer in the layout\n")
+        out.write("\n")
         out.write(f"{'margin_mV':>9} {'peak_mV':>8} {'limit_mV':>8} {'width_ps':>8} {'hold_kohm':>9} "
                   f"{'switch_fF':>9} {'total_fF':>9} {'every_mV':>8}  {'receiver':<36} net (driver)\n")
         for margin, name, peak, limit, width, kind, receiver, cell, hold, switching, total, every in lines[:args.rows]:
             out.write(f"{1000 * margin:9.1f} {1000 * peak:8.1f} {1000 * limit:8.1f} {width:8.1f} {hold:9.3f} "
                       f"{switching:9.2f} {total:9.2f} {1000 * every:8.1f}  {receiver:<36} {name} ({cell})\n")
+    if args.repair_out:
+        with open(args.repair_out, "w") as out:
+            out.write(f"Glitch bound at {args.corner} at the inputs of the glitch repair's cells: "
+                      f"{len(repair_lines)} judged, {repair_over} over their threshold\n")
+            out.write(f"Listed in {args.repair_cells}: {repair_listed}, no longer in the layout: "
+                      f"{' '.join(absent) if absent else 'none'}\n\n")
+            out.write(f"{'margin_mV':>9} {'peak_mV':>8} {'limit_mV':>8} {'width_ps':>8}  {'input':<28} "
+                      f"{'cell':<22} net (driver)\n")
+            for margin, name, peak, limit, width, pin, cell, driver_cell in repair_lines:
+                out.write(f"{1000 * margin:9.1f} {1000 * peak:8.1f} {1000 * limit:8.1f} {width:8.1f}  {pin:<28} "
+                          f"{cell:<22} {name} ({driver_cell})\n")
     every_over = sum(1 for line in lines if line[3] < line[11])
     with open(args.violations, "w") as out:
         for name, driver, driver_cell in violations:
@@ -1410,10 +1535,15 @@ def glitch_step(args):
     summary = {"judged": judged, "violations": len(violations), "violations_every_aggressor": every_over,
                "worst_margin_mv": 1000 * lines[0][0] if lines else None,
                "worst_net": lines[0][1] if lines else None}
+    if args.repair_cells:
+        summary.update({"repair_cells": repair_listed, "repair_absent": len(absent),
+                        "repair_judged": len(repair_lines), "repair_over": repair_over,
+                        "repair_worst_margin_mv": 1000 * repair_lines[0][0] if repair_lines else None,
+                        "repair_worst_net": repair_lines[0][1] if repair_lines else None})
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
-    print(f"crosstalk: glitch at {args.corner}: {judged} nets judged, {len(violations)} over their threshold, "
-          f"worst margin {summary['worst_margin_mv']:.1f} mV on {summary['worst_net']}")
+    worst = "no net" if not lines else f"worst margin {summary['worst_margin_mv']:.1f} mV on {summary['worst_net']}"
+    print(f"crosstalk: glitch at {args.corner}: {judged} nets judged, {len(violations)} over their threshold, {worst}")
 
 
 
@@ -1444,6 +1574,7 @@ def read_pending(path):
 def judge_step(args):
     import fnmatch
     pending = read_pending(args.pending)
+    repair_count = len({row[0] for row in read_repair_cells(args.repair_cells)}) if args.repair_cells else None
     lines = ["Crosstalk analysis of the final layout", ""]
     lines.append("Slack in ps per victim, beside couplings as ground and the uniform factors 4.0/-1.0 and 2/0.")
     lines.append(f"{'session':<10} {'analysis':<10} {'setup_ps':>9} {'setup_tns':>10} {'ends':>5} "
@@ -1485,11 +1616,18 @@ def judge_step(args):
             fail(f"{session} left no glitch result")
         with open(glitch) as handle:
             summary = json.load(handle)
+        repair = "-"
+        if args.repair_cells:
+            if summary.get("repair_cells") != repair_count:
+                fail(f"{session}'s glitch bound read {summary.get('repair_cells')} cells of the glitch repair, "
+                     f"{args.repair_cells} lists {repair_count}")
+            repair = f"{summary['repair_judged']}/{summary['repair_over']}"
         glitch_lines.append(f"{session:<10} {summary['judged']:7d} {summary['violations']:10d} "
-                            f"{summary['worst_margin_mv']:10.1f}  {summary['worst_net']}")
+                            f"{summary['worst_margin_mv']:10.1f} {repair:>12}  {summary['worst_net']}")
         if summary["violations"]:
             failures.append((f"{session}:glitch", f"{session} {summary['violations']} glitches over their threshold"))
-    lines += ["", f"{'session':<10} {'judged':>7} {'over':>10} {'margin_mV':>10}  worst net"] + glitch_lines + [""]
+    lines += ["", f"{'session':<10} {'judged':>7} {'over':>10} {'margin_mV':>10} {'repair/over':>12}  worst net"] \
+        + glitch_lines + [""]
 
     # A miss under a pending row is reported as pending; a row that covers
     # no miss is an error, as it would hide the next one.
@@ -2055,8 +2193,14 @@ def main():
     step.add_argument("--factor", type=float, required=True, help="on the bound, from the SPICE cases")
     step.add_argument("--rows", type=int, default=40)
     step.add_argument("--violations", required=True, help="nets over their threshold, with their drivers")
+    step.add_argument("--repair-cells", help="cells of the glitch repair, whose inputs are judged too")
+    step.add_argument("--repair-out", help="table of the judged inputs of those cells")
     step.add_argument("--out", required=True)
     step.add_argument("--summary", required=True)
+
+    step = steps.add_parser("repair-cells")
+    step.add_argument("--logs", nargs="+", required=True, help="the ECO rounds' logs")
+    step.add_argument("--out", required=True)
 
     step = steps.add_parser("judge")
     step.add_argument("--dir", required=True)
@@ -2064,6 +2208,7 @@ def main():
     step.add_argument("--report", required=True)
     step.add_argument("--no-fail", action="store_true", help="report only, for the ECO")
     step.add_argument("--pending", help="rows SESSION:CHECK REASON of misses that stand as pending")
+    step.add_argument("--repair-cells", help="the list that every session's glitch bound must have read")
 
     step = steps.add_parser("cases")
     step.add_argument("--model", required=True)
@@ -2075,7 +2220,7 @@ def main():
 
     args = parser.parse_args()
     {"prepare": prepare, "factors": factors_step, "deltas": deltas_step, "glitch": glitch_step, "judge": judge_step,
-     "cases": cases_step}[args.step](args)
+     "repair-cells": repair_cells_step, "cases": cases_step}[args.step](args)
 
 
 if __name__ == "__main__":

@@ -534,11 +534,15 @@ if {$::env(XTALK_GLITCH)} {
     }
   }
   lappend liberty $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
-  puts [exec $python $script glitch --model $model --windows $work/windows.tsv --nets $work/nets.tsv \
+  set command [list $python $script glitch --model $model --windows $work/windows.tsv --nets $work/nets.tsv \
     --thresholds $::env(XTALK_THRESHOLDS) --corner $process --liberty {*}$liberty \
     --port-receiver $::env(XTALK_PORT_RECEIVER) --factor $::env(XTALK_GLITCH_FACTOR) --period $period \
     --union $work/union.npy --out $work/glitch.txt --summary $work/glitch.json \
-    --violations $work/glitch_nets.tsv 2>@stderr]
+    --violations $work/glitch_nets.tsv]
+  if {[info exists ::env(XTALK_REPAIR_CELLS)] && $::env(XTALK_REPAIR_CELLS) ne ""} {
+    lappend command --repair-cells $::env(XTALK_REPAIR_CELLS) --repair-out $work/glitch_repair.txt
+  }
+  puts [exec {*}$command 2>@stderr]
 }
 set channel [open $work/result.tsv w]
 puts $channel [join {analysis setup setup_tns setup_ends hold hold_tns hold_ends} \t]
