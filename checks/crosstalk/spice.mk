@@ -83,8 +83,10 @@ spice-cases-compare:
 	$(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(CROSSTALK_DIR)/cases --out $(CROSSTALK_DIR)/spice \
 	  --compare-only $(if $(wildcard $(SPICE_PENDING)),--pending $(SPICE_PENDING))
 
-# A case file cut short must stop the run, and a stored SPICE delta above
-# the analysis's per-victim delta must fail the comparison by name.
+# A case file cut short must stop the run, a case whose coupling meets a
+# node that no wire of its aggressor reaches must fail before the simulator
+# runs, and a stored SPICE delta above the analysis's per-victim delta must
+# fail the comparison by name.
 SPICE_FAILS_DIR := $(CROSSTALK_DIR)/spice_fails
 
 spice-cases-fails:
@@ -95,6 +97,11 @@ spice-cases-fails:
 	  --out $(SPICE_FAILS_DIR)/out --work $(SPICE_WORK)/cases_fails > $(SPICE_FAILS_DIR)/run.log 2>&1 \
 	  || status=$$?; cat $(SPICE_FAILS_DIR)/run.log; test $$status -eq 1
 	grep -q '^FAIL .*cut.json' $(SPICE_FAILS_DIR)/run.log
+	status=0; $(SPICE_PYTHON) checks/crosstalk/spice_cases.py checks/crosstalk/fails/floating_case.json \
+	  --out $(SPICE_FAILS_DIR)/floating --work $(SPICE_WORK)/cases_fails > $(SPICE_FAILS_DIR)/floating.log 2>&1 \
+	  || status=$$?; cat $(SPICE_FAILS_DIR)/floating.log; test $$status -eq 1
+	grep -q '^FAIL .*floating: nodes a0_aggressor_3a7 have no DC path to ground' $(SPICE_FAILS_DIR)/floating.log
+	test ! -d $(SPICE_WORK)/cases_fails/cases/floating
 	mkdir -p $(SPICE_FAILS_DIR)/stored/cases $(SPICE_FAILS_DIR)/stored/out
 	printf '%s\n' '{"name": "late_miss", "kind": "delay", "corner": "SS", "check": "setup",' \
 	  ' "victim": {"net": "n1", "driver": {"cell": "INVx1_ASAP7_75t_L"}},' \

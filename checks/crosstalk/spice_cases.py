@@ -65,7 +65,14 @@ FACTORS = {"setup": np.arange(0.0, 5.01, 0.25), "hold": np.arange(-0.75, 2.01, 0
 # deck could fall to steps of 1 fs and stay there (case37 of release 1.3,
 # over 15 minutes against 1 s), and the figures of that release's other
 # cases moved by at most 0.13 ps.
-SOLVER_OPTIONS = ".options abstol=1e-10"
+# The operating point goes straight to gmin stepping (noopiter). The
+# simulator's first plain Newton iteration can meet a singular matrix at a
+# gate node inside a kit cell that a rail holds (INVxp33 with its input high
+# at SS, on every run), and a run whose log reports one is failed; case50
+# of release 1.4 stopped on one at a node of an aggressor's driver. With
+# gmin on every node from the start that iteration never runs, and the
+# waves come out the same.
+SOLVER_OPTIONS = ".options abstol=1e-10 noopiter"
 
 LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
@@ -80,8 +87,21 @@ class CaseError(Exception):
 # ===========================================================================
 # Case files
 # ===========================================================================
+NAME_CHARACTERS = set("abcdefghijklmnopqrstuvwxyz0123456789")
+
+
 def node_name(prefix, name):
-    return prefix + re.sub(r"[^A-Za-z0-9]", "_", str(name)).lower()
+    """Deck node of an extracted node: the net's prefix, an underscore, and
+    the name with every other character than a-z and 0-9 written as _XX.
+
+    The simulator folds case, so a plain substitution could merge two
+    nodes; this one cannot, and no other deck node has the underscore
+    right after the prefix.
+    """
+    text = str(name)
+    if not text.isascii():
+        raise CaseError(f"node name {text!r} is not ASCII")
+    return f"{prefix}_" + "".join(c if c in NAME_CHARACTERS else f"_{ord(c):02x}" for c in text)
 
 
 def read_windows(owner, record):
@@ -551,7 +571,7 @@ class Circuit:
         lines = []
         connections = {drive.output: node_name(prefix, net["driver_node"])}
         for pin, wave in drive.sources(start, switching, vdd).items():
-            node = f"{prefix}in" if pin == drive.input else f"{prefix}_{pin.lower()}"
+            node = f"{prefix}in" if pin == drive.input else f"{prefix}pin{pin.lower()}"
             lines.append(f"v{prefix}_{pin.lower()} {node} 0 {wave}")
             connections[pin] = node
         for pin, level in drive.static.items():
@@ -562,9 +582,9 @@ class Circuit:
                 lines.append(f"c{prefix}drv_{pin.lower()} {prefix}drv_{pin.lower()} 0 0.2f")
         lines.append(self.instance(f"{prefix}drv", drive.cell, connections))
         for index, (a, b, ohm) in enumerate(net["rc"]["res"]):
-            lines.append(f"r{prefix}{index} {node_name(prefix, a)} {node_name(prefix, b)} {max(float(ohm), 1e-3)}")
+            lines.append(f"r{prefix}_{index} {node_name(prefix, a)} {node_name(prefix, b)} {max(float(ohm), 1e-3)}")
         for index, (a, farad) in enumerate(net["rc"]["cap"]):
-            lines.append(f"c{prefix}{index} {node_name(prefix, a)} 0 {float(farad)}f")
+            lines.append(f"c{prefix}_{index} {node_name(prefix, a)} 0 {float(farad)}f")
         for index, receiver in enumerate(net["receivers"]):
             node = node_name(prefix, receiver["node"])
             if not receiver.get("cell"):
@@ -657,7 +677,49 @@ class Circuit:
         lines.append(".save " + " ".join(f"v({s})" for s in dict.fromkeys(saves)))
         lines.append(f".tran 0.5p {end_ps or self.end_ps():.0f}p 0 2p")
         lines.append(".end")
+        self.check_dc_paths(lines)
         return "\n".join(lines) + "\n"
+
+    def check_dc_paths(self, lines):
+        """Every node must reach ground through resistors, sources or a cell's output.
+
+        A node that meets only capacitors or cell inputs has no operating
+        point, and the simulator stops on a singular matrix there.
+        """
+        parent = {}
+
+        def find(node):
+            parent.setdefault(node, node)
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        def join(a, b):
+            parent[find(a)] = find(b)
+
+        for line in lines:
+            words = line.split()
+            if not words or words[0][0] in ".*":
+                continue
+            kind = words[0][0].lower()
+            if kind in "rv":
+                join(words[1], words[2])
+            elif kind == "c":
+                find(words[1])
+                find(words[2])
+            elif kind == "x":
+                cell = words[-1]
+                for pin, node in zip(self.kits[flavour(cell)].pins(cell), words[1:-1]):
+                    if pin in OUTPUT_PINS or pin in ("VDD", "VSS"):
+                        join(node, "0")
+                    else:
+                        find(node)
+        floating = sorted(node for node in parent if find(node) != find("0"))
+        if floating:
+            more = f" and {len(floating) - 3} more" if len(floating) > 3 else ""
+            raise CaseError(f"{self.case['name']}: nodes {', '.join(floating[:3])}{more} have no DC path to ground, "
+                            f"only capacitors or cell inputs")
 
     def end_ps(self, victim_start=None):
         stage = float(self.case["analysis"].get("stage_delay_ps") or 100.0)
