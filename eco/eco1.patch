@@ -118,7 +118,7 @@ index 85488f8..04508d1 100644
  
    // ------------------------------------------------------------------------
 diff --git a/rtl/frb_ring_tester.sv b/rtl/frb_ring_tester.sv
-index fa12629..d3c0807 100644
+index fa12629..caf81bf 100644
 --- a/rtl/frb_ring_tester.sv
 +++ b/rtl/frb_ring_tester.sv
 @@ -19,7 +19,8 @@ module frb_ring_tester (
@@ -138,8 +138,8 @@ index fa12629..d3c0807 100644
 +  // ------------------------------------------------------------------------
 +  // Culled primitive
 +  // ------------------------------------------------------------------------
-+  assign test_culled = test_valid & ~test_item.eof &
-+                       ~(test_item.ring[0].valid | test_item.ring[1].valid | test_item.ring[2].valid);
++  // A box that misses the outer ring, which is the whole screen, touches no bin.
++  assign test_culled = test_valid & ~test_item.eof & ~test_item.ring[0].valid;
 +
  endmodule
 diff --git a/rtl/frb_top.sv b/rtl/frb_top.sv
@@ -439,7 +439,7 @@ index af3a729..8463036 100644
          case_boxes(),
          case_stalls(),
 diff --git a/tests/test_model.py b/tests/test_model.py
-index ebc615d..2297063 100644
+index ebc615d..1c21beb 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -3,6 +3,7 @@
@@ -450,7 +450,7 @@ index ebc615d..2297063 100644
  import sys
  
  sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
-@@ -185,6 +186,75 @@ def test_reset_cuts_frame():
+@@ -185,6 +186,81 @@ def test_reset_cuts_frame():
      assert binner.frames[1].trailer == 1 << 44
  
  
@@ -495,16 +495,17 @@ index ebc615d..2297063 100644
 +
 +
 +def tester_culls(geometry, xmin, ymin, xmax, ymax):
-+    """The ring tester's flag: no ring of the primitive is valid."""
++    """The ring tester's flag: the outer ring is not valid for the box."""
++    outer = geometry.rings[0]
 +    if xmax < xmin or ymax < ymin:
 +        return True
-+    return not any(rect is not None and xmin < rect.x1 and xmax >= rect.x0 and ymin < rect.y1 and ymax >= rect.y0
-+                   for rect in geometry.rings)
++    return not (xmin < outer.x1 and xmax >= outer.x0 and ymin < outer.y1 and ymax >= outer.y0)
 +
 +
 +def test_culled_matches_ring_test():
 +    rng = random.Random(43)
 +    low, high = -16384, 16383
++    finer_only = 0
 +    for _geometry in range(150):
 +        geometry = model.Geometry(model.configuration_packet(
 +            rng.randint(0, 31), rng.randint(0, 31), rng.randint(0, 4095), rng.randint(0, 4095),
@@ -521,6 +522,11 @@ index ebc615d..2297063 100644
 +            xmin, ymin, xmax, ymax = (max(low, min(high, value)) for value in corners)
 +            listed = geometry.listed_bins(xmin, ymin, xmax, ymax)
 +            assert tester_culls(geometry, xmin, ymin, xmax, ymax) == (listed == []), (xmin, ymin, xmax, ymax)
++            if listed and all(geometry.bin_of[slot][0] > 0 for slot in listed):
++                finer_only += 1
++
++    # boxes whose outer bins are all skipped must have come up
++    assert finer_only > 100, finer_only
 +
 +
  def main():

@@ -26,8 +26,7 @@ class Mutant:
 
 TESTER = "frb_ring_tester"
 GATHER = "frb_gather"
-TESTED = "assign test_culled = test_valid & ~test_item.eof &\n" \
-         "                       ~(test_item.ring[0].valid | test_item.ring[1].valid | test_item.ring[2].valid);"
+TESTED = "assign test_culled = test_valid & ~test_item.eof & ~test_item.ring[0].valid;"
 CLEAR  = "if (!rst_n || take_trailer)\n      culled <= 1'b0;"
 SET    = "else if (test_culled)\n      culled <= 1'b1;"
 LOAD   = "assign trailer_load = rst_n && take_trailer;"
@@ -39,19 +38,17 @@ def tested(old, new):
 
 
 MUTANTS = [
-    Mutant(TESTER, "test_valid stuck at 1", *tested("test_valid &", "1'b1 &")),
+    Mutant(TESTER, "test_valid term dropped", *tested("test_valid & ", "")),
     Mutant(TESTER, "test_valid stuck at 0", *tested("test_valid &", "1'b0 &")),
-    Mutant(TESTER, "end-of-frame term stuck at 1", *tested("~test_item.eof &", "1'b1 &")),
-    Mutant(TESTER, "end-of-frame term stuck at 0", *tested("~test_item.eof &", "1'b0 &")),
-    Mutant(TESTER, "outer ring valid stuck at 0", *tested("test_item.ring[0].valid |", "1'b0 |")),
-    Mutant(TESTER, "outer ring valid stuck at 1", *tested("test_item.ring[0].valid |", "1'b1 |")),
-    Mutant(TESTER, "middle ring valid stuck at 0", *tested("test_item.ring[1].valid |", "1'b0 |"),
-           equivalent="the middle ring lies inside the outer ring, so a primitive valid in it is valid in the outer ring"),
-    Mutant(TESTER, "middle ring valid stuck at 1", *tested("test_item.ring[1].valid |", "1'b1 |")),
-    Mutant(TESTER, "inner ring valid stuck at 0", *tested("test_item.ring[2].valid)", "1'b0)"),
-           equivalent="the inner ring lies inside the outer ring, so a primitive valid in it is valid in the outer ring"),
-    Mutant(TESTER, "inner ring valid stuck at 1", *tested("test_item.ring[2].valid)", "1'b1)")),
-    Mutant(TESTER, "ring term not inverted", *tested("~(test_item.ring[0]", "(test_item.ring[0]")),
+    Mutant(TESTER, "test_valid ORed in", *tested("test_valid &", "test_valid |")),
+    Mutant(TESTER, "end-of-frame term dropped", *tested("~test_item.eof & ", "")),
+    Mutant(TESTER, "end-of-frame term not inverted", *tested("~test_item.eof", "test_item.eof")),
+    Mutant(TESTER, "outer ring term dropped", *tested(" & ~test_item.ring[0].valid", "")),
+    Mutant(TESTER, "outer ring term not inverted", *tested("~test_item.ring[0]", "test_item.ring[0]")),
+    Mutant(TESTER, "outer ring valid stuck at 1", *tested("test_item.ring[0].valid", "1'b1")),
+    Mutant(TESTER, "middle ring in place of the outer", *tested("ring[0].valid", "ring[1].valid")),
+    Mutant(TESTER, "inner ring in place of the outer", *tested("ring[0].valid", "ring[2].valid")),
+    Mutant(TESTER, "outer skip range in place of its range", *tested("ring[0].valid", "ring[0].skip_valid")),
     Mutant(GATHER, "flag keeps its value through reset", CLEAR, CLEAR.replace("!rst_n || ", "")),
     Mutant(GATHER, "flag kept when the trailer is taken", CLEAR, CLEAR.replace(" || take_trailer", "")),
     Mutant(GATHER, "flag never set", SET, SET.replace("(test_culled)", "(1'b0)")),
