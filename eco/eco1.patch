@@ -222,7 +222,7 @@ index 80b4614..4e26281 100644
      lfsr = 32'h9E3779B9 ^ case_seed;
      if (errors != 0)
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index af3a729..8463036 100644
+index af3a729..d8b03ed 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -480,8 +480,7 @@ def case_forward():
@@ -255,7 +255,7 @@ index af3a729..8463036 100644
      return case
  
  
-@@ -698,6 +701,172 @@ def case_boxes():
+@@ -698,6 +701,310 @@ def case_boxes():
      return case
  
  
@@ -265,6 +265,11 @@ index af3a729..8463036 100644
 +
 +CULLED_CONFIG = (10, 7, 611, 397, 70, 150)
 +LOW, HIGH     = -16384, 16383
++STATUS_BITS   = (model.STATUS_CULLED | model.STATUS_NO_CONFIGURATION | model.STATUS_REJECTED |
++                 model.STATUS_ENDED_BY_CONFIG)
++
++# edges from rst_n first sampled low to the reset acting at the reset tree's leaves
++RESET_DEPTH = 3
 +
 +
 +def empty_boxes(geometry):
@@ -299,6 +304,66 @@ index af3a729..8463036 100644
 +    ]
 +
 +
++def finer_boxes(geometry):
++    """Boxes inside a finer ring's rectangle, in its coarser ring's holes and skip ranges."""
++    boxes = []
++    for ring in (1, 2):
++        rect = geometry.rings[ring]
++        if rect is None:
++            continue
++        boxes += [(rect.x0, rect.y0, rect.x1 - 1, rect.y1 - 1), (rect.x0, rect.y0, rect.x0, rect.y0),
++                  (rect.x1 - 1, rect.y1 - 1, rect.x1 - 1, rect.y1 - 1),
++                  (rect.x0 + 5, rect.y1 - 9, rect.x0 + 40, rect.y1 - 2)]
++
++        # every coarser bin that the rectangle covers, wholly (a hole) or in part
++        size = model.BIN_SIZE[ring - 1]
++        for row in range(rect.y0 // size, -(-rect.y1 // size)):
++            for column in range(rect.x0 // size, -(-rect.x1 // size)):
++                x0 = max(column * size, rect.x0)
++                y0 = max(row * size, rect.y0)
++                x1 = min((column + 1) * size, rect.x1) - 1
++                y1 = min((row + 1) * size, rect.y1) - 1
++                boxes.append((x0 + (x1 - x0) // 3, y0 + (y1 - y0) // 3, x1, y1))
++    return boxes
++
++
++def pixel_boxes(geometry):
++    """One pixel on each side of bin edges, ring edges and the screen's corners."""
++    w, h = geometry.width, geometry.height
++    boxes = [(0, 0, 0, 0), (w - 1, 0, w - 1, 0), (0, h - 1, 0, h - 1), (w - 1, h - 1, w - 1, h - 1)]
++    for ring, rect in enumerate(geometry.rings):
++        if rect is None:
++            continue
++        size = model.BIN_SIZE[ring]
++        x = rect.x0 + size
++        y = rect.y0 + size
++        boxes += [(x - 1, y - 1, x - 1, y - 1), (x, y, x, y), (x - 1, y, x - 1, y), (x, y - 1, x, y - 1),
++                  (rect.x1 - 1, rect.y0, rect.x1 - 1, rect.y0), (rect.x1, rect.y1, rect.x1, rect.y1)]
++    return [(x0, y0, x1, y1) for x0, y0, x1, y1 in boxes if x1 < w and y1 < h]
++
++
++def overlapping_boxes(geometry):
++    """Boxes reaching past the screen's edges that still overlap it."""
++    w, h = geometry.width, geometry.height
++    return [
++        (-100, -100, 5, 5), (-1, -1, 0, 0), (-50, 10, 40, 20), (30, -70, 40, 10), (LOW, 300, 0, 310),
++        (-700, -300, w + 40, 20), (w - 10, 100, w + 100, 200), (-20, h - 5, 30, h + 40),
++        (w - 1, h - 1, w + 500, h + 500), (500, -3, 520, h + 3), (-1, 200, w, 201),
++    ]
++
++
++def one_axis_boxes(geometry):
++    """Boxes on the screen in one axis and wholly off it in the other."""
++    w, h = geometry.width, geometry.height
++    middle = geometry.rings[1]
++    return [
++        (LOW, -5, HIGH, -1), (LOW, h, HIGH, h + 2), (-5, LOW, -1, HIGH), (w, LOW, w + 2, HIGH),
++        (middle.x0, -300, middle.x1 - 1, -200), (middle.x0 + 9, h + 40, middle.x0 + 9, h + 90),
++        (-64, middle.y0, -1, middle.y1 - 1), (w + 64, middle.y0 + 3, w + 127, middle.y0 + 3),
++        (0, -1, w - 1, -1), (-1, 0, -1, h - 1), (127, h, 128, h), (w, 63, w, 64),
++    ]
++
++
 +def culled_frame(case, boxes, gap=0):
 +    for box in boxes:
 +        case.primitive(box)
@@ -313,8 +378,31 @@ index af3a729..8463036 100644
 +    def read(frames):
 +        return [frame.trailer & culled != 0 for frame in case.binner.frames[-frames - 1:-1]]
 +
-+    # a frame of binned boxes only, then every empty and off-screen box alone in a frame
++    def status(frames):
++        return [frame.trailer & STATUS_BITS for frame in case.binner.frames[-frames - 1:-1]]
++
++    # primitives dropped before the first configuration
++    for box in [(100, 100, 200, 200), (LOW, 0, -1, 100), (20, 20, 19, 40)]:
++        case.primitive(box)
++    case.end_frame()
++    case.primitive((-40, 100, -1, 300))
++    case.end_frame()
++    case.end_frame()
++    assert status(3) == [model.STATUS_NO_CONFIGURATION] * 3
++
++    # primitives dropped after a rejected configuration, then a frame that culls nothing
++    rejected = model.STATUS_NO_CONFIGURATION | model.STATUS_REJECTED
++    case.configure(32, 32, 100, 100, 16, 0)
++    for box in [(0, 0, 100, 100), (-30, -30, -1, -1), (50, 50, 10, 10)]:
++        case.primitive(box)
++    case.end_frame()
++    case.configure(32, 32, 100, 100, 16, 0)
++    case.primitive((LOW, LOW, -1, -1))
 +    geometry = case.configure(*CULLED_CONFIG)
++    culled_frame(case, [(0, 0, 200, 200)])
++    assert status(2) == [rejected, 0]
++
++    # a frame of binned boxes only, then every empty and off-screen box alone in a frame
 +    screen = whole_screen(geometry)
 +    culled_frame(case, [screen, (100, 100, 900, 700), slot_box(geometry, 5), bin_box(2, 20, 14)])
 +    assert read(1) == [False]
@@ -343,6 +431,39 @@ index af3a729..8463036 100644
 +    culled_frame(case, off[6:12])
 +    assert read(5) == [True] * 5
 +
++    # culled as the last packet before an end of frame
++    for gap, box in ((0, off[13]), (1, (300, 40, 299, 90)), (3, off[7]), (0, (HIGH, LOW, LOW, HIGH))):
++        culled_frame(case, [screen] + [random_box(rng, geometry, 300) for _ in range(3)] + [box], gap)
++    assert read(4) == [True] * 4
++
++    # culled as the last packet before a configuration that ends the frame, rejected or not
++    ended = model.STATUS_ENDED_BY_CONFIG
++    for box in (off[2], (700, 500, 690, 510)):
++        case.primitive(screen)
++        case.primitive(box)
++        geometry = case.configure(*CULLED_CONFIG)
++    case.primitive((200, 200, 400, 300))
++    case.primitive(off[4])
++    case.configure(32, 32, 100, 100, 16, 0)
++    case.end_frame()
++    geometry = case.configure(*CULLED_CONFIG)
++    assert status(4) == [culled | ended, culled | ended, culled | ended, rejected]
++
++    # boxes in holes and skip ranges, pixels at bin edges, boxes past the screen's edges: all listed
++    listed = finer_boxes(geometry) + pixel_boxes(geometry) + overlapping_boxes(geometry)
++    for box in listed:
++        assert geometry.listed_bins(*box) != []
++        culled_frame(case, [box])
++    assert not any(read(len(listed)))
++    rings = {frozenset(geometry.bin_of[slot][0] for slot in geometry.listed_bins(*box)) for box in listed}
++    assert {frozenset({1}), frozenset({2})} <= rings
++
++    # boxes on the screen in one axis and off it in the other: none listed
++    for box in one_axis_boxes(geometry):
++        assert geometry.listed_bins(*box) == []
++        culled_frame(case, [box])
++    assert all(read(len(one_axis_boxes(geometry))))
++
 +    # the flag held while the trailer waits behind chunk_ready, and cleared for the next frame
 +    case.hold_ready(300)
 +    culled_frame(case, [random_box(rng, geometry, 200) for _ in range(6)] + [off[3]])
@@ -361,7 +482,6 @@ index af3a729..8463036 100644
 +    case.primitive((LOW, 0, -1, 100))
 +    case.primitive(whole_screen(geometry))
 +    geometry = case.configure(*CULLED_CONFIG)
-+    ended = model.STATUS_ENDED_BY_CONFIG
 +    trailers = [frame.trailer & (culled | ended) for frame in case.binner.frames[-5:-1]]
 +    assert trailers == [culled | ended, 0, ended, culled | ended]
 +
@@ -411,6 +531,24 @@ index af3a729..8463036 100644
 +        culled_frame(case, [whole_screen(geometry)])
 +        assert read(1) == [False]
 +
++    # reset acting 0 to 5 edges after a culled box is accepted, then a frame that culls nothing
++    # The bench offers the packets lost to a reset one an edge from rst_n's first low edge, so the
++    # small boxes queued ahead of the culled one set the edge at which it is accepted.
++    for offset in range(6):
++        geometry = case.configure(*CULLED_CONFIG)
++        case.primitive((300, 300, 310, 310))
++        case.wait(60)
++        if offset < RESET_DEPTH + 1:
++            lost = [model.primitive_packet(40 + step, 40, 50 + step, 50, 0x0300 + step, 0x0300 + step)
++                    for step in range(RESET_DEPTH - offset)]
++            case.reset(RESET_AFTER_DELAY, 0, 5, lost + [model.primitive_packet(*off[2], 0x0310, 0x0310)])
++        else:
++            case.primitive(off[2])
++            case.reset(RESET_AFTER_DELAY, offset - RESET_DEPTH - 1, 5)
++        geometry = case.configure(*CULLED_CONFIG)
++        culled_frame(case, [screen, (300, 300, 500, 500)])
++        assert read(1) == [False]
++
 +    # boxes near the screen and ring edges, one to a frame, on screens of several shapes
 +    for config in (CULLED_CONFIG, (1, 1, 64, 64, 16, 32), (32, 1, 4000, 64, 40, 100), (7, 3, 450, 190, 31, 31)):
 +        geometry = case.configure(*config)
@@ -428,7 +566,7 @@ index af3a729..8463036 100644
  # ---------------------------------------------------------------------------
  # Random traffic
  # ---------------------------------------------------------------------------
-@@ -869,8 +1038,8 @@ def all_cases():
+@@ -869,8 +1176,8 @@ def all_cases():
          case_workload(),
          case_latency(),
          case_forward(),
