@@ -1329,6 +1329,9 @@ bit43       ``OAI21x1``  bit     old input ORed with ``trailer_load & culled``
 The script reports every path into the pins that the patch drives and out of its flop, setup at SS and hold at SS and FF in both modes, and the slew, capacitance and fanout of every changed net, and fails on a miss.
 The flop takes its scan enable from the nearest net of the enable tree with fewer than 24 loads.
 
-The patched testbench adds the run ``culled``, with empty boxes, boxes wholly off each edge of the screen, a frame with neither, a frame ended by a configuration packet and a reset in the middle of a frame.
-It fails on the base's netlist at bit 43 and passes on the ECO's.
+The changed function is given in the Pukekohe-FRB Interface Specification, section 6.3.
+The patched testbench adds the run ``culled``, with empty boxes, boxes wholly off each edge of the screen and off it on one axis only, frames with neither, a culled box as the last packet before an end of frame and before a configuration that ends the frame, primitives dropped before any configuration and after a rejected one, boxes wholly inside a finer ring or on bin and screen edges, boxes partly off the screen, and resets 0 to 5 edges after a culled box is accepted.
+Each of its 255 trailers is predicted by the patched model, 85 of them with bit 43 set.
+Its culled run takes the slot of the parent0 run, since the bench holds at most 12 runs, and parent0's traffic runs at the end of the frames run after a reset.
+The run fails on the base's netlist at bit 43 of every culled trailer and nowhere else (``make eco-bench-base``), and 20 mutants of the new logic are caught by it (``make eco-mutants``), with one listed as equivalent: ``trailer_load`` without its reset term, because the station's word is never passed on in reset.
 The ECO's sign-off configuration, ``signoff/frb_eco1.toml``, reads the patched copy's design description, so the testbench, gate-level simulation, equivalence, RTL comparison, coverage and mutants judge the changed function, and its ``[frozen]`` table keeps the base layers, pins, pin order, outline and ports of the base's final layout.
