@@ -120,7 +120,7 @@ ECO1_BENCH_LOG    ?= $(ECO1_DIR)/bench_base/culled.log
 
 define ECO1_GATE_RUN
 mkdir -p $(dir $(ECO1_BENCH_LOG))
-$(SIM_RUN) $(ECO_BASE_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(ECO1_SRC)/tb/frb_tb.sv --top frb_tb \
+$(SIM_RUN) $(ECO_BASE_NETLIST) $(CELL_MODELS) $(SCAN_MODELS) $(ECO1_SRC)/tb/frb_tb.sv --top frb_tb \
   --threads $(NUM_THREADS) +test=culled > $(ECO1_BENCH_LOG) 2>&1 || true
 grep -E '^(run culled|BENCH)' $(ECO1_BENCH_LOG) || true
 endef

@@ -79,7 +79,19 @@ eco1-spares: eco1-layout
 	$(MAKE) --no-print-directory spares SPARES_DEF=$(ECO1_LAYOUT)/frb.def SPARES_SPEF=$(ECO1_LAYOUT)/frb.spef
 	$(MAKE) --no-print-directory scan-wire SCAN_WIRE_DEF=$(ECO1_LAYOUT)/frb.def
 
-eco1: eco1-signoff eco1-coupling eco1-views eco1-spares
+# The patched culled run at gate level fails on the base's final netlist at
+# bit 43 alone, and passes on the ECO's.
+.PHONY: eco1-bench
+eco1-bench: eco1-layout eco-source $(CELL_MODELS)
+	mkdir -p $(ECO1_LAYOUT)/bench
+	$(MAKE) --no-print-directory eco-bench-base ECO_BASE_NETLIST=$(FINAL_DIR)/frb.v ECO1_BENCH_LOG=$(ECO1_LAYOUT)/bench/base.log
+	status=0; $(MAKE) --no-print-directory eco-bench-base ECO_BASE_NETLIST=$(ECO1_LAYOUT)/frb.v \
+	  ECO1_BENCH_LOG=$(ECO1_LAYOUT)/bench/eco1.log > $(ECO1_LAYOUT)/bench/eco1_check.log 2>&1 || status=$$?; \
+	  test $$status -ne 0
+	grep '^run culled' $(ECO1_LAYOUT)/bench/eco1.log
+	grep -q '^BENCH PASS' $(ECO1_LAYOUT)/bench/eco1.log
+
+eco1: eco1-signoff eco1-coupling eco1-views eco1-spares eco1-bench
 
 # The project's checks on the ECO's layout, netlist and chains, and on the
 # patched RTL where they read the RTL.
