@@ -237,6 +237,12 @@ def run_ngspice_once(folder, deck):
         raise RuntimeError(f"ngspice timed out in {folder}") from error
     (folder / "ngspice.log").write_text(result.stdout + result.stderr)
     log = result.stdout + result.stderr
+
+    # A deck without an operating point also ends on too small a time step,
+    # so the singular matrix is named first.
+    singular = re.search(r"singular matrix:\s*check nodes?\s+(\S+)", log, re.I)
+    if singular:
+        raise RuntimeError(f"ngspice met a singular matrix at {singular.group(1)} in {folder}, see ngspice.log")
     if re.search(r"Timestep too small", log, re.I):
         raise StepError(f"ngspice time step too small in {folder}, see ngspice.log")
     if result.returncode != 0 or re.search(r"^\s*Error|singular matrix", log, re.M | re.I):

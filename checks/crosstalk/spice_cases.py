@@ -68,8 +68,7 @@ FACTORS = {"setup": np.arange(0.0, 5.01, 0.25), "hold": np.arange(-0.75, 2.01, 0
 # The operating point goes straight to gmin stepping (noopiter). The
 # simulator's first plain Newton iteration can meet a singular matrix at a
 # gate node inside a kit cell that a rail holds (INVxp33 with its input high
-# at SS, on every run), and a run whose log reports one is failed; case50
-# of release 1.4 stopped on one at a node of an aggressor's driver. With
+# at SS, on every run), and a run whose log reports one is failed. With
 # gmin on every node from the start that iteration never runs, and the
 # waves come out the same.
 SOLVER_OPTIONS = ".options abstol=1e-10 noopiter"
@@ -632,11 +631,23 @@ class Circuit:
         lines.append(f"vsupply vdd 0 {self.corner.vdd}")
         victim_start = self.start if victim_start is None else victim_start
         lines += self.net_lines("v", victim, self.victim_drive, victim_start, victim_switching)
+        # A register or clock gate driver holds a latch whose two states
+        # both solve the operating point. With nothing to pick one, the
+        # solver could settle at neither and stop on a singular matrix at a
+        # node of the latch, through gmin and source stepping alike (case50
+        # of release 1.4 at an aggressor's driver, and an SDFHx3 aggressor
+        # of a glitch case at FF on the development build of release 1.5).
+        # Every driver's output therefore starts from the level that it
+        # holds before its edge, which the presets store.
+        starts = {node_name("v", victim["driver_node"]): 0.0 if self.victim_rising else self.corner.vdd}
         if factor is None:
             for index, (aggressor, drive) in enumerate(zip(case["aggressors"], self.aggressor_drives)):
                 start = aggressor_starts[index]
                 lines += self.net_lines(f"a{index}", aggressor, drive, self.start if start is None else start,
                                         start is not None)
+                starts[node_name(f"a{index}", aggressor["driver_node"])] = \
+                    0.0 if aggressor["edge"] == "rise" else self.corner.vdd
+        lines.append(".nodeset " + " ".join(f"v({node})={level:g}" for node, level in starts.items()))
         for index, (victim_node, net, node, farad) in enumerate(case["couplings"]):
             a = node_name("v", victim_node)
             if factor is None:
