@@ -17,7 +17,7 @@ ECO1_RUN = ECO1_INPUT=$(ECO_DIR)/frb.odb ECO1_CHAINS=$(ECO1_CHAINS) ECO1_SPARE_R
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-eco1_INPUTS   = $(ECO_DIR)/frb.odb $(ECO1_CHAINS) flow/eco1.tcl flow/eco1.mk $(SDC_FILES) $(FINISH_COMMON)
+eco1_INPUTS   = $(ECO_DIR)/frb.odb $(ECO1_CHAINS) flow/eco1.tcl $(SDC_FILES) $(FINISH_COMMON)
 eco1_SETTINGS = $(LAYOUT_VERSION) $(ECO1_SPARE_REACH)
 
 $(ECO1_LAYOUT_STAMP)/eco1.sha256: FORCE
@@ -93,16 +93,21 @@ eco1-bench: eco1-layout eco-source $(CELL_MODELS)
 
 eco1: eco1-signoff eco1-coupling eco1-views eco1-spares eco1-bench
 
-# The project's checks on the ECO's layout, netlist and chains, and on the
-# patched RTL where they read the RTL.
+# The project's checks on the ECO's layout, netlist and chains, and the
+# reset checks on the patched RTL and netlist. The RTL goes to the reset
+# checks alone, which build nothing: given to the others, it would reach the
+# base's stage stamps through their prerequisites.
 ECO1_CHECK_VARS = CHECK_DEF=$(ECO1_LAYOUT)/frb.def CHECK_NETLIST=$(ECO1_LAYOUT)/frb.v CHECK_CHAINS=$(ECO1_LAYOUT)/chains.txt \
                   CLOCK_TREE_DB=$(ECO1_LAYOUT)/frb.odb SIGNOFF_REPORT=$(BUILD)/signoff/frb_eco1/report.json \
-                  MEAS_DIR=$(BUILD)/meas_eco1 XTALK_DB=$(ECO1_LAYOUT)/frb.odb XTALK_DIR=$(BUILD)/crosstalk_eco1 \
-                  RTL_FILES='$(ECO1_RTL_FILES)' SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST)
+                  MEAS_DIR=$(BUILD)/meas_eco1 XTALK_DB=$(ECO1_LAYOUT)/frb.odb XTALK_DIR=$(BUILD)/crosstalk_eco1
+ECO1_CHECKS     = check-reserved-tracks check-vt-mix check-pins check-utilization check-clock-tree \
+                  check-scan-shift check-ir-drop crosstalk clock-levels
 
 .PHONY: eco1-checks
 eco1-checks:
-	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-synth MEAS_DIR=$(BUILD)/meas_eco1 \
+	  RTL_FILES='$(ECO1_RTL_FILES)' SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Exhausted spares
