@@ -188,6 +188,7 @@ clean:
 -include flow/coupling.mk
 -include flow/views.mk
 -include flow/hold.mk
+-include flow/vt.mk
 -include flow/eco1.mk
 -include eco/eco.mk
 -include tools/crosstalk.mk
