@@ -18,6 +18,7 @@ Entry T1 records a fault in the timing model of the memories that release 1.0 wa
 Entry X1 records what release 1.1 left unanalysed, crosstalk among the block's own nets, and what release 1.2 found and closed.
 Entries X2 to X5 record the faults of release 1.2's crosstalk analysis and repair, in the common-path credit, the uniform factors, the hold buffers and the glitch bound, and what release 1.3 changed.
 Entries H1 to H4 record the causes of release 1.3's hold buffers, in the scan order, the clock skew and the hold cells, and its loose ends, and what release 1.4 changed.
+Entries E1 to E9 come from a review of the plan for spare cells and ECO 1, by a reviewer who had no part in it and had the requirements and the plan, and entries K1 to K7 record the loose ends of release 1.4 and what release 1.5 did with them.
 
 Severity is high when the block would produce wrong lists or miss a locked target, medium when a target or a budget is at risk, and low when behaviour at the ports was left unstated.
 The last column gives the state of each fix and names the testbench runs of the Pukekohe-FRB Specification, section 15.1, or the check that covers it.
@@ -236,6 +237,106 @@ The table lists every finding with its fix and its state.
      - Built.
        On release 1.3's layout the calibration ran all 52 cases in 2,062 s on 5 cores and ended with exit 0, case05 covered at 12.18 ps, and no glitch exceeds its threshold on Run 29, with the weakness of the specification's section 17.6 on the buffers' inputs (record Run 29).
        On release 1.4's own layout (Run 30) the calibration drew 56 cases, covered 54 of the 55 that simulated and left case53 pending at 1.02 times, and case50 failed in the simulator, so it ends in failure; the DRC draws covered 217 of 308 windows and stopped before three draws in a row added none.
+   * - E1
+     - With the spare flops in the layout, the floorplan check counted every ``SDF*`` cell as a chain flop and failed every build with 60 of 13,609 scan flops in no chain.
+     - High
+     - The check takes the flops named ``spare_*`` apart, fails unless there is one per cluster, and fails when a spare flop's D, SI or SE is off its tie net.
+     - Fixed.
+       Covered by ``make check-floorplan`` and by ``make check-floorplan-fails``, which cuts one spare flop's scan input.
+   * - E2
+     - The first gate mapping took every gate of the flag near the mean of the ring tester's and the gather's registers, about 110 to 145 um from the gather, so ``culled_n``, the gather's reset and ``trailer_load`` would cross the die on x1 outputs at some 27 fF, past the 320 ps slew limit at SS.
+     - Medium
+     - The patch falls into three groups near the registers each reads: the tester group forms ``test_culled`` beside the ring tester and drives the one long wire through its cluster's ``BUFx4``, the flag group holds the register beside the gather, and the bit group stands at the station register (Pukekohe-FRB Specification, section 18.6).
+     - Fixed.
+       Covered by the ECO script's report of every patch path and of the slew, capacitance and fanout of every changed net, which fails on a miss, and by sign-off's electrical check on the ECO (Run 32).
+   * - E3
+     - The new scan link's hold was neither reported nor repairable with the planned spares, and the new flop's clock leaf holds only spare flops, so no chain flop shares it.
+     - Medium
+     - The ECO script reports hold at SS and FF in both modes into and out of the new flop, and fails on a miss; a ``BUFx4`` spare of a nearby cluster is the delay if one is needed.
+       No delay cell was added to the mix.
+     - Fixed.
+       The shift-mode hold on both new links is positive on the flow's extraction (Run 32), and sign-off's hold in the shift mode at FF covers it.
+   * - E4
+     - The tree builder gave 16 leaf buffers and one buffer above them to spare flops alone, at a clock power not counted anywhere.
+     - Low
+     - ``make spares`` gives the spare flops' clock power, with the buffers that serve only them counted apart.
+     - Accepted and stated.
+       Run 31 gives the figures, and the register skew that the spare flops cost is row K7.
+   * - E5
+     - ``test_culled`` carried the middle and inner rings' valid bits, which the outer ring's implies, so the flag group needed a third NAND2 from a second cluster, and the reasoning of the specification, that each valid range lists a bin, was wrong: a box wholly inside the middle ring has a valid outer range that lists no bin.
+     - Low
+     - ``test_culled = test_valid & ~eof & ~ring[0].valid`` in the RTL patch and in the gates, and the specification's section 18.6 reasons from the finest ring that the box meets.
+     - Fixed.
+       Covered by equivalence and the RTL comparison of the ECO's sign-off, by the model test that compares the condition with the model's bin lists on 15,000 boxes, and by the culled run.
+   * - E6
+     - The interface specification still called bit 43 reserved, the trailers of unconfigured frames and rejected configurations were left unstated, and the specification said the flag clears when the trailer is taken, where the equations clear it as the trailer enters the gather station.
+     - Low
+     - The Pukekohe-FRB Interface Specification, section 6.3, defines bit 43 for every trailer, and section 18.6 states the clear as built.
+       The culled run adds unconfigured and rejected frames, a culled box as the last packet, boxes in holes and on edges, and resets 0 to 5 edges after a culled box.
+     - Fixed.
+       Covered by culled, 85 of its 255 trailers culled.
+   * - E7
+     - Nothing enforced the 25 um rule, and cluster 42 moved 23.6 um from its grid point.
+     - Low
+     - ``make spares`` fails when a site lies more than 25 um from a cluster, or a cluster lacks a cell of the mix.
+     - Fixed.
+       Covered by ``make spares`` and ``make spares-fails`` (Run 31).
+   * - E8
+     - The specification gave 7 by 4 as the fewest clusters for 25 um (6 by 4 meets it at 24.3 um), 12 gates for 11, chains of 6 times 1,693 and 2 times 1,694 flops (3 and 5), and 11 macros in the south row (9).
+     - Low
+     - The text is corrected.
+     - Fixed.
+   * - E9
+     - The timing repair behind the tree took out the scan enable tree's buffers, which left 258 enable nets over the fanout of 24 and one with 64 loads.
+     - Low
+     - The enable buffers are dont_touch once the enable tree is wired, and the ECO takes its flop's enable from a net with room under the limit.
+     - Fixed in the base.
+       The enable nets of the placement keep up to 30 loads, where the clock gates' enables were regrouped by the placement repair.
+   * - K1
+     - ``make crosstalk-calibration`` ended with exit 2 on release 1.4's layout: case50 failed in the simulator on a singular matrix and was not run again, and case53's excess of 1.02 times the bound was not analysed.
+     - Medium
+     - The simulator stopped at a node of an aggressor's driver, whose holding latch had both states open and gave no operating point; every driver now starts from the level that it holds, the operating point is found by gmin stepping, a log that reports a singular matrix fails its case, and a deck with a node on no DC path fails before it runs (Pukekohe-FRB Specification, section 17.2).
+       Case53's net of release 1.4 no longer exists, and the glitch cases above the bound are long wires whose far end rises above the one-pole figure (section 17.6).
+     - Built.
+       On Run 31's layout the calibration simulated all 53 cases in 2,075 s on 6 cores with none failed, and covered 50; case03 (0.87 times), case49 and case52 (1.05 and 1.14 times, the same long wire) stand as ``case:`` rows, and the check's fail case shows a deck with a floating node failing (record Run 31).
+       The calibration was run on the base layout, not rerun after the rows were written, and not run on ECO 1's layout.
+   * - K2
+     - The SLVT share rose from 9.74% (Run 28) to 16.73% (Run 29), and its cause was not analysed; leakage and the speed-grade margin depend on it.
+     - Low
+     - ``make vt-stages`` counts SLVT cells at every stage: the setup repair behind the tree under the coupling aim makes most, and the repair on global routes takes many back (Pukekohe-FRB Specification, section 14).
+       Release 1.4's rise comes mostly from the count, since 26,113 fewer LVT hold cells stand in it, and the rest lies within the spread between two builds on one placement.
+       ``make vt`` is a recovery beside the flow that swaps SLVT cells with slack to spare for crosstalk back to LVT.
+     - Cause found; recovery measured, not taken.
+       On Run 31's layout the recovery swapped 1,186 cells, 12.76% to 10.60% SLVT, and the cells' leakage at TT fell 7.6% (0.5% of the block's), with plain setup and hold unchanged, but setup per victim at SS moved from -92.8 to -93.4 ps and the result was not signed off, so release 1.5 keeps the ECO's cells.
+   * - K3
+     - Run 29's routed scan wire of 70,428 um came from a script that was not committed.
+     - Low
+     - ``make scan-wire`` (``flow/scan_wire.py``) measures the routed length of every net that feeds a scan input from a routed DEF, and fails on a missing file or an unparsed DEF.
+     - Fixed.
+       On Run 31 the nets with SI pins, Run 29's definition, total 70,018 um on 13,549 nets, 68,950 um of it on nets that also carry functional loads; ``make scan-wire-fails`` shows four bad inputs failing.
+   * - K4
+     - 91 of the die's 308 windows were never checked by DRC, most in the macro rows, and the draws stopped before three in a row added none.
+     - Medium
+     - The draws run on the release layout until three in a row add no window, each with its own output folder.
+     - The draws on release 1.5's layout are recorded in Run 33.
+   * - K5
+     - The ECO ends a long glitching net at a buffer near the receiver, and no glitch was judged at that buffer's input; on release 1.3's layout two such wires were over a threshold found for the buffer.
+     - Medium
+     - Every buffer and inverter of the kit's LVT and SLVT sets has a SPICE threshold at SS and FF, and the glitch bound judges the inputs of every cell that the glitch repair placed, listed from the ECO rounds' logs.
+     - Built; not closed.
+       On Run 31, 6 nets at FF and 2 at SS exceed the threshold of such a cell, the worst by 71.6 mV at an ``INVx4`` at FF, and stand as pending; the ECO rounds do not yet repair against these inputs.
+   * - K6
+     - Release 1.4 had no spare cells, so the culled flag of bit 43 could not be added without new base layers.
+     - High
+     - Release 1.5's base carries 60 spare clusters (Pukekohe-FRB Specification, section 18), and ECO 1 adds the flag on them as a metal-only change.
+     - Built, and closed (Runs 31 and 32).
+       ECO 1 used 11 spares, adds, removes, resizes and moves no cell, keeps the base layers, pins, pin order, outline and ports, and the patched culled run fails on the base's netlist at bit 43 and passes on the ECO's.
+   * - K7
+     - With the 60 spare flops on the clock tree, as the specification asks, the register skew at SS rose from 24.5 ps to 39.9 ps, over the limit of 30 ps.
+     - Medium
+     - Eight ways of building or repairing the tree were tried on one placement (record Run 31); none reached 30 ps, and the same flow without spares reads 25.2 ps.
+     - Open, pending in ``checks/clock_tree.pending``.
+       The larger skew costs 1,064 more hold cells than Run 29 (5,990, within the limit of 6,000).
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

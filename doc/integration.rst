@@ -10,9 +10,10 @@ Pukekohe-FRB Integration Notes
 =========
 
 ``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
-The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3, the scan chains of section 6, the power of section 7.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Run 29, the development build of release 1.4, whose scripts its release run (Run 30) repeats.
+Release 1.5 is the base layers of Run 31, which carry 60 spare-cell clusters, with ECO 1 of Run 32 on them, a metal-only change that makes bit 43 of the trailer the culled flag (section 11).
+The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3, the power of section 7.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Runs 29 (release 1.4) and 31 (release 1.5's base) where they name them, and the scan chains of section 6 and the spare cells of section 11 are ECO 1's (Run 32), whose scripts the release run (Run 33) repeats.
 The outline and pins are those of Run 24 but for the scan pins, which stand at their chains' ends (section 2.4), and the views' read-back passed against the committed pin order.
-Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make views`` from its routed database and final DEF.
+Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make eco1`` from ECO 1's routed database and final DEF.
 The memories are timed with corner factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), and the read clocks of the lane SRAMs and the state macros are taken from one buffer level higher in the clock tree (section 3.3).
 
 2. Outline and orientation
@@ -113,22 +114,25 @@ The worst slew at a register clock pin is 23.3 ps at TT in Run 29, the developme
 3.2 Insertion delay and skew
 ----------------------------
 
-The table gives sign-off's clock figures, those of the project's clock-tree check and the clock-tree arcs of the Liberty models, for the rising edge, in Run 29.
+The table gives sign-off's clock figures and those of the project's clock-tree check, for the rising edge, on Run 31, the base of release 1.5; ECO 1 changes no clock net.
 
 =============================================  ==================  =========  ==================  ======================
 Figure                                         SS                  TT         FF                  Source
 =============================================  ==================  =========  ==================  ======================
-Mean clock arrival at the registers            245.2 ps            183.2 ps   148.6 ps            sign-off, clocks check
-Port skew over the port registers, worst       9.0 ps                                             sign-off, clocks check
-Late arrival at 13,549 register clock pins     255.7 to 280.2 ps   not run    153.0 to 172.1 ps   clock-tree check
-Register skew                                  24.5 ps             not run    19.1 ps             clock-tree check
-Late arrival at 35 memory clock pins           213.2 to 281.5 ps   not run    128.2 to 173.8 ps   clock-tree check
+Mean clock arrival at the registers            231.0 ps            172.8 ps   140.5 ps            sign-off, clocks check
+Port skew over the port registers, worst       10.9 ps                                            sign-off, clocks check
+Late arrival at 13,609 register clock pins     238.2 to 278.0 ps   not run    141.6 to 172.3 ps   clock-tree check
+Register skew                                  39.9 ps (pending)   not run    30.7 ps             clock-tree check
+Late arrival at 35 memory clock pins           195.4 to 268.8 ps   not run    119.3 to 168.2 ps   clock-tree check
 =============================================  ==================  =========  ==================  ======================
+
+The register clock pins include the 60 spare flops, which hang on the tree as ungated registers.
+The register skew misses its limit of 30 ps at SS since the spare flops went onto the tree (Pukekohe-FRB Specification, section 12.1), which costs hold cells inside the block but moves no port budget, since the port registers keep a port skew of 10.9 ps.
 
 The mean arrival is the reference of every port budget (section 4).
 Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.6 ps at SS on Run 24's worst setup path.
 Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
-Sign-off also records a clock skew of 20.8 ps (48.7 ps in Run 28), and its report does not name the corner.
+Sign-off also records a clock skew of 34.5 ps on Run 31 (20.8 ps in Run 29), and its report does not name the corner.
 
 The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
 The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
@@ -196,19 +200,20 @@ The 8 chains shift on the rising edge of ``clk`` while ``scan_en`` is high, in s
 The kit's scan flip-flop has only an inverting output, and each flop inverts the data that it passes on, and the inverters between flops add to the count.
 The chains are ordered by clock once the tree is built: the flops of one leaf clock net follow each other, and the leaves of one clock gate, so that 12,216 of the 13,541 links join flops of one leaf (Pukekohe-FRB Specification, section 13).
 Each chain's pins stand on the south edge at its end flops, so a chain's ``scan_in`` may lie east of its ``scan_out``.
-The table gives each chain from the chain file of the views of Run 29, with its pins' x positions on the south edge.
+The table gives each chain of ECO 1's layout (Run 32) from its chain file, with its pins' x positions on the south edge.
+ECO 1's flop joined chain 5, which now holds 1,694 flops and reads true at ``scan_out`` where the base's read inverted, so patterns must be generated from release 1.5's own chain file.
 
 =====  =============  ==============  =====  ==========  ==================
 Chain  ``scan_in``    ``scan_out``    Flops  Inversions  At ``scan_out``
 =====  =============  ==============  =====  ==========  ==================
-0      22.524 um      26.892 um       1693   1853        inverted
-1      25.884 um      55.692 um       1694   1708        true
-2      56.700 um      123.180 um      1693   1729        inverted
-3      124.380 um     104.316 um      1694   1694        true
-4      120.204 um     138.684 um      1694   1694        true
-5      139.692 um     162.444 um      1693   1693        inverted
-6      163.452 um     189.708 um      1694   1696        true
-7      188.364 um     211.212 um      1694   1694        true
+0      22.524 um      26.844 um       1693   1879        inverted
+1      28.044 um      106.476 um      1694   1720        true
+2      110.652 um     126.204 um      1693   1731        inverted
+3      128.220 um     104.652 um      1694   1694        true
+4      103.644 um     140.652 um      1694   1698        true
+5      148.140 um     177.420 um      1694   1694        true
+6      176.124 um     181.596 um      1694   1700        true
+7      182.556 um     213.420 um      1694   1694        true
 =====  =============  ==============  =====  ==========  ==================
 
 A bit at ``scan_in`` appears at ``scan_out`` after as many shift edges as the chain has flops, inverted where the count of inversions is odd.
@@ -240,25 +245,25 @@ Sign-off's drop holds each strap at the supply over its whole length, which the 
 7.2 Power and drop
 ------------------
 
-The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check, on Run 29.
-The clock network draws 1.6 mW more than release 1.3's, for its stronger leaves, and the logic 0.8 mW less, for the hold buffers that went.
+The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check, on Run 31, the base of release 1.5; ECO 1 (Run 32) reads the same to 0.01 mW, since the workload culls nothing.
+The spares add their leakage, 0.82 uW, and the clock power of their flops, 0.12 mW with their share of the leaves and 0.21 mW with the 16 clock buffers that serve them alone.
 
 ======================================  ====================================================
 Figure                                  Value
 ======================================  ====================================================
-Power, workload run, TT                 161.2 mW
+Power, workload run, TT                 161.4 mW
 Macros                                  145.4 mW, of which 75.0 mW stated and the rest from
                                         their Liberty
-Standard cells                          15.8 mW (clock 4.6 mW, registers 5.4 mW, logic
-                                        5.7 mW)
-Leakage, within the figures above       2.8 mW
-Static drop, ``VDD``                    0.59% (4.15 mV), at the state macro of bank 3
+Standard cells                          15.9 mW (clock 4.7 mW, registers 5.5 mW, logic
+                                        5.8 mW)
+Leakage, within the figures above       2.7 mW
+Static drop, ``VDD``                    0.61% (4.26 mV), in the north row of cells
 Static drop, ``VSS``                    0.86% (5.99 mV), at the state macro of bank 4
 ======================================  ====================================================
 
 The drop is computed with ideal supplies at the 20 M9 straps of each net and covers the block alone.
 The drops of the levels add, and the GPU grid's drop down to the block's M9 straps comes on top of the block's own.
-Taking the GPU's budget as the specification's 3% a rail, the block uses 19.8% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.41% and 2.14% to the GPU's grid.
+Taking the GPU's budget as the specification's 3% a rail, the block uses 20.3% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.39% and 2.14% to the GPU's grid.
 
 8. Reserved M7 tracks
 =====================
@@ -340,7 +345,7 @@ The following were not analysed.
 10. Hand-off views
 ==================
 
-The views are written by ``make views`` into ``build/views`` and listed with their SHA-256 in ``MANIFEST``, which ``grep -v '^#' MANIFEST | sha256sum -c`` checks.
+Release 1.5's views are ECO 1's, written by ``make eco1`` into ``build/eco1/views``; ``make views`` writes the base's into ``build/views`` in the same way. They are listed with their SHA-256 in ``MANIFEST``, which ``grep -v '^#' MANIFEST | sha256sum -c`` checks.
 The target reads them back, with the stream against the abstract, the abstract and each model in a test top, and both netlists in the timer with the SPEF and constraints of each corner and mode.
 Each timing model is written in a session of its own corner and carries that corner's memory factors, while the constraints carry the stricter factor of each kind (section 4).
 The table lists them.
@@ -371,3 +376,47 @@ File                        Contents                                            
 
 No timing model is written for the shift mode at TT.
 Each timing model gives the block the area of its outline (section 2.1).
+
+11. Spare cells and ECOs
+========================
+
+11.1 What ECO 1 changes at the ports
+------------------------------------
+
+ECO 1 sets bit 43 of the trailer's entry field, the culled flag, when a primitive accepted in the frame touched no bin (Pukekohe-FRB Interface Specification, section 6.3).
+The chunk port carries the flag in the trailer beat alone, in word 0, and every other field, packet and ordering rule is unchanged, so a list writer that ignored the reserved bit works as before.
+Releases up to 1.4 and the release 1.5 base without ECO 1 read 0 there.
+The pins, pin order, outline, ports and base layers are the base's, which the ECO's frozen check holds, and only chain 5 of the scan chains changes (section 6).
+
+11.2 Spares left after ECO 1
+----------------------------
+
+The base carries 60 clusters on a 10 by 6 grid, each of three ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1`` and ``BUFx4``, an ``SDFHx1`` on the clock tree and a ``TIELOx1`` that ties every input (Pukekohe-FRB Specification, section 18).
+Every standard-cell site lies within 23.8 um of a cluster.
+ECO 1 used 11 spares in clusters 21, 28, 31 and 39, and the table gives what is left, with the core split in three columns and two rows.
+
+=========  ==========  ============  ==========  ==========  ============  ==========  =====
+Cell       South-west  South-centre  South-east  North-west  North-centre  North-east  Free
+=========  ==========  ============  ==========  ==========  ============  ==========  =====
+INVx1      27          36            25          30          33            25          176
+NAND2x1    17          24            18          20          22            18          119
+NOR2x1     17          24            17          20          22            18          118
+AOI21x1    9           12            8           10          11            9           59
+OAI21x1    9           12            9           10          11            8           59
+AOI22x1    9           12            9           10          11            9           60
+XOR2x1     9           12            9           10          11            9           60
+BUFx4      9           12            9           9           11            9           59
+SDFHx1     9           12            8           10          11            9           59
+=========  ==========  ============  ==========  ==========  ============  ==========  =====
+
+``make spares`` with ``SPARES_DEF`` on a layout lists every spare with its state and the reach from every site to its nearest free spare of each kind.
+
+11.3 Making a later ECO
+-----------------------
+
+A later change follows ECO 1's pattern, which the specification's section 18.1 sets out.
+Its RTL, model, testbench and case changes go into a patch under ``eco/`` on top of ECO 1's, ``make eco`` builds the patched copy and its netlist, and a new stage script describes the patch as spare gates with their connections by register name, as ``flow/eco1.tcl`` does.
+The script starts from the last released routed database, takes each gate from the nearest cluster with a free spare of its type, stops before any change if none lies within reach, rewires, routes the changed nets and reports every path and limit of the patch.
+A new flop takes a spare ``SDFHx1``, which already hangs on the clock tree, and joins a shortest chain by metal, so the chain file and the chains' table change.
+Its own sign-off configuration includes the locked limits, keeps the previous layout in its ``[frozen]`` table and sets its cells added, removed, resized and moved to 0.
+The GPU then takes new metal masks and new views, and the base masks stay.

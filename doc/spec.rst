@@ -769,6 +769,10 @@ The present tree is tree C of that study built to the lower skew aim.
 On the final layout of Run 29, the development build of release 1.4, it reads 24.5 ps at SS and 19.1 ps at FF, and record Run 29: Release 1.4 Development compares it with tree A on one placement.
 Its stronger leaves draw more clock power, 4.6 mW against 3.1 mW on the workload run at TT, which the fewer hold buffers do not make up.
 
+Release 1.5 hangs the 60 spare flops of section 18 on the tree as ungated sinks.
+With them the tree builder made its upper levels one level shallower over part of the die, and gave 16 leaf buffers to spare flops alone, so the gated branches' registers spread from 237.9 to 277.7 ps and the register skew at SS reads 39.9 ps on Run 31, 30.7 ps at FF.
+The same flow without spares reads 25.2 ps, and none of eight ways of building or repairing the tree on one placement reached 30 ps (record Run 31), so the miss stands as pending in ``checks/clock_tree.pending``.
+
 The macros' clock pins are leaves of the register tree, not of a separate macro tree.
 Each macro hangs on its own clock gate, which the tree builder takes for a leaf sink and follows with a buffer, so a macro is clocked one gate and one buffer after the registers beside it.
 For the two read ports whose data starts the longest paths, the lane SRAM (into the slot arithmetic) and the state macro's read port (into the update), that delay is turned into useful skew.
@@ -822,7 +826,9 @@ On Run 29, 12,216 of the 13,541 links join flops of one leaf, 1,096 leaves of on
 The chains are balanced to within one flip-flop, 3 chains of 1,693 flops and 5 of 1,694 for the 13,549 flops.
 Each chain's ``scan_in`` and ``scan_out`` pins stand on the south edge at its end flops, at least 2 um from ``clk`` and 1 um from each other, with the port buffers at the flops.
 ``chains.txt`` of the clock tree stage lists the chains for the scan shift simulation and the hand-off views, and the tree stage's netlist is proved equal to the RTL with ``scan_en`` at 0.
-``scan_en`` has its own buffer tree with a fanout of at most 24.
+The spare flops of section 18 stand outside the chains with D, SI and SE tied.
+ECO 1's flop joins chain 5 by metal, so its layout has 2 chains of 1,693 flops and 6 of 1,694, and it writes ``chains.txt`` of its own.
+``scan_en`` has its own buffer tree with a fanout of at most 24, whose buffers are dont_touch so that the repairs keep them; the placement repair regroups the clock gates' test enables into nets of up to 30 loads.
 Both modes hold ``scan_en`` constant by case analysis, so the timing covers the paths that it enables but not its own change between capture and shift, and the test controller must let it settle before the next edge of ``clk``, which is a listed weakness.
 
 14. Threshold voltages
@@ -831,7 +837,17 @@ Both modes hold ``scan_en`` constant by case analysis, so the timing covers the 
 Cells are LVT.
 SLVT cells are used on critical paths, at most 32% of all cells, and the netlist of Run 03 Placement at 937.5 ps uses 5.6%.
 The final netlist of Run 15, the release run of release 1.1, uses 3.81% of 54,912 cells.
-Flip-flops and clock buffers are always LVT.
+Flip-flops, clock buffers, spares and hold cells are always LVT.
+
+The SLVT cells come from three steps of the flow, which ``make vt-stages`` counts at every saved stage.
+On Run 31 synthesis maps 2,644 of them, the timing-driven global placement brings the count to 6,359, and the setup repair behind the tree, which sees every coupling at twice its value, to 10,316.
+The repair on global routes, which runs only where the routes miss and then resizes for slack and area, takes 3,581 back, and the ECO's rounds add 67, for 7,006 cells, 12.76% of 54,920.
+Release 1.4's rise from 9.74% (Run 28) to 16.73% (Run 29) comes mostly from the count: with release 1.4's 4,926 hold cells in place of release 1.3's 31,039, which are all LVT, Run 28's SLVT cells make 14.67%.
+The rest, 2.06 points, is within the spread of 2,217 SLVT cells between two builds on one placement, which the repair on global routes sets by what it takes back.
+
+A recovery of SLVT cells beside the flow (``make vt``) swaps an SLVT cell to its LVT twin, which has the same footprint, where every path through it keeps on the plain extraction the slack that the last ECO round's per-victim deltas take, those deltas grown by 28.6% for the LVT driver's higher holding resistance, and 5 ps.
+On Run 31's layout it swapped 1,186 cells, from 12.76% to 10.60% SLVT, and the cells' leakage at TT fell from 196.2 to 181.2 uW, 7.6% of the cells' and 0.5% of the block's with the memories, with setup and hold on the plain extraction unchanged in both modes and corners.
+The per-victim crosstalk setup at SS moved from -92.8 to -93.4 ps, because the slower cells move aggressor windows on paths through no swapped cell, and the result was not signed off, so release 1.5 keeps the ECO's cells.
 
 15. Verification
 ================
@@ -964,7 +980,7 @@ Each script is shown to fail on a bad input before its result is relied on.
 16. Sign-off
 ============
 
-The level ``frb`` is signed off with ``signoff run signoff/frb.toml`` against the locked limits of the block.
+The level ``frb`` is signed off with ``signoff run signoff/frb.toml`` against the locked limits of the block, and ECO 1 on its base layers with ``signoff run signoff/frb_eco1.toml``, which includes the same limits, reads the patched copy's design description and netlist, and keeps the base's final layout in its frozen table (section 18.6).
 The command checks the testbench on RTL and netlists, coverage and mutants, equivalence, setup and hold in both modes at SS and hold at FF with extracted parasitics and 5% OCV, the port budgets, slew, capacitance and fanout, placement and routing, antennas, the power grid and static IR drop, and DRC and LVS.
 
 The locked goals are given in the table.
@@ -982,7 +998,7 @@ Figure                           Computed from                                 L
 At 5 banks the first goal is 5.0 insertions per cycle (5.3 G/s), and the workload run measures 5.000.
 The second goal counts cycles from the accepting edge to the taking edge, and the latency run measures 12.
 
-CI runs the sign-off command on the lock, the design and the bench on every change, with mutants from the first passing testbench and coverage from RTL freeze.
+CI runs the sign-off command on the lock, the design and the bench on every change, with mutants from the first passing testbench and coverage from RTL freeze, and the same three checks on ECO 1's configuration and patched copy.
 It also runs the flow through global placement with equivalence on its netlist, the early check on the placed design, and the project's floorplan and scan checks of section 15.5.
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
@@ -1100,6 +1116,11 @@ Release 1.2's cases                 up to 5     its worst setup delta, its data 
 ==================================  ==========  =================================================================
 
 A case holds the victim's driver as the kit's cell, its extracted RC, its receivers' pin capacitance, its eight largest switching aggressors with their drivers as the kit's cells and their own RC, and every other switching coupling as an ideal full-swing ramp at that aggressor's fastest transition.
+Every deck is checked before it runs, and a node that reaches ground through no resistor, source or cell output fails its case, since it has no operating point.
+A register's or clock gate's holding latch has two states that both solve the operating point, and with nothing to pick one the simulator can settle at neither and stop on a singular matrix at a node of the latch, through gmin and source stepping alike.
+Case50 of release 1.4 ended so at a node of an aggressor's driver (record Run 30: Release 1.4), so every driver's output now starts from the level that it holds before its edge, which the presets then store.
+The operating point is also found by gmin stepping from the start, because the first Newton iteration can meet a singular matrix at a gate node inside a kit cell that a rail holds (INVxp33 with its input high at SS does so on every run).
+A run whose log reports a singular matrix fails, and so does a case whose run fails or times out.
 A combinational driver is sensitised from its Liberty function, a register is clocked from a stored state and a clock gate through its clock pin.
 The aggressors are moved together by one common offset, in steps of 10 ps and then finer around the worst, and each switches at an offset only where its transition falls inside its window.
 A case is covered when the analysis's late delta is no smaller than SPICE's, its early delta no larger than SPICE's, and its glitch peak no smaller than SPICE's.
@@ -1127,6 +1148,9 @@ The uniform factors 4.0 and -1.0 covered 25 of the 26 setup cases, at up to 17.8
 -------------
 
 Every net that feeds a register's data, scan, enable, reset or clock pin, a clock gate's enable or clock, a memory input or an output port is judged as quiet, and every coupling to a net that switches in the mode as an aggressor.
+On the final layout so is every net into a cell that the ECO's glitch repair placed or moved (section 17.4), at that cell's input and against its own threshold.
+Those cells are read from the ``glitch repair:`` lines of the ECO rounds' logs, since a moved driver keeps its name, and each log's lines must add up to its own total.
+The ECO's own sessions do not judge them.
 Each aggressor gives the pulse of section 17.1, the victim being held by its driver.
 The holding resistance is the larger of the driver's delay slope over load divided by ln 2 and its transition slope divided by ln 9, at the smallest input slew, over every arc of the pin; a switching transistor is weaker than one that only holds, so it errs high.
 Tie cells, which have no tables, take the unit inverter's.
@@ -1135,11 +1159,23 @@ Pulses add only where their aggressors' windows overlap one another, so the boun
 The glitch's width is taken as the ramp's length plus twice the time constant.
 Each report also gives release 1.2's figure, every aggressor at once, in its ``every_mV`` column.
 
-The thresholds are simulated on the kit's netlists by ``checks/crosstalk/noise_thresholds.py`` into ``noise_thresholds.csv``, for every register, scan register and clock gate of the LVT library that the design uses, at SS and FF, for both polarities and for triangular glitches of 10 to 160 ps at the base.
-The cell is held in its most sensitive state, and the threshold is the smallest peak at which the node driven by the pin's first stage, or the output, crosses half the supply.
+The thresholds are simulated on the kit's netlists by ``checks/crosstalk/noise_thresholds.py`` into ``noise_thresholds.csv``, at SS and FF, for both polarities and for triangular glitches of 10 to 160 ps at the base.
+They cover every register, scan register and clock gate of the LVT library that the design uses, and every buffer, inverter and delay cell of the LVT and SLVT libraries but INVxp33, which the design does not use and whose deck at SS stops on the singular matrix of section 17.2.
+The cell is held in its most sensitive state, a buffer's or inverter's input at the rail that the glitch leaves, and the threshold is the smallest peak at which the node driven by the pin's first stage, or the output, crosses half the supply.
 A pin undisturbed up to the rail is given the supply.
-Memory inputs and output ports have no netlist here and take the lowest threshold of the kit's receivers at each width, an estimate.
-The table's lowest values are those of clock gates' clock pins, 0.55 to 0.57 of the supply for 160 ps glitches at SS (0.350 V for ICGx8DC).
+Memory inputs and output ports have no netlist here and take the lowest threshold of the kit's registers and clock gates at each width, an estimate.
+The lowest thresholds for 160 ps glitches are given in the table, in V, for the lower polarity.
+
+=====================================  ==============  ==============
+Cells                                  SS              FF
+=====================================  ==============  ==============
+registers and clock gates, LVT         0.350 to 0.443  0.394 to 0.496
+BUFx4, LVT, the repair's own buffer    0.453           0.472
+buffers and delay cells, LVT and SLVT  0.369 to 0.551  0.415 to 0.538
+inverters, LVT and SLVT                0.320 to 0.379  0.370 to 0.412
+=====================================  ==============  ==============
+
+The registers' lowest values are those of clock gates' clock pins (0.350 V for ICGx8DC at SS).
 A net over its lowest receiver's threshold at the glitch's width is a violation.
 
 17.4 Repair
@@ -1157,6 +1193,7 @@ That repair reads the couplings to the GPU's bus wires at the reserved-track bou
 
 Each round then gives every glitching net with a load more than 10 um from its driver a driver of its own at its judged receivers: a copy of a buffer or inverter placed there, the original moved there where it would keep no load, or a BUFx4 at the receivers.
 These cells are held while the round's timing repairs run.
+Their inputs, which now carry the long wires, are judged only by the analysis of the final layout (section 17.3), so a later round does not repair them.
 Hold cells follow the rules of section 12.3.
 The ECO runs three rounds, each on the routed layout of the one before, because each round's rerouting moves some misses to other bits.
 
@@ -1166,28 +1203,25 @@ Release 1.3's two rounds had inserted 21,293 hold buffers, three quarters of the
 17.5 Results
 ------------
 
-The layout of Run 29, the development build of release 1.4 with the scripts of the release, reads as the table gives, in ps, beside the same layout on the same windows at the uniform factors of release 1.2.
+The base layout of release 1.5 (Run 31) reads as the table gives, in ps, beside the same layout at the uniform factors of release 1.2, and ECO 1's layout (Run 32) reads the same in every session (record Run 32).
 
 ==========  ======  ===========  ===========  ================  ===========
 Session     Check   As ground    Per victim   Uniform 4.0,      Uniform
                                               -1.0              2, 0
 ==========  ======  ===========  ===========  ================  ===========
-func SS     setup   +30.4        -85.4        -271.6            -82.5
-func SS     hold    +34.7        +20.9        -124.2            -7.5
-func FF     hold    +12.2        +3.4         -59.4             -3.6
-shift SS    hold    +34.7        +21.1        -32.5             +20.7
-shift FF    hold    +12.2        +3.4         -31.0             +2.2
+func SS     setup   +32.4        -92.8        -456.1            -148.8
+func SS     hold    +32.5        +18.1        -141.2            -22.6
+func FF     hold    +11.5        +3.8         -53.7             -0.4
+shift SS    hold    +32.5        +22.0        -27.4             +21.6
+shift FF    hold    +11.5        +3.8         -34.2             +4.2
 ==========  ======  ===========  ===========  ================  ===========
 
-Setup at SS misses at 1,102 endpoints, and its worst figure is a bound: 1,105 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (60.2 ps), and each of them takes its twentieth path's slack less that part.
-The worst path enumerated, into a register of the packer, reads -55.3 ps, and of its 28.5 ps credit 16.5 ps is crosstalk and 11.9 ps variation; with the whole credit setup at SS reads -38.8 ps.
-Setup at SS stays open on the late deltas of the clock tree and of weak drivers' data nets, which the branch term of section 17.1 raised.
-On that model release 1.3's layout reads -175.8 ps per victim and -155.5 ps with the whole credit, against -106.6 and -52.2 ps on the one-pole model (record Run 29).
-Hold closes at SS and at FF in both modes, the least slack +3.4 ps at FF.
-No net exceeds its glitch threshold, the least margin 1.5 mV at FF and 41.3 mV at SS.
-The long wires of the nets that the ECO gave a driver at their receivers now end at buffer inputs, which the bound does not judge (section 17.6).
-
-The setup miss stands as pending in ``checks/crosstalk/pending``, with its best figure and what limits it.
+Setup at SS misses at 1,314 endpoints, and its worst figure is a bound: 1,322 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (74.1 ps), and each of them takes its twentieth path's slack less that part.
+The worst path enumerated, into an entry register of the input port, reads -56.2 ps, with no common-path credit.
+Release 1.4's layout read -85.4 and -55.3 ps (record Run 29); the register skew, 39.9 ps against 24.5 ps (section 12.1), is the change most likely to have moved it, which was not proved.
+Hold closes at SS and at FF in both modes, the least slack +3.8 ps at FF.
+Judged at the inputs of the glitch repair's cells for the first time, 6 nets at FF and 2 at SS exceed those cells' thresholds, the worst by 71.6 mV at an ``INVx4`` fed by ``net3279``, and no other net exceeds its threshold.
+Both misses stand as pending in ``checks/crosstalk/pending``, with their figures and what limits them.
 
 17.6 Estimates
 --------------
@@ -1199,8 +1233,10 @@ The analysis rests on these estimates, which the records of Runs 16 to 23, Runs 
 - The victim is one pole charged through its driver's holding resistance, which errs high for a switching driver, with the far branch's rise of section 17.1 on late deltas only, and the edge's shape is a ramp bounded by an exponential.
 - The cases take receivers as pin capacitance and aggressors beyond the eight largest as ideal ramps, moved together by one offset.
 - The glitch bound is raised by 1.1, and its thresholds judge a disturbed first stage, which does not always corrupt state.
+- The glitch bound keeps the one-pole figure, which spreads a coupling's charge over the whole net. The far end of a long wire that holds most of the net's coupling beyond its own resistance rises above that figure, and the bound can read low there.
 - Memory inputs and output ports take an estimated threshold, and nets driven by memories or ports have no SPICE case.
-- Glitches are judged at the inputs of registers, clock gates, memories and ports only. Where the ECO gave a long glitching net a driver at its receivers, the long wire now ends at that buffer's input, which is not judged; on release 1.3's layout two such wires stayed above a threshold of the buffer's input found by the same method (record Run 29), and what a pulse through the buffer does at its receiver was not simulated.
+- Glitches are judged at the inputs of registers, clock gates, memories, ports and the cells of the ECO's glitch repair only, and a glitch is not carried through any cell to the receivers behind it. What a pulse under its threshold at such a cell's input does at its receiver was not simulated.
+- The glitch repair's cells are known from the ECO rounds' logs alone, so an analysis of a layout without those logs cannot judge them and fails.
 - Crosstalk through the memories' own wires and through the power grid is not analysed.
 
 18. Spare cells and ECOs
@@ -1335,3 +1371,26 @@ Each of its 255 trailers is predicted by the patched model, 85 of them with bit 
 Its culled run takes the slot of the parent0 run, since the bench holds at most 12 runs, and parent0's traffic runs at the end of the frames run after a reset.
 The run fails on the base's netlist at bit 43 of every culled trailer and nowhere else (``make eco-bench-base``), and 20 mutants of the new logic are caught by it (``make eco-mutants``), with one listed as equivalent: ``trailer_load`` without its reset term, because the station's word is never passed on in reset.
 The ECO's sign-off configuration, ``signoff/frb_eco1.toml``, reads the patched copy's design description, so the testbench, gate-level simulation, equivalence, RTL comparison, coverage and mutants judge the changed function, and its ``[frozen]`` table keeps the base layers, pins, pin order, outline and ports of the base's final layout.
+
+18.7 Results
+------------
+
+The table gives the spare cells and ECO 1 as built in Run 31, the base, and Run 32, ECO 1 on it.
+
+=========================================  ===========================================
+Figure                                     Measured
+=========================================  ===========================================
+Spare area                                 92.7 um2, 0.97% of the standard cells
+Worst site to its nearest cluster          23.774 um, mean 8.494 um
+Spare leakage, TT                          0.82 uW with the inputs tied
+Spare flops' clock power, TT               0.12 mW, 0.21 mW with the 16 buffers that
+                                           serve them alone
+ECO 1's spares                             11, in clusters 21, 28, 31 and 39, each at
+                                           most 21.4 um from its group
+Cells added, removed, resized, moved       0, 0, 0, 0
+Nets rerouted                              23
+Least slack of the patch's paths           +160.8 ps setup at SS, +12.8 ps hold at FF
+                                           (the new flop's scan input)
+=========================================  ===========================================
+
+The spare flops on the tree raise the register skew at SS to 39.9 ps, over its limit of 30 ps (section 12.1).

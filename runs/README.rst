@@ -46,6 +46,8 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 28    ea95f50      release, PASS     +11.1       0.0       +10.7      1         0         40823  11264
 29    b6314b4      sign-off, PASS    +37.7       0.0       +11.9      0         0         40823  9252
 30    d8efb49      release, PASS     +37.7       0.0       +11.9      0         0         40823  9252
+31    21ef301      sign-off, PASS    +34.7       0.0       +11.3      0         0         40823  9513
+32    de89622      sign-off, PASS    +34.7       0.0       +11.3      0         0         40511  9513
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -63,6 +65,8 @@ Run 27 is the development build of release 1.3 from the working tree of commit a
 Run 28's overflow of 1 is likewise the incremental global route's after the repair on global routes, and its layout places 77,698 cells, of which 21,293 are the crosstalk ECO's hold buffers.
 Run 29 is the development build of release 1.4 from the working tree of commit b6314b4, its fourth attempt on Run 28's placement; its sign-off run was a record run, and its layout places 52,083 cells, of which 4,926 are hold cells. Its earlier attempts are in its record.
 Run 30 rebuilt Run 29's layout from a clean checkout of commit d8efb49: its final DEF is the same file.
+Run 31 is the development build of release 1.5's base from the working tree of commit 21ef301, with 60 spare clusters; its sign-off run failed the record check alone, on the new cell area, and a record run renewed the record; its layout places 54,920 cells, of which 840 are spares and 5,990 hold cells.
+Run 32 is ECO 1 on Run 31's routed database, from the working tree of commit de89622; its cells are the patched netlist's synthesized count, and its layout places the same cells in the same places.
 
 Records
 =======
@@ -86,3 +90,5 @@ The records below describe the runs that decided something.
 - Run 28, Release 1.3: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the per-victim crosstalk analysis, its pending classes, the hold buffers by class, the SPICE calibration on the release layout and its DRC draws.
 - Run 29, Release 1.4 Development: release 1.3's hold buffers classed by cause, the scan order by clock, tree C at a 15 ps aim, delay cells beside the capture pins, the glitch repair at the receivers, the crosstalk model's branch term from case05 and the calibration's budget, in four attempts.
 - Run 30, Release 1.4: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hold cells by class before and after, the SPICE calibration on the release layout and its DRC draws.
+- Run 31, Release 1.5 Base: the spare clusters, the register skew that the spare flops cost and the eight trees tried against it, the hold cells by stage, the crosstalk analysis with the glitch repair's buffers judged, and the SPICE calibration on its layout.
+- Run 32, Release 1.5 ECO 1: the culled flag on 11 spare cells, the patched run failing on the base and passing on the ECO, the paths of the patch, the frozen sign-off and the figures before and after.

@@ -3,81 +3,83 @@
 Pukekohe-FRB (`frb`) is the foveated tile binner of a standalone headset's GPU, one instance per eye.
 It takes one primitive or configuration packet a cycle on a 96-bit valid/ready port at the west edge, clips each screen box against three nested rings of 32, 64 and 128-pixel bins around the gaze point, and appends the primitive's parent ID to the list of every bin that the box touches.
 Five lanes and five list banks make up to five insertions a cycle, and four-entry chunks of the lists leave, two a cycle, on a 160-bit valid/ready port at the east edge.
-The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard cells as synthesized (52,000 placed, with the clock tree, scan, repair and hold cells) and 20 SRAM macros.
+The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard cells as synthesized (55,000 placed, with the clock tree, scan, repair, hold and spare cells) and 20 SRAM macros.
 
 ![Floorplan of frb](doc/frb_layout.png)
 
-*Floorplan of Run 29, the development build of release 1.4, drawn from its final DEF by `make doc-picture`: the lanes' descriptor SRAMs (L), the banks' state (S) and tail (T) register files numbered by lane and bank, the placed standard cells in grey, and the ports as ticks on the west (primitive), east (chunk) and south (clock, reset, scan) edges.*
+*Floorplan of Run 31, the base of release 1.5, drawn from its final DEF by `make doc-picture`: the lanes' descriptor SRAMs (L), the banks' state (S) and tail (T) register files numbered by lane and bank, the placed standard cells (spares among them) in grey, and the ports as ticks on the west (primitive), east (chunk) and south (clock, reset, scan) edges. ECO 1 changes no cell of it.*
 
 ## Status
 
-Release 1.4 is **signed off, with one class of its crosstalk analysis open**: setup at SS per victim.
-Run 30, its release run, was made from a clean checkout of commit d8efb49 with `make`, which ended in `SIGNOFF PASS frb: 29 passed` with every project check passed, and `signoff run signoff/frb.toml --release`, which ended in `SIGNOFF PASS frb: 29 passed` (record Run 30: Release 1.4 in `runs/`). Its layout is that of Run 29, the development build with the same scripts, whose figures the documents give (record Run 29: Release 1.4 Development).
-Both modes (`func` and `shift`) pass sign-off at SS, TT and FF, the locked outline goal is judged, and sign-off has nothing pending, so there is no `signoff/pending`.
-Release 1.4 recovers area and power from release 1.3's hold buffers at their causes: the scan chains are ordered by clock behind the tree, the tree has short strong leaves and a register skew of 24.5 ps at SS, and hold is repaired with the kit's delay cells beside the capture pins. The layout holds 4,926 hold cells against 31,039 and ends at 60.3% utilization against 67.4%.
-The project's crosstalk analysis (`make crosstalk`, specification, section 17) now adds a far branch's rise to late deltas, which SPICE showed the one-pole model missing. On it, hold closes at SS and FF in both modes and no net exceeds its glitch threshold; setup at SS misses by 85.4 ps as a bound (55.3 ps on the worst path enumerated), where release 1.3's layout reads 175.8 ps on the same model. The miss stands as pending with its reason in `checks/crosstalk/pending`.
-RTL freeze is at commit e790190 (RTL unchanged since), with `NUM_BANKS` = 5 and a die of 217.296 x 135.810 um.
+Release 1.5 is the release 1.4 design on **base layers with 60 spare-cell clusters, plus ECO 1**, a metal-only change on those spares that makes bit 43 of the trailer the culled flag (interface specification, section 6.3).
+The base is signed off with `signoff run signoff/frb.toml` and ECO 1 with `signoff run signoff/frb_eco1.toml`, whose frozen table holds the base layers, pins, pin order, outline and ports of the base's final layout; ECO 1 adds, removes, resizes and moves no cell.
+Both pass all 29 checks of sign-off (Run 31: Release 1.5 Base, and Run 32: Release 1.5 ECO 1, in `runs/`), and sign-off has nothing pending, so there is no `signoff/pending`.
+The release run, Run 33, is made from a clean checkout of the commit that carries these documents, with `make` (which builds and signs off the base and ECO 1) and `signoff run --release` on both configurations.
+The project's checks leave three items open and pending with their reasons: the register skew at SS (39.9 ps against 30 ps, since the spare flops hang on the tree), crosstalk setup at SS per victim (-92.8 ps as a bound, -56.2 ps on the worst path) and 8 glitches at the inputs of the glitch repair's buffers, which release 1.5 judges for the first time.
+RTL freeze is at commit e790190 (the committed RTL is unchanged since; ECO 1's RTL change is the patch in `eco/`), with `NUM_BANKS` = 5 and a die of 217.296 x 135.810 um.
 
-Release 1.3 was Run 28, made from commit ea95f50 (record Run 28: Release 1.3); release 1.2 was Run 24, from commit 0df5bb6, release 1.1 was Run 15, from commit dfbf701, and release 1.0 was Run 10, from commit 8920ca3.
+Release 1.4 was Run 30, made from commit d8efb49 (record Run 30: Release 1.4); release 1.3 was Run 28, from commit ea95f50, release 1.2 was Run 24, from commit 0df5bb6, release 1.1 was Run 15, from commit dfbf701, and release 1.0 was Run 10, from commit 8920ca3.
+Release 1.4 had no spare cells, so a late change of function would have needed new base layers (review finding K6).
 Release 1.3 carried 31,039 hold buffers, three quarters of them on scan links between flops under different clock gates (review finding H1).
 Release 1.2 judged crosstalk with one Miller factor on every coupling (4.0 late, -1.0 early), which read -299.9 ps of setup at SS, and it kept the crosstalk part of the common-path credit (review findings X2 and X3).
 Release 1.1 timed every coupling of the block as grounded (review finding X1), and release 1.0's memory timing was about 30% too fast at SS (review finding T1).
 
 ## Targets and results
 
-The table compares each target of the specification, and further aims of the layout (crosstalk, bus crosstalk, hold cells and router markers), with the figures of the development build of release 1.4 (Run 29), whose scripts are the release's.
+The table compares each target of the specification, and further aims of the layout (crosstalk, bus crosstalk, hold cells and router markers), with the figures of the development builds of release 1.5, the base (Run 31) and ECO 1 on it (Run 32), whose scripts are the release's. Where the two differ, the ECO's figure follows the base's.
 
-| Target | Limit | Measured (Run 29) |
+| Target | Limit | Measured (Run 31, base; Run 32, ECO 1) |
 |---|---|---|
-| Clock, func mode | 937.5 ps, setup at SS | +37.7 ps worst setup slack (sign-off, couplings as ground) |
-| Hold | SS, TT and FF, both modes | +11.9 ps worst (FF) |
-| Crosstalk, setup | 0 or better at SS, per victim, credit without crosstalk (section 17) | -85.4 ps, a bound over endpoints with more than 20 paths (-55.3 ps on the worst path enumerated, -38.8 ps with the whole credit); pending. Release 1.3's layout: -175.8 ps on the same model |
-| Crosstalk, hold | 0 or better at SS and FF, both modes | +20.9 ps at SS (func), +21.1 ps (shift); +3.4 ps at FF in both modes |
-| Glitches | no net over its receiver's threshold | none; least margin 1.5 mV at FF |
-| Crosstalk, release 1.2's factors | for comparison | -271.6 ps setup at 4.0 and -1.0, -82.5 ps at 2 and 0 |
+| Clock, func mode | 937.5 ps, setup at SS | +34.7 ps worst setup slack (sign-off, couplings as ground), both |
+| Hold | SS, TT and FF, both modes | +11.3 ps worst (FF), both |
+| Crosstalk, setup | 0 or better at SS, per victim, credit without crosstalk (section 17) | -92.8 ps, a bound over endpoints with more than 20 paths (-56.2 ps on the worst path enumerated, also with the whole credit); pending. Run 29: -85.4 and -55.3 ps |
+| Crosstalk, hold | 0 or better at SS and FF, both modes | +18.1 ps at SS (func), +22.0 ps (shift); +3.8 ps at FF in both modes |
+| Glitches | no net over its receiver's threshold | 2 nets at SS and 6 at FF, all at the inputs of the glitch repair's buffers, judged from release 1.5 on; pending |
 | Memory timing | scaled from the typical view by the kit's cells | 1.58 late at SS on delays and setup checks, 0.67 early at FF |
 | Throughput | 1.0 insertion a bank a cycle | 5.000 insertions a cycle at 5 banks (workload run) |
 | Latency without contention | 13 cycles at most | 12 cycles (latency run) |
-| Outline | 1.6:1, 52% starting utilization, 29,511 um2 at most | 217.296 x 135.810 um die (29,511 um2) |
-| Utilization at the end | 62% at most | 60.3% (release 1.3: 67.4%) |
-| Standard cells | about 50,000 | 40,823 synthesized, 52,083 placed without taps and fill |
-| Hold cells | 6,000 at most, the flow's and the ECO's | 4,926: 1,277 of the flow's repairs, 3,649 of the ECO's (release 1.3: 31,039) |
-| Register skew | 30 ps at most at SS, memories apart | 24.5 ps at SS, 19.1 ps at FF (release 1.3: 54.2 and 35.8 ps on its routed layout) |
-| Port skew | 46.9 ps at most | 9.0 ps; mean arrival 245.2 ps at SS |
-| SLVT share | 32% of cells at most | 16.73% |
+| Outline | 1.6:1, 52% starting utilization, 29,511 um2 at most | 217.296 x 135.810 um die (29,511 um2), unchanged by ECO 1 |
+| Utilization at the end | 62% at most | 61.25% (release 1.4: 60.3%) |
+| Standard cells | about 50,000 | 40,823 synthesized (ECO 1: 40,511), 54,920 placed without taps and fill, 840 of them spares |
+| Spare cells | about 1% of the cell area, every site within 25 um of a cluster | 60 clusters, 92.7 um2 (0.97%); worst site 23.774 um; 769 spares free after ECO 1 |
+| ECO 1, frozen | no cell added, removed, resized or moved; same base layers, pins, pin order, outline and ports | 0, 0, 0, 0; base layers, pins, pin order, outline and ports unchanged; 23 nets rerouted |
+| Hold cells | 6,000 at most, the flow's and the ECO's | 5,990: 1,330 of the flow's repairs, 4,660 of the ECO's (release 1.4: 4,926) |
+| Register skew | 30 ps at most at SS, memories apart | 39.9 ps at SS, 30.7 ps at FF; pending (release 1.4: 24.5 and 19.1 ps) |
+| Port skew | 46.9 ps at most | 10.9 ps; mean arrival 231.0 ps at SS |
+| SLVT share | 32% of cells at most | 12.76% (release 1.4: 16.73%) |
 | Static IR drop | 3% per rail | 0.86% (VSS) |
-| Power | none; a rise needs its reason | 161.2 mW on the workload run, TT (release 1.3: 160.3 mW); the clock network's stronger leaves add 1.57 mW, and the hold cells that went save 0.77 mW |
+| Power | none; a rise needs its reason | 161.4 mW on the workload run, TT, base and ECO 1 alike (release 1.4: 161.2 mW); the spares leak 0.82 uW and their flops take 0.21 mW of clock power with the buffers that serve them alone |
 | Reserved M7 tracks | no signal wire on them | 0 shapes on or within spacing |
-| Bus crosstalk | setup closed at Miller factor 2, hold with the ECO's 6 ps | +28.3 ps at factor 2 and +24.3 ps in the bound at SS; hold +11.3 ps in the bound at FF |
+| Bus crosstalk | setup closed at Miller factor 2, hold with the ECO's 6 ps | +31.1 ps at factor 2 and +23.6 ps in the bound at SS; hold +10.6 ps in the bound at FF |
 | Router markers | none | 0 |
-| Scan | 8 chains, balanced within one flop, ordered by clock | 8 chains of 1,693 to 1,694 flops, shifted clean; 12,216 of 13,541 links within one leaf clock net |
+| Scan | 8 chains, balanced within one flop, ordered by clock | base: 8 chains of 1,693 to 1,694 flops; ECO 1: 2 of 1,693 and 6 of 1,694; both shifted clean |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.4% branches |
-| Mutants | 85% of all, 70% of control | 100%, 90% |
+| Mutants | 85% of all, 70% of control | 100%, 90%; 20 of ECO 1's 21 mutants of the new logic caught, one listed as equivalent |
 
 ## Release notes
 
-Release 1.4 is commit d8efb49, recorded in Run 30: Release 1.4.
-It contains the signed-off layout and the hand-off views that `make views` writes into `build/views` from it (integration notes, section 10).
+Release 1.5 is the base layers of Run 31 and ECO 1 of Run 32 on them, made again by the release run, Run 33.
+It ships ECO 1's layout and the hand-off views that `make eco1` writes into `build/eco1/views` from it (integration notes, section 10); the base's own views stay in `build/views`.
 The pin order is committed as `doc/frb_pins.csv`; the scan pins moved to their chains' new ends on the south edge, and every other pin is unchanged.
 The datasheet chapters are the specification, the interface specification, the integration notes, the bus plan and the design review, in `doc/`.
 
-Since release 1.3 (Run 28, commit ea95f50):
+Since release 1.4 (Run 30, commit d8efb49):
 
-- `make hold-classes` classes every hold cell of a layout by the pins its chain ends at, the mode that asks for it and how its path's clocks relate, with the skew of the scan links and repaired pairs at FF (record Run 29).
-- The scan chains are ordered again by clock once the tree is built, with the ports at the chains' ends; the clock-tree stage's netlist is proved equal to the RTL with `scan_en` at 0 (`make equiv-cts`) (specification, section 13; review finding H1).
-- The clock tree is tree C of Run 26, leaves of BUFx8 and up at a 40 ps slew, built to a 15 ps aim; `make check-clock-tree` holds the register skew to 30 ps at SS and lists the memories' early clocks apart (section 12.1; H2).
-- Hold repair uses the kit's delay cells on nets with one pin, moves each new hold cell beside its capture pin and pads no end that meets its margin (section 12.3; H3).
-- The ECO runs three rounds and gives long glitching nets a driver at their receivers (section 17.4).
-- The crosstalk model adds a far branch's rise to late deltas, found on case05; the SPICE decks set a current tolerance that cures case37's stall, and the calibration has a time budget and a core count (section 17.1; H4).
-- `make drc-draws` runs sign-off's DRC on seeded draws until three in a row add no window.
-- The RTL is unchanged, and the latency stays 12 cycles.
+- 60 spare clusters on a 10 by 6 grid, each three inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4, an SDFHx1 and a tie cell, placed once the placement is legal, with their inputs tied and the gates dont_touch; `make spares` reports them (specification, section 18; review finding K6).
+- ECO 1, the culled flag in trailer bit 43: the patch in `eco/` (RTL, model, testbench and cases), `make eco` for the patched copy and its netlist, `flow/eco1.tcl` for the metal-only change on spares, and `signoff/frb_eco1.toml` with its frozen table and goals; CI runs the ECO's lock, design and testbench checks (section 18.6).
+- The glitch bound judges the inputs of the cells that the glitch repair placed, with SPICE thresholds for every buffer and inverter of the kit (review finding K5).
+- The SPICE cases start every driver at the level it holds and keep every node on a DC path, against release 1.4's singular matrix (review finding K1).
+- `make scan-wire` measures the routed scan wire (K3).
+- The scan enable tree keeps its buffers through the timing repair behind the tree, and the floorplan check leaves the spare flops out of the chains (review findings E1 and E9).
+- The layout's ECO stage is `make route-eco`; `make eco` now builds ECO 1's patched copy.
+- The committed RTL, model, testbench and cases are unchanged, and the latency stays 12 cycles.
 
 What stays open or unanalysed (each is written down in the records and the integration notes):
 
-- Crosstalk per victim: setup at SS misses by 85.4 ps as a bound, pending in `checks/crosstalk/pending`.
-- SPICE calibration on the release layout (record Run 30): 56 cases drawn, 55 simulated, 54 covered; case53 (a glitch, 1.02 times the bound) is pending as a `case:` row, and case50 failed in the simulator on a singular matrix and was not rerun, so `make crosstalk-calibration` ends in failure on this layout.
-- Glitches are judged at register, clock-gate, memory and port inputs; the long wires that the ECO now ends at a buffer near the receiver are not judged at that buffer's input, and on release 1.3's layout two such wires were over a threshold found for it (specification, section 17.6).
-- DRC: the sign-off run and 16 draws all passed and covered 217 of the die's 308 windows; the draws stopped before three in a row added no window, and 91 windows, most of them in the macro rows, were never checked (record Run 30).
+- The register skew at SS is 39.9 ps against 30 ps, pending in `checks/clock_tree.pending`; with the spare flops among its sinks the tree builder made its upper levels one level shallower over part of the die, and eight ways of building or repairing the tree did not reach the limit (record Run 31; review finding K7).
+- Crosstalk per victim: setup at SS misses by 92.8 ps as a bound, 7.4 ps worse than release 1.4, and 8 glitches at the inputs of the glitch repair's buffers exceed those cells' thresholds; both pending in `checks/crosstalk/pending`, and no repair against the buffers' inputs was built.
+- The SLVT share's rise of release 1.4 has its cause found, and a recovery of SLVT cells with slack to spare was built and measured on Run 31's layout but not taken into the release flow (review finding K2).
+- SPICE calibration and DRC draws on the release layout are in the record of Run 33.
 - The register skew check and the hold classes judge the flow's extraction; sign-off holds the clock to its own limits.
 - Hold repair has no higher-threshold buffer to use, since the design's libraries stop at LVT.
 - Timing, power and drop through the 20 SRAM macros are estimates. Their timing is the typical view scaled by the spread of the kit's logic cells, and their power is what their Liberty and the stated macro power give.
@@ -98,10 +100,15 @@ Open tools do the rest: Verilator, OpenROAD (pictures), KLayout (GDS merge, pict
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model, cases, lock, design, testbench, mutants, coverage, flow through placement, equivalence, early sign-off, floorplan checks, the memories' corner factors and the crosstalk checks' fail cases |
-| `make` | every result from the committed files: layout to GDS, the whole sign-off run, the project's checks with the crosstalk analysis and the clock tree by level, equivalence of the placed and clock-tree netlists, the Miller-factor coupling check, the bus report and the hand-off views |
+| `bash .ci/run` | the test command: model, cases, lock, design, testbench, mutants, coverage, flow through placement, equivalence, early sign-off, floorplan checks, the memories' corner factors, the crosstalk checks' fail cases, and ECO 1's lock, design and testbench on its patched copy |
+| `make` | every result from the committed files: layout to GDS, the whole sign-off run, the project's checks with the crosstalk analysis and the clock tree by level, equivalence of the placed and clock-tree netlists, the Miller-factor coupling check, the bus report, the hand-off views, the spare and scan-wire reports, and ECO 1 with its sign-off (`make eco1`) |
 | `make synth` | synthesis at SS into `build/flow/1_synth` |
-| `make final` | layout through routing, ECO, final DEF, netlist and GDS |
+| `make final` | layout through routing, the layout's ECO (`make route-eco`), final DEF, netlist and GDS |
+| `make eco` | ECO 1's patched copy of the RTL, model, testbench and cases in `build/eco/src`, its cases from the patched model and its netlist |
+| `make eco1` | ECO 1 on the base's routed database, its GDS, sign-off with `signoff/frb_eco1.toml`, the project's checks, the coupling check, views, spare report and the patched culled run on both netlists, in `build/eco1` |
+| `make eco1-fails` | ECO 1's script run with every NAND2 spare taken, which must stop before any change |
+| `make eco-function`, `make eco-mutants`, `make eco-bench-base` | the patched copy's function checks, the mutants of the new logic, and the patched culled run on a netlist (`ECO_BASE_NETLIST`) |
+| `make vt-stages`, `make vt` | SLVT cells by stage, and the Vt recovery trial beside the flow with `make vt-report` and `make check-vt-recover` |
 | `make signoff` | the whole sign-off run on the final layout, then the project's checks |
 | `make checks` | the project's own checks (reserved tracks, Vt mix, pins, utilization, clock tree, scan shift, reset, IR drop, crosstalk and the clock tree by level) |
 | `make clock-levels` | the clock nets' crosstalk deltas per tree level, with drivers, layers, widths and share of coupling |
@@ -134,6 +141,7 @@ Stages are redone when the content of their inputs changes, and run at 8 threads
 | `constraints/` | SDC of the functional and scan-shift modes, the memories' corner factors and their generator |
 | `flow/` | layout stages and their settings, the views |
 | `checks/` | the project's own checks, the crosstalk analysis and its SPICE side in `checks/crosstalk` |
-| `signoff/` | sign-off configuration, locked limits |
+| `eco/` | ECO 1's patch of the RTL, model, testbench and case generator, the make include that builds its patched copy and netlist, and its checks |
+| `signoff/` | sign-off configurations of the base and of ECO 1, locked limits |
 | `runs/` | run table and run records |
 | `tools/` | tool-specific scripts, command lines and versions |
