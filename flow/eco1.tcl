@@ -238,8 +238,51 @@ if {[llength $chains] != $::env(SCAN_CHAINS)} { puts stderr "eco1: [llength $cha
 set shortest inf
 foreach chain $chains { set shortest [expr {min($shortest, [llength [lindex $chain 3]])}] }
 set flop [dict get $chosen $culled_flop]
-set leaf [[$flop findITerm CLK] getNet]
 lassign [centre $flop] flop_x flop_y
+
+# The tree gave some spare flops leaves of their own, which come 40 to
+# 50 ps ahead of the registers beside them, and early deltas then broke
+# hold on the flop's links. The used flop moves by metal to the nearest
+# ungated leaf that clocks registers of the design.
+proc ungated {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 1 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+}
+set leaf ""
+set leaf_cost inf
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]] || ![$iterm isInputSignal]} continue
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr registers
+  }
+  if {$registers < 4 || ![ungated $net]} continue
+  set cost [expr {abs($sum_x / $registers - $flop_x) + abs($sum_y / $registers - $flop_y)}]
+  if {$cost < $leaf_cost} { set leaf_cost $cost; set leaf $net }
+}
+if {$leaf eq ""} { puts stderr "eco1: no ungated leaf for the flop"; exit 1 }
+set old_leaf [[$flop findITerm CLK] getNet]
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $leaf
+touch $old_leaf
+touch $leaf
+puts [format "eco1: %s moves from %s to the ungated leaf %s, %.1f um from its registers' mean" \
+  [$flop getName] [$old_leaf getName] [$leaf getName] [expr {$leaf_cost / double($dbu)}]]
 set best ""
 set best_cost inf
 foreach chain $chains {
@@ -285,6 +328,35 @@ $tie setDoNotTouch 1
 foreach net [list $tie $scan_in_net $enable_net [[$flop findITerm QN] getNet]] { touch $net }
 puts "eco1: [$flop getName] joins chain $chain_index ahead of [$next_flop getName]\
   ([expr {$best_cost >= 100 * $dbu ? "another" : "the same"}] clock leaf), enable from [$enable_net getName]"
+
+# Both scan links of the new flop run through a spare BUFx4 of their own,
+# which adds hold delay and keeps the next link off the flag's long net,
+# whose early deltas took 25 ps from it.
+proc buffer_link {pin name} {
+  set spares [free_spares BUFx4 [centre [$pin getInst]]]
+  if {![llength $spares]} {
+    puts stderr [format "eco1: no free BUFx4 spare within %.1f um of %s" [expr {$::reach / double($::dbu)}] [[$pin getInst] getName]]
+    exit 1
+  }
+  set buffer [lindex $spares 0 1]
+  dict set ::used [$buffer getName] 1
+  $buffer setDoNotTouch 0
+  set tie [[$buffer findITerm A] getNet]
+  $tie setDoNotTouch 0
+  set net [$pin getNet]
+  set delayed [odb::dbNet_create $::block eco1_$name]
+  $pin disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $pin connect $delayed
+  $tie setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  foreach changed [list $tie $net $delayed] { touch $changed }
+  puts "eco1: [$buffer getName] buffers the scan link into [[$pin getInst] getName]"
+}
+buffer_link [$flop findITerm SI] scan_in_delay
+buffer_link [$next_flop findITerm SI] scan_out_delay
 
 set report [open $folder/chains.txt w]
 foreach chain $chains {
