@@ -345,18 +345,26 @@ proc buffer_link {pin name} {
   $tie setDoNotTouch 0
   set net [$pin getNet]
   set delayed [odb::dbNet_create $::block eco1_$name]
+  set held [[$pin getInst] isDoNotTouch]
+  [$pin getInst] setDoNotTouch 0
   $pin disconnect
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $delayed
   $pin connect $delayed
+  [$pin getInst] setDoNotTouch $held
   $tie setDoNotTouch 1
   $buffer setDoNotTouch 1
   foreach changed [list $tie $net $delayed] { touch $changed }
-  puts "eco1: [$buffer getName] buffers the scan link into [[$pin getInst] getName]"
+  puts "eco1: [$buffer getName] buffers the link into [[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 buffer_link [$flop findITerm SI] scan_in_delay
 buffer_link [$next_flop findITerm SI] scan_out_delay
+
+# The ungated leaves still clock the flop about 40 ps ahead of the gated
+# station register, so the flag reaches the bit's gate through a spare
+# BUFx4 too.
+buffer_link [[dict get $chosen bit43] findITerm A2] culled_delay
 
 set report [open $folder/chains.txt w]
 foreach chain $chains {
