@@ -329,9 +329,9 @@ foreach net [list $tie $scan_in_net $enable_net [[$flop findITerm QN] getNet]] {
 puts "eco1: [$flop getName] joins chain $chain_index ahead of [$next_flop getName]\
   ([expr {$best_cost >= 100 * $dbu ? "another" : "the same"}] clock leaf), enable from [$enable_net getName]"
 
-# Both scan links of the new flop run through a spare BUFx4 of their own,
-# which adds hold delay and keeps the next link off the flag's long net,
-# whose early deltas took 25 ps from it.
+# Both scan links of the new flop run through spare BUFx4s, which add hold
+# delay and keep the next link off the flag's long net, whose early deltas
+# took 25 ps from it. Each takes two, since one left 1.6 and -1.5 ps at FF.
 proc buffer_link {pin name} {
   set spares [free_spares BUFx4 [centre [$pin getInst]]]
   if {![llength $spares]} {
@@ -359,7 +359,9 @@ proc buffer_link {pin name} {
   puts "eco1: [$buffer getName] buffers the link into [[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 buffer_link [$flop findITerm SI] scan_in_delay
+buffer_link [$flop findITerm SI] scan_in_delay_2
 buffer_link [$next_flop findITerm SI] scan_out_delay
+buffer_link [$next_flop findITerm SI] scan_out_delay_2
 
 # The ungated leaves still clock the flop about 40 ps ahead of the gated
 # station register, so the flag reaches the bit's gate through a spare
