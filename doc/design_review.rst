@@ -255,7 +255,7 @@ The table lists every finding with its fix and its state.
      - The ECO script reports hold at SS and FF in both modes into and out of the new flop, and fails on a miss; a ``BUFx4`` spare of a nearby cluster is the delay if one is needed.
        No delay cell was added to the mix.
      - Fixed.
-       The shift-mode hold on both new links is positive on the flow's extraction (Run 32), and sign-off's hold in the shift mode at FF covers it.
+       On the first layout of Run 32 the crosstalk analysis found hold at FF 26.3, 10.2 and 8.3 ps short on the two links and the station bit, since the flop's own leaf came 45 ps early; the flop's clock now moves by metal to the nearest ungated leaf of the design's registers, each link runs through two spare ``BUFx4`` and the flag's way into the station bit through one, which leaves +46.0 ps of plain hold at FF (record Run 32).
    * - E4
      - The tree builder gave 16 leaf buffers and one buffer above them to spare flops alone, at a clock power not counted anywhere.
      - Low
@@ -330,7 +330,7 @@ The table lists every finding with its fix and its state.
      - High
      - Release 1.5's base carries 60 spare clusters (Pukekohe-FRB Specification, section 18), and ECO 1 adds the flag on them as a metal-only change.
      - Built, and closed (Runs 31 and 32).
-       ECO 1 used 11 spares, adds, removes, resizes and moves no cell, keeps the base layers, pins, pin order, outline and ports, and the patched culled run fails on the base's netlist at bit 43 and passes on the ECO's.
+       ECO 1 used 16 spares, adds, removes, resizes and moves no cell, keeps the base layers, pins, pin order, outline and ports, and the patched culled run fails on the base's netlist at bit 43 and passes on the ECO's.
    * - K7
      - With the 60 spare flops on the clock tree, as the specification asks, the register skew at SS rose from 24.5 ps to 39.9 ps, over the limit of 30 ps.
      - Medium

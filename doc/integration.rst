@@ -393,7 +393,7 @@ The pins, pin order, outline, ports and base layers are the base's, which the EC
 
 The base carries 60 clusters on a 10 by 6 grid, each of three ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1`` and ``BUFx4``, an ``SDFHx1`` on the clock tree and a ``TIELOx1`` that ties every input (Pukekohe-FRB Specification, section 18).
 Every standard-cell site lies within 23.8 um of a cluster.
-ECO 1 used 11 spares in clusters 21, 28, 31 and 39, and the table gives what is left, with the core split in three columns and two rows.
+ECO 1 used 16 spares in clusters 18, 21, 27, 28, 31, 37 and 39, and the table gives what is left, with the core split in three columns and two rows.
 
 =========  ==========  ============  ==========  ==========  ============  ==========  =====
 Cell       South-west  South-centre  South-east  North-west  North-centre  North-east  Free
@@ -405,7 +405,7 @@ AOI21x1    9           12            8           10          11            9    
 OAI21x1    9           12            9           10          11            8           59
 AOI22x1    9           12            9           10          11            9           60
 XOR2x1     9           12            9           10          11            9           60
-BUFx4      9           12            9           9           11            9           59
+BUFx4      9           12            6           9           11            7           54
 SDFHx1     9           12            8           10          11            9           59
 =========  ==========  ============  ==========  ==========  ============  ==========  =====
 

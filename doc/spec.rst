@@ -1364,6 +1364,8 @@ bit43       ``OAI21x1``  bit     old input ORed with ``trailer_load & culled``
 
 The script reports every path into the pins that the patch drives and out of its flop, setup at SS and hold at SS and FF in both modes, and the slew, capacitance and fanout of every changed net, and fails on a miss.
 The flop takes its scan enable from the nearest net of the enable tree with fewer than 24 loads.
+Its clock pin moves by metal to the nearest ungated leaf that clocks the design's registers, because the tree gave some spare flops leaves of their own that come 40 to 50 ps early, and each of its two scan links runs through two spare ``BUFx4``, and the flag's way into the station bit's gate through one, since on the first layout early crosstalk deltas broke hold on both links and on the station bit (record Run 32).
+With the five buffers ECO 1 takes 16 spares.
 
 The changed function is given in the Pukekohe-FRB Interface Specification, section 6.3.
 The patched testbench adds the run ``culled``, with empty boxes, boxes wholly off each edge of the screen and off it on one axis only, frames with neither, a culled box as the last packet before an end of frame and before a configuration that ends the frame, primitives dropped before any configuration and after a rejected one, boxes wholly inside a finer ring or on bin and screen edges, boxes partly off the screen, and resets 0 to 5 edges after a culled box is accepted.
@@ -1385,11 +1387,10 @@ Worst site to its nearest cluster          23.774 um, mean 8.494 um
 Spare leakage, TT                          0.82 uW with the inputs tied
 Spare flops' clock power, TT               0.12 mW, 0.21 mW with the 16 buffers that
                                            serve them alone
-ECO 1's spares                             11, in clusters 21, 28, 31 and 39, each at
-                                           most 21.4 um from its group
+ECO 1's spares                             16, in clusters 18, 21, 27, 28, 31, 37 and 39
 Cells added, removed, resized, moved       0, 0, 0, 0
-Nets rerouted                              23
-Least slack of the patch's paths           +160.8 ps setup at SS, +12.8 ps hold at FF
+Nets changed                               33
+Least slack of the patch's paths           +162.6 ps setup at SS, +46.0 ps hold at FF
                                            (the new flop's scan input)
 =========================================  ===========================================
 

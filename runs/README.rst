@@ -66,7 +66,7 @@ Run 28's overflow of 1 is likewise the incremental global route's after the repa
 Run 29 is the development build of release 1.4 from the working tree of commit b6314b4, its fourth attempt on Run 28's placement; its sign-off run was a record run, and its layout places 52,083 cells, of which 4,926 are hold cells. Its earlier attempts are in its record.
 Run 30 rebuilt Run 29's layout from a clean checkout of commit d8efb49: its final DEF is the same file.
 Run 31 is the development build of release 1.5's base from the working tree of commit 21ef301, with 60 spare clusters; its sign-off run failed the record check alone, on the new cell area, and a record run renewed the record; its layout places 54,920 cells, of which 840 are spares and 5,990 hold cells.
-Run 32 is ECO 1 on Run 31's routed database, from the working tree of commit de89622; its cells are the patched netlist's synthesized count, and its layout places the same cells in the same places.
+Run 32 is ECO 1 on Run 31's routed database in two attempts, the first from the working tree of commit de89622, whose sign-off figures the row gives, and the second with the flop's clock moved and its scan links and flag buffered; its cells are the patched netlist's synthesized count, and its layout places the same cells in the same places.
 
 Records
 =======
@@ -91,4 +91,4 @@ The records below describe the runs that decided something.
 - Run 29, Release 1.4 Development: release 1.3's hold buffers classed by cause, the scan order by clock, tree C at a 15 ps aim, delay cells beside the capture pins, the glitch repair at the receivers, the crosstalk model's branch term from case05 and the calibration's budget, in four attempts.
 - Run 30, Release 1.4: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hold cells by class before and after, the SPICE calibration on the release layout and its DRC draws.
 - Run 31, Release 1.5 Base: the spare clusters, the register skew that the spare flops cost and the eight trees tried against it, the hold cells by stage, the crosstalk analysis with the glitch repair's buffers judged, and the SPICE calibration on its layout.
-- Run 32, Release 1.5 ECO 1: the culled flag on 11 spare cells, the patched run failing on the base and passing on the ECO, the paths of the patch, the frozen sign-off and the figures before and after.
+- Run 32, Release 1.5 ECO 1: the culled flag on 16 spare cells, the patched run failing on the base and passing on the ECO, the hold misses of the first layout and their fix, the paths of the patch, the frozen sign-off and the figures before and after.

@@ -41,8 +41,8 @@ The table compares each target of the specification, and further aims of the lay
 | Outline | 1.6:1, 52% starting utilization, 29,511 um2 at most | 217.296 x 135.810 um die (29,511 um2), unchanged by ECO 1 |
 | Utilization at the end | 62% at most | 61.25% (release 1.4: 60.3%) |
 | Standard cells | about 50,000 | 40,823 synthesized (ECO 1: 40,511), 54,920 placed without taps and fill, 840 of them spares |
-| Spare cells | about 1% of the cell area, every site within 25 um of a cluster | 60 clusters, 92.7 um2 (0.97%); worst site 23.774 um; 769 spares free after ECO 1 |
-| ECO 1, frozen | no cell added, removed, resized or moved; same base layers, pins, pin order, outline and ports | 0, 0, 0, 0; base layers, pins, pin order, outline and ports unchanged; 23 nets rerouted |
+| Spare cells | about 1% of the cell area, every site within 25 um of a cluster | 60 clusters, 92.7 um2 (0.97%); worst site 23.774 um; 764 spares free after ECO 1 |
+| ECO 1, frozen | no cell added, removed, resized or moved; same base layers, pins, pin order, outline and ports | 0, 0, 0, 0; base layers, pins, pin order, outline and ports unchanged; 33 nets changed |
 | Hold cells | 6,000 at most, the flow's and the ECO's | 5,990: 1,330 of the flow's repairs, 4,660 of the ECO's (release 1.4: 4,926) |
 | Register skew | 30 ps at most at SS, memories apart | 39.9 ps at SS, 30.7 ps at FF; pending (release 1.4: 24.5 and 19.1 ps) |
 | Port skew | 46.9 ps at most | 10.9 ps; mean arrival 231.0 ps at SS |
@@ -78,6 +78,7 @@ What stays open or unanalysed (each is written down in the records and the integ
 
 - The register skew at SS is 39.9 ps against 30 ps, pending in `checks/clock_tree.pending`; with the spare flops among its sinks the tree builder made its upper levels one level shallower over part of the die, and eight ways of building or repairing the tree did not reach the limit (record Run 31; review finding K7).
 - Crosstalk per victim: setup at SS misses by 92.8 ps as a bound, 7.4 ps worse than release 1.4, and 8 glitches at the inputs of the glitch repair's buffers exceed those cells' thresholds; both pending in `checks/crosstalk/pending`, and no repair against the buffers' inputs was built.
+- ECO 1's layout reads setup at SS per victim 7.5 ps worse than the base's (-100.3 against -92.8 ps on Run 32's layout), since the router's pass over the changed nets moved wires of their neighbours, which were not held to their base wires (record Run 32).
 - The SLVT share's rise of release 1.4 has its cause found, and a recovery of SLVT cells with slack to spare was built and measured on Run 31's layout but not taken into the release flow (review finding K2).
 - SPICE calibration and DRC draws on the release layout are in the record of Run 33.
 - The register skew check and the hold classes judge the flow's extraction; sign-off holds the clock to its own limits.
