@@ -318,7 +318,8 @@ The table lists every finding with its fix and its state.
      - 91 of the die's 308 windows were never checked by DRC, most in the macro rows, and the draws stopped before three in a row added none.
      - Medium
      - The draws run on the release layout until three in a row add no window, each with its own output folder.
-     - The draws on release 1.5's layout are recorded in Run 33.
+     - Not met.
+       On release 1.5's layout seven draws passed and covered 182 of 308 windows before they were stopped for time, one draw taking about 15 minutes, and 126 windows, most in the macro rows, were never checked (record Run 33).
    * - K5
      - The ECO ends a long glitching net at a buffer near the receiver, and no glitch was judged at that buffer's input; on release 1.3's layout two such wires were over a threshold found for the buffer.
      - Medium

@@ -127,17 +127,20 @@ Free spares                             780                     764
 Crosstalk
 =========
 
-The router's pass over the changed nets also moves wires of their neighbours, and the per-victim analysis of the second attempt's layout with one buffer a link read setup at SS 7.5 ps worse than the base's and hold at SS unchanged.
+The router's pass over the changed nets also moves wires of their neighbours, and the per-victim analysis reads setup at SS 7.5 ps worse on ECO 1's final layout than on the base's, with hold unchanged to 0.1 ps and the same glitches.
 
-==========  ======  ===========  ===========
-Session     Check   Base         ECO 1
-==========  ======  ===========  ===========
-func SS     setup   -92.8        -100.3
-func SS     hold    +18.1        +18.1
-func FF     hold    +3.8         -1.5 (next scan link)
-==========  ======  ===========  ===========
+==========  ======  ===========  ==================  ===========
+Session     Check   Base         ECO 1, one buffer   ECO 1
+                                 a link
+==========  ======  ===========  ==================  ===========
+func SS     setup   -92.8        -100.3              -100.3
+func SS     hold    +18.1        +18.1               +18.0
+func FF     hold    +3.8         -1.5                +3.7
+shift SS    hold    +22.0        +21.1               +21.7
+all         glitch  2 SS, 6 FF   2 SS, 6 FF          2 SS, 6 FF
+==========  ======  ===========  ==================  ===========
 
-The final layout, with two buffers a link, is analysed by the release run (Run 33).
+On the final layout the crosstalk check passes with the base's pending rows, and hold closes per victim in every session.
 
 Not met or not checked
 ======================

@@ -48,6 +48,7 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 30    d8efb49      release, PASS     +37.7       0.0       +11.9      0         0         40823  9252
 31    21ef301      sign-off, PASS    +34.7       0.0       +11.3      0         0         40823  9513
 32    de89622      sign-off, PASS    +34.7       0.0       +11.3      0         0         40511  9513
+33    beb601f      release, PASS     +34.7       0.0       +11.3      0         0         40511  9513
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -67,6 +68,7 @@ Run 29 is the development build of release 1.4 from the working tree of commit b
 Run 30 rebuilt Run 29's layout from a clean checkout of commit d8efb49: its final DEF is the same file.
 Run 31 is the development build of release 1.5's base from the working tree of commit 21ef301, with 60 spare clusters; its sign-off run failed the record check alone, on the new cell area, and a record run renewed the record; its layout places 54,920 cells, of which 840 are spares and 5,990 hold cells.
 Run 32 is ECO 1 on Run 31's routed database in two attempts, the first from the working tree of commit de89622, whose sign-off figures the row gives, and the second with the flop's clock moved and its scan links and flag buffered; its cells are the patched netlist's synthesized count, and its layout places the same cells in the same places.
+Run 33 rebuilt Runs 31 and 32 from a clean checkout of commit beb601f: both final DEFs are the same files, and the row gives ECO 1's figures.
 
 Records
 =======
@@ -92,3 +94,4 @@ The records below describe the runs that decided something.
 - Run 30, Release 1.4: the clean-checkout run of ``make`` and of the sign-off command's release bars, with the hold cells by class before and after, the SPICE calibration on the release layout and its DRC draws.
 - Run 31, Release 1.5 Base: the spare clusters, the register skew that the spare flops cost and the eight trees tried against it, the hold cells by stage, the crosstalk analysis with the glitch repair's buffers judged, and the SPICE calibration on its layout.
 - Run 32, Release 1.5 ECO 1: the culled flag on 16 spare cells, the patched run failing on the base and passing on the ECO, the hold misses of the first layout and their fix, the paths of the patch, the frozen sign-off and the figures before and after.
+- Run 33, Release 1.5: the clean-checkout run of ``make`` and of the sign-off command's release bars on the base and on ECO 1, and the DRC draws on the release layout.

@@ -14,7 +14,7 @@ The block is one flat level in ASAP7 at 1.0667 GHz, with about 41,000 standard c
 Release 1.5 is the release 1.4 design on **base layers with 60 spare-cell clusters, plus ECO 1**, a metal-only change on those spares that makes bit 43 of the trailer the culled flag (interface specification, section 6.3).
 The base is signed off with `signoff run signoff/frb.toml` and ECO 1 with `signoff run signoff/frb_eco1.toml`, whose frozen table holds the base layers, pins, pin order, outline and ports of the base's final layout; ECO 1 adds, removes, resizes and moves no cell.
 Both pass all 29 checks of sign-off (Run 31: Release 1.5 Base, and Run 32: Release 1.5 ECO 1, in `runs/`), and sign-off has nothing pending, so there is no `signoff/pending`.
-The release run, Run 33, is made from a clean checkout of the commit that carries these documents, with `make` (which builds and signs off the base and ECO 1) and `signoff run --release` on both configurations.
+Run 33, the release run, was made from a clean checkout of commit beb601f with `make`, which builds and signs off the base and ECO 1 and ended in `SIGNOFF PASS frb: 29 passed` and `SIGNOFF PASS frb_eco1: 30 passed` with every project check passed or pending, and `signoff run --release` on both configurations, which ended `SIGNOFF PASS` on each (record Run 33: Release 1.5 in `runs/`). Its layouts are those of the development builds, whose figures the documents give.
 The project's checks leave three items open and pending with their reasons: the register skew at SS (39.9 ps against 30 ps, since the spare flops hang on the tree), crosstalk setup at SS per victim (-92.8 ps as a bound, -56.2 ps on the worst path) and 8 glitches at the inputs of the glitch repair's buffers, which release 1.5 judges for the first time.
 RTL freeze is at commit e790190 (the committed RTL is unchanged since; ECO 1's RTL change is the patch in `eco/`), with `NUM_BANKS` = 5 and a die of 217.296 x 135.810 um.
 
@@ -58,7 +58,7 @@ The table compares each target of the specification, and further aims of the lay
 
 ## Release notes
 
-Release 1.5 is the base layers of Run 31 and ECO 1 of Run 32 on them, made again by the release run, Run 33.
+Release 1.5 is commit beb601f, recorded in Run 33: Release 1.5, the base layers of Run 31 and ECO 1 of Run 32 on them, made again from a clean checkout.
 It ships ECO 1's layout and the hand-off views that `make eco1` writes into `build/eco1/views` from it (integration notes, section 10); the base's own views stay in `build/views`.
 The pin order is committed as `doc/frb_pins.csv`; the scan pins moved to their chains' new ends on the south edge, and every other pin is unchanged.
 The datasheet chapters are the specification, the interface specification, the integration notes, the bus plan and the design review, in `doc/`.
@@ -80,7 +80,8 @@ What stays open or unanalysed (each is written down in the records and the integ
 - Crosstalk per victim: setup at SS misses by 92.8 ps as a bound, 7.4 ps worse than release 1.4, and 8 glitches at the inputs of the glitch repair's buffers exceed those cells' thresholds; both pending in `checks/crosstalk/pending`, and no repair against the buffers' inputs was built.
 - ECO 1's layout reads setup at SS per victim 7.5 ps worse than the base's (-100.3 against -92.8 ps on Run 32's layout), since the router's pass over the changed nets moved wires of their neighbours, which were not held to their base wires (record Run 32).
 - The SLVT share's rise of release 1.4 has its cause found, and a recovery of SLVT cells with slack to spare was built and measured on Run 31's layout but not taken into the release flow (review finding K2).
-- SPICE calibration and DRC draws on the release layout are in the record of Run 33.
+- SPICE calibration on the base's layout: 53 cases, none failed, 50 covered; case03, case49 and case52 stand as `case:` rows, and the calibration was not run again with them nor on ECO 1's layout (record Run 31).
+- DRC: the sign-off runs and 7 draws on the release layout all passed and covered 182 of the die's 308 windows; the draws were stopped for time before three in a row added no window, and 126 windows, most of them in the macro rows, were never checked (record Run 33).
 - The register skew check and the hold classes judge the flow's extraction; sign-off holds the clock to its own limits.
 - Hold repair has no higher-threshold buffer to use, since the design's libraries stop at LVT.
 - Timing, power and drop through the 20 SRAM macros are estimates. Their timing is the typical view scaled by the spread of the kit's logic cells, and their power is what their Liberty and the stated macro power give.
