@@ -219,7 +219,9 @@ config        starts building                        ends the frame as an end of
                                                      would, with status bit "ended by a
                                                      configuration", then starts building
 end of frame  ends the frame: a trailer with         ends the frame: the frame drains,       --
-              status "no configuration" is sent      then the trailer is sent
+              status "no configuration" is sent,     then the trailer is sent, and the
+              and the block stays unconfigured       block is in frame again under the
+                                                     same configuration
 reserved      --                                     --                                     accepted and ignored
 ============  =====================================  =====================================  =================================
 
@@ -236,18 +238,18 @@ It follows every chunk of its frame and precedes every chunk of the next.
 Its entry field has the layout below.
 The counts cover every primitive packet accepted since the previous trailer or reset, binned or dropped.
 
-=========  ==================================================================
+=========  =========================================================================================================================================================================
 Bits       Field
-=========  ==================================================================
+=========  =========================================================================================================================================================================
 15:0       ID of the last primitive accepted (0 if none)
 31:16      primitives accepted, modulo 65,536
 42:32      slots of the frame (0 when unconfigured)
 43         culled: a primitive of the frame touched no bin (from ECO 1)
 44         no configuration: the frame had no valid configuration
-45         configuration rejected: the last configuration needed over 1,024 slots
+45         configuration rejected: set, with bit 44, in every trailer from a rejection on (section 6.4), while the trailer of the frame that the rejected configuration ends reads 0
 46         ended by a configuration packet rather than an end-of-frame packet
 63:47      reserved, 0
-=========  ==================================================================
+=========  =========================================================================================================================================================================
 
 Bit 43 is set when at least one primitive accepted in the frame, while a valid configuration was in force, touched no bin because its box was empty (``xmax`` below ``xmin`` or ``ymax`` below ``ymin``) or lay wholly off the screen.
 Such a primitive is still counted in bits 31 to 16 and may be the last primitive of bits 15 to 0.
@@ -332,7 +334,12 @@ reset during a frame                               the frame is abandoned, no tr
 10. Performance
 ===============
 
-The block sustains ``NUM_BANKS`` insertions per cycle when consecutive listed bins fall in different banks and the chunk port takes every beat.
+The block sustains ``NUM_BANKS`` insertions per cycle when every ``NUM_BANKS`` consecutive listed bins, across primitives, fall in different banks, the chunk port takes every beat, and the chunks that the insertions complete do not outrun the port's two a beat by more than the bank queues hold.
+Each bank holds up to 10 completed chunks that the port has not taken, and while any bank holds 10 or more, the issue stage sends no insertion to any bank.
+Up to 4 more chunks in flight can then reach that bank, and the gather and the output register hold up to 3 beats between the banks and the port.
+Whole-screen primitives on equal counts keep the rate, because at most two of any five consecutive slots complete a chunk.
+Where many bins complete chunks at once, insertion falls to the port's pace while the queues are full.
+When every bin of a 640-slot frame completes a chunk under every fourth whole-screen primitive, the block makes 3.72 insertions a cycle at 5 banks and 3.26 at 4 banks.
 It accepts at most one packet per cycle.
 An insertion that never waits completes its chunk at the chunk port within 13 cycles: a primitive accepted at edge 0 has such a chunk taken at edge 13 at the latest.
 The pipeline of this design takes it at edge 12.
