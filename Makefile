@@ -151,7 +151,8 @@ macro-factors:
 check-macro-factors:
 	$(MACRO_FACTORS_RUN) --check $(MACRO_SDC)
 
-# The released model's late factor of 1.10 at SS must fail the check.
+# A late factor of 1.10 at SS and a hold factor of 1.00 at SS must each fail
+# the check.
 check-macro-factors-fails:
 	mkdir -p $(MACRO_FAILS_DIR)
 	sed -e '/^    SS /s/{\([0-9.]*\) [0-9.]* [0-9.]* /{\1 1.10 1.10 /' $(MACRO_SDC) > $(MACRO_FAILS_DIR)/frb_macros.sdc
@@ -159,6 +160,11 @@ check-macro-factors-fails:
 	if $(MACRO_FACTORS_RUN) --check $(MACRO_FAILS_DIR)/frb_macros.sdc > $(MACRO_FAILS_DIR)/check.log 2>&1; \
 	  then echo "macro_factors passed an SDC with the late SS factor at 1.10"; exit 1; fi
 	grep 'differs from the factors' $(MACRO_FAILS_DIR)/check.log
+	sed -e '/^    SS /s/ [0-9.]*} }$$/ 1.00} }/' $(MACRO_SDC) > $(MACRO_FAILS_DIR)/frb_macros_hold.sdc
+	! cmp -s $(MACRO_SDC) $(MACRO_FAILS_DIR)/frb_macros_hold.sdc
+	if $(MACRO_FACTORS_RUN) --check $(MACRO_FAILS_DIR)/frb_macros_hold.sdc > $(MACRO_FAILS_DIR)/check_hold.log 2>&1; \
+	  then echo "macro_factors passed an SDC with the SS hold factor at 1.00"; exit 1; fi
+	grep 'differs from the factors' $(MACRO_FAILS_DIR)/check_hold.log
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -10,7 +10,10 @@
 #   FF/TT delay ratio: median 0.759, 5th percentile 0.709 (257272 points)
 #   late at SS  = 1.500 x 1.05 = 1.58 (delays and setup checks)
 #   early at FF = 0.709 x 0.95 = 0.67 (delays)
-#   hold checks stay at the typical figure; every other bound keeps 10%.
+#   SS/TT hold constraint of the rising-edge captures above 5 ps: median 1.478,
+#     5th percentile 0.941, 95th percentile 2.153 (1206 points)
+#   hold at SS  = larger of 1.58 and 1.478 x 1.05 = 1.58 (hold checks)
+#   every other bound keeps 10%.
 #
 # Sign-off times one corner a session and names it in SIGNOFF_CORNER; the
 # project's one-corner sessions (the timing views) name it in the
@@ -18,10 +21,10 @@
 # which holds SS and FF at once) takes the stricter factor of each kind.
 #
 #   corner  early delay  late delay  setup check  hold check
-#   SS             0.90        1.58         1.58        1.00
-#   TT             0.90        1.10         1.10        1.00
-#   FF             0.67        1.10         1.10        1.00
-#   none           0.67        1.58         1.58        1.00
+#   SS             0.90        1.58         1.58        1.58
+#   TT             0.90        1.10         1.10        1.10
+#   FF             0.67        1.10         1.10        1.10
+#   none           0.67        1.58         1.58        1.58
 
 set frb_macro_corner ""
 if {[info exists ::SIGNOFF_CORNER]} {
@@ -30,10 +33,10 @@ if {[info exists ::SIGNOFF_CORNER]} {
     set frb_macro_corner $::env(TIMING_CORNER)
 }
 switch -- $frb_macro_corner {
-    SS { set frb_macro_factors {0.90 1.58 1.58 1.00} }
-    TT { set frb_macro_factors {0.90 1.10 1.10 1.00} }
-    FF { set frb_macro_factors {0.67 1.10 1.10 1.00} }
-    default { set frb_macro_factors {0.67 1.58 1.58 1.00} }
+    SS { set frb_macro_factors {0.90 1.58 1.58 1.58} }
+    TT { set frb_macro_factors {0.90 1.10 1.10 1.10} }
+    FF { set frb_macro_factors {0.67 1.10 1.10 1.10} }
+    default { set frb_macro_factors {0.67 1.58 1.58 1.58} }
 }
 lassign $frb_macro_factors frb_early frb_late frb_setup frb_hold
 

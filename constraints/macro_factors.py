@@ -10,11 +10,14 @@ table point (the first and last index of each axis left out), and writes:
 
   late at SS  = 95th percentile of SS/TT, times 1.05 (the cells' own OCV)
   early at FF = 5th percentile of FF/TT, times 0.95
+  hold at SS  = the late SS factor, or the median SS/TT ratio of the
+                rising-edge captures' hold constraints above 5 ps times 1.05,
+                whichever is larger
 
 rounded outwards to 0.01. The late SS factor scales the memories' delays and
-their setup checks; the early FF factor scales their delays. Hold checks are
-never scaled below the typical figure. Each bound that the kit does not set
-keeps the 10% that sign-off asks of a typical-only view.
+their setup checks; the early FF factor scales their delays. Each bound that
+the kit does not set keeps the 10% that sign-off asks of a typical-only view,
+the hold checks at TT and FF included.
 
 Usage:
   macro_factors.py --lib-dir DIR [--vt LVT] --out FILE      write the SDC
@@ -30,6 +33,11 @@ import re
 import sys
 
 FAMILIES = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
+DELAY_TABLES = ("cell_rise", "cell_fall")
+CHECK_TABLES = ("rise_constraint", "fall_constraint")
+HOLD_TYPES = ("hold_rising",)   # captures on the rising edge, as the memories'
+HOLD_FLOOR_PS = 5.0   # smaller hold constraints give no stable ratio
+TIME_UNITS_PS = {"1ps": 1.0, "1ns": 1000.0}
 MACROS = ["fakeram_256x64", "fakeregfile_128x64"]
 CELL_OCV = 0.05       # the cells' own on-chip variation (the SDC's 5% derate)
 TYPICAL_ONLY = 0.10   # sign-off's least derate on a typical-only view
@@ -58,8 +66,8 @@ def read_text(path):
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
 
-def tables(path):
-    """Yield (key, index_1, index_2, values) for each cell_rise/cell_fall."""
+def tables(path, kinds=DELAY_TABLES):
+    """Yield (key, index_1, index_2, values) for each table of the kinds."""
     text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S)
     text = text.replace("\\\n", " ")
     toks = TOKEN.findall(text)
@@ -74,12 +82,12 @@ def tables(path):
         if t == "}":
             name, arg, body = stack.pop()
             counters.pop()
-            if name in ("cell_rise", "cell_fall"):
+            if name in kinds:
                 cell = next((a for (g, a, _) in stack if g == "cell"), None)
                 pin = next((a for (g, a, _) in reversed(stack) if g == "pin"), None)
                 tim = next((b for (g, a, b) in reversed(stack) if g == "timing"), None)
                 if cell is None or pin is None or tim is None:
-                    fail("%s: a delay table outside cell/pin/timing" % path)
+                    fail("%s: a %s table outside cell/pin/timing" % (path, name))
                 if "values" not in body:
                     fail("%s: %s/%s has a table without values" % (path, cell, pin))
                 key = (cell, pin, tim.get("#"), tim.get("related_pin", ""),
@@ -123,7 +131,7 @@ def tables(path):
     if stack:
         fail("%s: unbalanced braces" % path)
     if found == 0:
-        fail("%s: no delay tables" % path)
+        fail("%s: no %s tables" % (path, " or ".join(kinds)))
 
 
 def numbers(strings):
@@ -181,6 +189,40 @@ def ratios(lib_dir, vt, corner):
     return sorted(out), points, tables_used, len(cells)
 
 
+def hold_ratios(lib_dir, vt, corner):
+    """SS/TT ratios of the sequential cells' hold constraints above the floor."""
+    def holds(path):
+        return {k: (a, b, v) for k, a, b, v in tables(path, CHECK_TABLES) if k[4] in HOLD_TYPES}
+    tt_path = find_lib(lib_dir, "SEQ", vt, "TT")
+    unit = re.search(r'time_unit\s*:\s*"?(\w+)"?', read_text(tt_path))
+    if not unit or unit.group(1) not in TIME_UNITS_PS:
+        fail("%s: no time unit of %s" % (tt_path, " or ".join(TIME_UNITS_PS)))
+    floor = HOLD_FLOOR_PS / TIME_UNITS_PS[unit.group(1)]
+    tt = holds(tt_path)
+    other = holds(find_lib(lib_dir, "SEQ", vt, corner))
+    if not tt:
+        fail("SEQ %s: no hold constraint tables at TT" % vt)
+    if set(tt) != set(other):
+        fail("SEQ %s: the %s library's hold tables differ from TT's (%d against %d)"
+             % (vt, corner, len(other), len(tt)))
+    out = []
+    for k in sorted(tt):
+        a, b, v = tt[k]
+        a2, b2, v2 = other[k]
+        if (a, b) != (a2, b2):
+            fail("%s: %s indices differ from TT's" % (corner, "/".join(map(str, k))))
+        p = numbers(v)
+        q = numbers(v2)
+        if len(p) != len(q):
+            fail("%s: %s has %d values against TT's %d" % (corner, "/".join(map(str, k)), len(q), len(p)))
+        for t, u in zip(p, q):
+            if t > floor and u > 0:
+                out.append(u / t)
+    if not out:
+        fail("SEQ %s: no hold constraint above %.0f ps" % (vt, HOLD_FLOOR_PS))
+    return sorted(out)
+
+
 def percentile(sorted_values, pct):
     """Nearest-rank percentile."""
     k = max(1, math.ceil(pct / 100.0 * len(sorted_values)))
@@ -190,19 +232,24 @@ def percentile(sorted_values, pct):
 def factors(lib_dir, vt):
     ss, ss_pts, ss_tabs, ss_cells = ratios(lib_dir, vt, "SS")
     ff, ff_pts, ff_tabs, ff_cells = ratios(lib_dir, vt, "FF")
+    hold = hold_ratios(lib_dir, vt, "SS")
     fig = {
         "ss_median": percentile(ss, 50), "ss_p95": percentile(ss, 95),
         "ff_median": percentile(ff, 50), "ff_p5": percentile(ff, 5),
         "ss_points": ss_pts, "ff_points": ff_pts,
         "tables": ss_tabs, "cells": ss_cells,
+        "hold_median": percentile(hold, 50), "hold_p5": percentile(hold, 5),
+        "hold_p95": percentile(hold, 95), "hold_points": len(hold),
     }
     late_ss = math.ceil(fig["ss_p95"] * (1 + CELL_OCV) * 100 - 1e-9) / 100
     early_ff = math.floor(fig["ff_p5"] * (1 - CELL_OCV) * 100 + 1e-9) / 100
     # A factor that would ease the typical-only bar keeps the bar.
     late_ss = max(late_ss, 1 + TYPICAL_ONLY)
     early_ff = min(early_ff, 1 - TYPICAL_ONLY)
+    hold_ss = math.ceil(fig["hold_median"] * (1 + CELL_OCV) * 100 - 1e-9) / 100
     fig["late_ss"] = late_ss
     fig["early_ff"] = early_ff
+    fig["hold_ss"] = max(late_ss, hold_ss)
     return fig
 
 
@@ -211,9 +258,9 @@ def corner_table(fig):
     lo = 1 - TYPICAL_ONLY
     hi = 1 + TYPICAL_ONLY
     return {
-        "SS": (lo, fig["late_ss"], fig["late_ss"], 1.0),
-        "TT": (lo, hi, hi, 1.0),
-        "FF": (fig["early_ff"], hi, hi, 1.0),
+        "SS": (lo, fig["late_ss"], fig["late_ss"], fig["hold_ss"]),
+        "TT": (lo, hi, hi, hi),
+        "FF": (fig["early_ff"], hi, hi, hi),
     }
 
 
@@ -238,7 +285,13 @@ def sdc_text(fig, vt):
       % (fig["ss_p95"], 1 + CELL_OCV, fig["late_ss"]))
     w("#   early at FF = %.3f x %.2f = %.2f (delays)"
       % (fig["ff_p5"], 1 - CELL_OCV, fig["early_ff"]))
-    w("#   hold checks stay at the typical figure; every other bound keeps 10%.")
+    w("#   SS/TT hold constraint of the rising-edge captures above %.0f ps: median %.3f,"
+      % (HOLD_FLOOR_PS, fig["hold_median"]))
+    w("#     5th percentile %.3f, 95th percentile %.3f (%d points)"
+      % (fig["hold_p5"], fig["hold_p95"], fig["hold_points"]))
+    w("#   hold at SS  = larger of %.2f and %.3f x %.2f = %.2f (hold checks)"
+      % (fig["late_ss"], fig["hold_median"], 1 + CELL_OCV, fig["hold_ss"]))
+    w("#   every other bound keeps 10%.")
     w("#")
     w("# Sign-off times one corner a session and names it in SIGNOFF_CORNER; the")
     w("# project's one-corner sessions (the timing views) name it in the")
@@ -295,18 +348,18 @@ def main():
     if a.out:
         with open(a.out, "w") as f:
             f.write(text)
-        print("macro_factors: wrote %s (late SS %.2f, early FF %.2f)"
-              % (a.out, fig["late_ss"], fig["early_ff"]))
+        print("macro_factors: wrote %s (late SS %.2f, early FF %.2f, hold SS %.2f)"
+              % (a.out, fig["late_ss"], fig["early_ff"], fig["hold_ss"]))
         return
     if not os.path.exists(a.check):
         fail("no file %s" % a.check)
     with open(a.check) as f:
         have = f.read()
     if have != text:
-        fail("%s differs from the factors of the kit's %s Liberty (late SS %.2f, early FF %.2f)"
-             % (a.check, a.vt, fig["late_ss"], fig["early_ff"]))
-    print("macro_factors: PASS %s matches (late SS %.2f, early FF %.2f)"
-          % (a.check, fig["late_ss"], fig["early_ff"]))
+        fail("%s differs from the factors of the kit's %s Liberty (late SS %.2f, early FF %.2f, hold SS %.2f)"
+             % (a.check, a.vt, fig["late_ss"], fig["early_ff"], fig["hold_ss"]))
+    print("macro_factors: PASS %s matches (late SS %.2f, early FF %.2f, hold SS %.2f)"
+          % (a.check, fig["late_ss"], fig["early_ff"], fig["hold_ss"]))
 
 
 if __name__ == "__main__":
