@@ -340,6 +340,7 @@ Up to 4 more chunks in flight can then reach that bank, and the gather and the o
 Whole-screen primitives on equal counts keep the rate, because at most two of any five consecutive slots complete a chunk.
 Where many bins complete chunks at once, insertion falls to the port's pace while the queues are full.
 When every bin of a 640-slot frame completes a chunk under every fourth whole-screen primitive, the block makes 3.72 insertions a cycle at 5 banks and 3.26 at 4 banks.
+These figures come from a simulation of the RTL with the testbench on a stream of 200 such primitives, measured from the 40th to the 160th, which is not one of the committed bench runs.
 It accepts at most one packet per cycle.
 An insertion that never waits completes its chunk at the chunk port within 13 cycles: a primitive accepted at edge 0 has such a chunk taken at edge 13 at the latest.
 The pipeline of this design takes it at edge 12.
