@@ -37,6 +37,8 @@ CHECK_CHAINS    ?= $(FLOW_BUILD)/5_cts/chains.txt
 CLOCK_TREE_DB   ?= $(firstword $(wildcard $(FLOW_BUILD)/7_eco/frb.odb $(FLOW_BUILD)/6_route/frb.odb) \
                      $(FLOW_BUILD)/5_cts/frb.odb)
 SIGNOFF_REPORT  ?= $(BUILD)/signoff/frb/report.json
+PROJECT_PENDING ?= signoff/pending
+CHECK_DESIGN    ?= frb
 FLOW_IR_REPORTS ?= $(firstword $(wildcard $(FLOW_BUILD)/final/reports/ir_VDD.csv) $(FLOW_BUILD)/4_place/reports/ir_VDD.csv)
 MACRO_MODELS    := tb/models/icg_cell.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 
@@ -115,12 +117,12 @@ check-utilization-fails:
 # ---------------------------------------------------------------------------
 # One corner is loaded a run, so that every arrival is that corner's. The
 # register skew limit is the tree's own (CTS_MAX_SKEW) and holds at SS; a
-# miss that stands is listed in the check's pending file.
-CLOCK_TREE_PENDING ?= checks/clock_tree.pending
+# miss that stands has its design's entry in the pending row clock_tree.
+CLOCK_TREE_PENDING ?= $(PROJECT_PENDING)
 CLOCK_SKEW_LIMIT   ?= $(CTS_MAX_SKEW)
 CLOCK_SKEW_CORNERS ?= SS
 CLOCK_TREE_GREP    := ^(  [0-9]+ clock pins|  (latest|earliest|register|memory|clock network)|    [^ ]+ +[0-9.]+ ps|clock_tree:)|skew$$
-export CLOCK_TREE_PENDING CLOCK_SKEW_CORNERS
+export CLOCK_TREE_PENDING CLOCK_SKEW_CORNERS CHECK_DESIGN
 
 check-clock-tree: private NUM_THREADS = $(CHECK_THREADS)
 check-clock-tree:
@@ -134,7 +136,8 @@ check-clock-tree:
 	done
 
 # The placed database has no tree, and the routed one exceeds a limit of
-# 5 ps.
+# 5 ps: with no pending entry, with an entry of 5.1 ps that it is worse
+# than, and, at a limit of 500 ps, with an entry that names no miss.
 check-clock-tree-fails: private NUM_THREADS = $(CHECK_THREADS)
 check-clock-tree-fails:
 	mkdir -p $(MEAS_DIR)/clock_tree
@@ -147,7 +150,19 @@ check-clock-tree-fails:
 	  CLOCK_SKEW_LIMIT=5 CLOCK_TREE_PENDING=/dev/null $(LAYOUT_RUN) checks/clock_tree.tcl \
 	  > $(MEAS_DIR)/clock_tree/tight.log 2>&1 || status=$$?; grep '^clock_tree:' $(MEAS_DIR)/clock_tree/tight.log; \
 	  test $$status -eq 1
-	grep -q '^clock_tree: FAIL slow register skew' $(MEAS_DIR)/clock_tree/tight.log
+	grep -q '^clock_tree: FAIL slow register skew .* has no entry $(CHECK_DESIGN) SS' $(MEAS_DIR)/clock_tree/tight.log
+	printf 'clock_tree  $(CHECK_DESIGN) SS 5.1 ps: a bound below the measured skew\n' > $(MEAS_DIR)/clock_tree/tight.pending
+	status=0; CORNERS=slow CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/tight.spef \
+	  CLOCK_SKEW_LIMIT=5 CLOCK_TREE_PENDING=$(MEAS_DIR)/clock_tree/tight.pending $(LAYOUT_RUN) checks/clock_tree.tcl \
+	  > $(MEAS_DIR)/clock_tree/bound.log 2>&1 || status=$$?; grep '^clock_tree:' $(MEAS_DIR)/clock_tree/bound.log; \
+	  test $$status -eq 1
+	grep -q "^clock_tree: FAIL slow register skew .*, worse than the pending row's 5.1 ps" $(MEAS_DIR)/clock_tree/bound.log
+	printf 'clock_tree  $(CHECK_DESIGN) SS 600 ps: an entry above a limit that is met\n' > $(MEAS_DIR)/clock_tree/met.pending
+	status=0; CORNERS=slow CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(MEAS_DIR)/clock_tree/tight.spef \
+	  CLOCK_SKEW_LIMIT=500 CLOCK_TREE_PENDING=$(MEAS_DIR)/clock_tree/met.pending $(LAYOUT_RUN) checks/clock_tree.tcl \
+	  > $(MEAS_DIR)/clock_tree/met.log 2>&1 || status=$$?; grep '^clock_tree:' $(MEAS_DIR)/clock_tree/met.log; \
+	  test $$status -eq 1
+	grep -q "^clock_tree: FAIL slow register skew .*entry $(CHECK_DESIGN) SS (600.0 ps) names no miss" $(MEAS_DIR)/clock_tree/met.log
 
 # ---------------------------------------------------------------------------
 # Scan shift

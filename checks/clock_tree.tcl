@@ -116,16 +116,31 @@ puts "  clock network power [format %.2f [expr {1e3 * $total}]] mW"
 set spread [expr {$register_max - $register_min}]
 set limit $::env(CLOCK_SKEW_LIMIT)
 set process $::env(CORNER_PROCESS_$corner)
+# A miss stands only under its entry in the pending row clock_tree, and
+# only as far as the entry's figure; an entry without a miss fails too.
+set design $::env(CHECK_DESIGN)
+set status [catch {exec python3 checks/pending_rows.py bound --pending $::env(CLOCK_TREE_PENDING) \
+                     --key clock_tree --design $design --place $process} bound]
+if {$status && ![string match "pending_rows: no entry *" $bound]} { fail $bound }
+set bound [expr {$status ? "" : [lindex $bound 0]}]
 set verdict PASS
+set note ""
 if {$process in $::env(CLOCK_SKEW_CORNERS) && $spread > $limit} {
-  set verdict FAIL
-  set channel [open $::env(CLOCK_TREE_PENDING)]
-  while {[gets $channel line] >= 0} {
-    if {[lindex [split $line] 0] eq "$process:register_skew"} { set verdict PENDING }
+  if {$bound eq ""} {
+    set verdict FAIL
+    set note ", and the pending row clock_tree has no entry $design $process"
+  } elseif {$spread > $bound + 0.05} {
+    set verdict FAIL
+    set note ", worse than the pending row's $bound ps"
+  } else {
+    set verdict PENDING
+    set note ", within the pending row's $bound ps"
   }
-  close $channel
+} elseif {$bound ne ""} {
+  set verdict FAIL
+  set note ", and the pending row's entry $design $process ($bound ps) names no miss"
 }
 puts "clock_tree: $verdict $corner register skew [format %.1f $spread] ps (limit $limit ps at\
- $::env(CLOCK_SKEW_CORNERS)), registers [format %.1f $register_min] to [format %.1f $register_max] ps,\
+ $::env(CLOCK_SKEW_CORNERS))$note, registers [format %.1f $register_min] to [format %.1f $register_max] ps,\
  [llength $registers] registers and $macro_pins memory clock pins"
 if {$verdict eq "FAIL"} { exit 1 }

@@ -97,7 +97,7 @@ eco1: eco1-signoff eco1-coupling eco1-views eco1-spares eco1-bench
 # reset checks on the patched RTL and netlist. The RTL goes to the reset
 # checks alone, which build nothing: given to the others, it would reach the
 # base's stage stamps through their prerequisites.
-ECO1_CHECK_VARS = CHECK_DEF=$(ECO1_LAYOUT)/frb.def CHECK_NETLIST=$(ECO1_LAYOUT)/frb.v CHECK_CHAINS=$(ECO1_LAYOUT)/chains.txt \
+ECO1_CHECK_VARS = CHECK_DESIGN=frb_eco1 CHECK_DEF=$(ECO1_LAYOUT)/frb.def CHECK_NETLIST=$(ECO1_LAYOUT)/frb.v CHECK_CHAINS=$(ECO1_LAYOUT)/chains.txt \
                   CLOCK_TREE_DB=$(ECO1_LAYOUT)/frb.odb SIGNOFF_REPORT=$(BUILD)/signoff/frb_eco1/report.json \
                   MEAS_DIR=$(BUILD)/meas_eco1 XTALK_DB=$(ECO1_LAYOUT)/frb.odb XTALK_DIR=$(BUILD)/crosstalk_eco1
 ECO1_CHECKS     = check-reserved-tracks check-vt-mix check-pins check-utilization check-clock-tree \

@@ -41,7 +41,7 @@ XTALK_SPEF   = $(XTALK_DIR)/coupled.spef
 XTALK_MODEL  = $(XTALK_DIR)/model.pkl
 XTALK_REPORT = $(XTALK_DIR)/crosstalk.txt
 XTALK_FAILS  = $(XTALK_DIR)/fails
-XTALK_PENDING ?= checks/crosstalk/pending
+XTALK_PENDING ?= $(PROJECT_PENDING)
 XTALK_REPAIR_CELLS = $(XTALK_DIR)/repair_cells.tsv
 
 .PHONY: crosstalk crosstalk-sessions crosstalk-calibration crosstalk-fails
@@ -58,7 +58,7 @@ crosstalk: XTALK_REPAIR_LOGS ?= $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(F
 crosstalk: crosstalk-sessions
 	$(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_DIR) --sessions '$(XTALK_SESSIONS)' \
 	  --report $(XTALK_REPORT) $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING)) \
-	  --repair-cells $(XTALK_REPAIR_CELLS)
+	  --design $(CHECK_DESIGN) --repair-cells $(XTALK_REPAIR_CELLS)
 
 crosstalk-sessions: private NUM_THREADS = $(XTALK_THREADS)
 crosstalk-sessions:
@@ -122,7 +122,8 @@ crosstalk-calibration:
 	  --period $(XTALK_PERIOD)
 	status=0; timeout $(XTALK_SPICE_BUDGET) $(MAKE) --no-print-directory spice-cases CROSSTALK_DIR=$(XTALK_DIR) \
 	  SPICE_JOBS=$(XTALK_SPICE_JOBS) SPICE_CPUS=$(XTALK_SPICE_CPUS) SPICE_RUN_TIMEOUT=$(XTALK_SPICE_RUN_TIMEOUT) \
-	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING))' || status=$$?; \
+	  SPICE_FLAGS='--require-bound $(if $(wildcard $(XTALK_PENDING)),--pending $(XTALK_PENDING)) --design $(CHECK_DESIGN)' \
+	  || status=$$?; \
 	test $$status -ne 124 || echo "crosstalk: the SPICE cases ran past their budget of $(XTALK_SPICE_BUDGET) s"; \
 	test $$status -eq 0
 
@@ -136,7 +137,9 @@ crosstalk-calibration:
 # and a net without a window, and fail a session that misses. The same
 # victim ending at a buffer of the glitch repair must be judged at that
 # buffer's input only where an ECO log lists it, and the list must come
-# from well-formed logs and reach every session's bound.
+# from well-formed logs and reach every session's bound. A miss stands as
+# pending only under its design's entry and within its figure, and an
+# entry that names no miss fails.
 XTALK_CASE := checks/crosstalk/fails
 XTALK_CASE_LIBERTY = $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*))) \
                      $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)))
@@ -191,7 +194,30 @@ crosstalk-fails:
 	cp $(XTALK_FAILS)/glitch.json $(XTALK_FAILS)/judge/func_SS/glitch.json
 	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
 	  --report $(XTALK_FAILS)/judge/crosstalk.txt
-	grep -q 'func_SS setup -3.0 ps' $(XTALK_FAILS)/judge/crosstalk.txt
+	grep -q 'func_SS setup -3.0 ps, with no entry frb func_SS in the row crosstalk_setup' $(XTALK_FAILS)/judge/crosstalk.txt
+	grep -q 'func_SS glitch on victim, .* with no entry frb func_SS victim in the row crosstalk_glitch' \
+	  $(XTALK_FAILS)/judge/crosstalk.txt
+	margin=$$($(XTALK_PYTHON) -c 'import json, sys; print(dict(json.load(open(sys.argv[1]))["over"])["victim"])' \
+	  $(XTALK_FAILS)/judge/func_SS/glitch.json); \
+	test -n "$$margin" || { echo "crosstalk: the planted glitch has no margin in glitch.json"; exit 1; }; \
+	printf 'crosstalk_setup  frb func_SS -3.0 ps: as measured\ncrosstalk_glitch  frb func_SS victim %s mV: as measured\n' \
+	  $$margin > $(XTALK_FAILS)/judge/pending; \
+	printf 'crosstalk_setup  frb func_SS -2.0 ps: a bound above the slack\ncrosstalk_glitch  frb func_SS victim %s mV: as measured\n' \
+	  $$margin > $(XTALK_FAILS)/judge/tight; \
+	printf 'crosstalk_setup  frb func_SS -3.0 ps: as measured\ncrosstalk_glitch  frb func_SS victim %s mV, frb func_SS other -5.0 mV: one entry without a miss\n' \
+	  $$margin > $(XTALK_FAILS)/judge/stale
+	$(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
+	  --report $(XTALK_FAILS)/judge/pending.txt --pending $(XTALK_FAILS)/judge/pending --design frb
+	grep -q "^pending: func_SS setup -3.0 ps, within the row crosstalk_setup's -3.0 ps" $(XTALK_FAILS)/judge/pending.txt
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
+	  --report $(XTALK_FAILS)/judge/tight.txt --pending $(XTALK_FAILS)/judge/tight --design frb
+	grep -q "func_SS setup -3.0 ps, worse than the pending row's -2.0 ps" $(XTALK_FAILS)/judge/tight.txt
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
+	  --report $(XTALK_FAILS)/judge/stale.txt --pending $(XTALK_FAILS)/judge/stale --design frb
+	grep -q 'the entry frb func_SS other (-5.0 mV) of the row crosstalk_glitch names no miss' $(XTALK_FAILS)/judge/stale.txt
+	! $(XTALK_PYTHON) checks/crosstalk/xtalk.py judge --dir $(XTALK_FAILS)/judge --sessions func_SS \
+	  --report $(XTALK_FAILS)/judge/other.txt --pending $(XTALK_FAILS)/judge/pending --design frb_eco1
+	grep -q 'func_SS setup -3.0 ps, with no entry frb_eco1 func_SS' $(XTALK_FAILS)/judge/other.txt
 
 # Repair buffer at the receiver
 	sed -e 's/^\*5 u_victim_register$$/*5 glitch_buf7/' -e 's/^\*I \*5:D I \*D DFFHQNx1_ASAP7_75t_L$$/*I *5:A I *D BUFx4_ASAP7_75t_L/' \

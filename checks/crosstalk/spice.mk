@@ -10,7 +10,7 @@ SPICE_JOBS      ?= 4
 SPICE_FLAGS     ?=
 SPICE_CPUS      ?=
 SPICE_RUN_TIMEOUT ?=
-SPICE_PENDING   ?= checks/crosstalk/pending
+SPICE_PENDING   ?= $(PROJECT_PENDING)
 
 export PDK_ROOT
 
@@ -81,12 +81,13 @@ spice-cases:
 # Judges the stored results against the case files without SPICE.
 spice-cases-compare:
 	$(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(CROSSTALK_DIR)/cases --out $(CROSSTALK_DIR)/spice \
-	  --compare-only $(if $(wildcard $(SPICE_PENDING)),--pending $(SPICE_PENDING))
+	  --compare-only $(if $(wildcard $(SPICE_PENDING)),--pending $(SPICE_PENDING)) --design $(CHECK_DESIGN)
 
 # A case file cut short must stop the run, a case whose coupling meets a
 # node that no wire of its aggressor reaches must fail before the simulator
 # runs, and a stored SPICE delta above the analysis's per-victim delta must
-# fail the comparison by name.
+# fail the comparison by name, also under a pending entry of a smaller
+# excess, and stand as pending under an entry of its own excess.
 SPICE_FAILS_DIR := $(CROSSTALK_DIR)/spice_fails
 
 spice-cases-fails:
@@ -113,3 +114,13 @@ spice-cases-fails:
 	  --out $(SPICE_FAILS_DIR)/stored/out --compare-only > $(SPICE_FAILS_DIR)/stored.log 2>&1 \
 	  || status=$$?; cat $(SPICE_FAILS_DIR)/stored.log; test $$status -eq 1
 	grep -q '^BOUND late_miss: ' $(SPICE_FAILS_DIR)/stored.log
+	printf 'crosstalk_calibration  frb late_miss 4.0 ps: SPICE 4 ps above the analysis\n' > $(SPICE_FAILS_DIR)/stored/pending
+	$(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(SPICE_FAILS_DIR)/stored/cases \
+	  --out $(SPICE_FAILS_DIR)/stored/out --compare-only --pending $(SPICE_FAILS_DIR)/stored/pending --design frb \
+	  > $(SPICE_FAILS_DIR)/stored_pending.log 2>&1 || { cat $(SPICE_FAILS_DIR)/stored_pending.log; exit 1; }
+	grep -q '^PENDING late_miss: .*, 4.0 ps within the pending row' $(SPICE_FAILS_DIR)/stored_pending.log
+	printf 'crosstalk_calibration  frb late_miss 3.5 ps: a bound below the excess\n' > $(SPICE_FAILS_DIR)/stored/tight
+	status=0; $(SPICE_PYTHON) checks/crosstalk/spice_cases.py $(SPICE_FAILS_DIR)/stored/cases \
+	  --out $(SPICE_FAILS_DIR)/stored/out --compare-only --pending $(SPICE_FAILS_DIR)/stored/tight --design frb \
+	  > $(SPICE_FAILS_DIR)/stored_tight.log 2>&1 || status=$$?; cat $(SPICE_FAILS_DIR)/stored_tight.log; test $$status -eq 1
+	grep -q "^BOUND late_miss: .*, 4.0 ps against the pending row's 3.5 ps" $(SPICE_FAILS_DIR)/stored_tight.log

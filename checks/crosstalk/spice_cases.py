@@ -4,9 +4,9 @@
 # ===========================================================================
 """Simulates crosstalk case files and sets SPICE beside the analysis.
 
-Usage: spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR [--require-bound] [--pending FILE]
+Usage: spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR [--require-bound] [--pending FILE] [--design NAME]
                       [--work build/spice] [--jobs 4] [--cpus 8,9,10] [--run-timeout 600]
-       spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR --compare-only [--pending FILE]
+       spice_cases.py CASE.json|CASE_DIR... --out RESULT_DIR --compare-only [--pending FILE] [--design NAME]
        spice_cases.py --calibrate [--work ...]
 
 A delay case takes the worst change of stage delay over the victim's
@@ -15,7 +15,7 @@ largest excursion. An aggressor switches only where its driver output
 crosses 50 % inside one of its windows. The exit status is 1 when a run
 fails, a measurement is missing or a case file is not understood, and with
 --require-bound or --compare-only also when the analysis does not cover
-SPICE on a case that no pending row names.
+SPICE on a case beyond its entry in the pending row crosstalk_calibration.
 """
 
 import argparse
@@ -1116,22 +1116,28 @@ def spice_figure(result):
 
 
 def bound_misses(case, result):
-    """Text for each place where the analysis does not cover SPICE."""
+    """(place, figure, unit, larger_is_worse, text) for each place where the
+    analysis does not cover SPICE. The figure of a delay or glitch is SPICE's
+    excess over the analysis, and that of a factor the factor SPICE implies."""
     name = case["name"]
     for key in ("kind", "check", "corner"):
         if result.get(key) != case[key]:
-            return [f"{name}: the stored result has {key} {result.get(key)}, the case file {case[key]}"]
+            return [(name, None, None, True, f"{name}: the stored result has {key} {result.get(key)}, "
+                                             f"the case file {case[key]}")]
     model = model_figure(case)
     spice = spice_figure(result)
     if model is None:
-        return [f"{name}: the case file gives no figure of the analysis"]
+        return [(name, None, None, True, f"{name}: the case file gives no figure of the analysis")]
     misses = []
     if case["check"] == "setup" and model < spice:
-        misses.append(f"{name}: analysis delta {model:.2f} ps is below SPICE {spice:.2f} ps")
+        misses.append((name, round(spice - model, 2), "ps", True,
+                       f"{name}: analysis delta {model:.2f} ps is below SPICE {spice:.2f} ps"))
     elif case["check"] == "hold" and model > spice:
-        misses.append(f"{name}: analysis speed-up {model:.2f} ps is short of SPICE {spice:.2f} ps")
+        misses.append((name, round(model - spice, 2), "ps", True,
+                       f"{name}: analysis speed-up {model:.2f} ps is short of SPICE {spice:.2f} ps"))
     elif case["check"] == "glitch" and model < spice:
-        misses.append(f"{name}: analysis glitch {model:.4f} V is below SPICE {spice:.4f} V")
+        misses.append((name, round(1000 * (spice - model), 1), "mV", True,
+                       f"{name}: analysis glitch {model:.4f} V is below SPICE {spice:.4f} V"))
 
     # A case file that states a uniform factor must cover the factor that
     # SPICE implies for its couplings: above it for setup, below for hold.
@@ -1139,39 +1145,52 @@ def bound_misses(case, result):
     if case["kind"] == "delay" and isinstance(used, (int, float)):
         factor = result.get("effective_factor")
         if factor is None:
-            misses.append(f"{name}: the effective factor lies off the grid or was not found")
+            misses.append((f"{name} factor", None, None, True,
+                           f"{name}: the effective factor lies off the grid or was not found"))
         elif (case["check"] == "setup" and factor > used) or (case["check"] == "hold" and factor < used):
-            misses.append(f"{name}: SPICE implies a factor of {factor:.2f}, the analysis uses {used:.2f}")
+            misses.append((f"{name} factor", round(factor, 2), "factor", case["check"] == "setup",
+                           f"{name}: SPICE implies a factor of {factor:.2f}, the analysis uses {used:.2f}"))
     return misses
 
 
-def read_pending(path):
-    pending = {}
-    if path:
-        for row in Path(path).read_text().splitlines():
-            if row.startswith("case:"):
-                key, _, reason = row.partition(" ")
-                pending[key[len("case:"):]] = reason.strip()
-    return pending
+def read_rows(path, design):
+    """The design's entries of the pending row crosstalk_calibration."""
+    if not path:
+        return {}
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+    import pending_rows
+    try:
+        return pending_rows.design_entries(path, "crosstalk_calibration", design), pending_rows.worse
+    except pending_rows.RowError as error:
+        raise CaseError(str(error))
 
 
-def judge(pairs, pending):
-    """Coverage per case, the lines to print and the exit status."""
-    lines, covered, status, missed = [], {}, 0, set()
+def judge(pairs, rows, design):
+    """Coverage per case, the lines to print and the exit status. A miss
+    stands as pending only under its entry in the row crosstalk_calibration,
+    and only as far as the entry's figure; an entry that names no miss fails."""
+    entries, worse = rows if rows else ({}, None)
+    lines, covered, status, named = [], {}, 0, set()
     for case, result in pairs:
         misses = bound_misses(case, result)
-        if not misses:
-            covered[case["name"]] = "yes"
-        elif case["name"] in pending:
-            covered[case["name"]] = "pending"
-            missed.add(case["name"])
-            lines += [f"PENDING {line} ({pending[case['name']]})" for line in misses]
-        else:
-            covered[case["name"]] = "no"
-            lines += [f"BOUND {line}" for line in misses]
-            status = 1
-    for name in sorted(set(pending) - missed):
-        lines.append(f"BOUND the pending row case:{name} covers no miss")
+        state = "yes"
+        for place, figure, unit, larger_is_worse, text in misses:
+            if figure is None or place not in entries:
+                lines.append(f"BOUND {text}" + ("" if figure is None else
+                                                f", with no entry {design} {place} in the row crosstalk_calibration"))
+                state, status = "no", 1
+                continue
+            named.add(place)
+            bound, bound_unit = entries[place]
+            if bound_unit != unit or worse(figure, bound, unit, larger_is_worse):
+                lines.append(f"BOUND {text}, {figure} {unit} against the pending row's {bound} {bound_unit}")
+                state, status = "no", 1
+            else:
+                lines.append(f"PENDING {text}, {figure} {unit} within the pending row's {bound} {unit}")
+                state = "pending" if state == "yes" else state
+        covered[case["name"]] = state
+    for place in sorted(set(entries) - named):
+        lines.append(f"BOUND the entry {design} {place} of the row crosstalk_calibration names no miss")
         status = 1
     return covered, lines, status
 
@@ -1338,7 +1357,8 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--require-bound", action="store_true")
     parser.add_argument("--compare-only", action="store_true", help="judge stored results in --out, no SPICE")
-    parser.add_argument("--pending", help="rows case:NAME REASON of misses that stand as pending")
+    parser.add_argument("--pending", help="signoff/pending, whose row crosstalk_calibration bounds the misses")
+    parser.add_argument("--design", default="frb", help="the design whose entries of that row apply")
     parser.add_argument("--work", default=str(kit_spice.DEFAULT_WORK))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cpus", help="CPU numbers to pin the ngspice runs to, as 8,9,10")
@@ -1371,8 +1391,8 @@ def main():
 
     status = 0
     try:
-        pending = read_pending(args.pending)
-        covered, lines, judged = judge(pairs, pending) if (args.require_bound or args.compare_only) else ({}, [], 0)
+        rows = read_rows(args.pending, args.design)
+        covered, lines, judged = judge(pairs, rows, args.design) if (args.require_bound or args.compare_only) else ({}, [], 0)
         table = summary_table(pairs, covered) if pairs else "no case judged\n"
     except CaseError as error:
         errors.append(str(error))

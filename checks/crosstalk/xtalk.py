@@ -1495,7 +1495,7 @@ def glitch_step(args):
         lines.append((margin, name, peak, worst[0], width, worst[1], f"{worst[2]}/{worst[3] or '-'}",
                       driver_cell, hold, switching, total, every))
         if margin < 0:
-            violations.append((name, driver, driver_cell))
+            violations.append((name, driver, driver_cell, margin))
         for cell, pin, instance in repair_pins:
             limit = threshold_at(thresholds, cell, pin, width)
             if limit is not None:
@@ -1530,9 +1530,10 @@ def glitch_step(args):
                           f"{cell:<22} {name} ({driver_cell})\n")
     every_over = sum(1 for line in lines if line[3] < line[11])
     with open(args.violations, "w") as out:
-        for name, driver, driver_cell in violations:
+        for name, driver, driver_cell, _ in violations:
             out.write(f"{name}\t{driver}\t{driver_cell}\n")
     summary = {"judged": judged, "violations": len(violations), "violations_every_aggressor": every_over,
+               "over": [[name, round(1000 * margin, 1)] for name, _, _, margin in violations],
                "worst_margin_mv": 1000 * lines[0][0] if lines else None,
                "worst_net": lines[0][1] if lines else None}
     if args.repair_cells:
@@ -1552,34 +1553,20 @@ def glitch_step(args):
 # ---------------------------------------------------------------------------
 # Setup is judged in the sessions at SS, hold in every session, and
 # glitches everywhere.
-def read_pending(path):
-    """Rows SESSION:CHECK REASON; the SPICE cases' rows (case:NAME) are the
-    calibration's."""
-    rows = []
-    if not path:
-        return rows
-    with open(path) as handle:
-        for line in handle:
-            if not line.strip() or line.startswith("#"):
-                continue
-            key, _, reason = line.strip().partition(" ")
-            if key.startswith("case:"):
-                continue
-            if not reason.strip() or ":" not in key:
-                fail(f"{path}: a pending row wants SESSION:CHECK and a reason, not '{line.strip()}'")
-            rows.append((key, reason.strip()))
-    return rows
-
-
 def judge_step(args):
-    import fnmatch
-    pending = read_pending(args.pending)
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
+    import pending_rows
+    try:
+        setup_rows = pending_rows.design_entries(args.pending, "crosstalk_setup", args.design) if args.pending else {}
+        glitch_rows = pending_rows.design_entries(args.pending, "crosstalk_glitch", args.design) if args.pending else {}
+    except pending_rows.RowError as error:
+        fail(str(error))
     repair_count = len({row[0] for row in read_repair_cells(args.repair_cells)}) if args.repair_cells else None
     lines = ["Crosstalk analysis of the final layout", ""]
     lines.append("Slack in ps per victim, beside couplings as ground and the uniform factors 4.0/-1.0 and 2/0.")
     lines.append(f"{'session':<10} {'analysis':<10} {'setup_ps':>9} {'setup_tns':>10} {'ends':>5} "
                  f"{'hold_ps':>8} {'hold_tns':>10} {'ends':>5}")
-    failures = []
+    misses = []
     glitch_lines = []
     for session in args.sessions.split():
         folder = os.path.join(args.dir, session)
@@ -1608,9 +1595,9 @@ def judge_step(args):
                          f"{hold:8.1f} {hold_tns:10.1f} {int(hold_ends):5d}")
         setup, _, _, hold, _, _ = rows["per_victim"]
         if session.endswith("_SS") and setup < 0:
-            failures.append((f"{session}:setup", f"{session} setup {setup:.1f} ps"))
+            misses.append(("crosstalk_setup", session, setup, "ps", False, f"{session} setup {setup:.1f} ps"))
         if hold < 0:
-            failures.append((f"{session}:hold", f"{session} hold {hold:.1f} ps"))
+            misses.append((None, session, hold, "ps", False, f"{session} hold {hold:.1f} ps"))
         glitch = os.path.join(folder, "glitch.json")
         if not os.path.exists(glitch):
             fail(f"{session} left no glitch result")
@@ -1624,27 +1611,41 @@ def judge_step(args):
             repair = f"{summary['repair_judged']}/{summary['repair_over']}"
         glitch_lines.append(f"{session:<10} {summary['judged']:7d} {summary['violations']:10d} "
                             f"{summary['worst_margin_mv']:10.1f} {repair:>12}  {summary['worst_net']}")
-        if summary["violations"]:
-            failures.append((f"{session}:glitch", f"{session} {summary['violations']} glitches over their threshold"))
+        if "over" not in summary or len(summary["over"]) != summary["violations"]:
+            fail(f"{glitch} does not list the margin of each of its {summary['violations']} nets over threshold")
+        for net, margin in summary["over"]:
+            misses.append(("crosstalk_glitch", f"{session} {net}", margin, "mV", False,
+                           f"{session} glitch on {net}, margin {margin:.1f} mV to its threshold"))
     lines += ["", f"{'session':<10} {'judged':>7} {'over':>10} {'margin_mV':>10} {'repair/over':>12}  worst net"] \
         + glitch_lines + [""]
 
-    # A miss under a pending row is reported as pending; a row that covers
-    # no miss is an error, as it would hide the next one.
+    # A miss stands as pending only under its design's entry in the rows
+    # crosstalk_setup and crosstalk_glitch, and only as far as the entry's
+    # figure. Hold has no row. An entry that names no miss fails, as it
+    # would hide the next one.
     open_misses = []
-    for key, text in failures:
-        reason = next((r for pattern, r in pending if fnmatch.fnmatch(key, pattern)), None)
-        if reason is None:
-            open_misses.append(text)
+    named = set()
+    for key, place, value, unit, larger_is_worse, text in misses:
+        entries = {"crosstalk_setup": setup_rows, "crosstalk_glitch": glitch_rows}.get(key, {})
+        if place not in entries:
+            open_misses.append(text + ("" if key is None else f", with no entry {args.design} {place} in the row {key}"))
+            continue
+        named.add((key, place))
+        bound, bound_unit = entries[place]
+        if bound_unit != unit:
+            fail(f"the entry {args.design} {place} of the row {key} is in {bound_unit}, not {unit}")
+        if pending_rows.worse(value, bound, unit, larger_is_worse):
+            open_misses.append(f"{text}, worse than the pending row's {bound:.1f} {unit}")
         else:
-            lines.append(f"pending: {text} ({reason})")
-    for pattern, reason in pending:
-        if not any(fnmatch.fnmatch(key, pattern) for key, _ in failures):
-            open_misses.append(f"the pending row {pattern} covers no miss")
+            lines.append(f"pending: {text}, within the row {key}'s {bound:.1f} {unit}")
+    for key, entries in (("crosstalk_setup", setup_rows), ("crosstalk_glitch", glitch_rows)):
+        for place, (bound, unit) in sorted(entries.items()):
+            if (key, place) not in named:
+                open_misses.append(f"the entry {args.design} {place} ({bound:.1f} {unit}) of the row {key} names no miss")
     if open_misses:
         lines.append("result: crosstalk misses: " + "; ".join(open_misses))
-    elif failures:
-        lines.append("result: crosstalk closes in every session but for the pending rows above")
+    elif misses:
+        lines.append("result: crosstalk closes in every session but for the pending entries above")
     else:
         lines.append("result: crosstalk closes in every session")
     failures = open_misses
@@ -2207,7 +2208,8 @@ def main():
     step.add_argument("--sessions", required=True)
     step.add_argument("--report", required=True)
     step.add_argument("--no-fail", action="store_true", help="report only, for the ECO")
-    step.add_argument("--pending", help="rows SESSION:CHECK REASON of misses that stand as pending")
+    step.add_argument("--pending", help="signoff/pending, whose rows crosstalk_setup and crosstalk_glitch bound the misses")
+    step.add_argument("--design", default="frb", help="the design whose entries of those rows apply")
     step.add_argument("--repair-cells", help="the list that every session's glitch bound must have read")
 
     step = steps.add_parser("cases")
