@@ -107,8 +107,5 @@ proc read_miller {late early} {
     read_spef -corner $corner -max $late
     read_spef -corner $corner -min $early
   }
-  unset_input_delay  -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  read_constraints $::env(SDC_FILE)
 }

@@ -23,10 +23,7 @@ proc read_crosstalk {folder mode sdc {deltas cell_deltas.sdf}} {
   foreach corner $::env(CORNERS) {
     read_sdf -corner $corner $folder/${mode}_$::env(CORNER_PROCESS_$corner)/$deltas
   }
-  unset_input_delay  -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  read_constraints $sdc
 }
 
 # The same sessions' parasitics without the deltas, with the couplings to
@@ -39,10 +36,7 @@ proc read_plain {folder mode sdc} {
     read_spef -corner $corner -max $session/bound_late.spef
     read_spef -corner $corner -min $session/bound_early.spef
   }
-  unset_input_delay  -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  read_constraints $sdc
 }
 
 # ---------------------------------------------------------------------------

@@ -44,8 +44,7 @@ save_stage $folder 2_scan_restitch
 # until the parasitics are estimated again after it.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 write_reports $folder/tree
 

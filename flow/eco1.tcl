@@ -423,10 +423,7 @@ set ends [list $flop_name/D $station_bit/D $flop_name/SI [$next_flop getName]/SI
 set report [open $folder/reports/patch_paths.rpt w]
 set misses {}
 foreach mode {func shift} sdc [list $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)] {
-  unset_input_delay  -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  read_constraints $sdc
   foreach corner $::env(CORNERS) {
     foreach path_delay {max min} {
       if {$path_delay eq "max" && $corner ne "slow"} continue

@@ -21,17 +21,60 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # ---------------------------------------------------------------------------
 # Setup is judged at SS and hold at both corners. The macros have only a
 # typical view, which both corners read; the SDC derates it.
-define_corners {*}$::env(CORNERS)
+set corner_libraries [dict create]
 foreach corner $::env(CORNERS) {
   set process $::env(CORNER_PROCESS_$corner)
+  set files {}
   foreach vt $::env(ASAP7_USE_VT) {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
     }
-    read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]] 0]
+    lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]] 0]
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+  lappend files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+  dict set corner_libraries $corner $files
+}
+
+# Each corner is a scene with a mode of its own, whose constraints are read
+# with TIMING_CORNER set, so that the memories are timed with that corner's
+# factors, as in sign-off. Under one mode for both corners the stricter
+# factors would hold the FF corner to the SS hold check of the memories,
+# 79 ps against 55 ps. A session that sets one_mode, the views', keeps one
+# mode over its corners, with the stricter factor of each kind.
+set ::one_mode [expr {[info exists ::one_mode] && $::one_mode}]
+if {$::one_mode} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach file [dict get $corner_libraries $corner] { read_liberty -corner $corner $file }
+  }
+} else {
+  foreach file [lsort -unique [concat {*}[dict values $corner_libraries]]] { read_liberty $file }
+}
+
+# Constraints of every mode: the delays of an earlier read are taken off
+# first, and behind a built tree the clock is propagated.
+proc read_constraints {sdc} {
+  set modes [expr {$::one_mode ? [list ""] : $::env(CORNERS)}]
+  set given [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : ""}]
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+      set ::env(TIMING_CORNER) $::env(CORNER_PROCESS_$mode)
+    }
+    if {[llength [all_clocks]]} {
+      unset_input_delay  -clock clk [all_inputs]
+      unset_output_delay -clock clk [all_outputs]
+    }
+    read_sdc $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  if {$given ne ""} {
+    set ::env(TIMING_CORNER) $given
+  } elseif {!$::one_mode} {
+    unset ::env(TIMING_CORNER)
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -41,10 +84,13 @@ foreach corner $::env(CORNERS) {
 # arrival, so the SDC is read with clock_tree_built set and the clock
 # propagated.
 read_db $::stage_input
-read_sdc $::env(SDC_FILE)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+if {!$::one_mode} {
+  foreach corner $::env(CORNERS) {
+    set_mode $corner
+    define_scene $corner -mode $corner -liberty [dict get $corner_libraries $corner]
+  }
 }
+read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -75,10 +121,7 @@ proc read_extracted {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  unset_input_delay  -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  read_constraints $::env(SDC_FILE)
 }
 
 # ---------------------------------------------------------------------------

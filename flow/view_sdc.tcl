@@ -2,7 +2,10 @@
 # view_sdc.tcl : self-contained constraints of one mode
 # ===========================================================================
 
+# One mode holds every corner, so the written constraints carry the
+# stricter memory factor of each kind.
 set ::clock_tree_built 1
+set ::one_mode 1
 set stage_input $::env(VIEWS_DB)
 source flow/load_corners.tcl
 set mode $::env(VIEWS_MODE)

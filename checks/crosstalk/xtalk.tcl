@@ -448,10 +448,7 @@ for {set pass 1} {$pass <= $::env(XTALK_PASSES)} {incr pass} {
     break
   }
   read_sdf $work/deltas_$pass.sdf
-  unset_input_delay  -clock clk [all_inputs]
-  unset_output_delay -clock clk [all_outputs]
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  read_constraints $::env(SDC_FILE)
   write_windows $work/windows_$pass.tsv
   set final_pass $pass
 }
