@@ -368,6 +368,11 @@ buffer_link [$next_flop findITerm SI] scan_out_delay_2
 # BUFx4 too.
 buffer_link [[dict get $chosen bit43] findITerm A2] culled_delay
 
+# On release 1.6's base the tester group's long wire keeps early deltas of
+# about 10 ps at FF, which left the flop's D 2.6 ps short of hold per
+# victim, so the flag's next value also passes a spare BUFx4.
+buffer_link [$flop findITerm D] next_delay
+
 set report [open $folder/chains.txt w]
 foreach chain $chains {
   lassign $chain c in out members
