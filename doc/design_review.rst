@@ -325,19 +325,29 @@ The table lists every finding with its fix and its state.
      - Medium
      - Every buffer and inverter of the kit's LVT and SLVT sets has a SPICE threshold at SS and FF, and the glitch bound judges the inputs of every cell that the glitch repair placed, listed from the ECO rounds' logs.
      - Built; not closed.
-       On Run 31, 6 nets at FF and 2 at SS exceed the threshold of such a cell, the worst by 71.6 mV at an ``INVx4`` at FF, and stand as pending; the ECO rounds do not yet repair against these inputs.
+       On Run 35, 4 nets at FF and 1 at SS exceed the threshold of such a cell, the worst by 63.7 mV at FF on ``xtalk_net8283``, and stand as pending; the ECO rounds do not yet repair against these inputs.
    * - K6
      - Release 1.4 had no spare cells, so the culled flag of bit 43 could not be added without new base layers.
      - High
      - Release 1.5's base carries 60 spare clusters (Pukekohe-FRB Specification, section 18), and ECO 1 adds the flag on them as a metal-only change.
      - Built, and closed (Runs 31 and 32).
-       ECO 1 used 16 spares, adds, removes, resizes and moves no cell, keeps the base layers, pins, pin order, outline and ports, and the patched culled run fails on the base's netlist at bit 43 and passes on the ECO's.
+       ECO 1 uses 17 spares on release 1.6's base, adds, removes, resizes and moves no cell, keeps the base layers, pins, pin order, outline and ports, and the patched culled run fails on the base's netlist at bit 43 and passes on the ECO's.
    * - K7
      - With the 60 spare flops on the clock tree, as the specification asks, the register skew at SS rose from 24.5 ps to 39.9 ps, over the limit of 30 ps.
      - Medium
      - Eight ways of building or repairing the tree were tried on one placement (record Run 31); none reached 30 ps, and the same flow without spares reads 25.2 ps.
-     - Open, pending in ``checks/clock_tree.pending``.
-       The larger skew costs 1,064 more hold cells than Run 29 (5,990, within the limit of 6,000).
+     - Open, pending in ``signoff/pending``.
+       On release 1.6's base, under two-mode sessions, the tree reads 30.4 ps at SS (record Run 35).
+   * - K8
+     - The memories' 50 ps hold check was timed unscaled at SS, where the kit's own rising-edge captures need a median of 1.478 times their TT hold; a one-flop path into ``fakeregfile_128x64/wen_in`` read +25.88 ps at 50 ps and about -3 ps at 79 ps.
+     - High
+     - The hold check is scaled at SS by the late SS factor, 1.58, and by 1.10 at TT and FF (Pukekohe-FRB Specification, section 9.1), and the layout's sessions time each corner under its own mode so that FF is not repaired against the SS check.
+     - Built, and closed by sign-off on Runs 35 and 36 (hold +12.1 ps at FF, +34.7 ps at SS); ``make check-macro-factors-fails`` fails an SDC that keeps 1.00 at SS.
+   * - K9
+     - The clock tree and crosstalk checks matched a pending row by its key alone, so ECO 1's setup per victim of -100.3 ps passed under the base's -92.8 ps row, and a row for glitches covered every net of every session.
+     - High
+     - Each miss stands under an entry of ``signoff/pending`` with its design, place and figure, and the checks fail on a worse figure, on a miss without an entry and on an entry without a miss (section 15.5).
+     - Built; the checks' fail cases show all three.
    * - A1
      - The row stage and the packer of the expander cannot share one cycle at 937.5 ps, since each is a chain of ``NUM_BANKS`` additions followed by wide multiplexers.
        Even with the two in separate stages, the first placement missed setup by 111 ps on the path from the row stage's queue into the run queue (Run 02 First Placement).

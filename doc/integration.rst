@@ -10,8 +10,8 @@ Pukekohe-FRB Integration Notes
 =========
 
 ``frb`` is a hard block of one flat level, and the GPU places two instances of it, one per eye.
-Release 1.5 is the base layers of Run 31, which carry 60 spare-cell clusters, with ECO 1 of Run 32 on them, a metal-only change that makes bit 43 of the trailer the culled flag (section 11).
-The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3, the power of section 7.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Runs 29 (release 1.4) and 31 (release 1.5's base) where they name them, and the scan chains of section 6 and the spare cells of section 11 are ECO 1's (Run 32), whose scripts the release run (Run 33) repeats.
+Release 1.6 is the base layers of Run 35, which carry 60 spare-cell clusters, with ECO 1 of Run 36 on them, a metal-only change that makes bit 43 of the trailer the culled flag (section 11).
+The figures in this chapter are from Run 24, the release run of release 1.2, unless another run is named; the clock figures of section 3, the power of section 7.2, the coupling check of section 8 and the crosstalk analysis of section 9 are from Run 35 (release 1.6's base) where they name it, and the scan chains of section 6 and the spare cells of section 11 are ECO 1's (Run 36), whose scripts the release run (Run 37) repeats.
 The outline and pins are those of Run 24 but for the scan pins, which stand at their chains' ends (section 2.4), and the views' read-back passed against the committed pin order.
 Its layout was made by the flow's make targets and signed off with ``SIGNOFF PASS``, and the hand-off views of section 10 were written by ``make eco1`` from ECO 1's routed database and final DEF.
 The memories are timed with corner factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), and the read clocks of the lane SRAMs and the state macros are taken from one buffer level higher in the clock tree (section 3.3).
@@ -114,25 +114,25 @@ The worst slew at a register clock pin is 23.3 ps at TT in Run 29, the developme
 3.2 Insertion delay and skew
 ----------------------------
 
-The table gives sign-off's clock figures and those of the project's clock-tree check, for the rising edge, on Run 31, the base of release 1.5; ECO 1 changes no clock net.
+The table gives sign-off's clock figures and those of the project's clock-tree check, for the rising edge, on Run 35, the base of release 1.6; ECO 1 moves only its own flop's clock pin to another leaf.
 
 =============================================  ==================  =========  ==================  ======================
 Figure                                         SS                  TT         FF                  Source
 =============================================  ==================  =========  ==================  ======================
-Mean clock arrival at the registers            231.0 ps            172.8 ps   140.5 ps            sign-off, clocks check
-Port skew over the port registers, worst       10.9 ps                                            sign-off, clocks check
-Late arrival at 13,609 register clock pins     238.2 to 278.0 ps   not run    141.6 to 172.3 ps   clock-tree check
-Register skew                                  39.9 ps (pending)   not run    30.7 ps             clock-tree check
-Late arrival at 35 memory clock pins           195.4 to 268.8 ps   not run    119.3 to 168.2 ps   clock-tree check
+Mean clock arrival at the registers            257.2 ps            193.4 ps   157.8 ps            sign-off, clocks check
+Port skew over the port registers, worst       9.6 ps                                             sign-off, clocks check
+Late arrival at 13,609 register clock pins     274.7 to 305.1 ps   not run    166.8 to 184.7 ps   clock-tree check
+Register skew                                  30.4 ps (pending)   not run    17.9 ps             clock-tree check
+Late arrival at 35 memory clock pins           215.1 to 299.1 ps   not run    127.8 to 179.3 ps   clock-tree check
 =============================================  ==================  =========  ==================  ======================
 
 The register clock pins include the 60 spare flops, which hang on the tree as ungated registers.
-The register skew misses its limit of 30 ps at SS since the spare flops went onto the tree (Pukekohe-FRB Specification, section 12.1), which costs hold cells inside the block but moves no port budget, since the port registers keep a port skew of 10.9 ps.
+The register skew misses its limit of 30 ps at SS by 0.4 ps with the spare flops on the tree (Pukekohe-FRB Specification, section 12.1), which moves no port budget, since the port registers keep a port skew of 9.6 ps.
 
 The mean arrival is the reference of every port budget (section 4).
 Sign-off counts it from the edge at the input of the constraints' driving cell (``BUFx4_ASAP7_75t_L``) and includes that cell's delay, 16.6 ps at SS on Run 24's worst setup path.
 Port skew is the largest difference between the mean and the arrival at a register that a port reaches, against the limit of 46.9 ps (a twentieth of the period).
-Sign-off also records a clock skew of 34.5 ps on Run 31 (20.8 ps in Run 29), and its report does not name the corner.
+Sign-off also records a clock skew of 27.6 ps on Run 35 (34.5 ps on Run 31), and its report does not name the corner.
 
 The models carry the insertion delay as minimum and maximum clock-tree arcs on ``clk``, and every arc from ``clk`` already contains it.
 The GPU's clock tree must allow for it by reaching ``clk`` that much earlier than its own registers, so that the block's registers, not its pin, are balanced with them.
@@ -176,9 +176,9 @@ With a minimum of 0, the GPU must change no input before the mean arrival, and i
 
 The integrator's constraints are ``frb_func.sdc`` (937.5 ps) and ``frb_shift.sdc`` (5,000 ps) of the views.
 They are self-contained, with the clock propagated, the budgets above, the uncertainty of 28 ps for setup and 8 ps for hold, derates of 5% each way on cells and wires, a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every output and ``scan_en`` held at 0 or 1.
-The files are written in a session with all three corners loaded, so they carry the stricter memory factor of each kind (Pukekohe-FRB Specification, section 9.1): early 0.67 and late 1.58 on the memories' delays, 1.58 on their setup checks and 1.00 on their hold checks.
-Because sign-off uses each corner's own factors, these files time setup through the memories more strictly than sign-off at TT and FF, and hold at SS and TT.
-Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``u_dispatch.u_issue.g_row[3].g_column[2].stored[17]$_DFF_P_/CLK``).
+The files are written in a session with all three corners loaded, so they carry the stricter memory factor of each kind (Pukekohe-FRB Specification, section 9.1): early 0.67 and late 1.58 on the memories' delays, 1.58 on their setup checks and 1.58 on their hold checks.
+Because sign-off uses each corner's own factors, these files time setup and hold through the memories more strictly than sign-off at TT and FF, and hold at SS through the memories' early delay.
+Each budget counts from the clock pin of one register, the one nearest the mean arrival at SS, TT and FF, which the views name with ``-reference_pin`` (``g_bank[1].u_bank.g_store[9].stored[56]$_DFF_P_/CLK`` in ECO 1's views, ``g_bank[1].u_bank.g_store[14].stored[6]$_DFF_P_/CLK`` in the base's).
 
 5. Reset
 ========
@@ -198,22 +198,22 @@ The project's reset check found no unknown control output in the 202 cycles afte
 The 8 chains shift on the rising edge of ``clk`` while ``scan_en`` is high, in shift mode at 200 MHz.
 ``scan_en`` is also the test enable of all 210 clock gates, so every gated clock runs during shift.
 The kit's scan flip-flop has only an inverting output, and each flop inverts the data that it passes on, and the inverters between flops add to the count.
-The chains are ordered by clock once the tree is built: the flops of one leaf clock net follow each other, and the leaves of one clock gate, so that 12,216 of the 13,541 links join flops of one leaf (Pukekohe-FRB Specification, section 13).
+The chains are ordered by clock once the tree is built: the flops of one leaf clock net follow each other, and the leaves of one clock gate, so that 12,213 of the 13,541 links of release 1.6's base join flops of one leaf (Pukekohe-FRB Specification, section 13).
 Each chain's pins stand on the south edge at its end flops, so a chain's ``scan_in`` may lie east of its ``scan_out``.
-The table gives each chain of ECO 1's layout (Run 32) from its chain file, with its pins' x positions on the south edge.
-ECO 1's flop joined chain 5, which now holds 1,694 flops and reads true at ``scan_out`` where the base's read inverted, so patterns must be generated from release 1.5's own chain file.
+The table gives each chain of ECO 1's layout (Run 36) from its chain file, with its pins' x positions on the south edge.
+ECO 1's flop joined chain 5, which now holds 1,694 flops, so patterns must be generated from release 1.6's own chain file.
 
 =====  =============  ==============  =====  ==========  ==================
 Chain  ``scan_in``    ``scan_out``    Flops  Inversions  At ``scan_out``
 =====  =============  ==============  =====  ==========  ==================
-0      22.524 um      26.844 um       1693   1879        inverted
-1      28.044 um      106.476 um      1694   1720        true
-2      110.652 um     126.204 um      1693   1731        inverted
-3      128.220 um     104.652 um      1694   1694        true
-4      103.644 um     140.652 um      1694   1698        true
-5      148.140 um     177.420 um      1694   1694        true
-6      176.124 um     181.596 um      1694   1700        true
-7      182.556 um     213.420 um      1694   1694        true
+0      23.292 um      20.796 um       1693   1863        inverted
+1      22.284 um      106.476 um      1694   1714        true
+2      110.652 um     126.204 um      1693   1733        inverted
+3      128.220 um     104.316 um      1694   1694        true
+4      103.308 um     161.196 um      1694   1694        true
+5      162.204 um     151.068 um      1694   1694        true
+6      152.076 um     201.324 um      1694   1696        true
+7      202.332 um     213.420 um      1694   1694        true
 =====  =============  ==============  =====  ==========  ==================
 
 A bit at ``scan_in`` appears at ``scan_out`` after as many shift edges as the chain has flops, inverted where the count of inversions is odd.
@@ -245,25 +245,25 @@ Sign-off's drop holds each strap at the supply over its whole length, which the 
 7.2 Power and drop
 ------------------
 
-The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check, on Run 31, the base of release 1.5; ECO 1 (Run 32) reads the same to 0.01 mW, since the workload culls nothing.
-The spares add their leakage, 0.82 uW, and the clock power of their flops, 0.12 mW with their share of the leaves and 0.21 mW with the 16 clock buffers that serve them alone.
+The table gives the power of the workload run at TT from sign-off's power check and the static drop from its drop check, on Run 35, the base of release 1.6; ECO 1 (Run 36) reads the same to 0.01 mW, since the workload culls nothing.
+The spares add their leakage, 0.82 uW, and the clock power of their flops, which release 1.5's base put at 0.12 mW with their share of the leaves (record Run 31).
 
 ======================================  ====================================================
 Figure                                  Value
 ======================================  ====================================================
-Power, workload run, TT                 161.4 mW
+Power, workload run, TT                 161.5 mW
 Macros                                  145.4 mW, of which 75.0 mW stated and the rest from
                                         their Liberty
-Standard cells                          15.9 mW (clock 4.7 mW, registers 5.5 mW, logic
-                                        5.8 mW)
+Standard cells                          16.1 mW (clock 4.9 mW, registers 5.5 mW, logic
+                                        5.7 mW)
 Leakage, within the figures above       2.7 mW
-Static drop, ``VDD``                    0.61% (4.26 mV), in the north row of cells
+Static drop, ``VDD``                    0.59% (4.15 mV), at the state macro of bank 3
 Static drop, ``VSS``                    0.86% (5.99 mV), at the state macro of bank 4
 ======================================  ====================================================
 
 The drop is computed with ideal supplies at the 20 M9 straps of each net and covers the block alone.
 The drops of the levels add, and the GPU grid's drop down to the block's M9 straps comes on top of the block's own.
-Taking the GPU's budget as the specification's 3% a rail, the block uses 20.3% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.39% and 2.14% to the GPU's grid.
+Taking the GPU's budget as the specification's 3% a rail, the block uses 19.8% of it on ``VDD`` and 28.5% on ``VSS``, and leaves 2.41% and 2.14% to the GPU's grid.
 
 8. Reserved M7 tracks
 =====================
@@ -277,16 +277,16 @@ A minimum-width wire is laid over the full height of every reserved track, each 
 Factor 1 is the grounded wire, factor 2 a bus bit switching against the block's net and factor 0 one switching with it.
 The Miller bound times late paths at factor 2 and early paths at factor 0.
 The ECO stage repairs the block on the crosstalk analysis of section 9, in which each bus wire is an aggressor switching anywhere in the cycle, with a setup margin of 5 ps and a hold margin of 6 ps, and mends setup once more with the block's couplings to the bus wires at this bound.
-The table gives the worst slacks of Run 29 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
+The table gives the worst slacks of Run 35 in the coupling check's own extraction, which keeps couplings down to 0.001 fF, with the block alone for comparison.
 
 ============  ==========  ===========  ====================================  ===============  ==============
 Case          Late paths  Early paths  Bus bit against the block's net       Setup WNS at SS  Hold WNS at FF
 ============  ==========  ===========  ====================================  ===============  ==============
-block alone   --          --           no bus wire                           +30.6 ps         +12.2 ps
-factor 0      0           0            switching with it                     +31.2 ps         +12.2 ps
-factor 1      1           1            quiet                                 +30.4 ps         +12.2 ps
-factor 2      2           2            switching against it                  +28.3 ps         +12.2 ps
-Miller bound  2           0            against it on late paths, with it on  +24.3 ps         +11.3 ps
+block alone   --          --           no bus wire                           +36.4 ps         +12.4 ps
+factor 0      0           0            switching with it                     +35.7 ps         +12.4 ps
+factor 1      1           1            quiet                                 +36.4 ps         +12.4 ps
+factor 2      2           2            switching against it                  +37.0 ps         +12.4 ps
+Miller bound  2           0            against it on late paths, with it on  +34.6 ps         +11.7 ps
                                        early paths
 ============  ==========  ===========  ====================================  ===============  ==============
 
@@ -298,37 +298,38 @@ Hold at FF in the bound is above the ECO's margin of 6 ps.
 
 The following figures rest on estimates.
 
-- The macros have typical timing views only. Their delays and checks are scaled at each corner by factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), from 0.67 on early delays at FF to 1.58 on late delays and setup checks at SS. The factors are the spread of the kit's cells, not a characterisation of the memories, so timing through the memories is an estimate.
+- The macros have typical timing views only. Their delays and checks are scaled at each corner by factors derived from the kit's cells (Pukekohe-FRB Specification, section 9.1), from 0.67 on early delays at FF to 1.58 on late delays, setup checks and hold checks at SS. The factors are the spread of the kit's cells, not a characterisation of the memories, so timing through the memories is an estimate.
 - Macro power is what their Liberty gives plus the stated 4.0 mW per register file and 3.0 mW per SRAM, so the power and the drop are estimates.
 - Power activity comes from a simulation without cell delays, which leaves out glitch power.
-- The views' SPEF is the flow's extraction, one file for all three corners, with 68.58 pF of wire capacitance against sign-off's 61.35 pF (12% more). With it the final netlist reads +40.5 ps of setup slack at SS, where sign-off reads +41.2 ps.
+- The views' SPEF is the flow's extraction, one file for all three corners, with more wire capacitance than sign-off's (12% more on release 1.2's layout, 68.58 pF against 61.35 pF); it was not compared again on release 1.6.
 - The Liberty models hold no power.
 
 Crosstalk among the block's own nets is analysed by the project's crosstalk analysis (Pukekohe-FRB Specification, section 17), which runs on the final layout after sign-off.
 It takes the switching window of every net, works out a late and an early delta for each victim from its driver, its wire and its aggressors' transitions inside their windows, and times setup and hold in the functional mode and in scan shift at SS and at FF.
 Setup keeps only the on-chip-variation part of the common-path credit.
 Glitches are bounded at the receivers of registers, clock gates, memories and ports.
-The table gives its worst slacks on the layout of Run 29, the development build of release 1.4, beside the uniform factors that release 1.2 used.
+The table gives its worst slacks on the layout of Run 35, the base of release 1.6, beside the uniform factors that release 1.2 used; ECO 1's layout (Run 36) reads within 0.6 ps of it in every session.
 
 ==========  ======  ================  ================  ================
 Session     Check   Per victim        Uniform factors   Uniform factors
                                       4.0, -1.0         2, 0
 ==========  ======  ================  ================  ================
-func SS     setup   -85.4 ps          -271.6 ps         -82.5 ps
-func SS     hold    +20.9 ps          -124.2 ps         -7.5 ps
-func FF     hold    +3.4 ps           -59.4 ps          -3.6 ps
-shift SS    hold    +21.1 ps          -32.5 ps          +20.7 ps
-shift FF    hold    +3.4 ps           -31.0 ps          +2.2 ps
+func SS     setup   -68.3 ps          -372.9 ps         -60.2 ps
+func SS     hold    +22.6 ps          -145.5 ps         -13.5 ps
+func FF     hold    +3.9 ps           -65.7 ps          -3.2 ps
+shift SS    hold    +23.7 ps          -22.8 ps          +22.7 ps
+shift FF    hold    +3.9 ps           -28.1 ps          +1.5 ps
 ==========  ======  ================  ================  ================
 
 Setup at SS misses on the late deltas of the clock tree and of weak drivers' data nets, and stands as pending (Pukekohe-FRB Specification, section 17.5).
-Hold closes at SS and FF in both modes, and no glitch bound exceeds its threshold.
+Hold closes at SS and FF in both modes.
+Four nets exceed the threshold of the buffer or inverter that the ECO's glitch repair put at their receivers, at FF, one of them also at SS, and stand as pending; no other net exceeds its threshold.
 The analysis rests on the following estimates (Pukekohe-FRB Specification, section 17.6).
 
 - Couplings under 0.001 fF are grounded by the extractor and not counted as switching.
 - Switching windows take no credit for logical correlation.
 - Each victim is one pole charged through its driver's holding resistance, with a far branch's rise added to late deltas, and the SPICE cases that check it take receivers as pin capacitance.
-- Glitches are judged at the inputs of registers, clock gates, memories and ports; a long wire that the ECO ended at a buffer near its receiver is not judged at that buffer's input.
+- Glitches are judged at the inputs of registers, clock gates, memories, ports and the cells of the ECO's glitch repair, and a glitch is not carried through any cell to the receivers behind it.
 - The glitch bound is raised by 1.1.
 - Memory inputs and output ports take estimated glitch thresholds, and nets driven by memories or ports have no SPICE case.
 - Crosstalk through the memories and through the power grid is not analysed.
@@ -336,7 +337,7 @@ The analysis rests on the following estimates (Pukekohe-FRB Specification, secti
 The following were not analysed.
 
 - Timing windows of the GPU's buses, whose wires the Miller bound of section 8 and the crosstalk analysis both take as switching anywhere in the cycle.
-- DRC samples 62 of the die's 308 windows a run; the draws on release 1.4's layout are recorded in Run 30.
+- DRC samples 62 of the die's 308 windows a run; no further draws were run on release 1.6's layout.
 - The macros are black boxes in DRC and LVS.
 - The kit has no LVS deck, and LVS traced the metal to the cells' pins without extracting devices.
 - The kit has no antenna rules, and the antenna check does not apply.
@@ -385,7 +386,7 @@ Each timing model gives the block the area of its outline (section 2.1).
 
 ECO 1 sets bit 43 of the trailer's entry field, the culled flag, when a primitive accepted in the frame touched no bin (Pukekohe-FRB Interface Specification, section 6.3).
 The chunk port carries the flag in the trailer beat alone, in word 0, and every other field, packet and ordering rule is unchanged, so a list writer that ignored the reserved bit works as before.
-Releases up to 1.4 and the release 1.5 base without ECO 1 read 0 there.
+Releases up to 1.4 and the release 1.5 and 1.6 bases without ECO 1 read 0 there.
 The pins, pin order, outline, ports and base layers are the base's, which the ECO's frozen check holds, and only chain 5 of the scan chains changes (section 6).
 
 11.2 Spares left after ECO 1
@@ -393,7 +394,7 @@ The pins, pin order, outline, ports and base layers are the base's, which the EC
 
 The base carries 60 clusters on a 10 by 6 grid, each of three ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1`` and ``BUFx4``, an ``SDFHx1`` on the clock tree and a ``TIELOx1`` that ties every input (Pukekohe-FRB Specification, section 18).
 Every standard-cell site lies within 23.8 um of a cluster.
-ECO 1 used 16 spares in clusters 18, 21, 27, 28, 31, 37 and 39, and the table gives what is left, with the core split in three columns and two rows.
+ECO 1 used 17 spares in clusters 18, 21, 27, 28, 29, 31, 37 and 39, and the table gives what is left on release 1.6, with the core split in three columns and two rows.
 
 =========  ==========  ============  ==========  ==========  ============  ==========  =====
 Cell       South-west  South-centre  South-east  North-west  North-centre  North-east  Free
@@ -405,7 +406,7 @@ AOI21x1    9           12            8           10          11            9    
 OAI21x1    9           12            9           10          11            8           59
 AOI22x1    9           12            9           10          11            9           60
 XOR2x1     9           12            9           10          11            9           60
-BUFx4      9           12            6           9           11            7           54
+BUFx4      9           12            5           9           11            7           53
 SDFHx1     9           12            8           10          11            9           59
 =========  ==========  ============  ==========  ==========  ============  ==========  =====
 

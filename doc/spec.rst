@@ -448,7 +448,9 @@ The figure is an estimate of synthesis with wire models, not of the placed block
 With the scaled macro the budget leaves about 23 ps for wires, so the path needs the clock skew that section 12 gives it: the state macro's read clock is taken from one level higher in the register tree than its write clock and the bank's registers, and its read data starts that much earlier.
 In Run 15, the release run of release 1.1, the state macros' read ports are clocked at 230.0 to 236.5 ps at SS and their write ports at 267.1 to 274.9 ps, 35 to 44 ps later, and the path's worst setup slack is +30.4 ps (records Runs 11 to 14: Memory Corner Factors, and Run 15: Release 1.1).
 Release 1.0 budgeted the macro at 218 ps plus 10% (239.8 ps) and the write setup at 55.0 ps, which left about 145 ps of margin, and its layout misses this path by 70.8 ps with the factors of section 9.1 (record Runs 11 to 14: Memory Corner Factors).
-The macros also require 50 ps of hold, which the FF corner checks.
+The macros' hold check is 79.0 ps at SS and 55.0 ps at FF (section 9.1).
+The state macros' write pins hang a gate and a buffer below the registers and the forwarding path that feed them, so hold at those pins binds and the repair puts hold cells on the update.
+On Run 35 the update's worst setup slack at SS is +36.4 ps, in bank 3 into ``wdata_in[31]``, behind three hold cells (an ``HB2xp67``, an ``HB1xp67`` and a ``BUFx2``, 114.7 ps together), and the other banks read +48.3 to +117.8 ps (record Run 35: Release 1.6 Base).
 
 6.7 Sweeps
 ----------
@@ -580,6 +582,7 @@ Their timing at SS and FF is estimated by scaling that view as the kit's own cel
 ``constraints/macro_factors.py`` reads every delay table (``cell_rise`` and ``cell_fall``) of the kit's LVT libraries INVBUF, SIMPLE, AO, OA and SEQ at TT, SS and FF, LVT being the flip-flops' threshold voltage.
 That is 200 cells and 10,291 tables of 7 by 7 points a corner.
 It takes the ratio of the SS or FF value to the TT value at each inner point of each table, leaving out the first and last index of each axis, which gives 257,275 SS ratios and 257,272 FF ratios (a non-positive delay has no ratio).
+For the hold checks it also reads the hold constraint tables of the LVT SEQ library's rising-edge captures, which capture on the same edge as the memories, and takes the SS/TT ratio at every point whose TT value is above 5 ps, 1,206 points.
 The script writes the factors into ``constraints/frb_macros.sdc``, which the functional and shift constraints read, and ``make check-macro-factors`` fails while that file differs from the script's result.
 
 ===============================  ======================================================  ========
@@ -590,14 +593,19 @@ FF/TT ratio of the kit's cells   median 0.759, 5th percentile 0.709 (nearest ran
 Late at SS                       95th percentile x 1.05, the cells' own 5% OCV,          1.58
                                  rounded up; on delays and setup checks
 Early at FF                      5th percentile x 0.95, rounded down; on delays          0.67
-Hold checks                      never below the typical figure, at every corner         1.00
-Every other bound                the 10% that sign-off asks of a typical-only view       0.90, 1.10
+SS/TT hold of the kit's          median 1.478, 5th percentile 0.941, 95th percentile     --
+rising-edge captures             2.153 (nearest rank)
+Hold checks at SS                the late SS factor, or the hold median x 1.05 rounded   1.58
+                                 up (1.56), whichever is larger
+Every other bound                the 10% that sign-off asks of a typical-only view,      0.90, 1.10
+                                 the hold checks at TT and FF included
 ===============================  ======================================================  ========
 
-Per corner the macros are timed so (early delay, late delay, setup check, hold check): SS 0.90, 1.58, 1.58, 1.00; TT 0.90, 1.10, 1.10, 1.00; FF 0.67, 1.10, 1.10, 1.00.
+Per corner the macros are timed so (early delay, late delay, setup check, hold check): SS 0.90, 1.58, 1.58, 1.58; TT 0.90, 1.10, 1.10, 1.10; FF 0.67, 1.10, 1.10, 1.10.
 Sign-off times one corner a session and names it, and the project's one-corner sessions name theirs in ``TIMING_CORNER``.
-A session that holds SS and FF at once, as the layout flow's does, takes the stricter factor of each kind: 0.67, 1.58, 1.58 and 1.00.
-So at SS the macros' clock to output is 344.4 ps and their setup check 79.0 ps, and at FF their clock to output is 146.1 ps.
+A session that holds SS and FF at once, as the layout flow's does, takes the stricter factor of each kind: 0.67, 1.58, 1.58 and 1.58.
+So at SS the macros' clock to output is 344.4 ps and their setup and hold checks 79.0 ps, and at FF their clock to output is 146.1 ps and their hold check 55.0 ps.
+The flow's session therefore repairs hold at the memories' pins at FF against 79.0 ps, more than sign-off asks there.
 The factors are the kit's cells' spread, not a characterisation of the memories, so timing through the memories stays an estimate.
 Release 1.0 (Run 10) was timed with 10% each way on the delays alone, which at SS is 239.8 ps of clock to output, about 30% faster than these factors give.
 
@@ -761,7 +769,7 @@ Its leaves are short and strong: no clock buffer is smaller than BUFx8, a leaf d
 The register skew, the spread of the registers' late clock arrivals at SS on the extracted layout, must be 30 ps or less, the tree's own ``CTS_MAX_SKEW``.
 The tree builder is asked for 15 ps, half of that, because routing and repair add about as much again.
 ``make check-clock-tree`` measures the register skew at SS and FF on the final layout, lists each memory's clock pin with its arrival, how far it runs ahead of the registers' mean and the worst path that starts at the memory, and reports the clock network's power at the corner.
-It fails above the limit at SS unless a row of ``checks/clock_tree.pending`` names the miss.
+It fails above the limit at SS unless the pending row ``clock_tree`` (section 16) has an entry for the design at SS that the skew does not exceed, and it fails on an entry that names no miss.
 
 Tree A, the tree builder's own with leaves down to BUFx4, clusters of 24 sinks and a 60 ps slew, carried releases 1.0 to 1.3.
 On release 1.3's routed layout its register skew reads 54.2 ps at SS and 35.8 ps at FF, and the tree study of Run 26 found its leaf level the largest share of the clock's crosstalk.
@@ -770,8 +778,10 @@ On the final layout of Run 29, the development build of release 1.4, it reads 24
 Its stronger leaves draw more clock power, 4.6 mW against 3.1 mW on the workload run at TT, which the fewer hold buffers do not make up.
 
 Release 1.5 hangs the 60 spare flops of section 18 on the tree as ungated sinks.
-With them the tree builder made its upper levels one level shallower over part of the die, and gave 16 leaf buffers to spare flops alone, so the gated branches' registers spread from 237.9 to 277.7 ps and the register skew at SS reads 39.9 ps on Run 31, 30.7 ps at FF.
-The same flow without spares reads 25.2 ps, and none of eight ways of building or repairing the tree on one placement reached 30 ps (record Run 31), so the miss stands as pending in ``checks/clock_tree.pending``.
+With them the tree builder made its upper levels one level shallower over part of the die and gave 16 leaf buffers to spare flops alone, and the register skew at SS read 39.9 ps on Run 31, release 1.5's base, where the same flow without spares read 25.2 ps.
+None of eight ways of building or repairing the tree on that placement reached 30 ps (record Run 31).
+Since the flow's sessions time each corner under a mode of its own (section 9.1), the builder gives the same placement a different tree, and on Run 35 the registers' clocks arrive from 274.7 to 305.1 ps at SS, a register skew of 30.4 ps.
+The miss stands as pending in ``signoff/pending`` with that figure (section 16).
 
 The macros' clock pins are leaves of the register tree, not of a separate macro tree.
 Each macro hangs on its own clock gate, which the tree builder takes for a leaf sink and follows with a buffer, so a macro is clocked one gate and one buffer after the registers beside it.
@@ -809,8 +819,10 @@ Each new hold cell whose chain ends at one pin is then moved beside that pin, so
 There is no higher threshold voltage than LVT in the design's libraries, so no higher-threshold buffer serves hold.
 
 The budget is at most 6,000 hold cells in the final netlist, the flow's and the ECO's together, counted by ``make hold-classes`` (record Run 29: Release 1.4 Development).
+Each corner is repaired against its own hold checks, since the flow's sessions time each corner under a mode of its own, with the memories' hold check at 79.0 ps at SS and 55.0 ps at FF (section 9.1).
+Under one mode for both corners the FF corner took the SS check, and the repairs of Run 34 had added 9,066 hold cells by the ECO's second round (record Run 34: Memory Hold under One Mode).
 Release 1.3 held 31,039, three quarters of them on scan links between flops under different clock gates, where the clock derates on the unshared tree give a scan link up to 37 ps of hold skew at FF however small its nominal skew.
-Run 29 holds 4,926, of which 703 come from the repair after the tree, 574 from the repair on global routes and 3,649 from the ECO's three rounds (3,473, 98 and 78).
+Run 29 held 4,926, and Run 35, release 1.6's base, holds 4,517, of which 1,128 come from the flow's repairs and 3,389 from the ECO's three rounds (2,987, 296 and 106), and 1,021 end at memory pins (record Run 35).
 
 13. Scan
 ========
@@ -847,7 +859,7 @@ The rest, 2.06 points, is within the spread of 2,217 SLVT cells between two buil
 
 A recovery of SLVT cells beside the flow (``make vt``) swaps an SLVT cell to its LVT twin, which has the same footprint, where every path through it keeps on the plain extraction the slack that the last ECO round's per-victim deltas take, those deltas grown by 28.6% for the LVT driver's higher holding resistance, and 5 ps.
 On Run 31's layout it swapped 1,186 cells, from 12.76% to 10.60% SLVT, and the cells' leakage at TT fell from 196.2 to 181.2 uW, 7.6% of the cells' and 0.5% of the block's with the memories, with setup and hold on the plain extraction unchanged in both modes and corners.
-The per-victim crosstalk setup at SS moved from -92.8 to -93.4 ps, because the slower cells move aggressor windows on paths through no swapped cell, and the result was not signed off, so release 1.5 keeps the ECO's cells.
+The per-victim crosstalk setup at SS moved from -92.8 to -93.4 ps, because the slower cells move aggressor windows on paths through no swapped cell, and the result was not signed off, so release 1.5 kept the ECO's cells. The recovery was last run at commit beb601f, before the flow's two-mode sessions, and release 1.6's build does not run it; release 1.6's final netlist holds 9.42% SLVT cells of 53,375 (Run 35).
 
 15. Verification
 ================
@@ -977,6 +989,10 @@ DRC windows                        sign-off's draws until three in a row add no 
 A check that cannot run, through a missing tool, file or report section, an unread line or a time-out, fails.
 Each script is shown to fail on a bad input before its result is relied on.
 
+A miss of the clock tree, crosstalk or calibration checks stands as pending only under its entry in ``signoff/pending`` (section 16), which each check reads through ``checks/pending_rows.py``.
+An entry names the design, the place that it measures (a corner, a session, a session and net, or a SPICE case) and the figure.
+The check fails when a measurement is worse than its entry, when a miss has no entry and when an entry names no miss, and its fail cases show each of the three.
+
 16. Sign-off
 ============
 
@@ -1002,7 +1018,20 @@ CI runs the sign-off command on the lock, the design and the bench on every chan
 It also runs the flow through global placement with equivalence on its netlist, the early check on the placed design, and the project's floorplan and scan checks of section 15.5.
 The full build from a clean checkout to GDS, with the sign-off command and the project's own scripts, runs outside CI.
 The design is signed off when one such run gives ``SIGNOFF PASS`` and every script of section 15.5 passes.
-Until then each miss is listed with its figure in the pending list of the sign-off folder.
+Until then each miss is listed with its figure in ``signoff/pending``, one row for each key of the project's checks, and the README says that the design is not signed off.
+The table gives the rows.
+
+=========================  ===================================================  ==============================
+Key                        Entries                                              Check
+=========================  ===================================================  ==============================
+``clock_tree``             register skew at SS, by design                       ``make check-clock-tree``
+``crosstalk_setup``        setup per victim in ``func_SS``, by design           ``make crosstalk``
+``crosstalk_glitch``       each net over its threshold, by design and session,  ``make crosstalk``
+                           with its margin
+``crosstalk_calibration``  each SPICE case not covered, with SPICE's excess     ``make crosstalk-calibration``
+=========================  ===================================================  ==============================
+
+Release 1.6 is not signed off: sign-off passes on the base and on ECO 1, these four rows stand with the figures that the README lists, and the calibration fails on one case of the base's layout that did not simulate (record Run 35).
 Run 15, the release run of release 1.1 (record Run 15: Release 1.1, commit dfbf701), gave ``SIGNOFF PASS`` in the whole run and under the release bars, with every check of both modes at SS, TT and FF and the memories timed on the factors of section 9.1, and every script of section 15.5 passed on it, so no item is pending.
 Its worst setup slack is +24.8 ps at SS and its worst hold slack +6.6 ps at FF.
 Release 1.0 (Run 10, commit 8920ca3) was signed off with 10% on the memories' delays, and its layout misses setup at SS by 80.6 ps on the factors of section 9.1.
@@ -1124,7 +1153,7 @@ A run whose log reports a singular matrix fails, and so does a case whose run fa
 A combinational driver is sensitised from its Liberty function, a register is clocked from a stored state and a clock gate through its clock pin.
 The aggressors are moved together by one common offset, in steps of 10 ps and then finer around the worst, and each switches at an offset only where its transition falls inside its window.
 A case is covered when the analysis's late delta is no smaller than SPICE's, its early delta no larger than SPICE's, and its glitch peak no smaller than SPICE's.
-A case that is not covered fails unless a pending row names it.
+A case that is not covered fails unless the project's pending row ``crosstalk_calibration`` (section 16) has an entry for it whose excess, SPICE's figure beyond the analysis's, is at least the case's.
 
 The first cases taken from release 1.2's layout (Run 25) read as the table gives, with offsets stepped at 5 ps (delays in ps, glitch peaks in V).
 
@@ -1203,25 +1232,26 @@ Release 1.3's two rounds had inserted 21,293 hold buffers, three quarters of the
 17.5 Results
 ------------
 
-The base layout of release 1.5 (Run 31) reads as the table gives, in ps, beside the same layout at the uniform factors of release 1.2, and ECO 1's layout (Run 32) reads the same in every session (record Run 32).
+The base layout of release 1.6 (Run 35) reads as the table gives, in ps, beside the same layout at the uniform factors of release 1.2.
 
 ==========  ======  ===========  ===========  ================  ===========
 Session     Check   As ground    Per victim   Uniform 4.0,      Uniform
                                               -1.0              2, 0
 ==========  ======  ===========  ===========  ================  ===========
-func SS     setup   +32.4        -92.8        -456.1            -148.8
-func SS     hold    +32.5        +18.1        -141.2            -22.6
-func FF     hold    +11.5        +3.8         -53.7             -0.4
-shift SS    hold    +32.5        +22.0        -27.4             +21.6
-shift FF    hold    +11.5        +3.8         -34.2             +4.2
+func SS     setup   +36.4        -68.3        -372.9            -60.2
+func SS     hold    +34.8        +22.6        -145.5            -13.5
+func FF     hold    +12.4        +3.9         -65.7             -3.2
+shift SS    hold    +34.8        +23.7        -22.8             +22.7
+shift FF    hold    +12.4        +3.9         -28.1             +1.5
 ==========  ======  ===========  ===========  ================  ===========
 
-Setup at SS misses at 1,314 endpoints, and its worst figure is a bound: 1,322 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (74.1 ps), and each of them takes its twentieth path's slack less that part.
-The worst path enumerated, into an entry register of the input port, reads -56.2 ps, with no common-path credit.
-Release 1.4's layout read -85.4 and -55.3 ps (record Run 29); the register skew, 39.9 ps against 24.5 ps (section 12.1), is the change most likely to have moved it, which was not proved.
-Hold closes at SS and at FF in both modes, the least slack +3.8 ps at FF.
-Judged at the inputs of the glitch repair's cells for the first time, 6 nets at FF and 2 at SS exceed those cells' thresholds, the worst by 71.6 mV at an ``INVx4`` fed by ``net3279``, and no other net exceeds its threshold.
-Both misses stand as pending in ``checks/crosstalk/pending``, with their figures and what limits them.
+Setup at SS misses at 863 endpoints, and its worst figure is a bound: 864 endpoints had more than 20 paths within reach of the largest crosstalk part of any credit (60.9 ps), and each of them takes its twentieth path's slack less that part.
+The worst path enumerated, into a register of the packer, reads -44.6 ps with the variation credit only and -21.0 ps with the whole credit.
+Release 1.5's base read -92.8 and -56.2 ps (record Run 31).
+Hold closes at SS and at FF in both modes, the least slack +3.9 ps at FF.
+Four nets exceed their thresholds at FF and one of them at SS, each at the input of a cell that the ECO's glitch repair put at its receivers, the worst by 63.7 mV at FF on ``xtalk_net8283``, and no other net exceeds its threshold.
+ECO 1's layout (Run 36) reads -67.9 ps of setup and +3.9 ps of hold at FF per victim, and the same nets over their thresholds, the worst by 63.5 mV (record Run 36).
+Each miss stands under its entry in the rows ``crosstalk_setup`` and ``crosstalk_glitch`` of ``signoff/pending`` (section 16).
 
 17.6 Estimates
 --------------
@@ -1365,7 +1395,8 @@ bit43       ``OAI21x1``  bit     old input ORed with ``trailer_load & culled``
 The script reports every path into the pins that the patch drives and out of its flop, setup at SS and hold at SS and FF in both modes, and the slew, capacitance and fanout of every changed net, and fails on a miss.
 The flop takes its scan enable from the nearest net of the enable tree with fewer than 24 loads.
 Its clock pin moves by metal to the nearest ungated leaf that clocks the design's registers, because the tree gave some spare flops leaves of their own that come 40 to 50 ps early, and each of its two scan links runs through two spare ``BUFx4``, and the flag's way into the station bit's gate through one, since on the first layout early crosstalk deltas broke hold on both links and on the station bit (record Run 32).
-With the five buffers ECO 1 takes 16 spares.
+On release 1.6's base the flag's next value also reaches the flop's D through a spare ``BUFx4``, since early deltas on the tester group's long wire left that pin 2.6 ps short of hold at FF per victim on the first layout (record Run 36).
+With the six buffers ECO 1 takes 17 spares.
 
 The changed function is given in the Pukekohe-FRB Interface Specification, section 6.3.
 The patched testbench adds the run ``culled``, with empty boxes, boxes wholly off each edge of the screen and off it on one axis only, frames with neither, a culled box as the last packet before an end of frame and before a configuration that ends the frame, primitives dropped before any configuration and after a rejected one, boxes wholly inside a finer ring or on bin and screen edges, boxes partly off the screen, and resets 0 to 5 edges after a culled box is accepted.
@@ -1377,21 +1408,21 @@ The ECO's sign-off configuration, ``signoff/frb_eco1.toml``, reads the patched c
 18.7 Results
 ------------
 
-The table gives the spare cells and ECO 1 as built in Run 31, the base, and Run 32, ECO 1 on it.
+The table gives the spare cells and ECO 1 as built in Run 35, the base of release 1.6, and Run 36, ECO 1 on it.
 
 =========================================  ===========================================
 Figure                                     Measured
 =========================================  ===========================================
-Spare area                                 92.7 um2, 0.97% of the standard cells
+Spare area                                 92.7 um2, 0.99% of the standard cells
 Worst site to its nearest cluster          23.774 um, mean 8.494 um
 Spare leakage, TT                          0.82 uW with the inputs tied
-Spare flops' clock power, TT               0.12 mW, 0.21 mW with the 16 buffers that
-                                           serve them alone
-ECO 1's spares                             16, in clusters 18, 21, 27, 28, 31, 37 and 39
+ECO 1's spares                             17, in clusters 18, 21, 27, 28, 29, 31, 37
+                                           and 39
 Cells added, removed, resized, moved       0, 0, 0, 0
-Nets changed                               33
-Least slack of the patch's paths           +162.6 ps setup at SS, +46.0 ps hold at FF
-                                           (the new flop's scan input)
+Nets rerouted                              35
+Least slack of the patch's paths           +119.5 ps setup at SS (the station bit),
+                                           +42.2 ps hold at FF (the new flop's scan
+                                           input)
 =========================================  ===========================================
 
-The spare flops on the tree raise the register skew at SS to 39.9 ps, over its limit of 30 ps (section 12.1).
+The spare flops on the tree hold the register skew at SS at 30.4 ps, over its limit of 30 ps (section 12.1).
