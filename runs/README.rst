@@ -49,6 +49,10 @@ Run   Commit       Stage reached     WNS (ps)    TNS (ns)  Hold (ps)  Overflow  
 31    21ef301      sign-off, PASS    +34.7       0.0       +11.3      0         0         40823  9513
 32    de89622      sign-off, PASS    +34.7       0.0       +11.3      0         0         40511  9513
 33    beb601f      release, PASS     +34.7       0.0       +11.3      0         0         40511  9513
+34    0c62265      ECO, stopped      --          --        --         0         --        40823  --
+35    7d37e62      sign-off, PASS    +41.1       0.0       +12.1      0         0         40823  9392
+36    69b2c9f      sign-off, PASS    +41.1       0.0       +12.1      0         0         40511  9392
+37    eebf750      release, PASS     +41.1       0.0       +12.1      0         0         40511  9392
 ====  ===========  ================  ==========  ========  =========  ========  ========  =====  ==========
 
 Runs 01 and 02 used the RTL before the expander's final form, which was not committed.
@@ -95,3 +99,7 @@ The records below describe the runs that decided something.
 - Run 31, Release 1.5 Base: the spare clusters, the register skew that the spare flops cost and the eight trees tried against it, the hold cells by stage, the crosstalk analysis with the glitch repair's buffers judged, and the SPICE calibration on its layout.
 - Run 32, Release 1.5 ECO 1: the culled flag on 16 spare cells, the patched run failing on the base and passing on the ECO, the hold misses of the first layout and their fix, the paths of the patch, the frozen sign-off and the figures before and after.
 - Run 33, Release 1.5: the clean-checkout run of ``make`` and of the sign-off command's release bars on the base and on ECO 1, and the DRC draws on the release layout.
+- Run 34, Memory Hold under One Mode: the memories' hold checks scaled at SS under the flow's one-mode sessions, whose FF corner took the SS check and whose repairs ran past the hold-cell budget; stopped.
+- Run 35, Release 1.6 Base: the flow's sessions with a mode for each corner, the new tree's skew, the hold cells by stage and end, the bin-state update behind its hold cells, the crosstalk analysis and the SPICE calibration.
+- Run 36, Release 1.6 ECO 1: ECO 1 on the new base, its hold miss in the crosstalk analysis at the flop's D and the sixth spare buffer that closed it.
+- Run 37, Release 1.6: the clean-checkout run of ``make`` on the base and ECO 1, and the SPICE calibration on the release layout.
