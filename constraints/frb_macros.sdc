@@ -16,9 +16,10 @@
 #   every other bound keeps 10%.
 #
 # Sign-off times one corner a session and names it in SIGNOFF_CORNER; the
-# project's one-corner sessions (the timing views) name it in the
-# environment's TIMING_CORNER. A session that names no corner (the flow's,
-# which holds SS and FF at once) takes the stricter factor of each kind.
+# project's sessions name theirs in the environment's TIMING_CORNER (the
+# timing views', and the layout's from the clock tree on, in each corner's
+# mode). A session that names no corner (the placement stages' and the
+# hand-off views') takes the stricter factor of each kind.
 #
 #   corner  early delay  late delay  setup check  hold check
 #   SS             0.90        1.58         1.58        1.58

@@ -294,9 +294,10 @@ def sdc_text(fig, vt):
     w("#   every other bound keeps 10%.")
     w("#")
     w("# Sign-off times one corner a session and names it in SIGNOFF_CORNER; the")
-    w("# project's one-corner sessions (the timing views) name it in the")
-    w("# environment's TIMING_CORNER. A session that names no corner (the flow's,")
-    w("# which holds SS and FF at once) takes the stricter factor of each kind.")
+    w("# project's sessions name theirs in the environment's TIMING_CORNER (the")
+    w("# timing views', and the layout's from the clock tree on, in each corner's")
+    w("# mode). A session that names no corner (the placement stages' and the")
+    w("# hand-off views') takes the stricter factor of each kind.")
     w("#")
     w("#   corner  early delay  late delay  setup check  hold check")
     for c in ("SS", "TT", "FF"):

@@ -602,10 +602,10 @@ Every other bound                the 10% that sign-off asks of a typical-only vi
 ===============================  ======================================================  ========
 
 Per corner the macros are timed so (early delay, late delay, setup check, hold check): SS 0.90, 1.58, 1.58, 1.58; TT 0.90, 1.10, 1.10, 1.10; FF 0.67, 1.10, 1.10, 1.10.
-Sign-off times one corner a session and names it, and the project's one-corner sessions name theirs in ``TIMING_CORNER``.
-A session that holds SS and FF at once, as the layout flow's does, takes the stricter factor of each kind: 0.67, 1.58, 1.58 and 1.58.
 So at SS the macros' clock to output is 344.4 ps and their setup and hold checks 79.0 ps, and at FF their clock to output is 146.1 ps and their hold check 55.0 ps.
-The flow's session therefore repairs hold at the memories' pins at FF against 79.0 ps, more than sign-off asks there.
+Sign-off times one corner a session and names it, and the project's one-corner sessions name theirs in ``TIMING_CORNER``.
+From the clock tree on, the layout flow times each corner under a mode of its own, with that corner named in ``TIMING_CORNER`` and timed with its factors, as sign-off does (section 12.3).
+A session that names no corner, as the placement stages' and the hand-off views' do, takes the stricter factor of each kind: 0.67, 1.58, 1.58 and 1.58.
 The factors are the kit's cells' spread, not a characterisation of the memories, so timing through the memories stays an estimate.
 Release 1.0 (Run 10) was timed with 10% each way on the delays alone, which at SS is 239.8 ps of clock to output, about 30% faster than these factors give.
 
