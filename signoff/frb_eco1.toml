@@ -24,7 +24,7 @@ gds   = "build/eco1/frb.gds"
 [frozen]
 start  = "build/flow/final/frb.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-reason = "ECO 1 is a metal-only change on the base layers of release 1.5"
+reason = "ECO 1 is a metal-only change on the base layers of release 1.6"
 
 [[goal]]
 figure = "cells_added"
